@@ -1,0 +1,489 @@
+.. ===========================================================================
+.. interface.rst : ports, protocols and registers of the tracker
+.. ===========================================================================
+
+=====================================
+Partington-SBT interface
+=====================================
+
+1. Overview
+===========
+
+The tracker sits beside the four geometry engines of one graphics cluster.
+It takes the draw, instance and primitive ID of every primitive captured by
+an engine, keeps them as runs of consecutive primitive IDs, and returns them
+to the raster in the distributor's batch order. Software sees an AHB-Lite
+register slave on the fabric clock.
+
+All ports of the top level (``sbt_top``) are listed below. Directions are
+seen from the tracker. Wide buses sit on the south edge, and AHB, clocks,
+resets and scan on the north edge.
+
+2. Top-level ports
+==================
+
+2.1 Clocks, resets and scan
+---------------------------
+
+The clocks and resets are listed in the following table.
+
+==============  =====  =====  ===================================================
+Port            Dir    Width  Description
+==============  =====  =====  ===================================================
+core_clk        in     1      Core clock, 1.0 GHz (func), 100 MHz (shift)
+hclk            in     1      AHB-Lite fabric clock, 400 MHz, asynchronous to core_clk
+core_rst_n      in     1      Core reset, active low, asynchronous assertion
+ahb_resetn      in     1      AHB reset, active low, released on an hclk edge
+scan_en         in     1      Scan shift enable
+test_mode       in     1      Scan test mode, bypasses the core reset synchronizer
+scan_in         in     24     Scan chain inputs
+scan_out        out    24     Scan chain outputs
+==============  =====  =====  ===================================================
+
+2.2 Capture inputs
+------------------
+
+Each engine ``e`` (0 to 3) has one capture port. Every signal is sampled on
+``core_clk``.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+cap{e}_valid        in     1      Beat valid
+cap{e}_ready        out    1      Beat accepted when valid and ready are both high
+cap{e}_mask         in     4      Lanes that carry a primitive
+cap{e}_tag          in     8      Batch tag
+cap{e}_last         in     1      Last beat of the batch
+cap{e}_draw         in     64     Draw ID, lane n in bits [16n+15:16n]
+cap{e}_inst         in     64     Instance ID, lane n in bits [16n+15:16n]
+cap{e}_prim         in     128    Primitive ID, lane n in bits [32n+31:32n]
+==================  =====  =====  ===============================================
+
+2.3 Order, alignment and raster
+-------------------------------
+
+The order input names the batches in the distributor's order, the
+alignment input asks for IDs, and the raster output returns them.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+ord_valid           in     1      Header valid
+ord_ready           out    1      Header accepted when valid and ready are high
+ord_engine          in     2      Engine of the next batch
+ord_tag             in     8      Tag of the next batch
+aln_valid           in     1      Alignment beat valid
+aln_ready           out    1      Alignment beat accepted when valid and ready are high
+aln_mask            in     4      Raster lanes to fill
+ras_valid           out    1      Raster beat valid, one cycle
+ras_mask            out    4      Lanes filled, equal to the alignment beat's mask
+ras_draw            out    64     Draw ID, lane n in bits [16n+15:16n]
+ras_inst            out    64     Instance ID, lane n in bits [16n+15:16n]
+ras_prim            out    128    Primitive ID, lane n in bits [32n+31:32n]
+==================  =====  =====  ===============================================
+
+2.4 AHB-Lite slave
+------------------
+
+The register slave follows AMBA 3 AHB-Lite on ``hclk``.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+ahb_sel             in     1      Slave select (HSEL)
+ahb_addr            in     12     Byte address (HADDR)
+ahb_trans           in     2      Transfer type (HTRANS)
+ahb_write           in     1      Write (HWRITE)
+ahb_size            in     3      Transfer size (HSIZE)
+ahb_wdata           in     32     Write data (HWDATA)
+ahb_ready           in     1      Bus ready (HREADY)
+ahb_readyout        out    1      Slave ready (HREADYOUT)
+ahb_resp            out    1      Response, 1 for ERROR (HRESP)
+ahb_rdata           out    32     Read data (HRDATA)
+ahb_irq             out    1      Interrupt, active high, level
+==================  =====  =====  ===============================================
+
+3. Capture, order and raster protocol
+=====================================
+
+3.1 Capture
+-----------
+
+A beat is transferred on a rising ``core_clk`` edge where ``cap{e}_valid``
+and ``cap{e}_ready`` are both high. It carries the lanes set in
+``cap{e}_mask``, taken in ascending lane order. Lanes whose mask bit is clear
+are ignored. The distributor never sends a zero mask, and a beat with a zero
+mask is accepted and discarded, together with its ``cap{e}_last``.
+
+A batch is the sequence of beats up to and including the beat with
+``cap{e}_last`` set. Every beat of a batch carries the same tag. The
+distributor issues the tags of each engine in sequence, modulo 256. The first
+primitive of a batch gives its base. A batch spans at most 65,536 primitive
+IDs from its base. A primitive ID outside that window sets the engine's
+``WINDOW`` error bit, and its IDs then keep only their low 16 bits (section
+3.4).
+
+``cap{e}_ready`` is low while the core is in reset, while the engine holds
+as many batches as the in-flight limit allows and has no room for the next,
+and while the engine's run table is full.
+
+3.2 Order
+---------
+
+A header (``ord_engine``, ``ord_tag``) names the next batch in the
+distributor's order. The header of a batch reaches the order input no later
+than its first beat reaches the capture input. The order queue holds 256
+headers, so the distributor can send headers well ahead of their batches.
+
+3.3 Alignment and raster
+------------------------
+
+Each accepted alignment beat is answered by exactly one raster beat, in
+order. The raster beat has ``ras_mask`` equal to ``aln_mask``, and its set
+lanes, taken in ascending order, carry the next IDs of the stream. Lanes
+whose mask bit is clear carry zero. An alignment beat with a zero mask is
+answered by a raster beat with a zero mask, which consumes no ID. A raster
+beat waits until all of its IDs are available. The raster has no ready, since
+it asks only for IDs that it can hold.
+
+The stream is the concatenation, in header order, of the primitives of each
+header's batch, in the order in which they were captured. One raster beat may
+carry IDs from several batches.
+
+3.4 Tag checks and window errors
+--------------------------------
+
+Tags are compared in each engine's sequence: tag ``a`` is newer than tag
+``b`` when ``(a - b) mod 256`` lies between 1 and 127. When the next header
+names engine ``e`` with tag ``t``, and the oldest batch not yet delivered in
+engine ``e`` has tag ``o``, the outcome is as follows.
+
+==============  ======================================================================
+Case            Outcome
+==============  ======================================================================
+o equals t      The batch is delivered.
+o older than t  The batch has no header. It is dropped, the engine's ``DROPS`` counter
+                counts it, and its ``BATCH_DROP`` error bit is set. The header is then
+                compared with the engine's next batch.
+o newer than t  The header has no batch. It is dropped, ``HEADER_DROPS`` counts it, and
+                the ``HEADER_DROP`` error bit is set.
+no batch yet    The tracker waits for engine ``e``'s next batch. Later headers wait too.
+==============  ======================================================================
+
+Each error bit that is set raises its interrupt status bit. Traffic
+continues in every case.
+
+A primitive ID ``p`` outside its batch's window (``(p - base) mod 2^32`` of
+65,536 or more) is kept as ``base + ((p - base) mod 65536)`` at the start of
+its run. The raster then receives the correct low 16 bits of each ID of that
+run, and the upper bits are undefined.
+
+3.5 Latency and throughput
+--------------------------
+
+Without contention, a batch whose header and first beat reach the pins in
+the same cycle gives its first IDs at the raster pins at most 20 cycles after
+the header enters the merge (two cycles after it reaches the pins). Each
+engine accepts four primitives per cycle, and the raster receives four IDs
+per cycle, for batches of four or more primitives and runs of any length.
+
+4. Register map
+===============
+
+4.1 Access rules
+----------------
+
+Registers are 32 bits wide at word addresses. Only word transfers
+(``ahb_size`` of 2) at aligned addresses are supported. Any other size, a
+misaligned address or an unmapped address gets an ERROR response, as does an
+access to a core-side register while ``STATUS.CORE_READY`` is 0. An ERROR
+response takes two cycles, with ``ahb_readyout`` low in the first and high in
+the second, and ``ahb_resp`` high in both. Every other transfer completes
+with no wait state and an OKAY response. Writes to read-only registers are
+ignored with an OKAY response. A read directly after a write to the same
+register returns the written value. IDLE and BUSY transfers get OKAY and no
+access.
+
+4.2 Registers
+-------------
+
+The registers are listed in the following table. Side tells where a value
+is held: hclk-side registers live in the AHB domain, and core-side
+registers are sampled from the core domain.
+
+=======  ============  ======  =====  ===========  ===============================================
+Offset   Name          Access  Side   Reset        Description
+=======  ============  ======  =====  ===========  ===============================================
+0x000    VERSION       RO      hclk   0x53420100   Design version
+0x004    CONTROL       RW      hclk   0x00000001   [0] COUNT_EN, [1] COUNT_CLEAR
+0x008    LIMIT         RW      hclk   DESCRIPTORS  [5:0] in-flight limit per engine
+0x00C    IRQ_ENABLE    RW      hclk   0x00000000   Interrupt enables, layout of ERROR
+0x010    IRQ_STATUS    W1C     hclk   0x00000000   Interrupt status, layout of ERROR
+0x014    STATUS        RO      hclk   0x00000000   [0] CORE_READY, [1] CONFIG_BUSY
+0x018    ERROR         RO      core   0x00000000   [3:0] WINDOW, [7:4] BATCH_DROP, [8] HEADER_DROP
+0x100    PRIMS0        RO      core   0            Primitives captured by engine 0
+0x104    RUNS0         RO      core   0            Runs written by engine 0
+0x108    BATCHES0      RO      core   0            Batches closed by engine 0
+0x10C    DROPS0        RO      core   0            Batches dropped by engine 0
+0x110    PRIMS1 ...    RO      core   0            Engine 1, same layout to 0x11C
+0x120    PRIMS2 ...    RO      core   0            Engine 2, same layout to 0x12C
+0x130    PRIMS3 ...    RO      core   0            Engine 3, same layout to 0x13C
+0x140    RASTER_IDS    RO      core   0            IDs delivered to the raster
+0x144    HEADER_DROPS  RO      core   0            Headers dropped
+=======  ============  ======  =====  ===========  ===============================================
+
+``ERROR`` bit ``e`` of ``WINDOW`` and of ``BATCH_DROP`` belongs to engine
+``e``. The bits are sticky and are cleared only by a core reset.
+
+``IRQ_STATUS`` bit ``b`` is set when ``ERROR`` bit ``b`` is seen to rise
+from one sample to the next. Writing 1 clears a bit. ``ahb_irq`` is high
+while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+Counters are 32 bits and wrap. They count while ``CONTROL.COUNT_EN`` is 1
+and are held at zero while ``CONTROL.COUNT_CLEAR`` is 1. ``RUNS`` counts run
+entries written to the run table, so it depends on the run closing rules.
+
+``LIMIT`` values above DESCRIPTORS act as DESCRIPTORS. With 0, no new batch
+opens and capture stops at the next batch boundary.
+
+4.3 Crossings
+-------------
+
+``CONTROL`` and ``LIMIT`` form the configuration set. It is held in the hclk
+domain and sent to the core by a request and acknowledge handshake after
+each write that changes it. ``STATUS.CONFIG_BUSY`` is 1 from such a write
+until the core has taken the set, at most 20 hclk cycles later. The held data
+is loaded only while request and acknowledge are both low, and it is not
+cleared by the AHB reset, so the core never samples it while it changes.
+
+Core-side registers are read from a snapshot that the core takes on request
+and the hclk domain copies on acknowledge. Snapshots repeat without pause,
+so a value read is at most 20 hclk cycles old.
+
+5. Resets
+=========
+
+Both resets are active low. Registers use synchronous reset. ``core_rst_n``
+passes a two-stage synchronizer at the top, which ``test_mode`` bypasses.
+``ahb_resetn`` is used directly as the hclk domain's synchronous reset.
+
+The following table gives the effect of each reset alone.
+
+=============  ==============================================================================
+Reset          Effect
+=============  ==============================================================================
+core_rst_n     Clears the engines, the merge, the counters and ``ERROR``, and aborts every
+               batch in flight. It is asserted together with the distributor's and the
+               raster's resets, so no beat of an aborted batch arrives afterwards. While the
+               core is in reset, ``cap{e}_ready``, ``ord_ready`` and ``aln_ready`` are low
+               and ``ras_valid`` is low. hclk-side registers keep their values and are sent
+               to the core again after the release. ``STATUS.CORE_READY`` is 0 from the
+               reset until the first snapshot after the release, and core-side accesses get
+               ERROR meanwhile.
+ahb_resetn     Restores the hclk-side registers to their reset values and sends the
+               configuration set to the core once, after any transfer in progress has
+               finished, so both copies agree. Traffic keeps flowing, and counters keep
+               counting. ``STATUS.CORE_READY`` is 0 until the first snapshot after the
+               release. Errors already set in ``ERROR`` then raise no interrupt.
+=============  ==============================================================================
+
+In the first cycle after ``ahb_resetn`` is released, the slave accepts a
+transfer: a write to an hclk-side register takes effect and a read returns
+its value. A core-side access in that cycle gets ERROR. In the first cycle
+after the core leaves reset, the ready outputs may still be low, and a beat
+that is offered is accepted once they rise.
+
+6. Partition ports
+==================
+
+Partition ports use the top's prefixes without the engine index. Every port
+of a partition is registered next to its pin, inside the partition.
+
+6.1 Engine partition
+--------------------
+
+The engine partition (``sbt_engine``) has the following ports.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+core_clk            in     1      Core clock
+rst_n               in     1      Synchronized core reset, active low, synchronous
+scan_en             in     1      Scan shift enable
+test_mode           in     1      Scan test mode
+scan_in             in     4      Scan chain inputs
+scan_out            out    4      Scan chain outputs
+cap_valid           in     1      Beat transferred at the pins
+cap_ready           out    1      Room for beats
+cap_mask            in     4      As at the top
+cap_tag             in     8      As at the top
+cap_last            in     1      As at the top
+cap_draw            in     64     As at the top
+cap_inst            in     64     As at the top
+cap_prim            in     128    As at the top
+req_valid           in     1      Request from the merge
+req_tag             in     8      Tag of the batch asked for
+req_grant           in     6      Runs granted, 1 to 32
+req_credit          in     1      The merge freed one closed-batch notice slot
+run_valid           out    1      Run beat valid
+run_count           out    3      Runs in the beat, in slots 0 to count-1 (0 on a drop beat)
+run_data            out    256    Slot i in bits [64i+63:64i]: {draw, instance, offset, length}
+run_tag             out    8      Tag of the batch served
+run_base            out    32     Base primitive ID of the batch served
+run_first           out    1      The beat holds the batch's first run
+run_last            out    1      The beat holds the batch's last run
+run_end             out    1      Last beat of this request
+run_drop            out    1      The request's tag is older than the engine's oldest batch
+run_done_valid      out    1      A batch has closed and all its runs are written
+run_done_tag        out    8      Its tag
+run_done_count      out    17     Its run count
+cfg_limit           in     6      In-flight limit
+sts_prims           out    3      Primitives taken this cycle, 0 to 4
+sts_runs            out    3      Runs written this cycle, 0 to 4
+sts_batch           out    1      A batch closed this cycle
+sts_window          out    1      A window error this cycle
+sts_drop            out    1      A batch was dropped this cycle
+==================  =====  =====  ===============================================
+
+``cap_valid`` is high only for beats transferred at the top's pins. Because
+``cap_ready`` passes a register at the top, the engine accepts every beat
+that arrives up to four cycles after it lowers ``cap_ready``.
+
+6.2 Merge partition
+-------------------
+
+The merge partition (``sbt_merge``) has the following ports. Buses to and
+from the engines are packed by engine: engine ``e`` owns the ``e``-th slice.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+core_clk            in     1      Core clock
+rst_n               in     1      Synchronized core reset, active low, synchronous
+scan_en             in     1      Scan shift enable
+test_mode           in     1      Scan test mode
+scan_in             in     4      Scan chain inputs
+scan_out            out    4      Scan chain outputs
+ord_valid           in     1      Header transferred at the pins
+ord_ready           out    1      Room for headers
+ord_engine          in     2      As at the top
+ord_tag             in     8      As at the top
+aln_valid           in     1      Alignment beat transferred at the pins
+aln_ready           out    1      Room for alignment beats
+aln_mask            in     4      As at the top
+ras_valid           out    1      As at the top
+ras_mask            out    4      As at the top
+ras_draw            out    64     As at the top
+ras_inst            out    64     As at the top
+ras_prim            out    128    As at the top
+req_valid           out    4      Per engine
+req_tag             out    32     Per engine, 8 bits each
+req_grant           out    24     Per engine, 6 bits each
+req_credit          out    4      Per engine
+run_valid           in     4      Per engine
+run_count           in     12     Per engine, 3 bits each
+run_data            in     1024   Per engine, 256 bits each
+run_tag             in     32     Per engine
+run_base            in     128    Per engine
+run_first           in     4      Per engine
+run_last            in     4      Per engine
+run_end             in     4      Per engine
+run_drop            in     4      Per engine
+run_done_valid      in     4      Per engine
+run_done_tag        in     32     Per engine
+run_done_count      in     68     Per engine, 17 bits each
+sts_ids             out    3      IDs delivered this cycle, 0 to 4
+sts_header_drop     out    1      A header was dropped this cycle
+==================  =====  =====  ===============================================
+
+``ord_valid`` and ``aln_valid`` are high only for transfers at the top's
+pins. The merge accepts every header and alignment beat that arrives up to
+four cycles after it lowers the matching ready.
+
+7. Engine and merge protocol
+============================
+
+7.1 Requests
+------------
+
+The merge asks an engine for runs with a request: a tag and a grant of 1 to
+32 runs. Requests carry no ready. The merge keeps at most four requests
+outstanding per engine, counting a request from its issue until its end
+beat (``run_end``) reaches the merge. The engine serves its requests in
+order.
+
+7.2 Responses
+-------------
+
+For a request with tag ``t``, the engine looks at its oldest batch not yet
+delivered, with tag ``o``.
+
+- If ``o`` equals ``t``, it sends that batch's runs from the next unsent one,
+  up to four a beat and up to the grant in all. The request ends with the
+  beat that uses the grant or that holds the batch's last run
+  (``run_last``), and the batch is then freed.
+- If ``o`` is older than ``t``, the batch is dropped: its runs are read and
+  discarded, also those written later while it is still open, and it is
+  freed once closed. The request is then served against the next batch.
+- If ``o`` is newer than ``t``, the engine sends one beat with ``run_drop``,
+  ``run_end`` and ``run_count`` of 0, and ``run_tag`` set to ``o``.
+- With no batch, the request waits.
+
+A beat of an open batch carries the runs that have been written. When the
+engine has sent every written run of the batch asked for, its request is
+not yet ended, and the batch still has an open run, that run is closed at
+the next cycle, with or without a new beat, so that captured IDs never wait
+for the run length rules.
+
+7.3 Closed-batch notices
+------------------------
+
+When a batch has closed and all its runs are written, the engine sends a
+notice (``run_done_*``) with its tag and run count, in batch order. The
+merge holds up to eight notices per engine. The engine starts with eight
+credits after reset, spends one on each notice, and gets one back with each
+``req_credit`` pulse.
+
+7.4 Response timing
+-------------------
+
+A request for a batch that has a notice, that is the engine's oldest, and
+that needs no drop, is served without a gap. If ``req_valid`` is high at the
+engine's port in cycle ``n``, and the engine's earlier requests end by cycle
+``n + 3``, its first beat is at the engine's port in cycle ``n + 4``.
+Otherwise its first beat follows the earlier request's end beat in the next
+cycle, and its further beats follow one a cycle. The merge uses this timing
+to let one engine write the prefetch buffers at a time, so the request for
+the next batch is issued before the current batch's runs have arrived.
+A request whose timing is not known in advance (an open batch, a drop, or a
+batch without a notice) is issued only when no other engine has a request
+outstanding, and the next request to another engine waits for its end beat.
+
+8. Meeting requests
+===================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource.
+
+==============================================  ======================================================
+Case                                            Outcome
+==============================================  ======================================================
+AHB write to CONTROL or LIMIT while the core    The core keeps the previous set until the handshake
+takes the previous set                          finishes, then the new set is sent.
+AHB reset during a configuration transfer       The held data is kept, the old handshake finishes,
+                                                then the reset values are sent.
+Core reset during a configuration transfer      The core takes the held set again after the release.
+Core reset during a snapshot                    The hclk domain keeps its last copy, and core-side
+                                                accesses get ERROR until a new snapshot arrives.
+AHB read of a counter while it counts           The read returns the last snapshot.
+Write of 1 to an IRQ_STATUS bit in the cycle    The bit stays set (the new event wins).
+it is set again
+Capture into a full table or at the limit       ``cap{e}_ready`` falls, and beats in flight are held.
+Header before its batch                         The header waits in the order queue, and the
+                                                tracker waits for the batch.
+Tag mismatch                                    Section 3.4.
+Alignment beat while no IDs are available       The raster beat waits. Later alignment beats queue
+                                                behind it up to the ready limit.
+Reset in mid-traffic                            Section 5.
+First cycle after each reset                    Section 5.
+==============================================  ======================================================
