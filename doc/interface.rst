@@ -256,6 +256,9 @@ until the core has taken the set, at most 20 hclk cycles later. The held data
 is loaded only while request and acknowledge are both low, and it is not
 cleared by the AHB reset, so the core never samples it while it changes.
 
+The set that is sent again after either reset does not set
+``STATUS.CONFIG_BUSY``.
+
 Core-side registers are read from a snapshot that the core takes on request
 and the hclk domain copies on acknowledge. Snapshots repeat without pause,
 so a value read is at most 20 hclk cycles old.
@@ -287,6 +290,11 @@ ahb_resetn     Restores the hclk-side registers to their reset values and sends 
                release. Errors already set in ``ERROR`` then raise no interrupt.
 =============  ==============================================================================
 
+The core reset passes the synchronizer and one pipeline register, so
+``cap{e}_ready``, ``ord_ready`` and ``aln_ready`` are low from the fourth
+``core_clk`` edge after ``core_rst_n`` falls, and rise no earlier than six
+``core_clk`` cycles after it rises.
+
 In the first cycle after ``ahb_resetn`` is released, the slave accepts a
 transfer: a write to an hclk-side register takes effect and a read returns
 its value. A core-side access in that cycle gets ERROR. In the first cycle
@@ -297,7 +305,10 @@ that is offered is accepted once they rise.
 ==================
 
 Partition ports use the top's prefixes without the engine index. Every port
-of a partition is registered next to its pin, inside the partition.
+of a partition is registered next to its pin, inside the partition. While
+``rst_n`` is low, a partition drives its ready outputs, ``ras_valid``,
+``run_valid``, ``run_done_valid``, ``req_valid``, ``req_credit`` and its
+``sts_*`` outputs low.
 
 6.1 Engine partition
 --------------------

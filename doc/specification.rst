@@ -1,0 +1,261 @@
+.. ===========================================================================
+.. specification.rst : tracker specification and implementation plan
+.. ===========================================================================
+
+===================================
+Partington-SBT specification
+===================================
+
+1. Design
+=========
+
+The sideband tracker records the draw ID, instance ID and primitive ID of
+every primitive that enters the four geometry engines of one graphics
+cluster, and hands them back to the raster in the distributor's batch
+order. The GPU carries two trackers, one per cluster. The design is built in
+ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as three levels, listed in the
+following table.
+
+=======  ============  ===================  ============  ===============================
+Level    Module        Instances            Cells (plan)  Memories
+=======  ============  ===================  ============  ===============================
+engine   sbt_engine    u_engine0 to 3       24,000 each   4 run tables, 128x64
+merge    sbt_merge     u_merge              19,000        1 order queue, 128x64;
+                                                          4 prefetch buffers, 64x64
+top      sbt_top                            10,000 own    none
+=======  ============  ===================  ============  ===============================
+
+The two partitions are hardened once each, and the engine is placed four
+times. The 21 memories are the kit's two-port register files
+(fakeregfile_128x64 and fakeregfile_64x64) behind wrappers. Ports, protocols
+and registers are specified in the interface document (Partington-SBT
+interface, sections 2 to 8). The floorplan is derived in the floorplan
+document, and the port budgets in the constraints document.
+
+2. Operation
+============
+
+A geometry engine hands the tracker four primitives a cycle, with a lane
+mask and a batch tag. The engine partition folds consecutive primitive IDs
+of equal draw and instance into runs, and writes each run as one 64-bit
+entry {draw, instance, offset, length} into its four run-table banks. A batch
+descriptor in flops keeps the batch's tag, base primitive ID, first run and
+run count.
+
+The merge partition reads the distributor's batch headers from its order
+queue, and for each header asks the named engine for the batch's runs. The
+runs are written in header order into four prefetch buffers, run ``s`` to
+buffer ``s mod 4``. The expander takes as many IDs as the raster's
+alignment mask has set lanes, rebuilds each primitive ID as base plus
+offset plus position, and places the IDs in the mask's lanes.
+
+The top holds the AHB-Lite register slave on the fabric clock, the
+crossings between the two clocks, the counters, and the registers that
+retime every south bus next to its pin.
+
+3. Units and pipeline
+=====================
+
+3.1 Engine
+----------
+
+The engine's stages are listed in the following table.
+
+=====  ===============  =======================================================================
+Stage  Unit             Work
+=====  ===============  =======================================================================
+E1     capture FIFO     Register FIFO as deep as the ready round trip plus the drain. cap_ready
+                        is registered from its free space. Lanes 0 and 1 enter on the south
+                        edge and lanes 2 and 3 on the north edge.
+E2     fold             Each lane is compared with the one before it, and lane 0 with the
+                        last lane of the previous beat.
+E3     run build        Closed runs are compacted into four write slots, with a carry
+                        register for a fifth. Offsets are taken from the batch base.
+E4     run write        Run ``r`` goes to bank ``r mod 4`` at address ``(r div 4) mod 128``.
+E5     descriptors      DESCRIPTORS entries in flops, a circular queue.
+E6     run reader       Serves the merge's requests in order, up to four runs a beat, and
+                        sends a notice for every closed batch.
+=====  ===============  =======================================================================
+
+A run closes when its IDs stop being consecutive, at the end of its batch,
+at the end of its batch's first beat, at 16 primitives, and when the merge
+waits for it. The first two rules follow the data. The end of the first
+beat and the 16-primitive limit bound the latency of a batch's first IDs and
+keep long batches streaming. The last rule closes a run that the merge is
+waiting for, once every earlier run of its batch has been sent, so that no
+captured ID waits for later beats.
+
+A beat can close five runs: the run left open by the previous beat, three
+inside it, and the last at ``cap_last``. The carry register holds the fifth
+for the next cycle. The beat after such a beat opens a new batch, so it has
+no open run to close and the carry never holds more than one run.
+
+The run table holds 512 runs per engine. Entries and descriptors are freed
+once sent to the merge, so a long batch streams through the table.
+
+3.2 Merge
+---------
+
+The merge's stages are listed in the following table.
+
+=====  ===============  =======================================================================
+Stage  Unit             Work
+=====  ===============  =======================================================================
+M1     order queue      fakeregfile_128x64 as a FIFO of 10-bit headers, two to a word (256
+                        headers), with a bypass when empty.
+M2     prefetcher       Walks the headers ahead of the expander and issues requests with a
+                        tag and a grant of at most 32 runs against free buffer space.
+M3     tag check        Drops a header or a batch that has no partner, with the notice
+                        queues and the engine's drop beat.
+M4     expander         Takes popcount(aln_mask) IDs from the run pointer, which advances
+                        over at most four runs in one cycle.
+M5     rebuild          Primitive ID = base + offset + position.
+M6     align            Places the IDs in the mask's lanes, lowest lane first.
+=====  ===============  =======================================================================
+
+Every closed batch is announced to the merge by a notice with its tag and run
+count. A request for a notified batch has a known response time, so the
+merge issues the next batch's request to arrive just after the current
+batch's last runs, and exactly one engine writes the buffers in any cycle.
+A request for an open batch has an unknown length. It is issued only while
+no other engine has a request outstanding, and the next request to another
+engine waits for its end beat.
+
+The prefetch buffer word holds the whole run entry, so the expander's
+sideband sits in flops beside the buffers: a length code (1, 2, 3, or 4 and
+more) and a first-run flag for each of the 256 slots, and a queue of 16
+batch bases. The pointer advance is a four-way priority choice on the length
+codes, which keeps the design's critical loop to one cycle.
+
+3.3 Top
+-------
+
+The top's units are the AHB-Lite slave and register file on ``hclk``, the
+configuration crossing (a held set sent by a four-phase handshake), the
+snapshot crossing of every core-side register, the counters and error bits
+in the core domain, the core reset synchronizer, and the south pin
+registers.
+
+4. Clocks, modes and resets
+===========================
+
+Two clocks enter on the north edge. They are asynchronous to each other, as
+the following table shows.
+
+=========  =======  ========  =================================================
+Clock      func     shift     Domain
+=========  =======  ========  =================================================
+core_clk   1.0 ns   10 ns     engines, merge, top datapath
+hclk       2.5 ns   10 ns     AHB-Lite slave and register file
+=========  =======  ========  =================================================
+
+Capture uses the functional clocks with ``scan_en`` low, so it is timed in
+func. Setup uncertainty is 30 ps and hold uncertainty 5 ps in both modes,
+with 5% OCV, at SS and FF. Transition limits are 160 ps on data and 80 ps
+on clock nets.
+
+Registers use synchronous reset, because the kit's scan flops have none.
+``core_rst_n`` passes a two-stage synchronizer at the top and is pipelined to
+the partitions, and ``test_mode`` bypasses the synchronizer for scan.
+``ahb_resetn`` is released on an ``hclk`` edge, as AHB-Lite requires, so it
+is used directly as the ``hclk`` domain's synchronous reset and timed as an
+AHB input. Every clock gate's enable includes its domain's reset, so gated
+registers take their reset value. The effect of each reset alone is given in
+section 5 of the interface document.
+
+5. Latency budget
+=================
+
+The latency from a batch header to its first IDs is budgeted below for the
+worst ordinary case, in which the header and the batch's first beat reach
+the pins together and the batch opens with a long run. The requirement
+counts from the header entering the merge, which is cycle 2. The table is
+the plan's budget. The figure measured by the testbench's latency run is
+given in the README.
+
+=======  ======================================  ====================================
+Cycle    Header and IDs                          First beat
+=======  ======================================  ====================================
+1        south pin register                      south pin register
+2        merge input register                    engine input register
+3        order queue bypass                      capture FIFO
+4        request register                        fold
+5        engine input register                   run build, first run closed
+6        run reader waits for the run            run write
+7        run table read
+8        engine output register
+9        merge input register, buffer write
+10-13    expander, rebuild, align, output
+14       south pin register, raster pins
+=======  ======================================  ====================================
+
+That is 12 cycles from the merge input, which leaves 8 cycles for retiming
+stages that the floorplan may need.
+
+6. Throughput
+=============
+
+Each engine takes four primitives a cycle. The capture FIFO keeps
+``cap_ready`` high while the run table has room, and the run table takes
+four runs a cycle. Runs of any length, one included, give four IDs a cycle
+at the raster, since the four buffers are read in parallel. The merge
+advances at most one batch a cycle, so batches of four or more primitives
+sustain four IDs a cycle. Closed-batch notices let the merge issue a request
+each cycle, so short closed batches sustain that rate too.
+
+7. Sizing
+=========
+
+The descriptor count per engine (``sbt_pkg::DESCRIPTORS``) moves the size
+most. It is allowed between 24 and 36, and the in-flight limit follows it.
+It is set in the package, since a hardened block is instantiated without
+parameter overrides.
+
+8. Scan and clock gating
+========================
+
+Every flop is scan-replaced after floorplanning and stitched by location
+after a first global placement: four chains in each partition and four at
+the top (three on ``core_clk``, one on ``hclk``), 24 in all. The kit's scan
+flop has only an inverted output, so chains invert. No chain ends on a
+synchronizer's first stage. Clock gates are ICGx1_ASAP7_75t_R behind a
+wrapper, with ``scan_en`` on the test enable, on descriptor entries, wide
+pipeline registers and the register file. Shift is timed at 100 MHz with
+5 ns port budgets.
+
+9. Verification
+===============
+
+The Python reference model (model/sbt_model.py) follows sections 2 and 3
+and the interface document. The self-checking top-level testbench is
+written from the specification. Its twelve runs are listed in the following
+table.
+
+================  ========================================================================
+Run               Purpose
+================  ========================================================================
+workload          Sustained mixed workload, capture_rate and raster_rate
+runs_of_one       One engine streaming runs of one primitive
+stalled_raster    One-beat batches of runs of one against a stalled raster
+random_stalls     Random masks and valid gaps on every interface
+short_batches     Closed batches of 16 and of 4 primitives at the full raster rate
+long_grant        A 400-run batch against a stalled raster
+tag_mismatch      A batch without a header and a header without a batch
+window_error      Primitive IDs outside the batch window
+core_reset        Core reset alone in mid-traffic, first access after it
+ahb_reset         AHB reset alone in mid-traffic, also during a configuration transfer
+latency           Uncontended latency of a batch's first IDs, open-run flush
+order_fill        Order queue filled with headers far ahead of their batches
+================  ========================================================================
+
+The figures and their goals are listed in the following table.
+
+=================  ==========================================================  ========
+Figure             Meaning                                                     Goal
+=================  ==========================================================  ========
+capture_rate       Lanes accepted per cycle per engine over a back-to-back     >= 3.95
+                   burst of full beats into empty tables
+raster_rate        IDs delivered per cycle over the workload's steady window   >= 3.95
+first_id_latency   Largest cycles from a header at the merge input to its      <= 20
+                   first IDs, latency run only
+=================  ==========================================================  ========

@@ -1,0 +1,56 @@
+// ============================================================================
+// sbt_top_capture_port.sv : capture pin registers for one engine
+// ============================================================================
+module sbt_top_capture_port
+  import sbt_pkg::*;
+(
+  input  logic                      core_clk,
+  input  logic                      port_enable,
+
+  // Pins
+  input  logic                      pin_valid,
+  output logic                      pin_ready,
+  input  logic [LANES-1:0]          pin_mask,
+  input  logic [TAG_W-1:0]          pin_tag,
+  input  logic                      pin_last,
+  input  logic [LANES*DRAW_W-1:0]   pin_draw,
+  input  logic [LANES*INST_W-1:0]   pin_inst,
+  input  logic [LANES*PRIM_W-1:0]   pin_prim,
+
+  // Engine partition
+  output logic                      cap_valid,
+  input  logic                      cap_ready,
+  output logic [LANES-1:0]          cap_mask,
+  output logic [TAG_W-1:0]          cap_tag,
+  output logic                      cap_last,
+  output logic [LANES*DRAW_W-1:0]   cap_draw,
+  output logic [LANES*INST_W-1:0]   cap_inst,
+  output logic [LANES*PRIM_W-1:0]   cap_prim
+);
+
+  logic transfer;
+
+  assign transfer = pin_valid & pin_ready;
+
+  // Ready from the partition
+  always_ff @(posedge core_clk) begin
+    pin_ready <= port_enable & cap_ready;
+  end
+
+  // Beat registers
+  always_ff @(posedge core_clk) begin
+    cap_valid <= transfer;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (transfer) begin
+      cap_mask <= pin_mask;
+      cap_tag  <= pin_tag;
+      cap_last <= pin_last;
+      cap_draw <= pin_draw;
+      cap_inst <= pin_inst;
+      cap_prim <= pin_prim;
+    end
+  end
+
+endmodule
