@@ -308,7 +308,8 @@ Partition ports use the top's prefixes without the engine index. Every port
 of a partition is registered next to its pin, inside the partition. While
 ``rst_n`` is low, a partition drives its ready outputs, ``ras_valid``,
 ``run_valid``, ``run_done_valid``, ``req_valid``, ``req_credit`` and its
-``sts_*`` outputs low.
+``sts_*`` outputs low. A partition registers ``rst_n`` at its pin, so its
+outputs reach their reset values one cycle after ``rst_n`` falls.
 
 6.1 Engine partition
 --------------------
@@ -418,7 +419,7 @@ four cycles after it lowers the matching ready.
 ------------
 
 The merge asks an engine for runs with a request: a tag and a grant of 1 to
-32 runs. Requests carry no ready. The merge keeps at most four requests
+32 runs. A grant of 0 is not allowed. Requests carry no ready. The merge keeps at most four requests
 outstanding per engine, counting a request from its issue until its end
 beat (``run_end``) reaches the merge. The engine serves its requests in
 order.
@@ -451,7 +452,9 @@ for the run length rules.
 
 When a batch has closed and all its runs are written, the engine sends a
 notice (``run_done_*``) with its tag and run count, in batch order. The
-merge holds up to eight notices per engine. The engine starts with eight
+merge holds up to eight notices per engine. A batch that is dropped also
+gets a notice, in batch order, and its descriptor is reused only after its
+notice has been sent. The engine starts with eight
 credits after reset, spends one on each notice, and gets one back with each
 ``req_credit`` pulse.
 
