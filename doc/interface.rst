@@ -59,6 +59,11 @@ cap{e}_inst         in     64     Instance ID, lane n in bits [16n+15:16n]
 cap{e}_prim         in     128    Primitive ID, lane n in bits [32n+31:32n]
 ==================  =====  =====  ===============================================
 
+The south pins follow the pin order table (flow/pin_order.csv) from west
+to east. Byte ``k`` of a capture bus is byte ``k div 4`` of lane
+``k mod 4``, and byte ``k`` of cap0, cap1, cap2 and cap3 stand side by side,
+so every lane spans the whole edge.
+
 2.3 Order, alignment and raster
 -------------------------------
 

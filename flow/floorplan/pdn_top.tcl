@@ -1,0 +1,57 @@
+# =============================================================================
+# pdn_top.tcl : top grid, M7 straps over the partitions, M8 and M9 mesh
+# =============================================================================
+source $::env(FLOORPLAN_SETTINGS)
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  set key [string tolower $layer]
+  add_pdn_stripe -grid core -layer $layer -width $::floorplan_grid(${key}_width) \
+    -spacing $::floorplan_grid(${key}_spacing) -pitch $::floorplan_grid(${key}_pitch) \
+    -offset $::floorplan_grid(${key}_offset)
+}
+
+# Default via arrays above M6 break the cut spacing rules, hence the pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::floorplan_grid(m6_m7_cut_pitch)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::floorplan_grid(m8_m9_cut_pitch)
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+# Their supply pins are the M6 straps, reached from the M7 straps above them.
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match sbt_* $master] && $master ni $partitions } {
+    lappend partitions $master
+  }
+}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
+  -orient {R0 MY} -halo {0 0 0 0}
+
+add_pdn_stripe -grid partitions -layer M7 -width $::floorplan_grid(m7_width) \
+  -spacing $::floorplan_grid(m7_spacing) -pitch $::floorplan_grid(m7_pitch) \
+  -offset $::floorplan_grid(m7_offset)
+
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::floorplan_grid(m6_m7_cut_pitch)
+add_pdn_connect -grid partitions -layers {M7 M8}
