@@ -159,7 +159,8 @@ carry IDs from several batches.
 --------------------------------
 
 Tags are compared in each engine's sequence: tag ``a`` is newer than tag
-``b`` when ``(a - b) mod 256`` lies between 1 and 127. When the next header
+``b`` when ``(a - b) mod 256`` lies between 1 and 127. At a distance of
+exactly 128 the header counts as the older, and it is dropped. When the next header
 names engine ``e`` with tag ``t``, and the oldest batch not yet delivered in
 engine ``e`` has tag ``o``, the outcome is as follows.
 
@@ -299,6 +300,10 @@ The core reset passes the synchronizer and one pipeline register, so
 ``cap{e}_ready``, ``ord_ready`` and ``aln_ready`` are low from the fourth
 ``core_clk`` edge after ``core_rst_n`` falls, and rise no earlier than six
 ``core_clk`` cycles after it rises.
+
+The pipelined ``rst_n`` reaches the engines and the merge in the same
+cycle. It clears every request, run beat, notice and credit in flight, and
+the engines restart with eight notice credits.
 
 In the first cycle after ``ahb_resetn`` is released, the slave accepts a
 transfer: a write to an hclk-side register takes effect and a read returns
@@ -459,15 +464,20 @@ When a batch has closed and all its runs are written, the engine sends a
 notice (``run_done_*``) with its tag and run count, in batch order. The
 merge holds up to eight notices per engine. A batch that is dropped also
 gets a notice, in batch order, and its descriptor is reused only after its
-notice has been sent. The engine starts with eight
+notice has been sent. The merge discards a notice whose tag is not newer
+than the last tag that it asked that engine for, since that batch is
+already being served by requests of unknown timing. Every notice that the
+merge pops or discards returns a credit, and the merge sends at most one
+``req_credit`` pulse a cycle per engine, counting the credits it owes. The engine starts with eight
 credits after reset, spends one on each notice, and gets one back with each
 ``req_credit`` pulse.
 
 7.4 Response timing
 -------------------
 
-A request for a batch that has a notice, that is the engine's oldest, and
-that needs no drop, is served without a gap. If ``req_valid`` is high at the
+A header has known timing when the oldest notice held for its engine
+carries its tag and no older notice had to be discarded for it. A request
+for such a batch is served without a gap. If ``req_valid`` is high at the
 engine's port in cycle ``n``, and the engine's earlier requests end by cycle
 ``n + 3``, its first beat is at the engine's port in cycle ``n + 4``.
 Otherwise its first beat follows the earlier request's end beat in the next
@@ -476,7 +486,8 @@ to let one engine write the prefetch buffers at a time, so the request for
 the next batch is issued before the current batch's runs have arrived.
 A request whose timing is not known in advance (an open batch, a drop, or a
 batch without a notice) is issued only when no other engine has a request
-outstanding, and the next request to another engine waits for its end beat.
+outstanding. The next request to another engine waits for its end beat and
+for the end beats of every request issued behind it to the same engine.
 
 8. Meeting requests
 ===================
