@@ -211,6 +211,23 @@ most. It is allowed between 24 and 36, and the in-flight limit follows it.
 It is set in the package, since a hardened block is instantiated without
 parameter overrides.
 
+The engine was synthesized at the slow corner and the real clock for three
+values, with the results in the following table (cells without the four
+run-table macros).
+
+===========  ======  ======  ===========
+DESCRIPTORS  Cells   Flops   Clock gates
+===========  ======  ======  ===========
+24           17,427  7,211   94
+32           18,481  7,749   118
+36           19,097  8,030   130
+===========  ======  ======  ===========
+
+Every value lies below the plan's estimate of 24,000 cells, so DESCRIPTORS
+is set to 36, the value that comes nearest. The in-flight limit is then 36
+batches per engine and 144 in all, which the order queue's 256 headers
+cover.
+
 8. Scan and clock gating
 ========================
 

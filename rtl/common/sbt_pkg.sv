@@ -4,7 +4,7 @@
 package sbt_pkg;
 
   // Sizing
-  localparam int DESCRIPTORS     = 32;   // batch descriptors per engine, also the in-flight limit
+  localparam int DESCRIPTORS     = 36;   // batch descriptors per engine, also the in-flight limit
   localparam int LANES           = 4;
   localparam int ENGINES         = 4;
 
