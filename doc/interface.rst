@@ -429,7 +429,7 @@ four cycles after it lowers the matching ready.
 ------------
 
 The merge asks an engine for runs with a request: a tag and a grant of 1 to
-32 runs. A grant of 0 is not allowed. Requests carry no ready. The merge keeps at most four requests
+32 runs. A grant of 0 is not allowed. Requests carry no ready. The merge keeps at most eight requests
 outstanding per engine, counting a request from its issue until its end
 beat (``run_end``) reaches the merge. The engine serves its requests in
 order.
@@ -481,7 +481,8 @@ for such a batch is served without a gap. If ``req_valid`` is high at the
 engine's port in cycle ``n``, and the engine's earlier requests end by cycle
 ``n + 3``, its first beat is at the engine's port in cycle ``n + 4``.
 Otherwise its first beat follows the earlier request's end beat in the next
-cycle, and its further beats follow one a cycle. The merge uses this timing
+cycle, and its further beats follow one a cycle. Every beat of such a
+request carries four runs, except the last. The merge uses this timing
 to let one engine write the prefetch buffers at a time, so the request for
 the next batch is issued before the current batch's runs have arrived.
 A request whose timing is not known in advance (an open batch, a drop, or a

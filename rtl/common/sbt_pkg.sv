@@ -29,7 +29,7 @@ package sbt_pkg;
   // Runs and requests
   localparam int MAX_RUN_LENGTH  = 16;   // a run closes at 16 primitives
   localparam int MAX_GRANT       = 32;   // runs per request
-  localparam int MAX_REQUESTS    = 4;    // outstanding requests per engine
+  localparam int MAX_REQUESTS    = 8;    // outstanding requests per engine
   localparam int DONE_CREDITS    = 8;    // closed-batch notices per engine in the merge
   localparam int ENGINE_RESPONSE_CYCLES = 4;  // req_valid at the engine port to the first run beat at its port
 

@@ -1,0 +1,397 @@
+// ============================================================================
+// sbt_merge_prefetch.sv : header walk, tag check and run requests
+// ============================================================================
+module sbt_merge_prefetch
+  import sbt_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            rst_n,
+
+  input  logic                            header_valid,
+  input  logic [1:0]                      header_engine,
+  input  logic [TAG_W-1:0]                header_tag,
+  output logic                            header_pop,
+
+  input  logic [ENGINES-1:0]              notice_valid,
+  input  logic [ENGINES*TAG_W-1:0]        notice_tag,
+  input  logic [ENGINES*RUN_COUNT_W-1:0]  notice_count,
+  output logic [ENGINES-1:0]              notice_pop,
+
+  input  logic                            beat_valid,
+  input  logic [1:0]                      beat_engine,
+  input  logic [2:0]                      beat_count,
+  input  logic                            beat_last,
+  input  logic                            beat_end,
+  input  logic                            beat_drop,
+
+  input  logic [2:0]                      runs_freed,
+  input  logic [2:0]                      batches_freed,
+
+  output logic [ENGINES-1:0]              req_valid,
+  output logic [ENGINES*TAG_W-1:0]        req_tag,
+  output logic [ENGINES*GRANT_W-1:0]      req_grant,
+  output logic                            sts_header_drop
+);
+
+  // Cycles from the request decision to the first beat in the run input
+  // register: the request register, then the engine's fixed response time.
+  localparam int LANDING_DELAY = ENGINE_RESPONSE_CYCLES + 1;
+  localparam int SPACE_W       = 9;
+  localparam int SLOT_W        = 6;
+  localparam int REQUEST_W     = $clog2(MAX_REQUESTS + 2);
+  localparam int POINTER_W     = $clog2(MAX_REQUESTS);
+
+  function automatic logic newer(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
+    logic [TAG_W-1:0] difference;
+    difference = a - b;
+    newer = (difference != '0) && !difference[TAG_W-1];
+  endfunction
+
+  // ==========================================================================
+  // Tag check (stage A)
+  // ==========================================================================
+
+  logic [TAG_W-1:0]   delivered_tag [ENGINES];
+  logic [ENGINES-1:0] delivered_valid;
+  logic [ENGINES-1:0] stale;
+  logic [ENGINES-1:0] skipped;
+
+  // A notice for a batch that was already requested open, or dropped by its
+  // engine behind a later header, carries no news. It is popped on its own.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_stale
+    assign stale[e] = notice_valid[e] && delivered_valid[e]
+                      && !newer(notice_tag[e*TAG_W +: TAG_W], delivered_tag[e]);
+  end
+
+  logic                   head_notice_valid;
+  logic [TAG_W-1:0]       head_notice_tag;
+  logic [RUN_COUNT_W-1:0] head_notice_count;
+  logic [TAG_W-1:0]       tag_difference;
+  logic                   notice_equal;
+  logic                   notice_older;
+  logic                   notice_newer;
+
+  assign head_notice_valid = notice_valid[header_engine];
+  assign head_notice_tag   = notice_tag[header_engine*TAG_W +: TAG_W];
+  assign head_notice_count = notice_count[header_engine*RUN_COUNT_W +: RUN_COUNT_W];
+  assign tag_difference    = header_tag - head_notice_tag;
+  assign notice_equal      = head_notice_valid && (tag_difference == '0);
+  assign notice_older      = head_notice_valid && (tag_difference != '0) && !tag_difference[TAG_W-1];
+  assign notice_newer      = head_notice_valid && tag_difference[TAG_W-1];
+
+  logic batch_accept;
+  logic check_go;
+  logic start_batch;
+  logic drop_header;
+  logic skip_notice;
+
+  assign check_go    = header_valid && !stale[header_engine];
+  assign start_batch = check_go && batch_accept && (!head_notice_valid || notice_equal);
+  assign skip_notice = check_go && notice_older;
+  assign drop_header = check_go && notice_newer && !(beat_valid && beat_drop);
+  assign header_pop  = start_batch || drop_header;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_notice_pop
+    assign notice_pop[e] = stale[e]
+                           || ((start_batch && notice_equal || skip_notice) && header_engine == 2'(e));
+  end
+
+  // A skipped notice leaves a batch that the engine drops before it serves
+  // the next batch started on it, so that batch's timing is unknown.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      delivered_valid <= '0;
+      skipped         <= '0;
+    end else begin
+      if (start_batch) begin
+        delivered_valid[header_engine] <= 1'b1;
+        skipped[header_engine]         <= 1'b0;
+      end
+      if (skip_notice) begin
+        skipped[header_engine] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start_batch) begin
+      delivered_tag[header_engine] <= header_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Batch register (stage B)
+  // ==========================================================================
+
+  logic                   batch_active;
+  logic [1:0]             batch_engine;
+  logic [TAG_W-1:0]       batch_tag;
+  logic                   batch_open;
+  logic                   batch_timed;
+  logic                   batch_first;
+  logic                   batch_waiting;
+  logic [RUN_COUNT_W-1:0] batch_remaining;
+  logic [SLOT_W-1:0]      batch_want;
+  logic [REQUEST_W-1:0]   batch_wait_ends;
+
+  // Outstanding requests per engine, and how many of them have unknown timing
+  logic [REQUEST_W-1:0]   outstanding [ENGINES];
+  logic [REQUEST_W-1:0]   untimed     [ENGINES];
+  logic [SLOT_W-1:0]      reserved;
+  logic [1:0]             last_engine;
+  logic [SPACE_W-1:0]     space;
+  logic [SPACE_W-1:0]     space_kept;
+  logic [SPACE_W-1:0]     space_granted;
+  logic [SLOT_W-1:0]      space_returned;
+  logic [2:0]             bases_returned;
+  logic [4:0]             base_space;
+
+  function automatic logic [SLOT_W-1:0] grant_for(input logic [RUN_COUNT_W-1:0] runs);
+    grant_for = (runs > RUN_COUNT_W'(MAX_GRANT)) ? SLOT_W'(MAX_GRANT) : SLOT_W'(runs);
+  endfunction
+
+  // A request stops counting in the cycle its end beat is in the run input
+  // register, one cycle before the counters show it.
+  logic [REQUEST_W-1:0]   current      [ENGINES];
+  logic [REQUEST_W-1:0]   current_open [ENGINES];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_current
+    logic ending;
+    assign ending          = beat_valid && beat_end && beat_engine == 2'(e);
+    assign current[e]      = outstanding[e] - REQUEST_W'(ending);
+    assign current_open[e] = untimed[e] - REQUEST_W'(ending && outstanding[e] == untimed[e]);
+  end
+
+  // Issue conditions
+  logic                   engine_free;
+  logic                   timed;
+  logic                   others_idle;
+  logic                   others_timed;
+  logic                   slot_free;
+  logic                   issue;
+  logic                   batch_done;
+  logic [RUN_COUNT_W-1:0] left_after;
+
+  assign engine_free = current[batch_engine] != REQUEST_W'(MAX_REQUESTS);
+  assign timed       = batch_timed && (current_open[batch_engine] == '0);
+
+  always_comb begin
+    others_idle  = 1'b1;
+    others_timed = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (2'(e) != batch_engine) begin
+        others_idle  = others_idle && (current[e] == '0);
+        others_timed = others_timed && (current_open[e] == '0);
+      end
+    end
+  end
+
+  // A timed request lands after every beat already booked, either because
+  // those end in time or because they belong to the same engine, which
+  // serves its requests in order. Any other request needs the landing alone.
+  assign slot_free = timed ? (others_timed && (reserved <= SLOT_W'(LANDING_DELAY) || last_engine == batch_engine))
+                           : others_idle;
+
+  assign space_kept    = space + SPACE_W'(space_returned);
+  assign space_granted = space_kept - SPACE_W'(batch_want);
+
+  assign issue = batch_active && !batch_waiting && engine_free && slot_free
+                 && (space >= SPACE_W'(batch_want))
+                 && (!batch_first || base_space != 5'd0);
+
+  // A grant is either MAX_GRANT or all that is left of the batch
+  logic              more_left;
+  logic [SLOT_W-1:0] next_want;
+
+  assign more_left  = batch_remaining > RUN_COUNT_W'(MAX_GRANT);
+  assign left_after = batch_remaining - RUN_COUNT_W'(MAX_GRANT);
+  assign next_want  = grant_for(left_after);
+  assign batch_done = issue && !batch_open && !more_left;
+
+  // The end beat of an open batch's request decides whether to continue
+  logic own_end;
+
+  assign own_end = batch_waiting && beat_valid && beat_end
+                   && (beat_engine == batch_engine) && (batch_wait_ends == REQUEST_W'(1));
+
+  assign batch_accept = !batch_active || batch_done || (own_end && (beat_last || beat_drop));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      batch_active  <= 1'b0;
+      batch_waiting <= 1'b0;
+    end else if (start_batch) begin
+      batch_active  <= 1'b1;
+      batch_waiting <= 1'b0;
+    end else if (batch_done || (own_end && (beat_last || beat_drop))) begin
+      batch_active  <= 1'b0;
+      batch_waiting <= 1'b0;
+    end else if (issue && batch_open) begin
+      batch_waiting <= 1'b1;
+    end else if (own_end) begin
+      batch_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start_batch) begin
+      batch_engine    <= header_engine;
+      batch_tag       <= header_tag;
+      batch_open      <= !head_notice_valid;
+      batch_timed     <= notice_equal && !skipped[header_engine];
+      batch_first     <= 1'b1;
+      batch_remaining <= head_notice_count;
+      batch_want      <= head_notice_valid ? grant_for(head_notice_count) : SLOT_W'(MAX_GRANT);
+    end else if (issue) begin
+      batch_first <= 1'b0;
+      if (!batch_open) begin
+        batch_remaining <= left_after;
+        batch_want      <= next_want;
+      end
+    end
+  end
+
+  // End beats still to come from the engine before the open request's own
+  always_ff @(posedge core_clk) begin
+    if (issue && batch_open) begin
+      batch_wait_ends <= current[batch_engine] + REQUEST_W'(1);
+    end else if (beat_valid && beat_end && beat_engine == batch_engine && batch_wait_ends != '0) begin
+      batch_wait_ends <= batch_wait_ends - REQUEST_W'(1);
+    end
+  end
+
+  // ==========================================================================
+  // Request registers
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        req_valid[e] <= issue && (batch_engine == 2'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      req_tag[batch_engine*TAG_W +: TAG_W]       <= batch_tag;
+      req_grant[batch_engine*GRANT_W +: GRANT_W] <= GRANT_W'(batch_want);
+    end
+  end
+
+  // ==========================================================================
+  // Outstanding requests
+  // ==========================================================================
+
+  // Grants of each engine's outstanding requests, oldest first
+  logic [SLOT_W-1:0] grant_queue [ENGINES][MAX_REQUESTS];
+  logic [POINTER_W-1:0] grant_read  [ENGINES];
+  logic [POINTER_W-1:0] grant_write [ENGINES];
+  logic [SLOT_W-1:0] received;
+  logic [SLOT_W-1:0] beat_total;
+  logic [SLOT_W-1:0] unused_grant;
+  logic              end_beat;
+
+  assign end_beat     = beat_valid && beat_end;
+  assign beat_total   = received + SLOT_W'(beat_count);
+  assign unused_grant = end_beat ? grant_queue[beat_engine][grant_read[beat_engine]] - beat_total : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      received <= '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        outstanding[e] <= '0;
+        untimed[e]     <= '0;
+        grant_read[e]  <= '0;
+        grant_write[e] <= '0;
+      end
+    end else begin
+      if (beat_valid) begin
+        received <= beat_end ? '0 : beat_total;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        // Timed requests precede untimed ones, so the oldest is untimed only
+        // when all of them are
+        logic issued;
+        logic ended;
+        issued = issue && batch_engine == 2'(e);
+        ended  = end_beat && beat_engine == 2'(e);
+        outstanding[e] <= outstanding[e] + REQUEST_W'(issued) - REQUEST_W'(ended);
+        untimed[e]     <= untimed[e] + REQUEST_W'(issued && !timed)
+                          - REQUEST_W'(ended && outstanding[e] == untimed[e]);
+        if (issued) begin
+          grant_write[e] <= grant_write[e] + POINTER_W'(1);
+        end
+        if (ended) begin
+          grant_read[e] <= grant_read[e] + POINTER_W'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      grant_queue[batch_engine][grant_write[batch_engine]] <= batch_want;
+    end
+  end
+
+  // ==========================================================================
+  // Landing reservation
+  // ==========================================================================
+
+  logic [SLOT_W-1:0] booked_from;
+  logic [SLOT_W-1:0] beats;
+
+  assign booked_from = (reserved > SLOT_W'(LANDING_DELAY)) ? reserved : SLOT_W'(LANDING_DELAY);
+  assign beats       = (batch_want + SLOT_W'(3)) >> 2;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reserved    <= '0;
+      last_engine <= '0;
+    end else if (issue && timed) begin
+      reserved    <= booked_from + beats - SLOT_W'(1);
+      last_engine <= batch_engine;
+    end else if (reserved != '0) begin
+      reserved <= reserved - SLOT_W'(1);
+    end
+  end
+
+  // ==========================================================================
+  // Buffer and base queue space
+  // ==========================================================================
+
+  // Returned space is registered before it is counted, which only delays it
+  logic [SLOT_W-1:0] grant_returned;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      grant_returned <= '0;
+      space_returned <= '0;
+      bases_returned <= '0;
+      space          <= SPACE_W'(PREFETCH_RUNS);
+      base_space     <= 5'(BASE_QUEUE);
+    end else begin
+      grant_returned <= unused_grant;
+      space_returned <= grant_returned + SLOT_W'(runs_freed);
+      bases_returned <= batches_freed + 3'(beat_valid && beat_drop);
+      space          <= issue ? space_granted : space_kept;
+      base_space     <= base_space + 5'(bases_returned) - 5'(issue && batch_first);
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      sts_header_drop <= 1'b0;
+    end else begin
+      sts_header_drop <= drop_header || (beat_valid && beat_drop);
+    end
+  end
+
+endmodule
