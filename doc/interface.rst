@@ -40,6 +40,10 @@ scan_in         in     24     Scan chain inputs
 scan_out        out    24     Scan chain outputs
 ==============  =====  =====  ===================================================
 
+Scan chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15
+belong to the engines (engine ``e`` on ``4e`` to ``4e+3``), 16 to 19 to the
+merge, 20 to 22 to the top on ``core_clk``, and 23 to the top on ``hclk``.
+
 2.2 Capture inputs
 ------------------
 

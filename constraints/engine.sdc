@@ -1,0 +1,68 @@
+# ============================================================================
+# engine.sdc : engine partition constraints common to both modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock quality and limits
+# ----------------------------------------------------------------------------
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  5  [all_clocks]
+
+set_max_transition 160 [current_design]
+set_max_transition 80  -clock_path [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The run tables have a typical view only, so they take twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the port registers
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+
+# Capture, from the top's south pin registers
+set capture_inputs [get_ports {cap_valid cap_last cap_mask* cap_tag* cap_draw* cap_inst* cap_prim*}]
+set_input_delay  {*}$core_edge -max $top_delay $capture_inputs
+set_input_delay  {*}$core_edge -min 0          $capture_inputs
+set_output_delay {*}$core_edge -max $top_delay [get_ports cap_ready]
+set_output_delay {*}$core_edge -min 0          [get_ports cap_ready]
+
+# Reset, configuration and status, to and from top registers
+set top_inputs [get_ports {rst_n cfg_limit*}]
+set_input_delay  {*}$core_edge -max $top_delay $top_inputs
+set_input_delay  {*}$core_edge -min 0          $top_inputs
+set_output_delay {*}$core_edge -max $top_delay [get_ports sts_*]
+set_output_delay {*}$core_edge -min 0          [get_ports sts_*]
+
+# Requests, straight from the merge partition's registers
+set request_inputs [get_ports req_*]
+set_input_delay  {*}$core_edge -max $link_in_delay $request_inputs
+set_input_delay  {*}$core_edge -min 0              $request_inputs
+
+# Runs and notices, straight to the merge partition's registers
+set run_outputs [get_ports run_*]
+set_output_delay {*}$core_edge -max $link_out_delay $run_outputs
+set_output_delay {*}$core_edge -min 0               $run_outputs
+
+# Scan chains
+set_input_delay  {*}$core_edge -max $scan_delay [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min 0           [get_ports scan_in*]
+set_output_delay {*}$core_edge -max $scan_delay [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0           [get_ports scan_out*]

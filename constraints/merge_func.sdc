@@ -1,0 +1,22 @@
+# ============================================================================
+# merge_func.sdc : merge partition, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+
+# Scan is off in functional mode, so the scan enable and the reset bypass are held low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port budgets, time outside the partition
+# ----------------------------------------------------------------------------
+set top_delay      650
+set link_in_delay  840
+set link_out_delay 780
+set scan_delay     650
+
+source [file join [file dirname [info script]] merge.sdc]

@@ -1,0 +1,279 @@
+.. ===========================================================================
+.. constraints.rst : clocks, port budgets and exceptions by level
+.. ===========================================================================
+
+=====================================
+Partington-SBT timing constraints
+=====================================
+
+1. Clocks and modes
+===================
+
+The tracker is timed in two modes at every level. The functional mode
+(``func``) is the main mode and is used by the flow. The scan shift mode
+(``shift``) is used only at sign-off. Each level has one file per mode in
+``constraints/``, and both mode files of a level source a shared file, as
+the following table shows.
+
+=======  ================  =================  ================
+Level    func              shift              Shared
+=======  ================  =================  ================
+top      top_func.sdc      top_shift.sdc      top.sdc
+engine   engine_func.sdc   engine_shift.sdc   engine.sdc
+merge    merge_func.sdc    merge_shift.sdc    merge.sdc
+=======  ================  =================  ================
+
+The clocks are listed in the following table. The two clocks are
+asynchronous to each other in both modes. The partitions have
+``core_clk`` only.
+
+=========  =======  ========  ==================================================
+Clock      func     shift     Domain
+=========  =======  ========  ==================================================
+core_clk   1000 ps  10000 ps  engines, merge, top datapath, core side of crossings
+hclk       2500 ps  10000 ps  AHB-Lite slave, register file, hclk side of crossings
+=========  =======  ========  ==================================================
+
+The mode is set by case analysis on two ports, as the following table
+shows. Both ports are held at every level.
+
+==========  ====  =====  ========================================================
+Port        func  shift  Effect
+==========  ====  =====  ========================================================
+scan_en     0     1      Selects the scan input of every flop and clock gate
+test_mode   0     1      Bypasses the core reset synchronizer
+==========  ====  =====  ========================================================
+
+2. Timing environment
+=====================
+
+The same environment applies to every level and mode. It is listed in the
+following table. Units are those of the kit (ps and fF).
+
+==============================  ===================================================
+Item                            Value
+==============================  ===================================================
+Setup uncertainty               30 ps
+Hold uncertainty                5 ps
+Maximum transition, data        160 ps
+Maximum transition, clock       80 ps (``-clock_path``)
+Derate, cells and nets          0.95 early, 1.05 late
+Derate, register-file macros    0.90 early, 1.10 late (cell delay)
+Input driver                    BUFx2_ASAP7_75t_R on every input, clocks included
+Output load                     5 fF on every output
+Minimum port delay              0 on every port
+==============================  ===================================================
+
+The register files (fakeregfile_128x64 and fakeregfile_64x64) have a
+typical view only, so their cell delays take twice the derate of the
+standard cells. The derate is set in the partition files, because the top
+sees the register files only inside the partition views.
+
+Port delays count from the mean clock arrival at the registers. Before the
+clock tree is built, the delays are given against the ideal clock. Once
+``::clock_tree_built`` is set, each port delay takes as its reference pin
+the register whose clock arrival is nearest the mean at every corner. The
+flow must source the mode file again after clock tree synthesis with that
+variable set. The file can be sourced only once with the variable set,
+because a delay with a reference pin cannot be replaced in the timer.
+
+3. Top-level port budgets
+=========================
+
+The top-level budgets are the requirement's and are not derived here. They
+are listed in the following table, as the delay outside the tracker. The
+minimum delay is 0 on every port.
+
+================  ===================================================  ========  ========  ========
+Group             Ports                                                Clock     Input     Output
+================  ===================================================  ========  ========  ========
+Capture           cap{e}_valid, _mask, _tag, _last, _draw, _inst,      core_clk  450 ps    550 ps
+                  _prim, cap{e}_ready
+Order             ord_valid, ord_engine, ord_tag, ord_ready            core_clk  400 ps    550 ps
+Alignment         aln_valid, aln_mask, aln_ready                       core_clk  500 ps    550 ps
+Raster            ras_valid, ras_mask, ras_draw, ras_inst, ras_prim    core_clk            550 ps
+AHB-Lite          ahb_resetn and every ahb_* port                      hclk      1100 ps   1100 ps
+Scan, func        scan_in[22:0], scan_out[22:0]                        core_clk  400 ps    550 ps
+Scan, func        scan_in[23], scan_out[23]                            hclk      400 ps    550 ps
+Every port,       all of the above, and core_rst_n                     as above  5000 ps   5000 ps
+shift
+================  ===================================================  ========  ========  ========
+
+``ahb_resetn`` is released on an ``hclk`` edge and is used as a synchronous
+reset, so it is timed as an AHB input and is not a crossing. ``core_rst_n``
+is asynchronous in func (section 5) and is timed as a synchronous input in
+shift, where ``test_mode`` takes it past the synchronizer.
+
+4. Partition port budgets
+=========================
+
+4.1 Derivation
+--------------
+
+Every partition port is registered next to its pin, inside the partition.
+A path that crosses a partition boundary therefore has exactly one part
+inside each partition it touches and one part in the top. In func, such a
+path has the period less the setup uncertainty, 1000 - 30 = 970 ps. The top
+keeps at least 650 ps of it for its clock-to-output, its channel wiring and
+its repeaters.
+
+A port wired to a top register (capture, order, alignment, raster, reset,
+configuration and status) leaves the partition 970 - 650 = 320 ps. Its port
+delay is 650 ps both ways.
+
+The run, notice and request buses go from a register in one partition to a
+register in the other, with no register in the top. The two partitions
+share 320 ps. The launching side needs more than the capturing side,
+because it holds the flop's clock-to-output and the port drive. At SS, a
+scan flop and the inverter behind its inverted output take about 130 ps
+into 5 fF, while the capturing side needs an input buffer and about 30 ps of
+setup. The output side therefore keeps 190 ps and the input side 130 ps, so
+the output delay is 970 - 190 = 780 ps and the input delay 970 - 130 = 840
+ps. The top keeps 970 - 190 - 130 = 650 ps.
+
+Shift applies the same rule to 10000 - 30 = 9970 ps, with at least 6500 ps
+for the top. A port wired to a top register gets 6500 ps. The buses between
+partitions keep 1970 ps on the output side and 1470 ps on the input side,
+which gives delays of 8000 ps and 8500 ps and leaves the top 6530 ps.
+
+The scan ports of a partition are wired to top pins without a register.
+They take the top's pin budget plus room for the top's wiring: 650 ps in
+func (against 400 ps and 550 ps at the pins) and 6500 ps in shift (against
+5000 ps at the pins).
+
+4.2 Budgets
+-----------
+
+The resulting partition budgets are listed in the following table, as the
+delay outside the partition. The minimum delay is 0 on every port. The
+sign-off configurations of the partitions hold the same figures, and flat
+timing of the whole tracker must confirm them.
+
+=======  ========================================  ===========  ==========  ===========
+Level    Ports                                     Direction    func        shift
+=======  ========================================  ===========  ==========  ===========
+engine   cap_valid, cap_mask, cap_tag, cap_last,   in           650 ps      6500 ps
+         cap_draw, cap_inst, cap_prim, rst_n,
+         cfg_limit
+engine   cap_ready, sts_*                          out          650 ps      6500 ps
+engine   req_*                                     in           840 ps      8500 ps
+engine   run_* (run_done_* included)               out          780 ps      8000 ps
+merge    ord_valid, ord_engine, ord_tag,           in           650 ps      6500 ps
+         aln_valid, aln_mask, rst_n
+merge    ord_ready, aln_ready, ras_*, sts_*        out          650 ps      6500 ps
+merge    run_* (run_done_* included)               in           840 ps      8500 ps
+merge    req_*                                     out          780 ps      8000 ps
+both     scan_in                                   in           650 ps      6500 ps
+both     scan_out                                  out          650 ps      6500 ps
+=======  ========================================  ===========  ==========  ===========
+
+The budgets split the cycle as the following table shows for func. Each
+row adds up to 970 ps.
+
+=================================  ===============  ========  ===============
+Path                               Launching side   Top       Capturing side
+=================================  ===============  ========  ===============
+Top register to partition          (top)            650 ps    320 ps
+Partition to top register          320 ps           650 ps    (top)
+Engine run bus to merge            190 ps           650 ps    130 ps
+Merge request bus to engine        190 ps           650 ps    130 ps
+=================================  ===============  ========  ===============
+
+5. Exceptions
+=============
+
+Every exception stands in the top files. The partitions have one clock and
+no exception besides case analysis. The exceptions are listed in the
+following table. A bound is a set_max_delay with ``-ignore_clock_latency``.
+
+==================================  =======  ====================================================
+Exception                           Modes    Reason
+==================================  =======  ====================================================
+Bound of 1000 ps, hclk to core_clk  both     The configuration set crosses as a request and
+                                             acknowledge handshake of held registers. One core
+                                             cycle is well inside the synchronizer latency.
+No hold check, hclk to core_clk     both     The held data is stable when it is sampled.
+Bound of 1000 ps, core_clk to hclk  both     Snapshots and acknowledges return the same way.
+No hold check, core_clk to hclk     both     The snapshot is stable when it is copied.
+Bound of 1000 ps from core_rst_n    func     The reset is asserted asynchronously and reaches
+                                             only the two-stage synchronizer.
+No hold check from core_rst_n       func     The synchronizer resolves the release.
+Case analysis on scan_en and        both     They set the mode (section 1).
+test_mode
+==================================  =======  ====================================================
+
+The bound of 1000 ps is the longest that the top's limits allow. No path
+inside one clock is false or multicycle, and no clock group is declared.
+``core_rst_n`` also has an input delay of 0 in func, which only anchors the
+port for the timer, so that the synchronizer's first stage is not reported
+as an unconstrained endpoint.
+
+The crossings are registered with sign-off as listed in the following
+table. The register names are those of the flattened netlist.
+
+=============  ===================================================  =======
+Scheme         Source registers or ports                            Modes
+=============  ===================================================  =======
+reset          core_rst_n                                           func
+other          core_rst_n, driven by the tester through the bypass  shift
+synchroniser   u_config_send.config_request                         both
+synchroniser   u_snapshot_copy.snapshot_request                     both
+synchroniser   u_config_take.config_ack                             both
+synchroniser   u_snapshot_take.snapshot_ack                         both
+synchroniser   u_reset.enable_pipe[3]                               both
+qualified      u_config_send.config_data                            both
+qualified      u_snapshot_take.snapshot                             both
+=============  ===================================================  =======
+
+6. Scan chains
+==============
+
+Chains are numbered by their scan port index. Chains 0 to 15 are the
+engines' (four each, engine ``e`` on bits 4e to 4e+3), 16 to 19 the
+merge's, 20 to 22 the top's on ``core_clk``, and 23 the top's on ``hclk``.
+The top's stitching must hand out its free ports in that order, because the
+clock of each scan port is fixed in the constraints.
+
+7. Use in the flow
+==================
+
+The flow reads the func file of each level. Synthesis reads it with
+``/opt/signoff`` as an extra folder, because the files source the port
+budget helpers from there. The partition views are written from copies of
+the files without ``set_driving_cell``, so that the clock port's driver is
+not counted into every arc of the views.
+
+The shift files are read only at sign-off. Scan ports are added to the
+netlist at stitching, so the scan budgets match paths only after that
+step.
+
+8. Checks
+=========
+
+The constraints of every level were run through the sign-off command's
+early checks (sdc, constrained, exceptions) on netlists synthesized from
+the RTL with the func files. The partitions were not placed and the scan
+chains were not stitched, so the scan budgets and the reference pins were
+not judged. The results are listed in the following table.
+
+=======  ==========================  ======  ===========  ==========  ================
+Level    Netlist                     sdc     constrained  exceptions  Timed endpoints
+=======  ==========================  ======  ===========  ==========  ================
+engine   18,490 cells                pass    pass         pass        16,952
+merge    18,617 cells                pass    pass         pass        11,504
+top      9,448 cells, partitions     fail    pass         pass        11,819
+         from their placed views
+=======  ==========================  ======  ===========  ==========  ================
+
+The partitions' views have no typical corner yet, so the top was run with
+the slow view standing in for it. The sdc failure at the top comes from
+that stand-in alone, because a view that is equal at the slow and typical
+corners is taken for a typical-only view and asks for the 10% derate. The
+run with the configuration as committed stops on the missing typical view.
+
+Timing of the partition netlists without wires gives every partition port
+path at least 45 ps of slack against the budgets of section 4. The least is
+run_valid into the merge, which enables the landing registers.
+
+The crossings check and the reference pins are judged only by a full
+sign-off run on a routed layout, which has not been made yet.

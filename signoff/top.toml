@@ -1,0 +1,91 @@
+# ============================================================================
+# top.toml : sign-off configuration of the tracker top level
+# ============================================================================
+include = "signoff/top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/top/synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened partitions
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "sbt_engine"
+lef  = "build/engine/abstract/sbt_engine.lef"
+gds  = "build/engine/final.gds"
+lib  = { slow = "build/engine/abstract/sbt_engine_slow.lib", typical = "build/engine/abstract/sbt_engine_typical.lib", fast = "build/engine/abstract/sbt_engine_fast.lib" }
+
+[[macro]]
+name = "sbt_merge"
+lef  = "build/merge/abstract/sbt_merge.lef"
+gds  = "build/merge/final.gds"
+lib  = { slow = "build/merge/abstract/sbt_merge_slow.lib", typical = "build/merge/abstract/sbt_merge_typical.lib", fast = "build/merge/abstract/sbt_merge_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Register files inside the partitions
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives core_rst_n as a synchronous input, timed with the 5 ns shift budget"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+reason = "asserted asynchronously at the pin and released through the two-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_send.config_request", "u_snapshot_copy.snapshot_request"]
+reason = "handshake requests from hclk, each through a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_take.config_ack", "u_snapshot_take.snapshot_ack", "u_reset.enable_pipe[3]"]
+reason = "handshake acknowledges and the core-running level from core_clk, each through a two-stage synchronizer on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_send.config_data"]
+reason = "held configuration set, loaded only while request and acknowledge are low and taken by the core once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot_take.snapshot"]
+reason = "status snapshot, written only on a request and copied by hclk through a clock gate enabled by the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are scan-replaced after the floorplan and stitched after global placement, and the RTL ties the top's scan outputs low"
