@@ -239,7 +239,7 @@ clock of each scan port is fixed in the constraints.
 
 The flow reads the func file of each level. Synthesis reads it with
 ``/opt/signoff`` as an extra folder, because the files source the port
-budget helpers from there. The partition views are written from copies of
+budget procedures from there. The partition views are written from copies of
 the files without ``set_driving_cell``, so that the clock port's driver is
 not counted into every arc of the views.
 

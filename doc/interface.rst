@@ -141,7 +141,8 @@ and while the engine's run table is full.
 
 A header (``ord_engine``, ``ord_tag``) names the next batch in the
 distributor's order. The header of a batch reaches the order input no later
-than its first beat reaches the capture input. The order queue holds 256
+than its first beat reaches the capture input, both counted as transfers,
+so a beat may be offered before its header while ``cap{e}_ready`` is low. The order queue holds 256
 headers, so the distributor can send headers well ahead of their batches.
 
 3.3 Alignment and raster
@@ -210,7 +211,8 @@ access to a core-side register while ``STATUS.CORE_READY`` is 0. An ERROR
 response takes two cycles, with ``ahb_readyout`` low in the first and high in
 the second, and ``ahb_resp`` high in both. Every other transfer completes
 with no wait state and an OKAY response. Writes to read-only registers are
-ignored with an OKAY response. A read directly after a write to the same
+ignored with an OKAY response. Bits outside a register's fields read as 0,
+and writes to them are ignored. A read directly after a write to the same
 register returns the written value. IDLE and BUSY transfers get OKAY and no
 access.
 
@@ -251,7 +253,9 @@ while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
 Counters are 32 bits and wrap. They count while ``CONTROL.COUNT_EN`` is 1
 and are held at zero while ``CONTROL.COUNT_CLEAR`` is 1. ``RUNS`` counts run
-entries written to the run table, so it depends on the run closing rules.
+entries written to the run table. Because the flush of section 7.2 depends
+on timing, ``RUNS`` lies between the count that the other closing rules give
+and ``PRIMS``.
 
 ``LIMIT`` values above DESCRIPTORS act as DESCRIPTORS. With 0, no new batch
 opens and capture stops at the next batch boundary.
