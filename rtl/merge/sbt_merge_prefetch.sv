@@ -71,9 +71,18 @@ module sbt_merge_prefetch
   logic                   notice_older;
   logic                   notice_newer;
 
+  // Notice fields by engine, so the head is chosen by an array index
+  logic [TAG_W-1:0]       notice_tag_of   [ENGINES];
+  logic [RUN_COUNT_W-1:0] notice_count_of [ENGINES];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_notice_fields
+    assign notice_tag_of[e]   = notice_tag[e*TAG_W +: TAG_W];
+    assign notice_count_of[e] = notice_count[e*RUN_COUNT_W +: RUN_COUNT_W];
+  end
+
   assign head_notice_valid = notice_valid[header_engine];
-  assign head_notice_tag   = notice_tag[header_engine*TAG_W +: TAG_W];
-  assign head_notice_count = notice_count[header_engine*RUN_COUNT_W +: RUN_COUNT_W];
+  assign head_notice_tag   = notice_tag_of[header_engine];
+  assign head_notice_count = notice_count_of[header_engine];
   assign tag_difference    = header_tag - head_notice_tag;
   assign notice_equal      = head_notice_valid && (tag_difference == '0);
   assign notice_older      = head_notice_valid && (tag_difference != '0) && !tag_difference[TAG_W-1];
@@ -274,10 +283,15 @@ module sbt_merge_prefetch
     end
   end
 
+  // Constant slice offsets. A part-select at a variable offset came back from
+  // the mutation front end as an 8-bit mask shift, which the simulator then
+  // evaluated at the wrong width.
   always_ff @(posedge core_clk) begin
-    if (issue) begin
-      req_tag[batch_engine*TAG_W +: TAG_W]       <= batch_tag;
-      req_grant[batch_engine*GRANT_W +: GRANT_W] <= GRANT_W'(batch_want);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (issue && batch_engine == 2'(e)) begin
+        req_tag[e*TAG_W +: TAG_W]       <= batch_tag;
+        req_grant[e*GRANT_W +: GRANT_W] <= GRANT_W'(batch_want);
+      end
     end
   end
 
