@@ -42,15 +42,16 @@ module sbt_top_capture_port
     cap_valid <= transfer;
   end
 
+  // Beat data is taken every cycle and qualified by cap_valid. An enable from
+  // the pins' valid would fan out across the whole south edge, because the
+  // pin order spreads every bus over it.
   always_ff @(posedge core_clk) begin
-    if (transfer) begin
-      cap_mask <= pin_mask;
-      cap_tag  <= pin_tag;
-      cap_last <= pin_last;
-      cap_draw <= pin_draw;
-      cap_inst <= pin_inst;
-      cap_prim <= pin_prim;
-    end
+    cap_mask <= pin_mask;
+    cap_tag  <= pin_tag;
+    cap_last <= pin_last;
+    cap_draw <= pin_draw;
+    cap_inst <= pin_inst;
+    cap_prim <= pin_prim;
   end
 
 endmodule

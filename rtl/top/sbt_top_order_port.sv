@@ -46,10 +46,8 @@ module sbt_top_order_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (order_transfer) begin
-      ord_engine <= pin_ord_engine;
-      ord_tag    <= pin_ord_tag;
-    end
+    ord_engine <= pin_ord_engine;
+    ord_tag    <= pin_ord_tag;
   end
 
   // Alignment registers
@@ -58,9 +56,7 @@ module sbt_top_order_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (align_transfer) begin
-      aln_mask <= pin_aln_mask;
-    end
+    aln_mask <= pin_aln_mask;
   end
 
 endmodule
