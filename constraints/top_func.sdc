@@ -34,3 +34,13 @@ source [file join [file dirname [info script]] top.sdc]
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# scan_en is held low in this mode, so every scan flop takes D: a value on
+# scan_in is never captured and scan_out is never observed. Setup from and
+# to these ports is not checked here. Hold stays checked, and the shift mode
+# times the same paths at 100 MHz.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

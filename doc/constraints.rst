@@ -200,10 +200,18 @@ Bound of 1000 ps from core_rst_n    func     The reset is asserted asynchronousl
 No hold check from core_rst_n       func     The synchronizer resolves the release.
 Case analysis on scan_en and        both     They set the mode (section 1).
 test_mode
+No setup check from scan_in and     func     With scan_en held low every scan flop takes D, so
+to scan_out                                  scan_in is never captured and scan_out is not
+                                             observed. Hold stays checked, and shift times the
+                                             same paths.
 ==================================  =======  ====================================================
 
-The bound of 1000 ps is the longest that the top's limits allow. No path
-inside one clock is false or multicycle, and no clock group is declared.
+The bound of 1000 ps is the longest that the top's limits allow. The only
+paths inside one clock that are excepted are the scan port paths in func.
+That scan_in reaches no register there is proved by the equivalence checks,
+which compare the scan-stitched netlists with the RTL with scan_en held at
+0. No other path inside one clock is false or multicycle, and no clock
+group is declared.
 ``core_rst_n`` also has an input delay of 0 in func, which only anchors the
 port for the timer, so that the synchronizer's first stage is not reported
 as an unconstrained endpoint.
