@@ -1,0 +1,264 @@
+# ============================================================================
+# Makefile : synthesis, placement, abstracts, checks and CI
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD       := build
+LEVELS      := engine merge top
+PARTITIONS  := engine merge
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+TOP_engine     := sbt_engine
+TOP_merge      := sbt_merge
+TOP_top        := sbt_top
+
+DESIGN_engine  ?= designs/engine.json
+DESIGN_merge   ?= designs/merge.json
+DESIGN_top     ?= design.json
+
+MACROS_engine  := fakeregfile_128x64
+MACROS_merge   := fakeregfile_128x64 fakeregfile_64x64
+MACROS_top     :=
+
+# The partitions are synthesized at their own level
+BOXES_engine   :=
+BOXES_merge    :=
+BOXES_top      := sbt_engine sbt_merge
+
+FLOORPLAN_SCRIPT ?= flow/floorplan/floorplan.py
+
+macro_libs      = $(foreach macro,$(MACROS_$(1)),$(PLATFORM)/lib/NLDM/$(macro).lib)
+macro_lefs      = $(foreach macro,$(MACROS_$(1)),$(PLATFORM)/lef/$(macro).lef)
+sdc_files       = $(sort $(wildcard constraints/$(1).sdc constraints/$(1)_*.sdc))
+
+# RTL of a level from its design file, without the macro models
+rtl_files       = $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_$(1)) 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# A key file is rewritten only when the content of its inputs or settings
+# changes, so a stage is redone on new content and never on a date alone.
+# Arguments: key file, input files, settings.
+define content_key
+@mkdir -p $(dir $(1))
+@for file in $(2); do test -f "$$file" || { echo "missing input: $$file"; exit 1; }; done
+@{ echo '$(strip $(3))'; sha256sum $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Per-level stages
+# ----------------------------------------------------------------------------
+FLOORPLAN_SCRIPTS := flow/hooks/post_floorplan.tcl flow/scan/swap.tcl
+PLACE_SCRIPTS     := flow/hooks/post_global_place.tcl flow/scan/stitch.tcl flow/reports/write_def.tcl
+REPORT_SCRIPTS    := flow/reports/placed.tcl flow/reports/checks.tcl flow/reports/summary.py
+
+define level_rules
+
+# Synthesis
+$(BUILD)/$(1)/keys/synth.key: FORCE
+	$$(call content_key,$$@,$(DESIGN_$(1)) $$(call rtl_files,$(1)) $$(call sdc_files,$(1)) tools/synth.tcl tools/flow.mk,$(TOP_$(1)) $(MACROS_$(1)) $(BOXES_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/keys/synth.key
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/$(1)/stages
+	@printf '%s\n' $$(abspath $$(call rtl_files,$(1))) > $(BUILD)/$(1)/rtl.f
+	@$$(call synthesize,$(1),$(TOP_$(1)),$(BUILD)/$(1)/rtl.f,$(abspath constraints/$(1)_func.sdc),$$(call macro_libs,$(1)),$$(call macro_lefs,$(1)),$(BOXES_$(1)))
+	@python3 flow/reports/netlist_cells.py $$@ $(MACROS_$(1)) $(BOXES_$(1)) | tee $(BUILD)/$(1)/synth_counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+# Floorplan generator
+$(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/synth.v FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/synth.v $$(wildcard $(dir $(FLOORPLAN_SCRIPT))*) $$(FLOORPLAN_BLOCKS_$(1)),$(1))
+
+$(BUILD)/$(1)/floorplan/floorplan.mk: $(BUILD)/$(1)/keys/floorplan.key
+	@echo "floorplan: $(1)"
+	@rm -rf $(BUILD)/$(1)/floorplan
+	@python3 $(FLOORPLAN_SCRIPT) --level $(1) --netlist $(BUILD)/$(1)/synth.v --out $(BUILD)/$(1)/floorplan $$(FLOORPLAN_ARGS_$(1)) \
+	  > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -20 $(BUILD)/$(1)/floorplan.log; exit 1; }
+
+# Floorplan, scan replacement, macros, taps and power grid
+$(BUILD)/$(1)/keys/orfs_floorplan.key: $(BUILD)/$(1)/floorplan/floorplan.mk FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/synth.v $$(call sdc_files,$(1)) $$(wildcard $(BUILD)/$(1)/floorplan/*) $$(wildcard $(dir $(FLOORPLAN_SCRIPT))*) flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS) tools/flow.mk $$(PLACE_BLOCKS_$(1)),$(THREADS))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/keys/orfs_floorplan.key
+	@echo "floorplan stages: $(1)"
+	@rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/def
+	@mkdir -p $(call orfs_results,$(1),$(TOP_$(1)))
+	@cp $(BUILD)/$(1)/synth.v $(call orfs_results,$(1),$(TOP_$(1)))/1_2_yosys.v
+	@echo "source $(abspath constraints/$(1)_func.sdc)" > $(call orfs_results,$(1),$(TOP_$(1)))/1_2_yosys.sdc
+	@$$(call orfs,$(1),$(TOP_$(1))) floorplan > $(BUILD)/$(1)/floorplan_stages.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/floorplan_stages.log; exit 1; }
+	@cp $$< $$@
+
+# Global placement, scan stitching, resizing and detailed placement
+$(BUILD)/$(1)/keys/place.key: $(BUILD)/$(1)/floorplan.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/floorplan.done $(PLACE_SCRIPTS),$(THREADS))
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/keys/place.key
+	@echo "placement: $(1)"
+	@rm -f $(call orfs_results,$(1),$(TOP_$(1)))/3_*
+	@$$(call orfs,$(1),$(TOP_$(1))) place > $(BUILD)/$(1)/place_stages.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/place_stages.log; exit 1; }
+	@mkdir -p $(BUILD)/$(1)/def
+	@for stage in $(ORFS_STAGES); do \
+	  $(call router_script,$(1),$(TOP_$(1)),flow/reports/write_def.tcl,def_$$$$stage,STAGE=$$$$stage DEF_OUT=$(abspath $(BUILD)/$(1)/def)); \
+	done
+	@cp $(BUILD)/$(1)/def/3_place.def $(BUILD)/$(1)/place.def
+	@cp $$< $$@
+
+# Figures and checks of the placed design
+$(BUILD)/$(1)/keys/checks.key: $(BUILD)/$(1)/place.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/place.done $(REPORT_SCRIPTS) $$(call sdc_files,$(1)) tools/flow.mk,$(1))
+
+$(BUILD)/$(1)/checks.done: $(BUILD)/$(1)/keys/checks.key
+	@echo "checks: $(1)"
+	@$$(call router_script,$(1),$(TOP_$(1)),flow/reports/placed.tcl,report_slow,CORNERS=slow REPORT_OUT=$(abspath $(BUILD)/$(1)/place_slow.rpt) LEVEL_SDC=$(abspath constraints/$(1)_func.sdc))
+	@$$(call router_script,$(1),$(TOP_$(1)),flow/reports/placed.tcl,report_fast,CORNERS=fast REPORT_OUT=$(abspath $(BUILD)/$(1)/place_fast.rpt) LEVEL_SDC=$(abspath constraints/$(1)_func.sdc))
+	@$$(call router_script,$(1),$(TOP_$(1)),flow/reports/checks.tcl,checks,CORNERS=slow REPORT_OUT=$(abspath $(BUILD)/$(1)/checks.rpt) LEVEL_SDC=$(abspath constraints/$(1)_func.sdc))
+	@if grep -E '$(ROUTER_SDC_MISMATCH)' $(BUILD)/$(1)/checks.log; then echo "checks: a constraint matches nothing"; exit 1; fi
+	@python3 flow/reports/summary.py $(1) $(BUILD)/$(1) | tee $(BUILD)/$(1)/place_summary.txt
+	@cp $$< $$@
+
+.PHONY: place-$(1)
+place-$(1): $(BUILD)/$(1)/checks.done
+
+endef
+
+ORFS_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+               3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+
+# The merge is sized against the engine's outline, and the top is placed with
+# the partitions' abstracts
+FLOORPLAN_ARGS_merge  = --engine-outline $(BUILD)/engine/floorplan/outline.json
+FLOORPLAN_ARGS_top    = --engine-lef $(BUILD)/engine/abstract/sbt_engine.lef --merge-lef $(BUILD)/merge/abstract/sbt_merge.lef
+FLOORPLAN_BLOCKS_merge = $(BUILD)/engine/floorplan/outline.json
+FLOORPLAN_BLOCKS_top  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/abstract/$(TOP_$(part)).lef)
+PLACE_BLOCKS_top      = $(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/abstract/*.lef $(BUILD)/$(part)/abstract/*.lib))
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(BUILD)/merge/keys/floorplan.key: $(BUILD)/engine/floorplan/floorplan.mk
+$(BUILD)/top/keys/floorplan.key: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/abstract.done)
+
+# ----------------------------------------------------------------------------
+# Partition abstracts
+# ----------------------------------------------------------------------------
+
+# Views come from an SDC without driving cells, one corner a session, so that
+# the clock pin's driver is not counted into every arc
+define abstract_rules
+$(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/place.done
+	@echo "abstract: $(1)"
+	@rm -rf $(BUILD)/$(1)/abstract
+	@mkdir -p $(BUILD)/$(1)/abstract/sdc
+	@for file in $$(call sdc_files,$(1)); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(BUILD)/$(1)/abstract/sdc/$$$$(basename $$$$file); \
+	done
+	@for corner in slow typical fast; do \
+	  $(call router_script,$(1),$(TOP_$(1)),flow/hooks/write_abstract.tcl,abstract_$$$$corner,CORNERS=$$$$corner ABSTRACT_SDC=$(abspath $(BUILD)/$(1)/abstract/sdc/$(1)_func.sdc) ABSTRACT_OUT=$(abspath $(BUILD)/$(1)/abstract)); \
+	done
+	@cp $$< $$@
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/abstract.done
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
+
+.PHONY: place
+place: place-engine place-merge place-top
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed engine
+# ----------------------------------------------------------------------------
+
+# Scan is held off, and the scan outputs are taken off both designs
+EQ_TOP := $(TOP_engine)
+
+.PHONY: equivalence-engine
+equivalence-engine: $(BUILD)/engine/place.done
+	@echo "equivalence: engine"
+	@rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/in
+	@$(call router_script,engine,$(EQ_TOP),flow/reports/write_netlist.tcl,netlist,STAGE=3_place REMOVE_PORTS=scan_out NETLIST_OUT=$(EQ_DIR)/in/place.v)
+	@{ cat $(BUILD)/engine/rtl.f; printf '%s\n' $(abspath $(foreach macro,$(MACROS_engine),rtl/models/$(macro).v)); } > $(EQ_DIR)/rtl.f
+	$(call equivalence_reference,$(EQ_TOP),$(EQ_DIR)/rtl.f,$(EQ_DIR)/in/ref.v,$(MACROS_engine))
+	@cp -r $(BUILD)/engine/stages $(EQ_DIR)/in/stages
+	@$(call equivalence_job,$(EQ_TOP),$(EQ_DIR)/in/ref.v.findings,$(EQ_DIR)/job.yaml)
+	@$(call equivalence_check,$(EQ_DIR)/job.yaml,$(EQ_DIR)/equivalence.log)
+
+# ----------------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# ----------------------------------------------------------------------------
+
+# The placed DEF where it is newer than the netlist, else the netlist
+early_input = $(if $(shell test $(BUILD)/$(1)/place.def -nt $(BUILD)/$(1)/synth.v && echo placed),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
+
+define early_rules
+.PHONY: early-$(1)
+early-$(1): $(BUILD)/$(1)/synth.v
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1).early --early $$(call early_input,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+.PHONY: early
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+ifneq ($(wildcard tools/bench.mk),)
+include tools/bench.mk
+else
+.PHONY: bench
+bench:
+	@echo "bench: tools/bench.mk is missing"; exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci
+ci:
+	signoff run signoff/top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/top_bench
+	$(MAKE) --no-print-directory place-engine
+	$(MAKE) --no-print-directory equivalence-engine
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory layout-check-engine
+
+# Placed layout against the floorplan and scan targets
+LAYOUT_LEFS_top = $(foreach part,$(PARTITIONS),--lef $(BUILD)/$(part)/abstract/$(TOP_$(part)).lef)
+
+define layout_check_rules
+.PHONY: layout-check-$(1)
+layout-check-$(1): $(BUILD)/$(1)/checks.done
+	python3 flow/checks/check_layout.py --level $(1) --def $(BUILD)/$(1)/place.def \
+	  --floorplan $(BUILD)/$(1)/floorplan/floorplan.mk --config flow/$(1)/config.mk $$(LAYOUT_LEFS_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_check_rules,$(level))))
+
+.PHONY: versions
+versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/ci
