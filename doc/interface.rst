@@ -248,14 +248,16 @@ Offset   Name          Access  Side   Reset        Description
 ``e``. The bits are sticky and are cleared only by a core reset.
 
 ``IRQ_STATUS`` bit ``b`` is set when ``ERROR`` bit ``b`` is seen to rise
-from one sample to the next. Writing 1 clears a bit. ``ahb_irq`` is high
+from one sample to the next. After a core reset, the first sample is
+compared with zero. Writing 1 clears a bit. ``ahb_irq`` is high
 while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
 Counters are 32 bits and wrap. They count while ``CONTROL.COUNT_EN`` is 1
 and are held at zero while ``CONTROL.COUNT_CLEAR`` is 1. ``RUNS`` counts run
 entries written to the run table. Because the flush of section 7.2 depends
 on timing, ``RUNS`` lies between the count that the other closing rules give
-and ``PRIMS``.
+and ``PRIMS``. Where no flush can occur, because the merge is not waiting
+for the batch, ``RUNS`` equals the count that the other rules give.
 
 ``LIMIT`` values above DESCRIPTORS act as DESCRIPTORS. With 0, no new batch
 opens and capture stops at the next batch boundary.
