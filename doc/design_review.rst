@@ -16,7 +16,8 @@ is listed once.
 
 The faults found and their cover are listed in the following table. Bench
 runs are named as in the Partington-SBT specification, section 9, and no
-bench run or flow check in this table has been run yet.
+bench run in this table passes at commit 086730f (run B2 of the runs
+table). Flow checks that have not been run are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ bench run or flow check in this table has been run yet.
      - A register FIFO as deep as the ready round trip sits in front of the
        descriptors and run table, and ``cap_ready`` is registered from its
        free space.
-     - bench run stalled_raster, every ID checked (not run yet)
+     - bench run stalled_raster, every ID checked (passes)
    * - R2
      - A last beat with IDs 8, 10, 12 and 14 after an open run {6} closes five
        runs, one more than the four write slots and bank ports.
@@ -43,7 +44,7 @@ bench run or flow check in this table has been run yet.
      - A carry register holds the fifth run for the next cycle. The average
        stays at four runs a beat or less, so one carry register is enough.
      - bench run stalled_raster with batches of 8 and runs of 1, capture_rate
-       at least 3.95 (not run yet); reference model case model_carry (passes)
+       at least 3.95 (passes); reference model case model_carry (passes)
    * - R3
      - A batch that starts with 64 consecutive IDs writes its first run only at
        beat 17. Its first IDs reach the raster about 29 cycles after the header
@@ -51,7 +52,7 @@ bench run or flow check in this table has been run yet.
      - high
      - A run also closes at the end of its batch's first beat and at 16
        primitives. The latency budget counts this case at 12 cycles.
-     - bench run latency, first_id_latency at most 20 (not run yet); reference
+     - bench run latency, first_id_latency at most 20 (passes); reference
        model cases model_close_first_beat and model_close_length (pass)
    * - R4
      - Small landing FIFOs behind a seven-cycle credit loop give about one ID a
@@ -60,14 +61,14 @@ bench run or flow check in this table has been run yet.
      - The landing FIFOs are removed. The prefetcher requests each batch
        against the 256-run buffers, and a closed batch's run count lets the
        next request follow it without a gap.
-     - bench run runs_of_one, raster_rate at least 3.95 (not run yet)
+     - bench run runs_of_one, raster_rate at least 3.95 (passes)
    * - R5
      - The 64-bit buffer word holds the whole run entry, which leaves no room
        for the length code, batch boundary or base index.
      - medium
      - Sideband flops beside the buffers hold a length code, a first-run flag
        and a batch index for each slot, with a 16-entry base queue.
-     - bench run workload, raster beats that span two batches (not run yet);
+     - bench run workload, raster beats that span two batches (passes);
        reference model case model_span (passes)
    * - R6
      - A core reset in mid-traffic followed by the rest of an aborted batch
@@ -76,7 +77,7 @@ bench run or flow check in this table has been run yet.
      - Tags run in sequence per engine. On a mismatch the older of header and
        batch is dropped and counted, with a sticky error and an interrupt. The
        core reset is asserted with the distributor's and the raster's.
-     - bench runs core_reset and tag_mismatch (not run yet); reference model
+     - bench runs core_reset and tag_mismatch (passes); reference model
        cases model_drop_batch and model_drop_header (pass); protocol model
        check (passes)
    * - R7
@@ -87,7 +88,7 @@ bench run or flow check in this table has been run yet.
      - ``ahb_resetn`` is used directly as the hclk domain's synchronous reset
        and is timed as an AHB input. Only ``core_rst_n`` is synchronized.
      - bench run ahb_reset, write and read-back in the first cycle after the
-       reset (not run yet)
+       reset (passes)
    * - R8
      - A clock-gated register with synchronous reset is not clocked during an
        AHB reset and keeps its old value. The core also keeps values that the
@@ -95,8 +96,7 @@ bench run or flow check in this table has been run yet.
      - high
      - Every clock gate's enable includes its domain's reset. After an AHB
        reset the register file sends its reset values to the core once.
-     - bench run ahb_reset, every register and the core's copy checked (not
-       run yet)
+     - bench run ahb_reset, every register and the core's copy checked (passes)
    * - R9
      - 124 of the 130 mW is drawn over the engine row at about 2.8 W/mm2. The
        top's share of 1.5% is exceeded (about 2.2% with bumps 50 um apart),
@@ -111,15 +111,16 @@ bench run or flow check in this table has been run yet.
      - medium
      - The order, alignment and raster group is placed at the middle of the
        south edge, under the merge.
-     - top global-route cut counts (not run yet)
+     - top cut counts from the placed pins: south 337 of about 488, mid 320
+       of about 490 (global route not run yet)
    * - R11
      - With 36 descriptors per engine, 144 batches can be in flight, but the
        order queue holds 128 headers.
      - medium
      - Two headers are packed into each word (256 headers), and ``ord_ready``
        is registered from the free space.
-     - bench run order_fill (not run yet); regression synthesis at
-       DESCRIPTORS 24 and 36 (not run yet)
+     - bench run order_fill (passes); regression synthesis at
+       DESCRIPTORS 24 and 36 (run S1), bench at 24 (passes)
 
 2. Review of the engine and merge protocol
 ==========================================
@@ -147,7 +148,7 @@ The cases of this second review are listed in the following table.
      - high
      - The engine sends a closed-batch notice (tag, run count) to the merge,
        so requests for successive batches are issued without waiting.
-     - bench run short_batches (not run yet); protocol model check of buffer
+     - bench run short_batches (passes); protocol model check of buffer
        ownership (passes)
    * - S2
      - The run request has no size, so a batch of 400 runs overruns the
@@ -155,7 +156,7 @@ The cases of this second review are listed in the following table.
      - high
      - A request carries a tag and a grant of at most 32 runs, and it ends
        with the grant or with the last-run flag.
-     - bench run long_grant (not run yet); protocol model check of buffer
+     - bench run long_grant (passes); protocol model check of buffer
        space and run order (passes)
    * - S3
      - Captured IDs can wait in an open run for up to 16 beats. That breaks
@@ -163,7 +164,7 @@ The cases of this second review are listed in the following table.
      - high
      - The open run is closed once the merge is waiting for it and every
        earlier run of the batch has been sent.
-     - bench run latency (not run yet); protocol model check with the
+     - bench run latency (passes); protocol model check with the
        distributor stopped (passes)
    * - S4
      - An AHB reset during a configuration transfer can change the held set
@@ -173,6 +174,6 @@ The cases of this second review are listed in the following table.
      - The held data is kept out of the AHB reset and loaded only while
        request and acknowledge are both low. The old handshake finishes before
        the reset values are sent.
-     - bench run ahb_reset for the outcome (not run yet); crossings check of
+     - bench run ahb_reset for the outcome (passes); crossings check of
        sign-off for the structure (not run yet). Metastability itself is not
        simulated.
