@@ -23,22 +23,20 @@ The top is built around the partitions: 12 um channels south, between the
 rows and north, and 10 um between the engines and at the die's sides.
 
 The outlines of the current netlists are given in the following table. The
-merge and top rows rest on the estimate of 19,000 merge cells at
-0.16 um2 in the implementation plan (section 1), because the merge netlist
-was not yet synthesized, and are estimates.
+top's row counts its own cells only.
 
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 Level    Cells    Flops    Cell area    Macro area   Utilization  Core (um)         Die (um)
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
-engine   18,208   7,588    3,918 um2    1,124 um2    53.8 %       69.984 x 133.92   72.144 x 136.080
-merge    19,000   (est.)   3,040 um2    1,217 um2    51.9 %       221.616 x 36.99   223.776 x 39.150
-top      own      (est.)   n/a          partitions   n/a          336.528 x 208.71  338.688 x 210.870
+engine   19,800   8,092    4,208 um2    1,124 um2    54.0 %       71.712 x 137.70   73.872 x 139.860
+merge    19,839   5,234    3,378 um2    1,217 um2    51.9 %       239.328 x 36.99   241.488 x 39.150
+top      8,324    3,277    1,568 um2    partitions   n/a          343.440 x 212.49  345.600 x 214.650
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 
 The die is 1.61:1 with its long side south, within the 2.5:1 limit. The
-engine has fewer cells than the estimated 24,000 but more flops, and its
-outline comes out close to the 70 x 131 um of the implementation plan
-(section 8).
+engine has fewer cells than the estimated 24,000 but more flops, so its
+outline comes out a little larger than the 70 x 131 um of the implementation
+plan (section 8).
 
 2. Channels
 ===========
@@ -52,12 +50,12 @@ following table shows.
 Channel                          Width (um)  Contents
 ===============================  ==========  ================================
 south                            11.904      pin registers, clock spine
-mid (engine row to merge)        11.952      lanes 2 and 3, run buses
-north                            11.784      AHB pin registers
+mid (engine row to merge)        11.820      lanes 2 and 3, run buses
+north                            11.916      AHB pin registers
 between engines                  9.960       wires and repair buffers
 die sides                        10.032      wires
-north-west corner                56.3 wide   register slave and crossings
-north-east corner                56.4 wide   reset, status and interrupt
+north-west corner                52.0 wide   register slave and crossings
+north-east corner                52.1 wide   reset, status and interrupt
 ===============================  ==========  ================================
 
 The channels between engines hold rows 7.8 um long, so they carry a soft
@@ -66,23 +64,26 @@ channels and the corners, and the vertical channels stay open for wires and
 for the buffers that repair adds.
 
 Capture lanes 0 and 1 run along the south channel to each engine's south
-edge. Lanes 2 and 3 rise on M7 over the engine row and run along the mid
-channel to the engines' north edges. The wires across the busiest vertical
-cut of each channel are given in the following table, estimated from the pin
-order and the partition pin positions. Capacity counts M2 (six usable tracks
-a row), M4 and M6 over the channel's height at 70%.
+edge. Lanes 2 and 3, the order and the alignment bits rise on M7 over the
+engine row and run along the mid channel to the engines' north edges and the
+merge. The wires across the busiest vertical cut of each channel are given
+in the following table, first as planned from the pin order and the
+partition pin positions, then as counted by ``flow/checks/cut_counts.py`` on
+the top's placed DEF (section 8). Capacity counts M2 (six usable tracks a
+row), M4 and M6 over the channel's height at 70%.
 
-=======  ============  ==============  ========
-Channel  Busiest cut   Wires           Capacity
-=======  ============  ==============  ========
-south    x = 210.0 um  337             488
-mid      x = 225.0 um  320             490
-=======  ============  ==============  ========
+=======  ============  =======  ============  ======  ========
+Channel  Planned cut   Wires    Placed cut    Wires   Capacity
+=======  ============  =======  ============  ======  ========
+south    x = 210.0 um  337      x = 204.0 um  368     489
+mid      x = 225.0 um  320      x = 159.0 um  395     484
+=======  ============  =======  ============  ======  ========
 
-The count includes the capture control bits and cap_ready. Control from the
-corners adds about 30 to each cut. ``flow/checks/cut_counts.py`` takes the
-same count from the top's placed DEF, or from its route guide once global
-routing has run.
+The planned count includes the capture control bits and cap_ready, and
+control from the corners adds about 30 to each cut. The placed count takes
+every net of the DEF, repair buffers and scan hops included, and counts a net
+that joins the two channels as rising on M7. Once global routing has run, the
+script counts the route guide instead.
 
 3. Macros
 =========
@@ -159,7 +160,45 @@ group sits between them at indices 536 to 814, under the merge. The north
 edge carries the AHB ports (west), the clocks, test_mode and scan_en
 (middle), and core_rst_n and the scan ports (east).
 
-5. Power grid
+5. Pin registers
+================
+
+Every south input is registered in the south channel next to its pin, and
+every south output leaves from a register there. The registers of
+``u_capture*``, ``u_order`` and ``u_raster`` and the ready registers are
+found from the ports, not by name. ``flow/hooks/pin_registers.tcl`` follows
+each south port through buffers, inverters and up to two gates to its first
+registers. The register to partition side of each path then has the whole of
+the top's 650 ps.
+
+The hook runs on both sides of global placement. Before it, the registers and
+the gates on their port side are packed into the south channel rows at their
+pin's x, west to east, each in the row where it lands nearest its pin. The
+inverter behind each register goes with it, unless the partition pin lies
+above the engine row (capture lanes 2 and 3, order and alignment). That
+inverter is placed in the mid channel straight above its register, so the
+wire rises over the engine and runs along the mid channel. These cells stay
+fixed while global placement and its timing-driven buffering work around
+them. After it they are released, so that the resizer and the legalizer can
+still size and shift them, and the scan chains are then stitched.
+
+The placed top gives the figures in the following table.
+
+======================================  =======================================
+Item                                    Value
+======================================  =======================================
+South ports                             1,363, each reaching a register
+Cells fixed in the south channel        2,204, within 3.78 um of the die edge
+Inverters fixed in the mid channel      528 (512 capture, 16 order and
+                                        alignment)
+Largest pin to register distance        4.8 um after legalization
+======================================  =======================================
+
+Note that an input register this close to its pin has almost no wire before
+it, so the hold check of a south input rests on its port buffer and on the
+clock tree's balance against the port budget.
+
+6. Power grid
 =============
 
 Both partitions use M1 and M2 followpins with M5 and M6 straps, and their
@@ -196,7 +235,7 @@ M9 straps of its rail under its 16 um pad, two points a strap.
 ``build/top/floorplan/power_sources.toml`` as a ``[power]`` table for the
 sign-off configuration, and the bump centres to ``bumps.csv``.
 
-6. Checks
+7. Checks
 =========
 
 ``flow/checks/check_layout.py`` holds the placed DEF of a level, its
@@ -214,35 +253,131 @@ channels        top only, every channel within its width, die at most 2.5:1
 pin sides       every signal port on its group's edge and span, south pins in
                 pin_order.csv order, no pin above the level's top layer
 scan chains     4 chains of own flops per level, each scan_in reaching an SI
-                pin through any repair buffers, plus 4 per partition at the top
+                pin through any repair buffers, plus 4 per partition at the top.
+                Chain c runs from scan_in[c] to scan_out[c] on the clock that
+                SCAN_CHAINS gives its port and ends on no flop that
+                SCAN_NOT_LAST names. At the top, scan_in[4p+k] and
+                scan_out[4p+k] join scan_in[k] and scan_out[k] of partition p
+                (engines in name order, then the merge).
+pin registers   top only, every south port's register within 12 um of its pin
 routing layers  MAX_ROUTING_LAYER M6 in the partitions and M7 at the top,
                 no signal wire above it
 ==============  ==============================================================
 
 ``flow/checks/test_check_layout.py`` runs the checker on the cases in
 ``tests/cases/floorplan_*``. The good case passes and each of the seven bad
-cases fails on its own check.
+cases fails on its own check. The cases are engine layouts, so the top's
+chain map and pin registers were tried by hand on copies of the placed top's
+DEF, with two scan outputs of the top's chains swapped, with two partition
+scan inputs swapped and with two partition scan outputs swapped, and on the
+layout placed without the pin registers. Each failed on its own check.
 
-7. Runs
+8. Runs
 =======
 
-The engine was placed with its flow configuration and this floorplan,
-through detailed placement. The results are given in the following table.
+8.1 Partitions
+--------------
 
-=====================  ===========================================
-Item                   Result
-=====================  ===========================================
-utilization            57.3% after scan swap and repair (band 53 to 60%)
-macros                 4, N and FN, fixed, run tables in the 2 x 2 block
-keep-outs              clear, 4 hold-buffer blockages
-pin sides              644 pins on their edges
-scan chains            4, stitched after global placement
-routing layers         M6
-=====================  ===========================================
+Both partitions were placed on their real netlists with their flow
+configurations and this floorplan, through detailed placement. The results
+are given in the following table.
 
-The merge and top floorplans were run only on stand-in netlists with the
-real ports and macros, through placement. Their scripts placed every pin and
-macro and built the top's grid with M6 to M7 and M8 to M9 vias at the given
-cut pitches. The following are not yet checked: the merge and top outlines
-on their real netlists, cut counts at the top's global route, the power grid
-by the sign-off command's grid and IR checks, and placement density per bin.
+=====================  ======================================  ==============================
+Item                   Engine                                  Merge
+=====================  ======================================  ==============================
+utilization            57.4% (band 53 to 60%)                  56.9% (band 51 to 58%)
+macros                 4, N and FN, fixed, 2 x 2 block         5, N and FN, fixed, one row
+keep-outs              clear, 4 hold-buffer blockages          clear, 5 hold-buffer blockages
+pin sides              644 pins on their edges                 1,679 pins on their edges
+scan chains            4, stitched after global placement      4, stitched after global
+                                                               placement
+routing layers         M6                                      M6
+=====================  ======================================  ==============================
+
+8.2 Top
+-------
+
+The top was placed on its real netlist with the partitions as their placed
+abstracts (slow and fast views), with scan flops, clock gates, 5% OCV and
+30 ps of setup uncertainty, and judged at placement with ideal clocks.
+
+With the stock placement, timing-driven global placement put the pin
+registers between their pins and the partitions. The registers of 1,084 of
+the 1,363 south ports stood more than 12 um from their pins, the farthest
+310 um. A capture input then spent up to 470 ps of the 520 ps left after
+its input delay and uncertainty on wire before its register, which was the
+worst path.
+
+.. code-block:: text
+
+   u_capture0.cap_prim[90]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  941.88  919.63   22.25 (MET)
+   u_capture3.cap_inst[33]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  914.79  887.38   27.40 (MET)
+   cap0_ready (output)                   420.00  370.50   49.50 (MET)
+
+The same placement ran the wires from the pins to these registers along the
+south channel, so its busiest cut carried 550 wires against a capacity of
+489, and 390 of them were such pin wires. Before the capture registers took
+data every cycle and the scan ports left the func setup checks, this
+placement read -149.3 ps, on scan_out[0] from u_engine0.
+
+Moving the registers to their pins after global placement moved the long
+wire to the register to partition side. The buffers that placement had built
+for the old positions were removed and the resizer buffered the new wires
+for slew alone, with chains of BUFx2 at about 85 ps each. That gave 27.3 ps
+with 466 wires across the south cut. Placing the inverters of the rising bits
+in the mid channel as well relieved the south channel (422 wires), but the
+resizer then buffered the climb over each engine from the vertical channels,
+and the slack fell to -18.3 ps. Fixing the cells before global placement, as
+section 5 describes, lets timing-driven placement buffer the real wires and
+gives the results below.
+
+The figures before and after are given in the following table. Slack is
+setup at SS and hold at FF unless named otherwise.
+
+===============================  ===================  ===================
+Item                             Stock placement      Pin registers fixed
+===============================  ===================  ===================
+setup WNS, SS                    22.3 ps              62.1 ps
+setup TNS, SS                    0                    0
+hold WNS, SS                     0.0 ps               22.5 ps
+setup WNS, FF                    221.1 ps             323.3 ps
+hold WNS, FF                     -3.4 ps              7.9 ps
+worst pin to register            22.3 ps              372.5 ps
+worst register to pin            49.5 ps              207.5 ps
+worst into a partition           124.8 ps             62.1 ps
+worst scan hop (SI), func        388.0 ps             524.3 ps
+pin to register, largest         310 um               4.8 um
+south cut (capacity 489)         550                  368
+mid cut (capacity 484)           220                  395
+scan wiring, flop to flop        20,814 um            13,002 um
+standard cells                   17,146               16,978
+utilization                      73%                  73%
+===============================  ===================  ===================
+
+The busiest south cut now carries 306 wires of capture lanes 0 and 1. The
+busiest mid cut carries 256 of lanes 2 and 3 and 111 that the partitions
+drive, as the channels were planned.
+
+The worst paths now run from a capture register near the east end of the
+south edge to the far west engine, the length that the byte interleave
+gives. The climb over the engine is still buffered from the vertical
+channels, which is most of the 484 ps before the mid channel inverter.
+
+.. code-block:: text
+
+   u_engine0/cap_prim[117] (sbt_engine)  861.53  799.45   62.08 (MET)
+   u_engine3/cap_draw[40] (sbt_engine)   872.87  804.75   68.12 (MET)
+   u_engine0/cap_prim[112] (sbt_engine)  836.31  759.01   77.30 (MET)
+   u_counters.counters[287]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  928.91  841.17   87.74 (MET)
+
+The top's own chains hold 874, 874, 875 (core_clk) and 654 (hclk) flops, with
+a mean hop of 4.0 um. Their first hops come from the scan ports in the north
+east and reach 490 um, and the partitions' scan pins are wired to the same
+ports across the die. The scan ports are out of the func setup checks and are
+timed at 100 MHz in shift, so these hops were left as they are.
+``check_layout.py`` passes on the top.
+
+The following were not run or not checked: the clock tree and the clock
+spine of the south channel, global and detailed routing, the cut counts on a
+route guide, flat timing across the hierarchy, the top's power grid by the
+sign-off command's grid and IR checks, and placement density per bin.

@@ -5,6 +5,7 @@
 """Hold a placed DEF, its floorplan.mk and the level's config to the floorplan."""
 
 import argparse
+import fnmatch
 import glob
 import json
 import re
@@ -340,11 +341,13 @@ def check_pins(report, level, design, outline, top_layer):
     report.result("pin sides", passed, figure)
 
 
-def scan_sinks(net, design, pins_of):
-    """Loads of a net, seen through the buffers and inverters that repair adds."""
-    sinks = []
-    pending = [net]
-    seen = set()
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+
+
+def scan_reach(net, design, pins_of):
+    """Loads and ports of a net, seen through repair buffers and inverters."""
+    sinks, ports = [], []
+    pending, seen = [net], set()
     while pending:
         current = pending.pop()
         if current in seen or len(seen) > 64:
@@ -352,16 +355,79 @@ def scan_sinks(net, design, pins_of):
         seen.add(current)
         for inst, pin in design["nets"].get(current, []):
             if inst == "PIN":
+                ports.append(pin)
                 continue
             master = design["components"].get(inst, {}).get("master", "")
             if re.match(r"(BUF|INV|HB)", master) and pin == "A":
                 pending += [out for name, out in pins_of.get(inst, []) if name == "Y"]
-            else:
+            elif pin not in OUTPUT_PINS:
                 sinks.append((inst, pin))
-    return sinks
+    return sinks, ports
 
 
-def check_scan(report, level, design, masters):
+def clock_root(inst, design, pins_of):
+    """Port that clocks a flop, back through buffers, inverters and clock gates."""
+    net = dict(pins_of.get(inst, [])).get("CLK")
+    for _ in range(32):
+        if net is None:
+            return None
+        connections = design["nets"].get(net, [])
+        drivers = [(name, pin) for name, pin in connections if name != "PIN" and pin in OUTPUT_PINS]
+        if not drivers:
+            ports = [pin for name, pin in connections if name == "PIN"]
+            return ports[0] if ports else None
+        name = drivers[0][0]
+        master = design["components"].get(name, {}).get("master", "")
+        pins = dict(pins_of.get(name, []))
+        if master.startswith("ICG"):
+            net = pins.get("CLK")
+        elif re.match(r"(BUF|INV|HB|CKINV)", master):
+            net = pins.get("A")
+        else:
+            return None
+    return None
+
+
+def port_index(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+def scan_source(net, design, pins_of):
+    """Driver of a net, back through repair buffers and inverters."""
+    for _ in range(64):
+        drivers = [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                   if inst != "PIN" and (pin in OUTPUT_PINS or pin.startswith("scan_out"))]
+        if not drivers:
+            return None
+        inst, pin = drivers[0]
+        master = design["components"].get(inst, {}).get("master", "")
+        if not re.match(r"(BUF|INV|HB)", master):
+            return inst, pin
+        net = dict(pins_of.get(inst, [])).get("A")
+    return None
+
+
+def trace_chain(port, design, pins_of):
+    """Flops of the chain from a scan input, and the scan output it ends on."""
+    flops = []
+    net = design["pins"][port]["net"]
+    while len(flops) <= len(design["components"]):
+        sinks, ports = scan_reach(net, design, pins_of)
+        inputs = [inst for inst, pin in sinks if pin == "SI"
+                  and design["components"].get(inst, {}).get("master", "").startswith("SDF")]
+        outputs = [name for name in ports if name.startswith("scan_out")]
+        if len(inputs) == 1 and not outputs:
+            flops.append(inputs[0])
+            net = dict(pins_of.get(inputs[0], [])).get("QN")
+            continue
+        if not inputs and len(outputs) == 1:
+            return flops, outputs[0]
+        return flops, None
+    return flops, None
+
+
+def check_scan(report, level, design, masters, config):
     expected = plan.SCAN_CHAINS[level]
     ports_in = sorted(name for name in design["pins"] if re.match(r"scan_in(\[\d+\])?$", name))
     ports_out = sorted(name for name in design["pins"] if re.match(r"scan_out(\[\d+\])?$", name))
@@ -373,35 +439,129 @@ def check_scan(report, level, design, masters):
         for inst, pin in connections:
             if inst != "PIN":
                 pins_of.setdefault(inst, []).append((pin, net))
+
+    # Partitions take the lowest scan ports, four each, engines first and then
+    # the merge, each in name order
+    partitions = sorted((component["master"] != "sbt_engine", name)
+                        for name, component in design["components"].items()
+                        if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")
+                        and component["master"].startswith("sbt_"))
+    owner = {}
+    for number, (_, name) in enumerate(partitions):
+        for chain in range(4):
+            owner[4 * number + chain] = (name, chain)
+
+    # Own chains on the remaining ports, by clock in the order of SCAN_CHAINS
+    domains = config.get("SCAN_CHAINS", "").split()
+    clocks = [clock for clock, count in zip(domains[::2], domains[1::2]) for _ in range(int(count))]
+    own_ports = sorted((port_index(name) for name in ports_in if port_index(name) not in owner))
+    clock_of = dict(zip(own_ports, clocks))
+    not_last = config.get("SCAN_NOT_LAST", "").split()
+    faults = []
+
     for port in ports_in:
-        sinks = scan_sinks(design["pins"][port]["net"], design, pins_of)
+        index = port_index(port)
+        sinks, _ = scan_reach(design["pins"][port]["net"], design, pins_of)
         scan_flop = any(pin == "SI" and design["components"].get(inst, {}).get("master", "").startswith("SDF")
                         for inst, pin in sinks)
-        partition = any(pin.startswith("scan_in") and
-                        masters.get(design["components"].get(inst, {}).get("master", ""), {})
-                        .get("class", "").startswith("BLOCK") for inst, pin in sinks)
+        partition = [(inst, pin) for inst, pin in sinks if pin.startswith("scan_in") and
+                     masters.get(design["components"].get(inst, {}).get("master", ""), {})
+                     .get("class", "").startswith("BLOCK")]
         if scan_flop:
             chains += 1
+            flops, end = trace_chain(port, design, pins_of)
+            if end is None or port_index(end) != index:
+                faults.append(f"chain from {port} ends on {end or 'no scan output'}")
+                continue
+            if flops and any(fnmatch.fnmatchcase(flops[-1], pattern) for pattern in not_last):
+                faults.append(f"chain {index} ends on {flops[-1]}")
+            if index in clock_of:
+                found = {clock_root(inst, design, pins_of) for inst in flops}
+                if found != {clock_of[index]}:
+                    faults.append(f"chain {index} on {sorted(map(str, found))}, expected {clock_of[index]}")
         elif partition:
             partition_chains += 1
+            wanted = owner.get(index)
+            got = (partition[0][0], port_index(partition[0][1]))
+            if wanted != got:
+                faults.append(f"{port} reaches {got[0]} scan_in[{got[1]}]")
         else:
             broken.append(port)
     for port in ports_out:
         net = design["pins"][port]["net"]
         if not [item for item in design["nets"].get(net, []) if item[0] != "PIN"]:
             broken.append(port)
-    partitions = sum(1 for component in design["components"].values()
-                     if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")
-                     and component["master"].startswith("sbt_"))
-    expected_partition = 4 * partitions
-    passed = (chains == expected and not broken and len(ports_in) == len(ports_out)
+            continue
+        index = port_index(port)
+        if index in owner:
+            source = scan_source(net, design, pins_of)
+            if source is None or (source[0], port_index(source[1])) != owner[index] \
+                    or not source[1].startswith("scan_out"):
+                faults.append(f"{port} driven by {source}")
+    expected_partition = 4 * len(partitions)
+    passed = (chains == expected and not broken and not faults and len(ports_in) == len(ports_out)
               and partition_chains == expected_partition)
     figure = f"{chains} chains of own flops (expected {expected})"
     if expected_partition:
         figure += f", {partition_chains} into partitions (expected {expected_partition})"
     if broken:
         figure += f"; unconnected: {broken[:4]}"
+    if faults:
+        figure += f"; {len(faults)} faults, such as {faults[0]}"
     report.result("scan chains", passed, figure)
+
+
+def check_pin_registers(report, level, design, masters):
+    """Every south port of the top reaches its register within the south channel."""
+    if level != "top":
+        return
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN":
+                pins_of.setdefault(inst, []).append((pin, net))
+    die = design["die"]
+    far = []
+    worst = 0.0
+    count = 0
+    for name, pin in design["pins"].items():
+        if pin["supply"] or pin["y"] is None or pin_edge(pin, die) != "S":
+            continue
+        count += 1
+        # Forward from an input, back from an output, through at most two gates
+        output = any(inst != "PIN" and port in OUTPUT_PINS for inst, port in design["nets"].get(pin["net"], []))
+        found = []
+        pending, seen = [(pin["net"], 0)], set()
+        while pending:
+            net, gates = pending.pop()
+            if net in seen or len(seen) > 64:
+                continue
+            seen.add(net)
+            for inst, port in design["nets"].get(net, []):
+                if inst == "PIN" or (port in OUTPUT_PINS) != output:
+                    continue
+                master = design["components"].get(inst, {}).get("master", "")
+                if masters.get(master, {}).get("class", "").startswith("BLOCK"):
+                    continue
+                if master.startswith("SDF"):
+                    found.append(inst)
+                    continue
+                inputs = [other for other, _ in pins_of.get(inst, []) if other not in OUTPUT_PINS]
+                depth = gates + (len(inputs) > 1)
+                if depth <= 2:
+                    pending += [(other_net, depth) for other, other_net in pins_of.get(inst, [])
+                                if (other in OUTPUT_PINS) != output]
+        if not found:
+            far.append(f"{name} reaches no register")
+            continue
+        distance = min(abs((box[0] + box[2]) / 2 - pin["x"]) + abs((box[1] + box[3]) / 2 - pin["y"])
+                       for box in (bbox(design["components"][inst], masters) for inst in found))
+        worst = max(worst, distance)
+        if distance > plan.CHANNEL:
+            far.append(f"{name} {distance:.1f} um from its register")
+    report.result("pin registers", not far and count > 0,
+                  f"{count} south pins, each register within {worst:.1f} um (limit {plan.CHANNEL:.0f})"
+                  + (f"; {len(far)} not so, such as {far[0]}" if far else ""))
 
 
 def check_layers(report, level, design, config):
@@ -492,7 +652,8 @@ def main():
     check_keepouts(report, args.level, design, masters, macros, floorplan_make)
     check_channels(report, args.level, design, masters, macros)
     check_pins(report, args.level, design, outline, plan.TOP_LAYER[args.level])
-    check_scan(report, args.level, design, masters)
+    check_scan(report, args.level, design, masters, config)
+    check_pin_registers(report, args.level, design, masters)
     check_layers(report, args.level, design, config)
 
     if report.failed:

@@ -54,7 +54,11 @@ export PLACE_DENSITY      ?= 0.65
 export SCAN_DIR            = $(PROJECT)/flow/scan
 export SCAN_CHAINS         = core_clk 3 hclk 1
 export SCAN_NOT_LAST       = *stage1*
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hooks/post_global_place.tcl
+
+# South pin registers are fixed beside their pins for global placement, and
+# released after it, before the chains are stitched
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/hooks/pin_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hooks/pin_registers.tcl
 
 # Placement buffers the scan enable, and the checks hold its leaves to this
 export SCAN_ENABLE_FANOUT  = 64
