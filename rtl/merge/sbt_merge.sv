@@ -171,7 +171,6 @@ module sbt_merge
   sbt_merge_landing u_landing (
     .core_clk        (core_clk),
     .rst_n           (reset_n),
-    .scan_en         (scan_en),
     .run_valid       (run_valid),
     .run_count       (run_count),
     .run_data        (run_data),

@@ -6,7 +6,6 @@ module sbt_merge_landing
 (
   input  logic                                core_clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
 
   input  logic [ENGINES-1:0]                  run_valid,
   input  logic [ENGINES*3-1:0]                run_count,
@@ -66,7 +65,6 @@ module sbt_merge_landing
   logic [ENGINES-1:0]     engine_drop;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    logic                   engine_clk;
     logic [2:0]             count_q;
     logic [LANES*RUN_W-1:0] data_q;
     logic [PRIM_W-1:0]      base_q;
@@ -75,17 +73,10 @@ module sbt_merge_landing
     logic                   end_q;
     logic                   drop_q;
 
-    sbt_clock_gate u_gate (
-      .clk     (core_clk),
-      .rst_n   (rst_n),
-      .enable  (run_valid[e]),
-      .scan_en (scan_en),
-      .gclk    (engine_clk)
-    );
-
-    // The gate alone loads these, so run_valid drives one gate and not a
-    // load enable on every flop.
-    always_ff @(posedge engine_clk) begin
+    // Beats are taken every cycle and qualified by valid_q. A clock gate
+    // enabled by run_valid needs its enable a subtree's insertion before the
+    // edge, which the partition input budget does not leave.
+    always_ff @(posedge core_clk) begin
       count_q <= run_count[e*3 +: 3];
       data_q  <= run_data[e*LANES*RUN_W +: LANES*RUN_W];
       base_q  <= run_base[e*PRIM_W +: PRIM_W];
