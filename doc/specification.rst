@@ -256,14 +256,16 @@ runs_of_one       One engine streaming runs of one primitive
 stalled_raster    One-beat batches of runs of one against a stalled raster
 random_stalls     Random masks and valid gaps on every interface
 short_batches     Closed batches of 16 and of 4 primitives at the full raster rate
-long_grant        A 400-run batch against a stalled raster, and RUNS exact behind
-                  full prefetch buffers
+long_grant        A 400-run batch against a stalled raster, RUNS exact behind full
+                  prefetch buffers, grants that fill an engine's request queue,
+                  and an open batch behind them
 tag_mismatch      A batch without a header and a header without a batch
 window_error      Primitive IDs outside the batch window
 core_reset        Core reset alone in mid-traffic, first access after it, and a
                   release at each clock phase with a batch drop before the first
                   snapshot
-ahb_reset         AHB reset alone in mid-traffic, also during a configuration transfer
+ahb_reset         AHB reset alone in mid-traffic, also during a configuration
+                  transfer, and LIMIT written above DESCRIPTORS
 latency           Uncontended latency of a batch's first IDs, open-run flush
 order_fill        Order queue filled with headers far ahead of their batches
 ================  ========================================================================
