@@ -78,3 +78,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are scan-replaced after the floorplan and stitched after global placement, and the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every partition has the test_mode port, but the reset bypass it selects stands at the top, so nothing inside the partition reads it"
