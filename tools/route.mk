@@ -1,0 +1,12 @@
+# ============================================================================
+# route.mk : router options for clock tree and routing stages
+# ============================================================================
+
+# The tree builder trades skew for slack unless bounded. 30 ps keeps every
+# port register within the sign-off port skew window.
+ROUTER_CTS_ARGS := -max_skew 30
+
+# $(1) level, $(2) design name, $(3) flow target, $(4) threads
+define orfs_route
+$(call orfs,$(1),$(2)) DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) NUM_CORES=$(4) CTS_ARGS="$(ROUTER_CTS_ARGS)" $(3)
+endef
