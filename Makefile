@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, placement, abstracts, checks and CI
+# Makefile : synthesis, layout, abstracts, checks and CI
 # ============================================================================
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -10,6 +10,7 @@ PARTITIONS  := engine merge
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
 include tools/flow.mk
+include tools/route.mk
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -61,7 +62,7 @@ FORCE:
 # Per-level stages
 # ----------------------------------------------------------------------------
 FLOORPLAN_SCRIPTS := flow/hooks/post_floorplan.tcl flow/scan/swap.tcl
-PLACE_SCRIPTS     := flow/hooks/post_global_place.tcl flow/scan/stitch.tcl flow/reports/write_def.tcl
+PLACE_SCRIPTS     := flow/hooks/post_global_place.tcl flow/scan/stitch.tcl flow/reports/write_def.tcl flow/hooks/pin_registers.tcl
 REPORT_SCRIPTS    := flow/reports/placed.tcl flow/reports/checks.tcl flow/reports/summary.py
 
 define level_rules
@@ -159,28 +160,106 @@ $(BUILD)/top/keys/floorplan.key: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/a
 # ----------------------------------------------------------------------------
 
 # Views come from an SDC without driving cells, one corner a session, so that
-# the clock pin's driver is not counted into every arc
+# the clock pin's driver is not counted into every arc. The top reads the
+# placed views (abstract) until it is switched to the routed ones (views).
+# Arguments: level, prerequisite, stage, folder.
 define abstract_rules
-$(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/place.done
-	@echo "abstract: $(1)"
-	@rm -rf $(BUILD)/$(1)/abstract
-	@mkdir -p $(BUILD)/$(1)/abstract/sdc
+$(BUILD)/$(1)/$(4).done: $(2)
+	@echo "$(4): $(1)"
+	@rm -rf $(BUILD)/$(1)/$(4)
+	@mkdir -p $(BUILD)/$(1)/$(4)/sdc
 	@for file in $$(call sdc_files,$(1)); do \
-	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(BUILD)/$(1)/abstract/sdc/$$$$(basename $$$$file); \
+	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(BUILD)/$(1)/$(4)/sdc/$$$$(basename $$$$file); \
 	done
 	@for corner in slow typical fast; do \
-	  $(call router_script,$(1),$(TOP_$(1)),flow/hooks/write_abstract.tcl,abstract_$$$$corner,CORNERS=$$$$corner ABSTRACT_SDC=$(abspath $(BUILD)/$(1)/abstract/sdc/$(1)_func.sdc) ABSTRACT_OUT=$(abspath $(BUILD)/$(1)/abstract)); \
+	  $(call router_script,$(1),$(TOP_$(1)),flow/hooks/write_abstract.tcl,$(4)_$$$$corner,CORNERS=$$$$corner ABSTRACT_STAGE=$(3) ABSTRACT_SDC=$(abspath $(BUILD)/$(1)/$(4)/sdc/$(1)_func.sdc) ABSTRACT_OUT=$(abspath $(BUILD)/$(1)/$(4))); \
 	done
 	@cp $$< $$@
 
-.PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/abstract.done
+.PHONY: $(4)-$(1)
+$(4)-$(1): $(BUILD)/$(1)/$(4).done
 endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
+$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part),$(BUILD)/$(part)/place.done,3_place,abstract)))
+$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part),$(BUILD)/$(part)/gds.done,6_final,views)))
 
 .PHONY: place
 place: place-engine place-merge place-top
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS of the partitions
+# ----------------------------------------------------------------------------
+CTS_SCRIPTS   := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+GRT_SCRIPTS   := flow/hooks/post_global_route.tcl flow/reports/figures.tcl
+FINAL_SCRIPTS := flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
+ROUTE_STAGES  := 4_1_cts 5_1_grt 5_route
+ROUTE_THREADS ?= $(THREADS)
+
+define route_rules
+
+# Clock tree synthesis, port references and repair
+$(BUILD)/$(1)/keys/cts.key: $(BUILD)/$(1)/place.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/place.done $(CTS_SCRIPTS) flow/$(1)/route.mk $$(call sdc_files,$(1)) tools/route.mk,$(1))
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/keys/cts.key
+	@echo "clock tree: $(1)"
+	@rm -f $(call orfs_results,$(1),$(TOP_$(1)))/{4,5,6}_*
+	@$$(call orfs_route,$(1),$(TOP_$(1)),cts,$(ROUTE_THREADS)) > $(BUILD)/$(1)/cts_stage.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/cts_stage.log; exit 1; }
+	@cp $$< $$@
+
+# Global route, judged on overflow and slack before detailed routing
+$(BUILD)/$(1)/keys/grt.key: $(BUILD)/$(1)/cts.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/cts.done $(GRT_SCRIPTS),$(1))
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/keys/grt.key
+	@echo "global route: $(1)"
+	@rm -f $(call orfs_results,$(1),$(TOP_$(1)))/{5,6}_*
+	@$$(call orfs_route,$(1),$(TOP_$(1)),grt,$(ROUTE_THREADS)) > $(BUILD)/$(1)/grt_stage.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/grt_stage.log; exit 1; }
+	@cat $(BUILD)/$(1)/grt_both.rpt
+	@cp $$< $$@
+
+# Detailed route and filler cells
+$(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/grt.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/grt.done flow/reports/write_def.tcl,$(1))
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/keys/route.key
+	@echo "detailed route: $(1)"
+	@rm -f $(call orfs_results,$(1),$(TOP_$(1)))/{5_2,5_3,5_route,6}_*
+	@$$(call orfs_route,$(1),$(TOP_$(1)),route,$(ROUTE_THREADS)) > $(BUILD)/$(1)/route_stage.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/route_stage.log; exit 1; }
+	@mkdir -p $(BUILD)/$(1)/def
+	@for stage in $(ROUTE_STAGES); do \
+	  $(call router_script,$(1),$(TOP_$(1)),flow/reports/write_def.tcl,def_$$$$stage,STAGE=$$$$stage DEF_OUT=$(abspath $(BUILD)/$(1)/def)); \
+	done
+	@cp $$< $$@
+
+.PHONY: route-$(1)
+route-$(1): $(BUILD)/$(1)/route.done
+
+# Metal fill, final database, GDS and extracted slack at both corners
+$(BUILD)/$(1)/keys/gds.key: $(BUILD)/$(1)/route.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/route.done $(FINAL_SCRIPTS),$(1))
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/keys/gds.key
+	@echo "final and GDS: $(1)"
+	@rm -f $(call orfs_results,$(1),$(TOP_$(1)))/6_* $(BUILD)/$(1)/final.*
+	@$$(call orfs_route,$(1),$(TOP_$(1)),finish,$(ROUTE_THREADS)) > $(BUILD)/$(1)/final_stage.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/final_stage.log; exit 1; }
+	@for corner in slow fast; do \
+	  $(call router_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,report_final_$$$$corner,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS=$$$$corner STAGE=6_final REPORT_DIR=$(abspath $(BUILD)/$(1))); \
+	done
+	@for ext in def gds v sdc; do cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.$$$$ext $(BUILD)/$(1)/final.$$$$ext; done
+	@cp $(BUILD)/$(1)/6_final_slow.spef $(BUILD)/$(1)/final_slow.spef
+	@python3 flow/reports/summary.py $(1) $(BUILD)/$(1) route | tee $(BUILD)/$(1)/route_summary.txt
+	@cp $$< $$@
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/gds.done
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call route_rules,$(part))))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed engine
@@ -229,6 +308,12 @@ else
 bench:
 	@echo "bench: tools/bench.mk is missing"; exit 1
 endif
+
+# ----------------------------------------------------------------------------
+# Scan flush and reset simulations
+# ----------------------------------------------------------------------------
+include tools/scan.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# summary.py : placement figures of one level, as one table
+# summary.py : placement or routing figures of one level
 # ============================================================================
 import pathlib
 import sys
@@ -17,22 +17,26 @@ def read_figures(path):
 
 level = sys.argv[1]
 folder = pathlib.Path(sys.argv[2])
-slow = read_figures(folder / "place_slow.rpt")
-fast = read_figures(folder / "place_fast.rpt")
+stage = sys.argv[3] if len(sys.argv) > 3 else "place"
+slow = read_figures(folder / f"{stage}_slow.rpt")
+fast = read_figures(folder / f"{stage}_fast.rpt")
 
 rows = [
-    ("setup WNS at SS (ps)", slow["setup_wns_ps"]),
-    ("setup TNS at SS (ps)", slow["setup_tns_ps"]),
-    ("hold WNS at FF (ps)", fast["hold_wns_ps"]),
-    ("hold TNS at FF (ps)", fast["hold_tns_ps"]),
-    ("cell area (um2)", slow["cell_area_um2"]),
-    ("utilization (%)", slow["utilization"]),
-    ("standard cells", slow["cells"]),
-    ("scan flops", slow["scan_flops"]),
-    ("plain flops", slow["flops"]),
-    ("clock gates", slow["clock_gates"]),
-    ("macros", slow["macros"]),
+    ("setup WNS at SS (ps)", slow, "setup_wns_ps"),
+    ("setup TNS at SS (ps)", slow, "setup_tns_ps"),
+    ("hold WNS at SS (ps)", slow, "hold_wns_ps"),
+    ("setup WNS at FF (ps)", fast, "setup_wns_ps"),
+    ("hold WNS at FF (ps)", fast, "hold_wns_ps"),
+    ("hold TNS at FF (ps)", fast, "hold_tns_ps"),
+    ("cell area (um2)", slow, "cell_area_um2"),
+    ("utilization (%)", slow, "utilization"),
+    ("standard cells", slow, "cells"),
+    ("scan flops", slow, "scan_flops"),
+    ("plain flops", slow, "flops"),
+    ("clock gates", slow, "clock_gates"),
+    ("macros", slow, "macros"),
 ]
-print(f"{level}, placed")
-for name, value in rows:
-    print(f"  {name:<22} {value:>12}")
+print(f"{level}, {'placed' if stage == 'place' else 'routed'}")
+for name, figures, key in rows:
+    if key in figures:
+        print(f"  {name:<22} {figures[key]:>12}")

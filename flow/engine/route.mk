@@ -1,0 +1,26 @@
+# ============================================================================
+# route.mk : engine partition clock tree and routing settings
+# ============================================================================
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export LEVEL_REPORTS          = $(LEVEL_OUT)
+export LEVEL_SDC              = $(SDC_FILE)
+
+# Port delays take their reference pins once the tree is built, so the
+# hook sources the SDC again and repairs in place of the stage's own repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/hooks/post_cts.tcl
+
+# Flat timing reads hold inside a partition a few ps worse than alone
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
+export SKIP_REPORT_METRICS    = 1
