@@ -12,8 +12,11 @@ Partington-SBT runs
 Each run is listed with the commit that it was made from, the stage that it
 reached and its figures. Setup is at SS and hold at FF, both with 5% OCV and
 the clock uncertainties, in ps. Placed figures use estimated parasitics and
-ideal clocks. Area is standard-cell area without macros or partitions. A
-dash marks a figure that the stage does not give.
+ideal clocks. Routed figures come from the whole sign-off run, with
+extracted parasitics. Area is standard-cell area without macros or
+partitions. Overflow is the worst global-route cell. A dash marks a figure
+that the stage does not give. Runs R1 to R3 used the routing flow as
+committed in c6ca99b.
 
 =====  =======  ======  ==========  ========  ========  ========  ========  =====  ========
 Run    Commit   Level   Stage       WNS       TNS       Hold WNS  Overflow  DRC    Area um2
@@ -24,6 +27,9 @@ P2     6951ad4  engine  placement   +46.0     0.0       -4.7      \-        \-  
 P2     6951ad4  merge   placement   -14.9     -23.6     -5.3      \-        \-     5038
 P2     6951ad4  top     placement   -149.3    -1300.8   -2.2      \-        \-     \-
 P3     1c8e2ba  top     placement   +62.1     0.0       +7.9      \-        \-     \-
+R1     c6ca99b  engine  sign-off    +15.2     0.0       -28.5     0         0      6084
+R2     c6ca99b  engine  sign-off    +14.7     0.0       -34.6     0         0      6047
+R3     c6ca99b  merge   global rt   \-        \-        \-        270%      \-     \-
 B1     076a04b  top     mutants     \-        \-        \-        \-        \-     \-
 B2     086730f  top     mutants     \-        \-        \-        \-        \-     \-
 =====  =======  ======  ==========  ========  ========  ========  ========  =====  ========
@@ -40,6 +46,9 @@ S1     sizing_descriptors.rst
 P1     place_top_capture_enable.rst
 P2     place_top_capture_enable.rst (the run after the fix)
 P3     the floorplan document, section 5 (pin registers beside their pins)
+R1     route_engine.rst
+R2     route_engine.rst
+R3     route_merge.rst (also the scratch trials R4 and R5)
 B1     bench_mutants_part_select.rst
 B2     bench_mutants_survivors.rst
 =====  ================================================================
