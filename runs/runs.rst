@@ -30,6 +30,7 @@ P3     1c8e2ba  top     placement   +62.1     0.0       +7.9      \-        \-  
 R1     c6ca99b  engine  sign-off    +15.2     0.0       -28.5     0         0      6084
 R2     c6ca99b  engine  sign-off    +14.7     0.0       -34.6     0         0      6047
 R3     c6ca99b  merge   global rt   \-        \-        \-        270%      \-     \-
+R6     this     merge   sign-off    -29.7     -19837.7  -18.5     0         \-     5349
 B1     076a04b  top     mutants     \-        \-        \-        \-        \-     \-
 B2     086730f  top     mutants     \-        \-        \-        \-        \-     \-
 =====  =======  ======  ==========  ========  ========  ========  ========  =====  ========
@@ -49,6 +50,7 @@ P3     the floorplan document, section 5 (pin registers beside their pins)
 R1     route_engine.rst
 R2     route_engine.rst
 R3     route_merge.rst (also the scratch trials R4 and R5)
+R6     the pending list (order queue at the east end, whole run not yet read)
 B1     bench_mutants_part_select.rst
 B2     bench_mutants_survivors.rst
 =====  ================================================================

@@ -53,6 +53,8 @@ HOLD_STRIP = 3.24                    # soft blockage beside the pin edge
 MIN_ROW_SEGMENT = 14.0               # shorter rows beside a macro get no tap
 ENGINE_NORTH_BAND = 6.48             # rows between the run tables and the north edge
 MERGE_ROWS_BELOW = 2.16              # rows under the merge's macros
+QUEUE_EAST_GAP   = 2.4               # order queue to the merge's east core edge
+QUEUE_WEST_GAP   = 10.4              # pin channel west of the order queue
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -368,18 +370,25 @@ def merge_plan(summary, sizes, engine_data):
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
 
-    # Five macros along the north edge: buffers 0 and 1, order queue, buffers 2 and 3
+    # Macros along the north edge: buffers 0 to 3 spread over the row, and the
+    # order queue at the east end. The queue is nearly as tall as the core, so
+    # in the middle of the row it cut every run bus that crosses to the far
+    # buffers (1,616 nets against 1,115 tracks at global route).
     core_top = MARGIN + core_height
-    masters = ["fakeregfile_64x64", "fakeregfile_64x64", "fakeregfile_128x64",
-               "fakeregfile_64x64", "fakeregfile_64x64"]
+    core_east = MARGIN + core_width
     slots = {"fakeregfile_64x64": [], "fakeregfile_128x64": []}
-    for index, master in enumerate(masters):
-        width, height = sizes[master]
+    queue_width, queue_height = sizes["fakeregfile_128x64"]
+    queue_x = snap(core_east - queue_width - QUEUE_EAST_GAP, SITE_WIDTH)
+    for index in (0, 1, 3, 4):
+        width, height = sizes["fakeregfile_64x64"]
         center = MARGIN + core_width * (2 * index + 1) / 10
-        x = snap(center - width / 2, SITE_WIDTH)
+        x = min(snap(center - width / 2, SITE_WIDTH),
+                snap(queue_x - QUEUE_WEST_GAP - width, SITE_WIDTH))
         orient = "MY" if index < 2 else "R0"
         y = math.floor((core_top - height) / MACRO_Y_GRID) * MACRO_Y_GRID
-        slots[master].append({"x": round(x, 4), "y": round(y, 4), "orient": orient})
+        slots["fakeregfile_64x64"].append({"x": round(x, 4), "y": round(y, 4), "orient": orient})
+    queue_y = math.floor((core_top - queue_height) / MACRO_Y_GRID) * MACRO_Y_GRID
+    slots["fakeregfile_128x64"].append({"x": round(queue_x, 4), "y": round(queue_y, 4), "orient": "R0"})
 
     # South edge: run group of engine e above engine e, raster group at the middle
     engine_size = (engine_data["die"][2], engine_data["die"][3])
