@@ -181,6 +181,11 @@ o newer than t  The header has no batch. It is dropped, ``HEADER_DROPS`` counts 
 no batch yet    The tracker waits for engine ``e``'s next batch. Later headers wait too.
 ==============  ======================================================================
 
+A header whose tag equals that of the batch delivered last from engine
+``e`` has no batch either. If engine ``e`` has no batch yet, the header is
+dropped at once instead of waiting, provided that no batch of engine ``e``
+and no header naming engine ``e`` has been dropped since that delivery.
+
 Each error bit that is set raises its interrupt status bit. Traffic
 continues in every case.
 
@@ -197,6 +202,9 @@ the same cycle gives its first IDs at the raster pins at most 20 cycles after
 the header enters the merge (two cycles after it reaches the pins). Each
 engine accepts four primitives per cycle, and the raster receives four IDs
 per cycle, for batches of four or more primitives and runs of any length.
+The raster rate holds also for a batch that is still being captured while
+the merge reads it (an open batch), as long as its engine receives four
+primitives per cycle.
 
 4. Register map
 ===============
@@ -439,15 +447,21 @@ four cycles after it lowers the matching ready.
 ------------
 
 The merge asks an engine for runs with a request: a tag and a grant of 1 to
-32 runs. A grant of 0 is not allowed. Requests carry no ready. The merge keeps at most eight requests
-outstanding per engine, counting a request from its issue until its end
-beat (``run_end``) reaches the merge. The engine serves its requests in
-order.
+32 runs. A grant of 0 is not allowed. Requests carry no ready. The merge
+keeps at most eight requests outstanding per engine, counting a request
+from its issue until its end beat (``run_end``) reaches the merge. Several
+of them can carry the same tag. The engine serves its requests in order.
 
 7.2 Responses
 -------------
 
-For a request with tag ``t``, the engine looks at its oldest batch not yet
+For a request with tag ``t``, the engine first compares ``t`` with the tag
+of the batch that it completed last, that is, whose last run it sent with
+``run_last``. If they are equal, it sends one empty beat: ``run_end`` set,
+``run_count`` of 0, ``run_drop``, ``run_first`` and ``run_last`` clear, and
+``run_tag`` set to ``t``. The engine forgets the completed tag when it
+completes the next batch, when it drops a batch, when it sends a drop beat,
+and at a core reset. Otherwise it looks at its oldest batch not yet
 delivered, with tag ``o``.
 
 - If ``o`` equals ``t``, it sends that batch's runs from the next unsent one,
@@ -499,6 +513,17 @@ A request whose timing is not known in advance (an open batch, a drop, or a
 batch without a notice) is issued only when no other engine has a request
 outstanding. The next request to another engine waits for its end beat and
 for the end beats of every request issued behind it to the same engine.
+
+For an open batch, the merge first issues a single request. Once the first
+beat of that request has arrived, it can keep further requests for the
+batch outstanding, so that the engine streams the batch without a gap. The
+batch ends at the beat with ``run_last``, and the requests for it still
+outstanding are then answered with empty beats. The merge returns the
+buffer space reserved for an empty beat's grant. An empty beat is neither a
+batch drop nor a header drop. If the first request of a header is answered
+by an empty beat, the header's batch was already delivered, and the header
+is dropped as section 3.4 states. A header without a batch is therefore
+answered by at most one drop beat or empty beat.
 
 8. Meeting requests
 ===================

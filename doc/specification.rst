@@ -74,7 +74,8 @@ E3     run build        Closed runs are compacted into four write slots, with a 
 E4     run write        Run ``r`` goes to bank ``r mod 4`` at address ``(r div 4) mod 128``.
 E5     descriptors      DESCRIPTORS entries in flops, a circular queue.
 E6     run reader       Serves the merge's requests in order, up to four runs a beat, and
-                        sends a notice for every closed batch.
+                        sends a notice for every closed batch. Keeps the tag of the batch
+                        completed last, and answers a request for it with an empty beat.
 =====  ===============  =======================================================================
 
 A run closes when its IDs stop being consecutive, at the end of its batch,
@@ -106,7 +107,7 @@ M1     order queue      fakeregfile_128x64 as a FIFO of 10-bit headers, two to a
 M2     prefetcher       Walks the headers ahead of the expander and issues requests with a
                         tag and a grant of at most 32 runs against free buffer space.
 M3     tag check        Drops a header or a batch that has no partner, with the notice
-                        queues and the engine's drop beat.
+                        queues and the engine's drop or empty beat.
 M4     expander         Takes popcount(aln_mask) IDs from the run pointer, which advances
                         over at most four runs in one cycle.
 M5     rebuild          Primitive ID = base + offset + position.
@@ -120,6 +121,24 @@ batch's last runs, and exactly one engine writes the buffers in any cycle.
 A request for an open batch has an unknown length. It is issued only while
 no other engine has a request outstanding, and the next request to another
 engine waits for its end beat.
+
+An open batch starts with a single request, which either finds the batch or
+gets a drop beat. After its first beat has arrived, the prefetcher keeps two
+requests of 32 runs outstanding for the batch (OPEN_REQUESTS). The request
+loop from issue to the first beat back at the merge is about seven cycles,
+and a grant of 32 runs of one lasts eight cycles at the engine, so the
+second request is always queued at the engine before the first ends. More
+requests would only hold buffer space that the next batches could fill.
+When the batch's last run arrives, a request still outstanding for it
+returns an empty beat, which frees its reserved space. An empty beat in answer to the
+first request means that the header's batch was already delivered, and the
+header is dropped.
+
+The prefetcher tells the beats of the open batch from those of earlier
+requests to the same engine by counting the end beats still due when the
+batch starts. Its issue condition adds only registered state to the
+request and space counters: the probe flag (batch_probe) and the count of
+the batch's own outstanding requests (batch_grants).
 
 The prefetch buffer word holds the whole run entry, so the expander's
 sideband sits in flops beside the buffers: a length code (1, 2, 3, or 4 and
@@ -201,7 +220,9 @@ four runs a cycle. Runs of any length, one included, give four IDs a cycle
 at the raster, since the four buffers are read in parallel. The merge
 advances at most one batch a cycle, so batches of four or more primitives
 sustain four IDs a cycle. Closed-batch notices let the merge issue a request
-each cycle, so short closed batches sustain that rate too.
+each cycle, so short closed batches sustain that rate too. Two requests
+outstanding for an open batch keep its engine streaming, so a batch still
+being captured also gives four IDs a cycle.
 
 7. Sizing
 =========
@@ -252,7 +273,8 @@ table.
 Run               Purpose
 ================  ========================================================================
 workload          Sustained mixed workload, capture_rate and raster_rate
-runs_of_one       One engine streaming runs of one primitive
+runs_of_one       One engine streaming runs of one primitive, closed batches and a
+                  long open batch
 stalled_raster    One-beat batches of runs of one against a stalled raster
 random_stalls     Random masks and valid gaps on every interface
 short_batches     Closed batches of 16 and of 4 primitives at the full raster rate
@@ -280,4 +302,6 @@ capture_rate       Lanes accepted per cycle per engine over a back-to-back     >
 raster_rate        IDs delivered per cycle over the workload's steady window   >= 3.95
 first_id_latency   Largest cycles from a header at the merge input to its      <= 20
                    first IDs, latency run only
+open_batch_rate    IDs delivered per cycle while one engine still captures a   >= 3.95
+                   2,048-primitive batch of runs of one, runs_of_one run
 =================  ==========================================================  ========

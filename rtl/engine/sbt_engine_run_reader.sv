@@ -66,6 +66,8 @@ module sbt_engine_run_reader
   logic                 dropping;
   logic                 first_pending;
   logic [8:0]           read_ptr;
+  logic                 done_valid;
+  logic [TAG_W-1:0]     done_tag;
 
   // Decision
   logic                 request_valid;
@@ -90,6 +92,7 @@ module sbt_engine_run_reader
   logic                 batch_done;
   logic                 request_end;
   logic                 drop_beat;
+  logic                 empty_beat;
   logic                 discard;
   logic                 flush;
   logic [8:0]           read_ptr_next;
@@ -156,6 +159,10 @@ module sbt_engine_run_reader
   assign head_older   = request_valid & head_valid & (tag_distance != '0) & ~tag_distance[TAG_W-1];
   assign head_newer   = request_valid & head_valid & tag_distance[TAG_W-1];
 
+  // The merge can still hold grants for the batch completed last, issued
+  // while that batch was open. Each one is answered with an empty end beat.
+  assign empty_beat   = request_valid & done_valid & (request_tag == done_tag);
+
   // --------------------------------------------------------------------------
   // Runs this beat
   // --------------------------------------------------------------------------
@@ -202,8 +209,8 @@ module sbt_engine_run_reader
   assign beat        = (runs != '0);
   assign batch_done  = match & head_closed & closed_fits;
   assign request_end = batch_done | (match & grant_fits);
-  assign drop_beat   = head_newer;
-  assign discard     = head_older;
+  assign drop_beat   = head_newer & ~empty_beat;
+  assign discard     = head_older & ~empty_beat;
   assign head_free   = batch_done | (discard & head_closed);
 
   // Every written run of an open batch has gone out, so its open run is closed
@@ -234,6 +241,8 @@ module sbt_engine_run_reader
       grant_left    <= '0;
       dropping      <= 1'b0;
       first_pending <= 1'b1;
+      done_valid    <= 1'b0;
+      done_tag      <= '0;
       read_ptr      <= '0;
       read_address  <= '0;
       flush_valid   <= 1'b0;
@@ -241,7 +250,7 @@ module sbt_engine_run_reader
       freed         <= '0;
       sts_drop      <= 1'b0;
     end else begin
-      active      <= request_valid & ~request_end & ~drop_beat;
+      active      <= request_valid & ~request_end & ~drop_beat & ~empty_beat;
       active_tag  <= request_tag;
       grant_left  <= request_grant - GRANT_W'(runs);
       dropping    <= discard & ~head_closed;
@@ -254,6 +263,14 @@ module sbt_engine_run_reader
         first_pending <= 1'b1;
       end else if (beat) begin
         first_pending <= 1'b0;
+      end
+
+      // Completed tag, forgotten at a batch or header drop
+      if (batch_done) begin
+        done_valid <= 1'b1;
+        done_tag   <= head_tag;
+      end else if (discard | drop_beat) begin
+        done_valid <= 1'b0;
       end
       read_address <= read_address_next;
     end
@@ -287,14 +304,14 @@ module sbt_engine_run_reader
       data_tag    <= '0;
       data_base   <= '0;
     end else begin
-      read_valid  <= beat | drop_beat;
+      read_valid  <= beat | drop_beat | empty_beat;
       read_count  <= runs;
       read_rotate <= read_ptr[1:0];
       read_first  <= beat & first_pending;
       read_last   <= batch_done;
-      read_end    <= request_end | drop_beat;
+      read_end    <= request_end | drop_beat | empty_beat;
       read_drop   <= drop_beat;
-      read_tag    <= head_tag;
+      read_tag    <= empty_beat ? done_tag : head_tag;
       read_batch  <= head_index;
       data_valid  <= read_valid;
       data_count  <= read_count;

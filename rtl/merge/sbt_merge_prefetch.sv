@@ -41,6 +41,12 @@ module sbt_merge_prefetch
   localparam int REQUEST_W     = $clog2(MAX_REQUESTS + 2);
   localparam int POINTER_W     = $clog2(MAX_REQUESTS);
 
+  // Requests of one open batch kept outstanding. Two cover the request loop
+  // for runs of one, and every grant more holds buffer space that the next
+  // batches could prefetch into.
+  localparam int OPEN_REQUESTS = 2;
+  localparam int OPEN_W        = $clog2(OPEN_REQUESTS + 1);
+
   function automatic logic newer(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
     logic [TAG_W-1:0] difference;
     difference = a - b;
@@ -89,6 +95,7 @@ module sbt_merge_prefetch
   assign notice_newer      = head_notice_valid && tag_difference[TAG_W-1];
 
   logic batch_accept;
+  logic beat_header_drop;
   logic check_go;
   logic start_batch;
   logic drop_header;
@@ -97,7 +104,7 @@ module sbt_merge_prefetch
   assign check_go    = header_valid && !stale[header_engine];
   assign start_batch = check_go && batch_accept && (!head_notice_valid || notice_equal);
   assign skip_notice = check_go && notice_older;
-  assign drop_header = check_go && notice_newer && !(beat_valid && beat_drop);
+  assign drop_header = check_go && notice_newer && !beat_header_drop;
   assign header_pop  = start_batch || drop_header;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_notice_pop
@@ -138,10 +145,11 @@ module sbt_merge_prefetch
   logic                   batch_open;
   logic                   batch_timed;
   logic                   batch_first;
-  logic                   batch_waiting;
+  logic                   batch_probe;
+  logic [REQUEST_W-1:0]   batch_older;
+  logic [OPEN_W-1:0]      batch_grants;
   logic [RUN_COUNT_W-1:0] batch_remaining;
   logic [SLOT_W-1:0]      batch_want;
-  logic [REQUEST_W-1:0]   batch_wait_ends;
 
   // Outstanding requests per engine, and how many of them have unknown timing
   logic [REQUEST_W-1:0]   outstanding [ENGINES];
@@ -204,7 +212,8 @@ module sbt_merge_prefetch
   assign space_kept    = space + SPACE_W'(space_returned);
   assign space_granted = space_kept - SPACE_W'(batch_want);
 
-  assign issue = batch_active && !batch_waiting && engine_free && slot_free
+  assign issue = batch_active && !batch_probe && engine_free && slot_free
+                 && (!batch_open || batch_grants != OPEN_W'(OPEN_REQUESTS))
                  && (space >= SPACE_W'(batch_want))
                  && (!batch_first || base_space != 5'd0);
 
@@ -217,28 +226,46 @@ module sbt_merge_prefetch
   assign next_want  = grant_for(left_after);
   assign batch_done = issue && !batch_open && !more_left;
 
-  // The end beat of an open batch's request decides whether to continue
+  // Beats of an open batch follow the end beats still due from earlier
+  // requests to its engine
+  logic own_beat;
   logic own_end;
+  logic probe_empty;
+  logic batch_stop;
 
-  assign own_end = batch_waiting && beat_valid && beat_end
-                   && (beat_engine == batch_engine) && (batch_wait_ends == REQUEST_W'(1));
+  assign own_beat    = batch_active && batch_open && beat_valid
+                       && (beat_engine == batch_engine) && (batch_older == '0);
+  assign own_end     = own_beat && beat_end;
+  assign batch_stop  = own_end && (beat_last || beat_drop || batch_probe);
 
-  assign batch_accept = !batch_active || batch_done || (own_end && (beat_last || beat_drop));
+  // No beat carries a whole grant, so a first beat that ends its request
+  // without the batch's last run is empty. Its header has no batch.
+  assign probe_empty = own_end && batch_probe && !beat_last && !beat_drop;
+
+  assign batch_accept = !batch_active || batch_done || batch_stop;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      batch_active  <= 1'b0;
-      batch_waiting <= 1'b0;
+      batch_active <= 1'b0;
+      batch_probe  <= 1'b0;
+      batch_grants <= '0;
     end else if (start_batch) begin
-      batch_active  <= 1'b1;
-      batch_waiting <= 1'b0;
-    end else if (batch_done || (own_end && (beat_last || beat_drop))) begin
-      batch_active  <= 1'b0;
-      batch_waiting <= 1'b0;
-    end else if (issue && batch_open) begin
-      batch_waiting <= 1'b1;
-    end else if (own_end) begin
-      batch_waiting <= 1'b0;
+      batch_active <= 1'b1;
+      batch_probe  <= 1'b0;
+      batch_grants <= '0;
+    end else if (batch_done || batch_stop) begin
+      batch_active <= 1'b0;
+      batch_probe  <= 1'b0;
+      batch_grants <= '0;
+    end else begin
+      // Further grants wait for the first beat, so that a header without
+      // a batch costs one drop beat
+      if (issue && batch_open && batch_first) begin
+        batch_probe <= 1'b1;
+      end else if (own_beat) begin
+        batch_probe <= 1'b0;
+      end
+      batch_grants <= batch_grants + OPEN_W'(issue && batch_open) - OPEN_W'(own_end);
     end
   end
 
@@ -260,12 +287,13 @@ module sbt_merge_prefetch
     end
   end
 
-  // End beats still to come from the engine before the open request's own
+  // Requests to the new batch's engine still outstanding when it starts,
+  // counting one issued in the same cycle
   always_ff @(posedge core_clk) begin
-    if (issue && batch_open) begin
-      batch_wait_ends <= current[batch_engine] + REQUEST_W'(1);
-    end else if (beat_valid && beat_end && beat_engine == batch_engine && batch_wait_ends != '0) begin
-      batch_wait_ends <= batch_wait_ends - REQUEST_W'(1);
+    if (start_batch) begin
+      batch_older <= current[header_engine] + REQUEST_W'(issue && batch_engine == header_engine);
+    end else if (beat_valid && beat_end && beat_engine == batch_engine && batch_older != '0) begin
+      batch_older <= batch_older - REQUEST_W'(1);
     end
   end
 
@@ -390,7 +418,7 @@ module sbt_merge_prefetch
     end else begin
       grant_returned <= unused_grant;
       space_returned <= grant_returned + SLOT_W'(runs_freed);
-      bases_returned <= batches_freed + 3'(beat_valid && beat_drop);
+      bases_returned <= batches_freed + 3'((beat_valid && beat_drop) || probe_empty);
       space          <= issue ? space_granted : space_kept;
       base_space     <= base_space + 5'(bases_returned) - 5'(issue && batch_first);
     end
@@ -400,11 +428,15 @@ module sbt_merge_prefetch
   // Status
   // ==========================================================================
 
+  // A header dropped by its engine is reported a cycle late, and holds off
+  // a drop in stage A for that cycle, so that each pulse counts one header
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      sts_header_drop <= 1'b0;
+      beat_header_drop <= 1'b0;
+      sts_header_drop  <= 1'b0;
     end else begin
-      sts_header_drop <= drop_header || (beat_valid && beat_drop);
+      beat_header_drop <= (beat_valid && beat_drop) || probe_empty;
+      sts_header_drop  <= drop_header || beat_header_drop;
     end
   end
 
