@@ -51,15 +51,21 @@ set_input_delay  {*}$core_edge -min 0          $top_inputs
 set_output_delay {*}$core_edge -max $top_delay [get_ports sts_*]
 set_output_delay {*}$core_edge -min 0          [get_ports sts_*]
 
+# The links between partitions hold each other to 30 ps after the clock at
+# the pins, the launching side as an output hold requirement and the
+# capturing side as its minimum input delay, so that the capturing side
+# is not left to buffer a whole clock-to-output for hold.
+set link_min_delay 30
+
 # Requests, straight from the merge partition's registers
 set request_inputs [get_ports req_*]
 set_input_delay  {*}$core_edge -max $link_in_delay $request_inputs
-set_input_delay  {*}$core_edge -min 0              $request_inputs
+set_input_delay  {*}$core_edge -min $link_min_delay $request_inputs
 
 # Runs and notices, straight to the merge partition's registers
 set run_outputs [get_ports run_*]
 set_output_delay {*}$core_edge -max $link_out_delay $run_outputs
-set_output_delay {*}$core_edge -min 0               $run_outputs
+set_output_delay {*}$core_edge -min [expr {-$link_min_delay}] $run_outputs
 
 # Scan chains
 set_input_delay  {*}$core_edge -max $scan_delay [get_ports scan_in*]

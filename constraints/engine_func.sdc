@@ -15,8 +15,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Port budgets, time outside the partition
 # ----------------------------------------------------------------------------
 set top_delay      650
-set link_in_delay  840
-set link_out_delay 780
+set link_in_delay  820
+set link_out_delay 800
 set scan_delay     650
 
 source [file join [file dirname [info script]] engine.sdc]

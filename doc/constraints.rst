@@ -123,13 +123,19 @@ delay is 650 ps both ways.
 
 The run, notice and request buses go from a register in one partition to a
 register in the other, with no register in the top. The two partitions
-share 320 ps. The launching side needs more than the capturing side,
-because it holds the flop's clock-to-output and the port drive. At SS, a
-scan flop and the inverter behind its inverted output take about 130 ps
-into 5 fF, while the capturing side needs an input buffer and about 30 ps of
-setup. The output side therefore keeps 190 ps and the input side 130 ps, so
-the output delay is 970 - 190 = 780 ps and the input delay 970 - 130 = 840
-ps. The top keeps 970 - 190 - 130 = 650 ps.
+share 320 ps. At SS, a scan flop and the inverter behind its inverted
+output take about 130 ps into 5 fF on the launching side, and the
+capturing side needs an input buffer, about 30 ps of setup and room for
+hold buffers. The launching side keeps 170 ps and the capturing side
+150 ps, so the output delay is 970 - 170 = 800 ps and the input delay
+970 - 150 = 820 ps. The top keeps 970 - 170 - 150 = 650 ps.
+
+Hold on these buses is split the same way. The launching side must hold
+its outputs for 30 ps after the mean clock arrival (an output delay of
+-30 ps for hold), and the capturing side takes 30 ps as its minimum
+input delay. With a minimum input delay of 0, the capturing side of the
+first routed engine missed hold by 34.6 ps on its 16 request registers,
+and the 130 ps that it then had left no room for the buffers (run R2).
 
 Shift applies the same rule to 10000 - 30 = 9970 ps, with at least 6500 ps
 for the top. A port wired to a top register gets 6500 ps. The buses between
@@ -145,7 +151,8 @@ func (against 400 ps and 550 ps at the pins) and 6500 ps in shift (against
 -----------
 
 The resulting partition budgets are listed in the following table, as the
-delay outside the partition. The minimum delay is 0 on every port. The
+delay outside the partition. The minimum delay is 0 on every port
+except the run, notice and request buses (section 4.1). The
 sign-off configurations of the partitions hold the same figures, and flat
 timing of the whole tracker must confirm them.
 
@@ -156,13 +163,13 @@ engine   cap_valid, cap_mask, cap_tag, cap_last,   in           650 ps      6500
          cap_draw, cap_inst, cap_prim, rst_n,
          cfg_limit
 engine   cap_ready, sts_*                          out          650 ps      6500 ps
-engine   req_*                                     in           840 ps      8500 ps
-engine   run_* (run_done_* included)               out          780 ps      8000 ps
+engine   req_*                                     in           820 ps      8500 ps
+engine   run_* (run_done_* included)               out          800 ps      8000 ps
 merge    ord_valid, ord_engine, ord_tag,           in           650 ps      6500 ps
          aln_valid, aln_mask, rst_n
 merge    ord_ready, aln_ready, ras_*, sts_*        out          650 ps      6500 ps
-merge    run_* (run_done_* included)               in           840 ps      8500 ps
-merge    req_*                                     out          780 ps      8000 ps
+merge    run_* (run_done_* included)               in           820 ps      8500 ps
+merge    req_*                                     out          800 ps      8000 ps
 both     scan_in                                   in           650 ps      6500 ps
 both     scan_out                                  out          650 ps      6500 ps
 =======  ========================================  ===========  ==========  ===========
@@ -175,8 +182,8 @@ Path                               Launching side   Top       Capturing side
 =================================  ===============  ========  ===============
 Top register to partition          (top)            650 ps    320 ps
 Partition to top register          320 ps           650 ps    (top)
-Engine run bus to merge            190 ps           650 ps    130 ps
-Merge request bus to engine        190 ps           650 ps    130 ps
+Engine run bus to merge            170 ps           650 ps    150 ps
+Merge request bus to engine        170 ps           650 ps    150 ps
 =================================  ===============  ========  ===============
 
 5. Exceptions
