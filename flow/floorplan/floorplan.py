@@ -61,6 +61,7 @@ QUEUE_WEST_GAP   = 10.4              # pin channel west of the order queue
 # -----------------------------------------------------------------------------
 GRID = {
     "m5_width": 0.12, "m5_spacing": 0.072, "m5_pitch": 2.16, "m5_offset": 0.60,
+    "m5_regfile_pitch": 1.08,
     "m6_width": 0.288, "m6_spacing": 0.096, "m6_pitch": 4.32, "m6_offset": 0.60,
     "m7_width": 0.544, "m7_spacing": 0.256, "m7_pitch": 4.32, "m7_offset": 1.00,
     "m8_width": 1.6, "m8_spacing": 2.4, "m8_pitch": 8.0, "m8_offset": 2.0,

@@ -35,7 +35,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # -----------------------------------------------------------------------------
 # Their supply rails are horizontal M4 bars, joined by M5 straps of their own.
 # The grid has no halo, so the core straps still reach the rows that the
-# row halo leaves beside each macro.
+# row halo leaves beside each macro. The straps stand at half the core pitch
+# because a register file's current enters through the few vias near it, and
+# at the core pitch the merge's buffers read 0.56% of static drop.
 set regfiles {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -48,7 +50,7 @@ define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfiles \
   -orient {R0 MY} -halo {0 0 0 0}
 
 add_pdn_stripe -grid regfiles -layer M5 -width $::floorplan_grid(m5_width) \
-  -spacing $::floorplan_grid(m5_spacing) -pitch $::floorplan_grid(m5_pitch) \
+  -spacing $::floorplan_grid(m5_spacing) -pitch $::floorplan_grid(m5_regfile_pitch) \
   -offset $::floorplan_grid(m5_offset)
 
 add_pdn_connect -grid regfiles -layers {M4 M5}

@@ -53,24 +53,14 @@ if {![llength $leaves]} {
 }
 
 # ----------------------------------------------------------------------------
-# Register file clock pins on the nearest leaves
+# Register file clock pins beside the nearest leaves
 # ----------------------------------------------------------------------------
 
-# A register file clock pin loads its leaf like ten flops. Each pin gets a
-# leaf of its own, and that leaf's driver takes the size of the tree's root
-# buffer, to avoid a slow edge at the flops that share it.
-set root_master NULL
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    foreach iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [is_tree_cell [[[$iterm getInst] getMaster] getName]]} {
-        set root_master [[$iterm getInst] getMaster]
-      }
-    }
-  }
-}
-
-set used_nets {}
+# A register file clock pin loads a leaf like ten flops, and on a shared leaf
+# it slowed the flops' edges past the 60 ps typical clock slew. Each pin gets
+# its own buffer, a twin of the nearest leaf's driver on the same input net,
+# so it keeps that leaf's latency and no flop shares its edge.
+set index 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name mterm_name
   set iterm [[$block findInst $inst_name] findITerm $mterm_name]
@@ -80,19 +70,44 @@ foreach pin $::macro_clock_pins {
   foreach leaf $leaves {
     lassign $leaf net x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance && [$net getName] ni $used_nets} {
+    if {$distance < $best_distance} {
       set best_distance $distance
       set best_net $net
     }
   }
-  $iterm connect $best_net
-  lappend used_nets [$best_net getName]
+
   set driver [[$best_net getFirstOutput] getInst]
-  if {$root_master ne "NULL" && [[$driver getMaster] getWidth] < [$root_master getWidth]} {
-    $driver swapMaster $root_master
+  set master [$driver getMaster]
+  set parent NULL
+  foreach driver_iterm [$driver getITerms] {
+    if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+      set parent [$driver_iterm getNet]
+    }
   }
-  utl::info FLW 132 "$inst_name/$mterm_name on [$best_net getName], driven by [[$driver getMaster] getName]"
+  set buffer [odb::dbInst_create $block $master "clkbuf_regfile_$index"]
+  set net [odb::dbNet_create $block "clknet_regfile_$index"]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $parent
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $net
+    }
+  }
+  $iterm connect $net
+  set macro_box [[$block findInst $inst_name] getBBox]
+  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set site_x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set site_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $site_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 132 "$inst_name/$mterm_name on clknet_regfile_$index, beside [$best_net getName] ([$master getName])"
+  incr index
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
