@@ -366,13 +366,13 @@ req_tag             in     8      Tag of the batch asked for
 req_grant           in     6      Runs granted, 1 to 32
 req_credit          in     1      The merge freed one closed-batch notice slot
 run_valid           out    1      Run beat valid
-run_count           out    3      Runs in the beat, in slots 0 to count-1 (0 on a drop beat)
+run_count           out    3      Runs in the beat, in slots 0 to count-1 (0 on a drop or empty beat)
 run_data            out    256    Slot i in bits [64i+63:64i]: {draw, instance, offset, length}
 run_tag             out    8      Tag of the batch served
 run_base            out    32     Base primitive ID of the batch served
 run_first           out    1      The beat holds the batch's first run
 run_last            out    1      The beat holds the batch's last run
-run_end             out    1      Last beat of this request
+run_end             out    1      Last beat of this request, or an empty beat
 run_drop            out    1      The request's tag is older than the engine's oldest batch
 run_done_valid      out    1      A batch has closed and all its runs are written
 run_done_tag        out    8      Its tag
@@ -548,6 +548,8 @@ Capture into a full table or at the limit       ``cap{e}_ready`` falls, and beat
 Header before its batch                         The header waits in the order queue, and the
                                                 tracker waits for the batch.
 Tag mismatch                                    Section 3.4.
+Request for the batch that its engine           One empty beat answers it (section 7.2).
+completed last
 Alignment beat while no IDs are available       The raster beat waits. Later alignment beats queue
                                                 behind it up to the ready limit.
 Reset in mid-traffic                            Section 5.

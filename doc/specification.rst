@@ -265,7 +265,21 @@ pipeline registers and the register file. Shift is timed at 100 MHz with
 ===============
 
 The Python reference model (model/sbt_model.py) follows sections 2 and 3
-and the interface document. The self-checking top-level testbench is
+and the interface document. The merge and engine protocol of the interface
+(section 7) is model-checked in Murphi with two engines, two descriptors,
+tags modulo 8 and up to two requests outstanding for one open batch. With
+three batches and headers in all and every check (run ownership, data,
+order, deadlock), it explores 192,941 states without an error. With four,
+only the safety checks finish within five minutes (2,343,065 states, no
+error). The model leaves out four runs a beat, tag wrap-around at 256, the
+order and base queues, the expander and the AHB reset. Its decisions and
+the cases that it passes to the testbench are listed in
+model/protocol/README.rst. The reference model still lets a repeated header
+wait when its engine is empty, where the interface (section 3.4) drops it
+at once. The outcome is the same and only the timing of the drop differs.
+
+The RTL was frozen at commit 90de79d. After the freeze, an RTL change needs
+a reason from a report, a review or a failing test. The self-checking top-level testbench is
 written from the specification. Its twelve runs are listed in the following
 table.
 

@@ -7,25 +7,28 @@
 -- ----------------------------------------------------------------------------
 
 const
-  ENGINES      : 2;
-  TAGS         : 8;    -- tag modulus, newer means 1 to 3 ahead
-  NEWER_SPAN   : 3;
-  EVENTS       : 4;    -- distributor batches and headers in all
-  DESCRIPTORS  : 2;    -- batches held per engine
-  MAX_RUNS     : 3;
-  MAX_GRANT    : 2;
-  MAX_REQUESTS : 2;    -- outstanding per engine
-  NOTICES      : 1;    -- notice slots in the merge per engine, also the credits
-  BUFFER_RUNS  : 3;    -- prefetch buffer space
-  RESPONSE     : 2;    -- request issue to first beat at the merge
-  RESETS       : 1;
+  ENGINES       : 2;
+  TAGS          : 8;    -- tag modulus, newer means 1 to 3 ahead
+  NEWER_SPAN    : 3;
+  EVENTS        : 3;    -- distributor batches and headers in all
+  DESCRIPTORS   : 2;    -- batches held per engine
+  MAX_RUNS      : 3;
+  MAX_GRANT     : 2;
+  MAX_REQUESTS  : 2;    -- outstanding per engine
+  OPEN_REQUESTS : 2;    -- outstanding per open batch
+  NOTICES       : 1;    -- notice slots in the merge per engine, also the credits
+  BUFFER_RUNS   : 4;    -- prefetch buffer space
+  RESPONSE      : 2;    -- request issue to first beat at the merge
+  RESETS        : 1;
 
 type
   EngineId   : 0..ENGINES-1;
   Tag        : 0..TAGS-1;
   RunCount   : 0..MAX_RUNS;
   Grant      : 1..MAX_GRANT;
+  GrantLeft  : 0..MAX_GRANT;
   Slot       : 0..DESCRIPTORS-1;
+  RequestSlot : 0..MAX_REQUESTS-1;
   HeaderSlot : 0..EVENTS-1;
   HeaderPtr  : 0..EVENTS;
   Window     : 0..RESPONSE+MAX_GRANT*MAX_REQUESTS*ENGINES;
@@ -33,8 +36,9 @@ type
   -- Capture actions of one engine in one cycle
   Capture : enum { IDLE, OPEN_RUN, CLOSE_RUN, LAST_BEAT };
 
-  -- Distributor events: none, or a batch with and without its header
-  EventKind : enum { NO_EVENT, BATCH_AND_HEADER, BATCH_ONLY, HEADER_ONLY };
+  -- Distributor events. A repeated header carries the tag of its engine's
+  -- previous event, so its batch, if any, has already been delivered.
+  EventKind : enum { NO_EVENT, BATCH_AND_HEADER, BATCH_ONLY, HEADER_ONLY, REPEAT_HEADER };
 
   Batch : record
     tag      : Tag;
@@ -58,6 +62,7 @@ type
     last  : boolean;
     stop  : boolean;       -- run_end
     drop  : boolean;
+    empty : boolean;       -- run_count 0 without run_drop
   end;
 
   Notice : record
@@ -73,13 +78,15 @@ type
   end;
 
   Engine : record
-    batches   : array [Slot] of Batch;
-    held      : 0..DESCRIPTORS;
-    dropping  : boolean;
-    requests  : array [0..MAX_REQUESTS-1] of Request;
-    queued    : 0..MAX_REQUESTS;
-    credits   : 0..NOTICES;
-    next_tag  : Tag;
+    batches    : array [Slot] of Batch;
+    held       : 0..DESCRIPTORS;
+    dropping   : boolean;
+    requests   : array [RequestSlot] of Request;
+    queued     : 0..MAX_REQUESTS;
+    credits    : 0..NOTICES;
+    next_tag   : Tag;
+    done_valid : boolean;
+    done_tag   : Tag;
   end;
 
   Header : record
@@ -88,26 +95,42 @@ type
     batched : boolean;     -- ghost: a batch goes with it
   end;
 
+  -- Outstanding request as the merge counts it
+  Pending : record
+    tag   : Tag;           -- ghost
+    left  : GrantLeft;
+    timed : boolean;
+    open  : boolean;       -- ghost
+  end;
+
   Merge : record
-    headers      : array [HeaderSlot] of Header;
-    count        : HeaderPtr;
-    prefetch     : HeaderPtr;
-    receive      : HeaderPtr;
-    got          : RunCount;
-    asked        : RunCount;           -- runs requested for the prefetch header
-    started      : boolean;
-    known        : boolean;
-    waiting      : boolean;            -- unknown-timing request outstanding
-    unknown_left : 0..MAX_GRANT;
-    notices      : array [EngineId] of Notice;
-    outstanding  : array [EngineId] of 0..MAX_REQUESTS;
-    last_valid   : array [EngineId] of boolean;
-    last_tag     : array [EngineId] of Tag;
-    owed         : array [EngineId] of 0..NOTICES+2;
-    tail         : Window;
-    tail_engine  : EngineId;
-    stored       : 0..BUFFER_RUNS;
-    reserved     : 0..BUFFER_RUNS;
+    headers         : array [HeaderSlot] of Header;
+    count           : HeaderPtr;
+    prefetch        : HeaderPtr;
+    receive         : HeaderPtr;
+    got             : RunCount;
+
+    -- Batch register
+    active          : boolean;
+    known           : boolean;          -- its notice gave the run count
+    first           : boolean;          -- no request issued yet
+    probe           : boolean;          -- first open request, no beat yet
+    grants          : 0..OPEN_REQUESTS;
+    older           : 0..MAX_REQUESTS;  -- end beats due from earlier requests
+    asked           : RunCount;
+
+    notices         : array [EngineId] of Notice;
+    requests        : array [EngineId] of array [RequestSlot] of Pending;
+    outstanding     : array [EngineId] of 0..MAX_REQUESTS;
+    last_valid      : array [EngineId] of boolean;
+    last_tag        : array [EngineId] of Tag;
+    owed            : array [EngineId] of 0..NOTICES+2;
+    completed_valid : array [EngineId] of boolean;    -- ghost
+    completed_tag   : array [EngineId] of Tag;        -- ghost
+    tail            : Window;
+    tail_engine     : EngineId;
+    stored          : 0..BUFFER_RUNS;
+    reserved        : 0..BUFFER_RUNS;
   end;
 
 var
@@ -148,6 +171,8 @@ begin
   engines[e].queued := 0;
   engines[e].credits := NOTICES;
   engines[e].next_tag := 0;
+  engines[e].done_valid := false;
+  undefine engines[e].done_tag;
 end;
 
 procedure clear_pipes(e : EngineId);
@@ -162,9 +187,21 @@ begin
   undefine beat_out[e].last;
   undefine beat_out[e].stop;
   undefine beat_out[e].drop;
+  undefine beat_out[e].empty;
   notice_out[e].valid := false;
   undefine notice_out[e].tag;
   undefine notice_out[e].count;
+end;
+
+procedure clear_batch_register();
+begin
+  merge.active := false;
+  undefine merge.known;
+  undefine merge.first;
+  undefine merge.probe;
+  undefine merge.grants;
+  undefine merge.older;
+  undefine merge.asked;
 end;
 
 procedure clear_merge();
@@ -174,19 +211,18 @@ begin
   merge.prefetch := 0;
   merge.receive := 0;
   merge.got := 0;
-  merge.asked := 0;
-  merge.started := false;
-  merge.known := false;
-  merge.waiting := false;
-  undefine merge.unknown_left;
+  clear_batch_register();
   for e : EngineId do
     merge.notices[e].valid := false;
     undefine merge.notices[e].tag;
     undefine merge.notices[e].count;
+    undefine merge.requests[e];
     merge.outstanding[e] := 0;
     merge.last_valid[e] := false;
     undefine merge.last_tag[e];
     merge.owed[e] := 0;
+    merge.completed_valid[e] := false;
+    undefine merge.completed_tag[e];
   end;
   merge.tail := 0;
   undefine merge.tail_engine;
@@ -230,14 +266,22 @@ begin
   engines[e].queued := engines[e].queued - 1;
 end;
 
-procedure send_beat(e : EngineId; tag : Tag; index : 0..MAX_RUNS-1; last : boolean; stop : boolean);
+procedure forget_done(e : EngineId);
+begin
+  engines[e].done_valid := false;
+  undefine engines[e].done_tag;
+end;
+
+procedure send_beat(e : EngineId; tag : Tag; index : 0..MAX_RUNS-1; last : boolean; stop : boolean;
+                    drop : boolean; empty : boolean);
 begin
   beat_out[e].valid := true;
   beat_out[e].tag := tag;
   beat_out[e].index := index;
   beat_out[e].last := last;
   beat_out[e].stop := stop;
-  beat_out[e].drop := false;
+  beat_out[e].drop := drop;
+  beat_out[e].empty := empty;
 end;
 
 procedure open_batch(e : EngineId; headed : boolean);
@@ -295,18 +339,21 @@ begin
     return;
   end;
 
+  -- Request for the batch completed last
+  if engines[e].done_valid & engines[e].done_tag = tag then
+    send_beat(e, tag, 0, false, true, false, true);
+    pop_request(e);
+    return;
+  end;
+
   if engines[e].held = 0 then return; end;
   oldest := engines[e].batches[0].tag;
 
   -- Header without a batch
   if oldest != tag & !newer(tag, oldest) then
-    beat_out[e].valid := true;
-    beat_out[e].tag := oldest;
-    beat_out[e].index := 0;
-    beat_out[e].last := false;
-    beat_out[e].stop := true;
-    beat_out[e].drop := true;
+    send_beat(e, oldest, 0, false, true, true, false);
     pop_request(e);
+    forget_done(e);
     return;
   end;
 
@@ -315,6 +362,7 @@ begin
     assert !engines[e].batches[0].headed "engine drops a batch that has a header";
     engines[e].dropping := true;
     engines[e].batches[0].sent := engines[e].batches[0].runs;
+    forget_done(e);
     return;
   end;
 
@@ -324,7 +372,7 @@ begin
     engines[e].batches[0].sent := run + 1;
     last := engines[e].batches[0].closed & run + 1 = engines[e].batches[0].runs;
     stop := last | engines[e].requests[0].grant = 1;
-    send_beat(e, tag, run, last, stop);
+    send_beat(e, tag, run, last, stop, false, false);
     if stop then
       pop_request(e);
     else
@@ -332,6 +380,8 @@ begin
     end;
     if last then
       free_oldest(e);
+      engines[e].done_valid := true;
+      engines[e].done_tag := tag;
     end;
   elsif !engines[e].batches[0].closed & engines[e].batches[0].open_run then
     -- Open-run flush: the merge waits for IDs that no length rule would close.
@@ -361,7 +411,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Merge
+-- Merge receive side
 -- ----------------------------------------------------------------------------
 
 procedure finish_header();
@@ -371,60 +421,74 @@ begin
   merge.got := 0;
 end;
 
-procedure take_beat(e : EngineId; beat : Beat);
+procedure end_request(e : EngineId);
+begin
+  merge.reserved := merge.reserved - merge.requests[e][0].left;
+  for r := 0 to MAX_REQUESTS - 2 do
+    merge.requests[e][r] := merge.requests[e][r + 1];
+  end;
+  undefine merge.requests[e][MAX_REQUESTS - 1];
+  merge.outstanding[e] := merge.outstanding[e] - 1;
+end;
+
+-- The merge takes every end beat in answer to the probe, other than the
+-- batch's last run or a drop beat, as an empty beat, and drops the header.
+procedure take_beat(e : EngineId; beat : Beat; probe_empty : boolean);
 var h : Header;
-var in_unknown : boolean;
-var unknown_end : boolean;
+var pending : Pending;
 begin
   assert merge.outstanding[e] > 0 "run beat without a request";
-  assert merge.receive < merge.count "run beat without a header";
-  h := merge.headers[merge.receive];
-  assert h.engine = e "run beat out of header order";
-  in_unknown := merge.waiting & merge.outstanding[e] = 1;
-  unknown_end := in_unknown & beat.stop;
+  pending := merge.requests[e][0];
 
-  if beat.drop then
+  if probe_empty then
+    assert beat.empty "first beat ends its request with runs of the batch left";
+    assert merge.receive = merge.prefetch "empty beat out of header order";
+    h := merge.headers[merge.receive];
+    assert h.tag = beat.tag "empty beat for another header";
+    assert !h.batched "header dropped although its batch exists";
+    assert merge.got = 0 "empty beat after runs";
+    finish_header();
+  elsif beat.empty then
+    assert pending.open "empty beat for a request of known length";
+    assert pending.tag = beat.tag "empty beat with the wrong tag";
+  end;
+
+  if beat.empty then
+    assert merge.completed_valid[e] & merge.completed_tag[e] = beat.tag
+      "empty beat for a batch not delivered";
+  elsif beat.drop then
+    assert merge.receive < merge.count "drop beat without a header";
+    h := merge.headers[merge.receive];
+    assert h.engine = e & pending.tag = h.tag "drop beat out of header order";
     assert newer(beat.tag, h.tag) "drop beat with a tag that is not newer";
     assert !h.batched "header dropped although its batch exists";
     assert merge.got = 0 "drop beat after runs";
     finish_header();
   else
-    assert beat.tag = h.tag "run beat with the wrong tag";
+    assert merge.receive < merge.count "run beat without a header";
+    h := merge.headers[merge.receive];
+    assert h.engine = e "run beat out of header order";
+    assert beat.tag = h.tag & pending.tag = h.tag "run beat with the wrong tag";
     assert beat.index = merge.got "run lost or repeated";
-    assert merge.reserved > 0 "run beat beyond the grant";
+    assert pending.left > 0 "run beat beyond the grant";
+    merge.requests[e][0].left := pending.left - 1;
     merge.got := merge.got + 1;
     merge.reserved := merge.reserved - 1;
     merge.stored := merge.stored + 1;
-    if in_unknown then
-      merge.unknown_left := merge.unknown_left - 1;
-    end;
     if beat.last then
+      merge.completed_valid[e] := true;
+      merge.completed_tag[e] := beat.tag;
       finish_header();
     end;
   end;
 
-  if beat.stop then
-    merge.outstanding[e] := merge.outstanding[e] - 1;
+  if beat.drop then
+    merge.completed_valid[e] := false;
+    undefine merge.completed_tag[e];
   end;
 
-  -- End of an unknown-timing request
-  if unknown_end then
-    merge.reserved := merge.reserved - merge.unknown_left;
-    undefine merge.unknown_left;
-    merge.waiting := false;
-    if beat.last | beat.drop then
-      merge.prefetch := merge.prefetch + 1;
-      merge.started := false;
-      merge.asked := 0;
-      if merge.notices[e].valid then
-        if !newer(merge.notices[e].tag, h.tag) then
-          merge.notices[e].valid := false;
-          undefine merge.notices[e].tag;
-          undefine merge.notices[e].count;
-          merge.owed[e] := merge.owed[e] + 1;
-        end;
-      end;
-    end;
+  if beat.stop then
+    end_request(e);
   end;
 end;
 
@@ -439,81 +503,152 @@ begin
   end;
 end;
 
-procedure issue(e : EngineId; tag : Tag; grant : Grant);
+procedure pop_notice(e : EngineId);
+begin
+  merge.notices[e].valid := false;
+  undefine merge.notices[e].tag;
+  undefine merge.notices[e].count;
+  merge.owed[e] := merge.owed[e] + 1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Merge prefetch side
+-- ----------------------------------------------------------------------------
+
+procedure issue(e : EngineId; tag : Tag; grant : Grant; timed : boolean);
+var n : RequestSlot;
 begin
   request_in[e].valid := true;
   request_in[e].tag := tag;
   request_in[e].grant := grant;
-  merge.outstanding[e] := merge.outstanding[e] + 1;
+  n := merge.outstanding[e];
+  merge.requests[e][n].tag := tag;
+  merge.requests[e][n].left := grant;
+  merge.requests[e][n].timed := timed;
+  merge.requests[e][n].open := !merge.known;
+  merge.outstanding[e] := n + 1;
   merge.last_valid[e] := true;
   merge.last_tag[e] := tag;
   merge.reserved := merge.reserved + grant;
 end;
 
-procedure prefetch();
-var h : Header;
+function untimed(e : EngineId) : 0..MAX_REQUESTS;
+var count : 0..MAX_REQUESTS;
+begin
+  count := 0;
+  for r : RequestSlot do
+    if r < merge.outstanding[e] then
+      if !merge.requests[e][r].timed then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function others_idle(e : EngineId) : boolean;
+begin
+  for o : EngineId do
+    if o != e & merge.outstanding[o] > 0 then return false; end;
+  end;
+  return true;
+end;
+
+function others_timed(e : EngineId) : boolean;
+begin
+  for o : EngineId do
+    if o != e & untimed(o) > 0 then return false; end;
+  end;
+  return true;
+end;
+
+-- Decides from the batch register as it stood at the start of the cycle,
+-- whose header may have been finished by this cycle's beat. Returns true
+-- when the request issued is the batch's last.
+function prefetch_issue(h : Header; var issued : boolean) : boolean;
 var e : EngineId;
 var free : 0..BUFFER_RUNS;
 var grant : 0..BUFFER_RUNS+MAX_RUNS;
 var first : Window;
-var other_busy : boolean;
+var timed : boolean;
 begin
-  if merge.prefetch >= merge.count | merge.waiting then return; end;
-  h := merge.headers[merge.prefetch];
+  issued := false;
+  if !merge.active then return false; end;
   e := h.engine;
   free := BUFFER_RUNS - merge.stored - merge.reserved;
-  if free = 0 | merge.outstanding[e] = MAX_REQUESTS then return; end;
-
-  -- Classify once per header
-  if !merge.started then
-    merge.started := true;
-    merge.known := false;
-    if merge.notices[e].valid then
-      if merge.notices[e].tag = h.tag then
-        merge.known := true;
-      elsif newer(h.tag, merge.notices[e].tag) then
-        -- Its batch will be dropped by the engine
-        merge.notices[e].valid := false;
-        undefine merge.notices[e].tag;
-        undefine merge.notices[e].count;
-        merge.owed[e] := merge.owed[e] + 1;
-      end;
-    end;
-  end;
+  if merge.outstanding[e] = MAX_REQUESTS then return false; end;
 
   if merge.known then
-    -- Known timing: beats follow the predicted tail of the buffer writes
-    if merge.tail > 0 & merge.tail_engine != e & merge.tail >= RESPONSE then return; end;
-    grant := min(min(MAX_GRANT, merge.notices[e].count - merge.asked), free);
-    if merge.tail > 0 & merge.tail_engine = e & merge.tail >= RESPONSE then
-      first := merge.tail + 1;
+    grant := min(MAX_GRANT, merge.notices[e].count - merge.asked);
+    if free < grant then return false; end;
+
+    -- Timed requests land behind the predicted tail of the buffer writes
+    timed := untimed(e) = 0;
+    if timed then
+      if !others_timed(e) then return false; end;
+      if merge.tail > 0 & merge.tail_engine != e & merge.tail >= RESPONSE then return false; end;
     else
-      first := RESPONSE;
+      if !others_idle(e) then return false; end;
     end;
-    issue(e, h.tag, grant);
-    merge.tail := first + grant - 1;
-    merge.tail_engine := e;
+
+    issue(e, h.tag, grant, timed);
+    issued := true;
+    if timed then
+      if merge.tail > 0 & merge.tail_engine = e & merge.tail >= RESPONSE then
+        first := merge.tail + 1;
+      else
+        first := RESPONSE;
+      end;
+      merge.tail := first + grant - 1;
+      merge.tail_engine := e;
+    end;
     merge.asked := merge.asked + grant;
     if merge.asked = merge.notices[e].count then
-      merge.notices[e].valid := false;
-      undefine merge.notices[e].tag;
-      undefine merge.notices[e].count;
-      merge.owed[e] := merge.owed[e] + 1;
-      merge.prefetch := merge.prefetch + 1;
-      merge.started := false;
-      merge.asked := 0;
+      pop_notice(e);
+      return true;
     end;
   else
-    -- Unknown timing: alone on the buffers until its end beat
-    other_busy := false;
-    for o : EngineId do
-      if o != e & merge.outstanding[o] > 0 then other_busy := true; end;
+    -- Open batch: alone on the buffers, a single probe, then up to two
+    if merge.probe | merge.grants = OPEN_REQUESTS then return false; end;
+    if !others_idle(e) then return false; end;
+    if free < MAX_GRANT then return false; end;
+    issue(e, h.tag, MAX_GRANT, false);
+    issued := true;
+  end;
+  return false;
+end;
+
+procedure start_header();
+var h : Header;
+var e : EngineId;
+begin
+  h := merge.headers[merge.prefetch];
+  e := h.engine;
+  merge.active := true;
+  merge.known := false;
+  merge.first := true;
+  merge.probe := false;
+  merge.grants := 0;
+  merge.older := merge.outstanding[e];
+  merge.asked := 0;
+  if merge.notices[e].valid then
+    if merge.notices[e].tag = h.tag then
+      merge.known := true;
+    elsif newer(h.tag, merge.notices[e].tag) then
+      -- Its batch will be dropped by the engine
+      pop_notice(e);
     end;
-    if other_busy then return; end;
-    grant := min(MAX_GRANT, free);
-    issue(e, h.tag, grant);
-    merge.waiting := true;
-    merge.unknown_left := grant;
+  end;
+end;
+
+procedure stop_header(h : Header);
+var e : EngineId;
+begin
+  e := h.engine;
+  merge.prefetch := merge.prefetch + 1;
+  clear_batch_register();
+  if merge.notices[e].valid then
+    if !newer(merge.notices[e].tag, h.tag) then
+      pop_notice(e);
+    end;
   end;
 end;
 
@@ -538,11 +673,17 @@ begin
   return false;
 end;
 
+function has_batch(kind : EventKind) : boolean;
+begin
+  return kind = BATCH_AND_HEADER | kind = BATCH_ONLY;
+end;
+
 function event_allowed(kind : EventKind; e : EngineId) : boolean;
 begin
   if kind = NO_EVENT then return e = 0; end;
   if events_left = 0 then return false; end;
-  if kind != HEADER_ONLY & (newest_open(e) | engines[e].held = DESCRIPTORS) then return false; end;
+  if has_batch(kind) & (newest_open(e) | engines[e].held = DESCRIPTORS) then return false; end;
+  if kind = REPEAT_HEADER & engines[e].next_tag = 0 then return false; end;
   return true;
 end;
 
@@ -563,8 +704,8 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
     event_allowed(kind, target)
     & capture_allowed(0, capture0)
     & capture_allowed(1, capture1)
-    & !(kind != NO_EVENT & kind != HEADER_ONLY & target = 0 & capture0 != IDLE)
-    & !(kind != NO_EVENT & kind != HEADER_ONLY & target = 1 & capture1 != IDLE)
+    & !(has_batch(kind) & target = 0 & capture0 != IDLE)
+    & !(has_batch(kind) & target = 1 & capture1 != IDLE)
     & (!drain | merge.stored > 0)
     & (!stalled | (kind = NO_EVENT & capture0 = IDLE & capture1 = IDLE))
   ==>
@@ -573,6 +714,13 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
   var beats : array [EngineId] of Beat;
   var notices : array [EngineId] of Notice;
   var h : Header;
+  var batch : Header;
+  var own_beat : boolean;
+  var own_end : boolean;
+  var batch_stop : boolean;
+  var batch_done : boolean;
+  var issued : boolean;
+  var ended : boolean;
   begin
     requests := request_in;
     credits := credit_in;
@@ -589,17 +737,23 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
     -- Distributor
     if kind != NO_EVENT then
       events_left := events_left - 1;
-      if kind != HEADER_ONLY then
+      if has_batch(kind) then
         open_batch(target, kind = BATCH_AND_HEADER);
       end;
       if kind != BATCH_ONLY then
         h.engine := target;
-        h.tag := engines[target].next_tag;
+        if kind = REPEAT_HEADER then
+          h.tag := (engines[target].next_tag + TAGS - 1) % TAGS;
+        else
+          h.tag := engines[target].next_tag;
+        end;
         h.batched := kind = BATCH_AND_HEADER;
         merge.headers[merge.count] := h;
         merge.count := merge.count + 1;
       end;
-      engines[target].next_tag := (engines[target].next_tag + 1) % TAGS;
+      if kind != REPEAT_HEADER then
+        engines[target].next_tag := (engines[target].next_tag + 1) % TAGS;
+      end;
     end;
 
     -- Engines
@@ -622,15 +776,57 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
       send_notice(e);
     end;
 
-    -- Merge
+    -- Merge: beats of the open batch follow the end beats still due
     assert !(beats[0].valid & beats[1].valid) "two engines write the prefetch buffers in one cycle";
+    own_beat := false;
+    own_end := false;
+    batch_stop := false;
+    ended := false;
+    if merge.active then
+      batch := merge.headers[merge.prefetch];
+    else
+      undefine batch;
+    end;
     for e : EngineId do
-      if beats[e].valid then take_beat(e, beats[e]); end;
+      if beats[e].valid then
+        if merge.active then
+          ended := beats[e].stop & e = batch.engine;
+          own_beat := !merge.known & e = batch.engine & merge.older = 0;
+          own_end := own_beat & beats[e].stop;
+          batch_stop := own_end & (beats[e].last | beats[e].drop | merge.probe);
+        end;
+        take_beat(e, beats[e], own_end & merge.probe & !beats[e].last & !beats[e].drop);
+      end;
     end;
     for e : EngineId do
       if notices[e].valid then take_notice(e, notices[e]); end;
     end;
-    prefetch();
+
+    -- Merge: request from the batch register, then its update
+    batch_done := prefetch_issue(batch, issued);
+    if merge.active then
+      if batch_done | batch_stop then
+        stop_header(batch);
+      else
+        if issued & !merge.known & merge.first then
+          merge.probe := true;
+        elsif own_beat then
+          merge.probe := false;
+        end;
+        if issued then merge.first := false; end;
+        if !merge.known then
+          assert !own_end | merge.grants > 0 "end beat of an earlier request taken as the batch's own";
+          merge.grants := merge.grants + (issued ? 1 : 0) - (own_end ? 1 : 0);
+        end;
+        if ended & merge.older > 0 then
+          merge.older := merge.older - 1;
+        end;
+      end;
+    end;
+    if !merge.active & merge.prefetch < merge.count then
+      start_header();
+    end;
+
     for e : EngineId do
       if merge.owed[e] > 0 then
         credit_in[e] := true;
@@ -675,6 +871,26 @@ end;
 invariant "buffer space"
   merge.stored + merge.reserved <= BUFFER_RUNS;
 
+function grants_held() : 0..BUFFER_RUNS*ENGINES;
+var count : 0..BUFFER_RUNS*ENGINES;
+begin
+  count := 0;
+  for e : EngineId do
+    for r : RequestSlot do
+      if r < merge.outstanding[e] then
+        count := count + merge.requests[e][r].left;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+invariant "reserved space matches the grants"
+  merge.reserved = grants_held();
+
+invariant "open requests per batch"
+  !merge.active | merge.known | merge.grants <= OPEN_REQUESTS;
+
 function credits_held(e : EngineId) : 0..NOTICES+4;
 var count : 0..NOTICES+4;
 begin
@@ -689,7 +905,8 @@ invariant "notice credits kept"
   forall e : EngineId do credits_held(e) = NOTICES end;
 
 -- A header may wait for a batch that cannot come, or for the rest of an open
--- batch once the distributor has stopped.
+-- batch once the distributor has stopped. A header whose batch was the last
+-- one completed by its engine never waits.
 function allowed_wait() : boolean;
 var h : Header;
 var e : EngineId;
@@ -698,7 +915,8 @@ begin
   h := merge.headers[merge.receive];
   e := h.engine;
   if engines[e].held = 0 then
-    return events_left = 0 | stalled;
+    return (events_left = 0 | stalled)
+         & !(engines[e].done_valid & engines[e].done_tag = h.tag);
   end;
   return stalled
        & !engines[e].batches[0].closed
