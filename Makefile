@@ -187,7 +187,7 @@ $(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part),$(BUILD)/$(par
 place: place-engine place-merge place-top
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing and GDS of the partitions
+# Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 CTS_SCRIPTS   := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 GRT_SCRIPTS   := flow/hooks/post_global_route.tcl flow/reports/figures.tcl
@@ -195,11 +195,18 @@ FINAL_SCRIPTS := flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/s
 ROUTE_STAGES  := 4_1_cts 5_1_grt 5_route
 ROUTE_THREADS ?= $(THREADS)
 
+# The top builds its tree with hooks of its own, against the partitions'
+# routed views, which it reads as they stand and never remakes
+CTS_SCRIPTS_top  := flow/hooks/top_pre_cts.tcl flow/hooks/top_post_cts.tcl
+ROUTE_INPUTS_top  = flow/floorplan/layer_rc.tcl \
+                    $(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/views/*.lef $(BUILD)/$(part)/views/*.lib))
+FINAL_INPUTS_top  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
+
 define route_rules
 
 # Clock tree synthesis, port references and repair
 $(BUILD)/$(1)/keys/cts.key: $(BUILD)/$(1)/place.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/place.done $(CTS_SCRIPTS) flow/$(1)/route.mk $$(call sdc_files,$(1)) tools/route.mk,$(1))
+	$$(call content_key,$$@,$(BUILD)/$(1)/place.done $$(or $$(CTS_SCRIPTS_$(1)),$(CTS_SCRIPTS)) flow/$(1)/route.mk $$(call sdc_files,$(1)) tools/route.mk $$(ROUTE_INPUTS_$(1)),$(1))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/keys/cts.key
 	@echo "clock tree: $(1)"
@@ -240,7 +247,7 @@ route-$(1): $(BUILD)/$(1)/route.done
 
 # Metal fill, final database, GDS and extracted slack at both corners
 $(BUILD)/$(1)/keys/gds.key: $(BUILD)/$(1)/route.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/route.done $(FINAL_SCRIPTS),$(1))
+	$$(call content_key,$$@,$(BUILD)/$(1)/route.done $(FINAL_SCRIPTS) $$(FINAL_INPUTS_$(1)),$(1))
 
 $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/keys/gds.key
 	@echo "final and GDS: $(1)"
@@ -259,7 +266,7 @@ $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/keys/gds.key
 gds-$(1): $(BUILD)/$(1)/gds.done
 endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call route_rules,$(part))))
+$(foreach level,$(PARTITIONS) top,$(eval $(call route_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed engine
@@ -316,9 +323,29 @@ include tools/scan.mk
 include tools/checks.mk
 
 # ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs, and any failure fails the target.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-engine gds-merge
+	$(MAKE) --no-print-directory views-engine views-merge
+	$(MAKE) --no-print-directory gds-top
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for check in scan-flush reset-x flat-timing targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci
 ci:

@@ -1,7 +1,8 @@
 # ============================================================================
 # top.toml : sign-off configuration of the tracker top level
 # ============================================================================
-include = "signoff/top.limits.toml"
+# The floorplan generator writes the bump feed points as power.sources
+include = ["signoff/top.limits.toml", "build/top/floorplan/power_sources.toml"]
 design  = "design.json"
 
 [files]
@@ -21,19 +22,19 @@ name = "shift"
 sdc  = ["constraints/top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Hardened partitions
+# Hardened partitions, by their routed views
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "sbt_engine"
-lef  = "build/engine/abstract/sbt_engine.lef"
+lef  = "build/engine/views/sbt_engine.lef"
 gds  = "build/engine/final.gds"
-lib  = { slow = "build/engine/abstract/sbt_engine_slow.lib", typical = "build/engine/abstract/sbt_engine_typical.lib", fast = "build/engine/abstract/sbt_engine_fast.lib" }
+lib  = { slow = "build/engine/views/sbt_engine_slow.lib", typical = "build/engine/views/sbt_engine_typical.lib", fast = "build/engine/views/sbt_engine_fast.lib" }
 
 [[macro]]
 name = "sbt_merge"
-lef  = "build/merge/abstract/sbt_merge.lef"
+lef  = "build/merge/views/sbt_merge.lef"
 gds  = "build/merge/final.gds"
-lib  = { slow = "build/merge/abstract/sbt_merge_slow.lib", typical = "build/merge/abstract/sbt_merge_typical.lib", fast = "build/merge/abstract/sbt_merge_fast.lib" }
+lib  = { slow = "build/merge/views/sbt_merge_slow.lib", typical = "build/merge/views/sbt_merge_typical.lib", fast = "build/merge/views/sbt_merge_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Register files inside the partitions
@@ -49,12 +50,6 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives core_rst_n as a synchronous input, timed with the 5 ns shift budget"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -84,6 +79,13 @@ reason = "status snapshot, written only on a request and copied by hclk through 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in", "u_merge.scan_in"]
+reason = "scan_en is held low in func mode, so the partitions' scan inputs are never captured there; the shift mode times them with the 5 ns budget"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -1,0 +1,50 @@
+# ============================================================================
+# route.mk : top level clock tree and routing settings
+# ============================================================================
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# The routed views replace the placed abstracts from the clock tree on. Their
+# LEFs match the abstracts', so the placed database keeps its masters.
+ENGINE_VIEWS                  = $(PROJECT)/build/engine/views
+MERGE_VIEWS                   = $(PROJECT)/build/merge/views
+export TOP_PARTITION_VIEWS    = $(ENGINE_VIEWS)/sbt_engine_slow.lib \
+                                $(MERGE_VIEWS)/sbt_merge_slow.lib
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export LEVEL_REPORTS          = $(LEVEL_OUT)
+export LEVEL_SDC              = $(SDC_FILE)
+
+# Port delays take their reference pins once the tree is built, so the
+# hook sources the SDC again and repairs in place of the stage's own repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/top_pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/hooks/top_post_cts.tcl
+
+# Partition clock branch
+export TOP_CLOCK_PORT         = core_clk
+export TOP_ROOT_CELL          = BUFx24_ASAP7_75t_R
+export TOP_BRANCH_CELL        = BUFx12f_ASAP7_75t_R
+export TOP_DELAY_CELL         = BUFx4f_ASAP7_75t_R
+export TOP_BRANCH_SLEW        = 20
+export TOP_BALANCE_TOLERANCE  = 12
+export TOP_BRANCH_WIRE        = 70
+
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# The partitions' own layouts are merged into the GDS, so that no empty
+# cell of theirs shadows them
+export ADDITIONAL_GDS         = $(PROJECT)/build/engine/final.gds \
+                                $(PROJECT)/build/merge/final.gds
+export GDS_ALLOW_EMPTY        = fakeregfile.*
