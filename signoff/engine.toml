@@ -26,12 +26,12 @@ sdc  = ["constraints/engine_shift.sdc"]
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.840]
+input_ns  = [0.030, 0.820]
 
 [[timing.port]]
 name      = ["run_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.780]
+output_ns = [-0.030, 0.800]
 
 [[timing.port]]
 name      = "*"
@@ -44,12 +44,12 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 8.500]
+input_ns  = [0.030, 8.500]
 
 [[timing.port]]
 name      = ["run_*"]
 modes     = ["shift"]
-output_ns = [0.0, 8.000]
+output_ns = [-0.030, 8.000]
 
 [[timing.port]]
 name      = "*"
