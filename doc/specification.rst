@@ -196,20 +196,23 @@ given in the README.
 Cycle    Header and IDs                          First beat
 =======  ======================================  ====================================
 1        south pin register                      south pin register
-2        merge input register                    engine input register
-3        order queue bypass                      capture FIFO
-4        request register                        fold
-5        engine input register                   run build, first run closed
-6        run reader waits for the run            run write
-7        run table read
-8        engine output register
-9        merge input register, buffer write
-10-13    expander, rebuild, align, output
-14       south pin register, raster pins
+2        merge input register                    capture retiming register
+3        order queue bypass                      engine input register
+4        request register                        capture FIFO
+5        engine input register                   fold
+6        run reader waits for the run            run build, first run closed
+7        run reader waits for the run            run write
+8        run table read
+9        engine output register
+10       merge input register, buffer write
+11-14    expander, rebuild, align, output
+15       south pin register, raster pins
 =======  ======================================  ====================================
 
-That is 12 cycles from the merge input, which leaves 8 cycles for retiming
-stages that the floorplan may need.
+That is 13 cycles from the merge input. The capture retiming register is
+the one retiming stage that the floorplan needed (run T1 of the run
+records, whose far capture bytes missed setup by 88.5 ps), and 7 cycles
+remain for others.
 
 6. Throughput
 =============
