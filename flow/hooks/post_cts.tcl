@@ -110,6 +110,64 @@ foreach pin $::macro_clock_pins {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The placement stage's port buffering passes over some ports, such as a scan
+# output whose flop also drives logic. Every signal port whose net reaches a
+# cell other than a buffer, an inverter or a register gets a buffer beside
+# its pin. Unread inputs are left bare.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]] && ![is_register [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$index"]
+  set port_net [odb::dbNet_create $block "port_buffer_net_$index"]
+  set input [$buffer findITerm A]
+  set output [$buffer findITerm Y]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm connect $port_net
+    }
+    $input connect $net
+    $output connect $port_net
+  } else {
+    $bterm connect $port_net
+    $input connect $net
+    $output connect $port_net
+  }
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 133 "[$bterm getName]: port_buffer_$index"
+  incr index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
