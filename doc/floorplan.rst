@@ -177,7 +177,16 @@ pin's x, west to east, each in the row where it lands nearest its pin. The
 inverter behind each register goes with it, unless the partition pin lies
 above the engine row (capture lanes 2 and 3, order and alignment). That
 inverter is placed in the mid channel straight above its register, so the
-wire rises over the engine and runs along the mid channel. These cells stay
+wire rises over the engine and runs along the mid channel.
+
+Every capture input then passes a retiming register (specification,
+section 5). Where its partition pin lies above the engine row, that register
+and its inverter are placed in the mid channel at the point that splits the
+path into two halves of equal length, the rise over the engine counted into
+the first half. A byte of lane 2 or 3 whose pin register stands 300 um from
+its engine's pin then has about 220 um of wire in each cycle. The retiming
+registers of lanes 0 and 1 and of the control bits are left to placement,
+since their partition pins lie just above the south channel. These cells stay
 fixed while global placement and its timing-driven buffering work around
 them. After it they are released, so that the resizer and the legalizer can
 still size and shift them, and the scan chains are then stitched.
@@ -189,8 +198,9 @@ Item                                    Value
 ======================================  =======================================
 South ports                             1,363, each reaching a register
 Cells fixed in the south channel        2,204, within 3.78 um of the die edge
-Inverters fixed in the mid channel      528 (512 capture, 16 order and
-                                        alignment)
+Cells fixed in the mid channel          1,552 (512 retiming registers,
+                                        their 512 inverters, 512 pin register
+                                        inverters, 16 order and alignment)
 Largest pin to register distance        4.8 um after legalization
 ======================================  =======================================
 

@@ -77,10 +77,11 @@ proc pin_register_cone {bterm} {
 
 # Buffers and inverters from a register toward a partition: forward from its
 # outputs for an input pin, back from its data input for an output pin.
-# Returns {cells partition_pins}.
+# Returns {cells partition_pins registers}.
 proc pin_register_tail {inst from_input} {
   set cells {}
   set reached {}
+  set registers {}
   if {$from_input} {
     set nets [pin_register_nets $inst 1]
   } else {
@@ -100,6 +101,11 @@ proc pin_register_tail {inst from_input} {
         block {
           lappend reached $iterm
         }
+        register {
+          if {$cell ne $inst && $cell ni $registers} {
+            lappend registers $cell
+          }
+        }
         logic {
           if {[pin_register_inputs $cell] == 1 && $cell ni $cells} {
             lappend cells $cell
@@ -109,7 +115,7 @@ proc pin_register_tail {inst from_input} {
       }
     }
   }
-  return [list $cells $reached]
+  return [list $cells $reached $registers]
 }
 
 # ----------------------------------------------------------------------------
@@ -331,15 +337,30 @@ if {[llength $bare] > 0} {
 # partition. For a partition pin above the engine row (capture lanes 2 and
 # 3) it goes to the mid channel straight above the register instead, so
 # that the wire rises over the engine and runs along the mid channel.
+#
+# A capture input passes a retiming register on its way. Where its partition
+# pin is above the engine row, that register and its inverter go to the mid
+# channel at the point that splits the path into two equal halves, the rise
+# counted into the first. Below the engine row they are left to placement.
 set mid {}
+set retimed 0
+set rise [expr {$row_top - [$core yMin]}]
 dict for {inst from_input} $sides {
-  lassign [pin_register_tail $inst $from_input] cells reached
+  lassign [pin_register_tail $inst $from_input] cells reached registers
+  set retime {}
+  if {$from_input && [llength $reached] == 0 && [llength $registers] == 1} {
+    set retime [lindex $registers 0]
+    lassign [pin_register_tail $retime 1] retime_cells reached
+  }
   set rises 0
+  set far_x {}
   foreach iterm $reached {
     if {[[$iterm getBBox] yMin] >= $row_top - $halo} {
       set rises 1
+      lassign [$iterm getAvgXY] found far_x far_y
     }
   }
+  set pin_x [lindex [dict get $south $inst] 0]
   foreach cell $cells {
     if {[dict exists $south $cell] || [dict exists $mid $cell]} {
       continue
@@ -349,6 +370,17 @@ dict for {inst from_input} $sides {
     } else {
       dict set south $cell [dict get $south $inst]
     }
+  }
+  if {$retime ne "" && $rises && ![dict exists $mid $retime]} {
+    set distance [expr {abs($far_x - $pin_x)}]
+    set step [expr {max(0, ($distance - $rise) / 2)}]
+    set retime_x [expr {$far_x > $pin_x ? $pin_x + $step : $pin_x - $step}]
+    foreach cell [concat [list $retime] $retime_cells] {
+      if {![dict exists $mid $cell]} {
+        dict set mid $cell [list $retime_x]
+      }
+    }
+    incr retimed
   }
 }
 
@@ -372,6 +404,7 @@ dict for {inst xs} $south {
   set highest [expr {max($highest, [[$inst getBBox] yMax])}]
 }
 utl::info FLW 134 [format "pin registers: %d south ports, %d cells fixed beside them (mean x\
- offset %.2f um, up to %.2f um from the edge), %d inverters in the mid channel" \
+ offset %.2f um, up to %.2f um from the edge), %d cells in the mid channel, %d of them\
+ retiming registers" \
   $ports [dict size $south] [expr {$south_offset / double(max([dict size $south], 1)) / $dbu}] \
-  [expr {($highest - [$die yMin]) / double($dbu)}] [dict size $mid]]
+  [expr {($highest - [$die yMin]) / double($dbu)}] [dict size $mid] $retimed]
