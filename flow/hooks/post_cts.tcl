@@ -114,9 +114,9 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # The placement stage's port buffering passes over some ports, such as a scan
-# output whose flop also drives logic. Every signal port whose net reaches a
-# cell other than a buffer, an inverter or a register gets a buffer beside
-# its pin. Unread inputs are left bare.
+# output whose flop also drives logic. Every signal port whose net reaches
+# more than one cell, or one that is not a buffer, an inverter or a
+# register, gets a buffer beside its pin. Unread inputs are left bare.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -130,15 +130,15 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
     continue
   }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|INV)} [$master getName]] && ![is_register [$master getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
     continue
+  }
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]] || [is_register [$master getName]]} {
+      continue
+    }
   }
 
   set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$index"]
