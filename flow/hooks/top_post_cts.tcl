@@ -190,6 +190,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+
+# In the shift mode test_mode bypasses the core reset synchronizer, and
+# core_rst_n is timed as a synchronous input with no minimum delay. The
+# functional constraints leave its hold unchecked, so the exception is taken
+# back here and its path to the synchronizer's first stage is repaired too.
+unset_path_exceptions -hold -from [get_ports core_rst_n]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
