@@ -91,3 +91,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are scan-replaced after the floorplan and stitched after global placement, and the RTL ties the top's scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Unread AHB inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]"]
+reason = "bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats NONSEQ and SEQ alike and gives IDLE and BUSY the same OKAY response"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]",
+  "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]",
+  "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]",
+  "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]",
+]
+reason = "the widest writable field is the nine-bit interrupt enable and status, and writes to bits outside a register's fields are ignored"

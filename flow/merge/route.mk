@@ -16,7 +16,7 @@ export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/hooks/post_cts.tcl
 
 # Flat timing reads hold inside a partition a few ps worse than alone
-export HOLD_SLACK_MARGIN      = 13
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
