@@ -114,9 +114,10 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # The placement stage's port buffering passes over some ports, such as a scan
-# output whose flop also drives logic. Every signal port whose net reaches
-# more than one cell, or one that is not a buffer, an inverter or a
-# register, gets a buffer beside its pin. Unread inputs are left bare.
+# output whose flop also drives logic. An output port must be driven by a
+# buffer, an inverter or a register alone, and an input port may reach only
+# such cells. Any other port gets a buffer beside its pin, and unread inputs
+# are left bare.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -131,14 +132,15 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 0} {
-    continue
-  }
-  if {[llength $iterms] == 1} {
-    set master [[[lindex $iterms 0] getInst] getMaster]
-    if {[regexp {^(BUF|INV)} [$master getName]] || [is_register [$master getName]]} {
-      continue
+  set plain 1
+  foreach iterm $iterms {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]] && ![is_register [$master getName]]} {
+      set plain 0
     }
+  }
+  if {$plain && ([$bterm getIoType] eq "INPUT" || [llength $iterms] == 1)} {
+    continue
   }
 
   set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$index"]
