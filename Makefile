@@ -181,7 +181,7 @@ $(4)-$(1): $(BUILD)/$(1)/$(4).done
 endef
 
 $(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part),$(BUILD)/$(part)/place.done,3_place,abstract)))
-$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part),$(BUILD)/$(part)/gds.done,6_final,views)))
+$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part),$(BUILD)/$(part)/eco.done,6_final,views)))
 
 .PHONY: place
 place: place-engine place-merge place-top
@@ -269,6 +269,44 @@ endef
 $(foreach level,$(PARTITIONS) top,$(eval $(call route_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Threshold swaps on the routed database
+# ----------------------------------------------------------------------------
+
+# The last setup misses of a routed level are mended by swapping cells on
+# their paths to SLVT twins of the same outline, so no wire moves. The stage
+# always starts from the routed database that the final stage saved, and
+# rewrites the final database, netlist, DEF and GDS.
+ECO_SCRIPTS      := flow/eco/vt_swap.tcl flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN  := 5
+
+define eco_rules
+$(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/gds.done FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS),$(1) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key
+	@echo "threshold swaps: $(1)"
+	@test -f $(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb \
+	  || cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.odb $(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb
+	@$(call router_script,$(1),$(TOP_$(1)),flow/eco/vt_swap.tcl,eco,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS="slow fast" REPORT_DIR=$(abspath $(BUILD)/$(1)) ECO_INPUT=$(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb ECO_REPORT=$(abspath $(BUILD)/$(1)/eco_swaps.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	@grep -E 'FLW-014[1-3]' $(BUILD)/$(1)/eco.log | sed 's/^/  /'
+	@$$(call orfs_route,$(1),$(TOP_$(1)),do-gds,$(ROUTE_THREADS)) > $(BUILD)/$(1)/eco_gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/eco_gds.log; exit 1; }
+	@for corner in slow fast; do \
+	  $(call router_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,report_final_$$$$corner,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS=$$$$corner STAGE=6_final REPORT_DIR=$(abspath $(BUILD)/$(1))); \
+	done
+	@for ext in def gds v; do cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.$$$$ext $(BUILD)/$(1)/final.$$$$ext; done
+	@cp $(BUILD)/$(1)/6_final_slow.spef $(BUILD)/$(1)/final_slow.spef
+	@python3 flow/reports/summary.py $(1) $(BUILD)/$(1) route | tee $(BUILD)/$(1)/route_summary.txt
+	@cp $$< $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $(BUILD)/$(1)/eco.done
+endef
+
+$(foreach level,$(PARTITIONS) top,$(eval $(call eco_rules,$(level))))
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed engine
 # ----------------------------------------------------------------------------
 
@@ -330,9 +368,9 @@ include tools/checks.mk
 # checks. Every step runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory gds-engine gds-merge
+	$(MAKE) --no-print-directory eco-engine eco-merge
 	$(MAKE) --no-print-directory views-engine views-merge
-	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory eco-top
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
