@@ -90,6 +90,7 @@ $(BUILD)/$(1)/floorplan/floorplan.mk: $(BUILD)/$(1)/keys/floorplan.key
 	@rm -rf $(BUILD)/$(1)/floorplan
 	@python3 $(FLOORPLAN_SCRIPT) --level $(1) --netlist $(BUILD)/$(1)/synth.v --out $(BUILD)/$(1)/floorplan $$(FLOORPLAN_ARGS_$(1)) \
 	  > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -20 $(BUILD)/$(1)/floorplan.log; exit 1; }
+	$$(FLOORPLAN_AFTER_$(1))
 
 # Floorplan, scan replacement, macros, taps and power grid
 $(BUILD)/$(1)/keys/orfs_floorplan.key: $(BUILD)/$(1)/floorplan/floorplan.mk FORCE
@@ -148,6 +149,9 @@ FLOORPLAN_ARGS_merge  = --engine-outline $(BUILD)/engine/floorplan/outline.json
 FLOORPLAN_ARGS_top    = --engine-lef $(BUILD)/engine/abstract/sbt_engine.lef --merge-lef $(BUILD)/merge/abstract/sbt_merge.lef
 FLOORPLAN_BLOCKS_merge = $(BUILD)/engine/floorplan/outline.json
 FLOORPLAN_BLOCKS_top  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/abstract/$(TOP_$(part)).lef)
+# The sign-off configuration reads the committed copy of the bump feed points
+FLOORPLAN_AFTER_top   = @cmp $(BUILD)/top/floorplan/power_sources.toml signoff/top_power.toml \
+                          || { echo "floorplan: the bump feed points differ from signoff/top_power.toml"; exit 1; }
 PLACE_BLOCKS_top      = $(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/abstract/*.lef $(BUILD)/$(part)/abstract/*.lib))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

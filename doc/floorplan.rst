@@ -227,9 +227,14 @@ M2     0.018       followpin     0.54        all
 M5     0.120       0.072         2.16        all
 M6     0.288       0.096         4.32        all, partition supply pins
 M7     0.544       0.256         4.32        top
-M8     1.600       2.400         8.00        top
-M9     1.600       2.400         8.00        top
+M8     1.960       1.040         6.00        top
+M9     1.960       1.040         6.00        top
 =====  ==========  ============  ==========  ====================================
+
+The M8 and M9 straps are the widest that the deck allows (2 um), at the
+wide-metal spacing of 1 um. With 1.6 um straps at an 8 um pitch the top
+dropped 3.3% at the merge (run T1), whose 44 mW enters the top grid over
+8,200 um2, about twice the engines' density.
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
 pitch of 0.114 um, because the default arrays break the kit's cut spacing.
@@ -242,8 +247,11 @@ lattice, the VSS lattice offset by 20 um in x and y. On the estimated die
 that gives 40 VDD and 40 VSS bumps. Each bump is fed into the grid at the
 M9 straps of its rail under its 16 um pad, two points a strap.
 ``floorplan.py --level top`` writes these points to
-``build/top/floorplan/power_sources.toml`` as a ``[power]`` table for the
-sign-off configuration, and the bump centres to ``bumps.csv``.
+``build/top/floorplan/power_sources.toml`` as a ``[power]`` table, and the
+bump centres to ``bumps.csv``. The sign-off configuration reads a committed
+copy, ``signoff/top_power.toml``, so that checks that need no layout also
+run from a clean checkout. The top's floorplan stage fails when the two
+differ.
 
 7. Checks
 =========

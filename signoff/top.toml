@@ -1,8 +1,9 @@
 # ============================================================================
 # top.toml : sign-off configuration of the tracker top level
 # ============================================================================
-# The floorplan generator writes the bump feed points as power.sources
-include = ["signoff/top.limits.toml", "build/top/floorplan/power_sources.toml"]
+# The floorplan generator writes the bump feed points as power.sources, and
+# the top's floorplan stage fails when its copy differs from this one
+include = ["signoff/top.limits.toml", "signoff/top_power.toml"]
 design  = "design.json"
 
 [files]
