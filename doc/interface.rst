@@ -386,8 +386,9 @@ sts_drop            out    1      A batch was dropped this cycle
 ==================  =====  =====  ===============================================
 
 ``cap_valid`` is high only for beats transferred at the top's pins. Because
-``cap_ready`` passes a register at the top, the engine accepts every beat
-that arrives up to four cycles after it lowers ``cap_ready``.
+``cap_ready`` passes a register at the top and each beat passes two, the
+engine accepts every beat that arrives up to five cycles after it lowers
+``cap_ready``.
 
 6.2 Merge partition
 -------------------

@@ -282,7 +282,9 @@ wait when its engine is empty, where the interface (section 3.4) drops it
 at once. The outcome is the same and only the timing of the drop differs.
 
 The RTL was frozen at commit 90de79d. After the freeze, an RTL change needs
-a reason from a report, a review or a failing test. The self-checking top-level testbench is
+a reason from a report, a review or a failing test. One change followed:
+the capture retiming stage of section 5 (commit 65da9ae), for the setup
+misses of the top's run T1. The self-checking top-level testbench is
 written from the specification. Its twelve runs are listed in the following
 table.
 
