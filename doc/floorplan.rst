@@ -234,7 +234,10 @@ M9     1.960       1.040         6.00        top
 The M8 and M9 straps are the widest that the deck allows (2 um), at the
 wide-metal spacing of 1 um. With 1.6 um straps at an 8 um pitch the top
 dropped 3.3% at the merge (run T1), whose 44 mW enters the top grid over
-8,200 um2, about twice the engines' density.
+9,450 um2 (4.7 W/mm2, against 3.6 W/mm2 in an engine). The wider straps
+took the VSS drop to 2.5% and left the VDD drop at 2.8% (run T3), both
+above the top's 1.6%, so the rest of the drop lies in the M7 straps over
+the merge and their vias to its pins.
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
 pitch of 0.114 um, because the default arrays break the kit's cut spacing.

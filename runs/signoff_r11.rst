@@ -87,3 +87,100 @@ SLVT twins, with no wire moved:
 
 The top's flow now takes the functional hold exception on core_rst_n back
 before its repair (run T3).
+
+4. Runs R11 and T3
+==================
+
+Both partitions passed their whole sign-off runs, and the top was routed on
+their views (run T3). The figures are given in the following table, with R7
+and T1 before and R11 and T3 after. Setup is at SS, hold is the worse of SS
+and FF, in ps.
+
+=========================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                     Engine R7   Engine R11  Merge R7    Merge R11   Top T1      Top T3
+=========================  ==========  ==========  ==========  ==========  ==========  ==========
+Verdict                    FAIL        PASS        FAIL        PASS        FAIL        FAIL
+Setup WNS                  +8.7        +13.2       +3.8        +2.4        -88.5       +48.3
+Hold WNS                   +8.2        +5.7        -1.6        +0.7        \-          +10.7
+Clock slew at TT           42.0        42.9        46.5        46.0        \-          42.7
+Static IR drop (%)         0.20        0.20        0.34        0.34        3.34        2.76
+Power (mW, TT)             36.7        36.7        44.3        44.2        \-          197.3
+=========================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The top's run failed the drop check:
+
+.. code-block:: text
+
+   ir  drop/VDD  2.7557 % (at most 1.6), 19.3 mV at u_merge (172.776, 182.928)
+   ir  drop/VSS  2.5413 % (at most 1.6), 17.8 mV at u_merge (172.776, 182.544)
+
+Run T2's drop item had passed, but it ran while the partitions' own runs
+were still in progress, so their power was not yet there to be read. Run
+T3 read it. The wider mesh took the VSS drop from 3.34% to 2.54% and left
+the VDD drop where it was (2.73% and 2.76%). The worst point lies on the
+merge's M6 pins under its centre, where 44 mW enter over 9,400 um2, about
+5 W/mm2. The drop left after the mesh therefore lies in the M7 straps over
+the merge (0.544 um at 4.32 um) and their vias to its pins, and denser M7
+over the merge is the next change. It was not run, since it reopens the
+top's floorplan and every later stage.
+
+Every other item of the top's run passed, drc and lvs on the GDS with the
+partitions merged in, and levels on the partitions' PASS runs included:
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS merge: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+5. Flat timing and own targets
+==============================
+
+Flat timing (``make flat-timing``) read every level's sign-off netlist and
+parasitics at SS and FF in both modes and passed. Its summary for the
+functional mode is given below (ps).
+
+.. code-block:: text
+
+   mode   corner level    setup alone  setup flat  hold alone  hold flat
+   func   SS     top             48.3        43.9        25.7       25.7
+   func   SS     engine          11.5        53.7        15.4       20.9
+   func   SS     merge            0.7        55.9         0.7        8.7
+   func   SS     flat                        43.9                    8.7
+   func   FF     top            279.9       266.9        10.7       10.7
+   func   FF     engine          71.4       471.4        -7.9        5.7
+   func   FF     merge           62.6       393.8        -2.4       10.5
+   func   FF     flat                       266.9                    5.7
+
+The worst flat setup path that crosses a partition edge is a capture byte
+of lane 2, u_capture2.cap_draw[33] to u_engine2, at +97.9 ps, where run T1
+missed by 88.5 ps. The script's own figure for a partition alone differs
+from the sign-off command's at FF (engine hold -7.9 ps here, +5.7 ps in run
+R11). The cause was not found, and the flat figures are the ones that the
+script judges.
+
+The project's target script (``make targets``) missed five of its 23
+targets, which stand in the pending list:
+
+.. code-block:: text
+
+   FAIL  engine  skew core_clk        34.6 ps over 8105 registers (at most 30)
+   FAIL  merge   skew core_clk        38.8 ps over 5242 registers (at most 30)
+   FAIL  top     cut south            506 wires at x = 168.0 um, capacity 489 (route guide)
+   FAIL  top     skew core_clk        68.6 ps over 3703 registers (at most 30)
+   FAIL  top     insertion core_clk   535.1 ps mean, 522.4 to 591.0 (at most 400)
+
+The scan shift simulation flushed all 24 chains on the placed netlists, and
+the four-state reset simulation of the RTL found no control output unknown
+after reset. Neither was run on the routed netlists.
+
+Two things in these runs were not done as the flow does them from a clean
+checkout. The partitions' floorplan and placement were reused from run R8
+when only later stages changed (their keys had changed only by the top's
+mesh settings, which the partition grid does not read; the floorplan
+generator's partition outputs were compared and differ only in those
+settings). The R11 engine's GDS was first streamed with a layout technology
+file copied from another build folder, whose relative LEF paths no longer
+resolved, so its filler cells came out as empty cells and the first R11
+run failed drc and lvs on them. Streaming it again from the threshold swap
+stage, which rebuilds that file, cleared both.
