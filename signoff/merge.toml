@@ -116,13 +116,3 @@ names  = [
   "run_data[968]", "run_data[969]", "run_data[970]", "run_data[971]", "run_data[972]", "run_data[973]", "run_data[974]", "run_data[975]",
 ]
 reason = "bits 15:4 of each run entry's length field; a run holds at most 16 primitives, so the merge decodes the length from bits 3:0 (16 wraps to 0) and keeps the batch index in the upper bits of its buffer word"
-
-[[allow]]
-what   = "unread_input"
-names  = [
-  "run_tag[0]", "run_tag[1]", "run_tag[2]", "run_tag[3]", "run_tag[4]", "run_tag[5]", "run_tag[6]", "run_tag[7]",
-  "run_tag[8]", "run_tag[9]", "run_tag[10]", "run_tag[11]", "run_tag[12]", "run_tag[13]", "run_tag[14]", "run_tag[15]",
-  "run_tag[16]", "run_tag[17]", "run_tag[18]", "run_tag[19]", "run_tag[20]", "run_tag[21]", "run_tag[22]", "run_tag[23]",
-  "run_tag[24]", "run_tag[25]", "run_tag[26]", "run_tag[27]", "run_tag[28]", "run_tag[29]", "run_tag[30]", "run_tag[31]",
-]
-reason = "the engine compares each request's tag with its own batch and reports the outcome with run_drop and run_end, so the merge reads no response tag; the engine still drives run_tag as the interface specifies"

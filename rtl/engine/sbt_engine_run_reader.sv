@@ -41,7 +41,6 @@ module sbt_engine_run_reader
   output logic                             run_valid,
   output logic [2:0]                       run_count,
   output logic [RUN_BANKS-1:0][RUN_W-1:0]  run_data,
-  output logic [TAG_W-1:0]                 run_tag,
   output logic [PRIM_W-1:0]                run_base,
   output logic                             run_first,
   output logic                             run_last,
@@ -109,7 +108,6 @@ module sbt_engine_run_reader
   logic                 read_last;
   logic                 read_end;
   logic                 read_drop;
-  logic [TAG_W-1:0]     read_tag;
   logic [INDEX_W-1:0]   read_batch;
   logic                 data_valid;
   logic [2:0]           data_count;
@@ -118,7 +116,6 @@ module sbt_engine_run_reader
   logic                 data_last;
   logic                 data_end;
   logic                 data_drop;
-  logic [TAG_W-1:0]     data_tag;
   logic [PRIM_W-1:0]    data_base;
   logic [RUN_BANKS-1:0][RUN_W-1:0] rotated;
   logic                 output_clk;
@@ -292,7 +289,6 @@ module sbt_engine_run_reader
       read_last   <= 1'b0;
       read_end    <= 1'b0;
       read_drop   <= 1'b0;
-      read_tag    <= '0;
       read_batch  <= '0;
       data_valid  <= 1'b0;
       data_count  <= '0;
@@ -301,7 +297,6 @@ module sbt_engine_run_reader
       data_last   <= 1'b0;
       data_end    <= 1'b0;
       data_drop   <= 1'b0;
-      data_tag    <= '0;
       data_base   <= '0;
     end else begin
       read_valid  <= beat | drop_beat | empty_beat;
@@ -311,7 +306,6 @@ module sbt_engine_run_reader
       read_last   <= batch_done;
       read_end    <= request_end | drop_beat | empty_beat;
       read_drop   <= drop_beat;
-      read_tag    <= empty_beat ? done_tag : head_tag;
       read_batch  <= head_index;
       data_valid  <= read_valid;
       data_count  <= read_count;
@@ -320,7 +314,6 @@ module sbt_engine_run_reader
       data_last   <= read_last;
       data_end    <= read_end;
       data_drop   <= read_drop;
-      data_tag    <= read_tag;
       data_base   <= base_value;
     end
   end
@@ -346,7 +339,6 @@ module sbt_engine_run_reader
     if (!rst_n) begin
       run_valid <= 1'b0;
       run_count <= '0;
-      run_tag   <= '0;
       run_base  <= '0;
       run_first <= 1'b0;
       run_last  <= 1'b0;
@@ -355,7 +347,6 @@ module sbt_engine_run_reader
     end else begin
       run_valid <= data_valid;
       run_count <= data_count;
-      run_tag   <= data_tag;
       run_base  <= data_base;
       run_first <= data_first;
       run_last  <= data_last;

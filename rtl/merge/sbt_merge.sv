@@ -36,9 +36,6 @@ module sbt_merge
   input  logic [ENGINES-1:0]                  run_valid,
   input  logic [ENGINES*3-1:0]                run_count,
   input  logic [ENGINES*LANES*RUN_W-1:0]      run_data,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [ENGINES*TAG_W-1:0]            run_tag,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [ENGINES*PRIM_W-1:0]           run_base,
   input  logic [ENGINES-1:0]                  run_first,
   input  logic [ENGINES-1:0]                  run_last,

@@ -114,7 +114,6 @@ module sbt_top
   logic [ENGINES-1:0]                  run_valid;
   logic [ENGINES*3-1:0]                run_count;
   logic [ENGINES*LANES*RUN_W-1:0]      run_data;
-  logic [ENGINES*TAG_W-1:0]            run_tag;
   logic [ENGINES*PRIM_W-1:0]           run_base;
   logic [ENGINES-1:0]                  run_first;
   logic [ENGINES-1:0]                  run_last;
@@ -337,7 +336,6 @@ module sbt_top
     .run_valid      (run_valid[0]),
     .run_count      (run_count[0*3 +: 3]),
     .run_data       (run_data[0*LANES*RUN_W +: LANES*RUN_W]),
-    .run_tag        (run_tag[0*TAG_W +: TAG_W]),
     .run_base       (run_base[0*PRIM_W +: PRIM_W]),
     .run_first      (run_first[0]),
     .run_last       (run_last[0]),
@@ -376,7 +374,6 @@ module sbt_top
     .run_valid      (run_valid[1]),
     .run_count      (run_count[1*3 +: 3]),
     .run_data       (run_data[1*LANES*RUN_W +: LANES*RUN_W]),
-    .run_tag        (run_tag[1*TAG_W +: TAG_W]),
     .run_base       (run_base[1*PRIM_W +: PRIM_W]),
     .run_first      (run_first[1]),
     .run_last       (run_last[1]),
@@ -415,7 +412,6 @@ module sbt_top
     .run_valid      (run_valid[2]),
     .run_count      (run_count[2*3 +: 3]),
     .run_data       (run_data[2*LANES*RUN_W +: LANES*RUN_W]),
-    .run_tag        (run_tag[2*TAG_W +: TAG_W]),
     .run_base       (run_base[2*PRIM_W +: PRIM_W]),
     .run_first      (run_first[2]),
     .run_last       (run_last[2]),
@@ -454,7 +450,6 @@ module sbt_top
     .run_valid      (run_valid[3]),
     .run_count      (run_count[3*3 +: 3]),
     .run_data       (run_data[3*LANES*RUN_W +: LANES*RUN_W]),
-    .run_tag        (run_tag[3*TAG_W +: TAG_W]),
     .run_base       (run_base[3*PRIM_W +: PRIM_W]),
     .run_first      (run_first[3]),
     .run_last       (run_last[3]),
@@ -501,7 +496,6 @@ module sbt_top
     .run_valid       (run_valid),
     .run_count       (run_count),
     .run_data        (run_data),
-    .run_tag         (run_tag),
     .run_base        (run_base),
     .run_first       (run_first),
     .run_last        (run_last),
