@@ -34,9 +34,10 @@ top      8,324    3,277    1,568 um2    partitions   n/a          343.440 x 212.
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 
 The die is 1.61:1 with its long side south, within the 2.5:1 limit. The
-engine has fewer cells than the estimated 24,000 but more flops, so its
-outline comes out a little larger than the 70 x 131 um of the implementation
-plan (section 8).
+engine has fewer cells than the 24,000 estimated in the Partington-SBT
+specification, section 1, but more flops. Its outline therefore comes out a
+little larger than the 70 x 131 um that the estimate gives at 0.16 um2 a
+cell and 54% utilization.
 
 2. Channels
 ===========
