@@ -409,6 +409,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_check_rules,$(level))))
 
+# ----------------------------------------------------------------------------
+# Cell counts of every level
+# ----------------------------------------------------------------------------
+
+# Reads a build folder as it stands and remakes nothing in it, so that
+# BUILD can name the folder of an earlier run
+CELL_MACROS := $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
+
+.PHONY: cells
+cells:
+	python3 flow/reports/cell_counts.py --build $(BUILD) --top top \
+	  $(foreach level,$(LEVELS),--level $(level)=$(TOP_$(level))) $(foreach macro,$(CELL_MACROS),--macro $(macro))
+
 .PHONY: versions
 versions:
 	@$(TOOL_VERSIONS)
