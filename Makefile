@@ -410,10 +410,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call layout_check_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Cell counts of every level
+# Cell counts and pictures
 # ----------------------------------------------------------------------------
 
-# Reads a build folder as it stands and remakes nothing in it, so that
+# Both read a build folder as it stands and remake nothing in it, so that
 # BUILD can name the folder of an earlier run
 CELL_MACROS := $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
 
@@ -421,6 +421,28 @@ CELL_MACROS := $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
 cells:
 	python3 flow/reports/cell_counts.py --build $(BUILD) --top top \
 	  $(foreach level,$(LEVELS),--level $(level)=$(TOP_$(level))) $(foreach macro,$(CELL_MACROS),--macro $(macro))
+
+# Pictures, the top with its partitions' views
+PICTURE_LEFS         := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                        $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                        $(foreach macro,$(CELL_MACROS),$(PLATFORM)/lef/$(macro).lef)
+PICTURE_BLOCKS_top    = $(foreach part,$(PARTITIONS),$(firstword $(wildcard $(BUILD)/$(part)/views/$(TOP_$(part)).lef) \
+                          $(BUILD)/$(part)/abstract/$(TOP_$(part)).lef))
+PICTURE_WIDTH_engine := 420
+PICTURE_WIDTH_merge  := 1200
+PICTURE_WIDTH_top    := 1000
+
+define picture_rules
+.PHONY: picture-$(1)
+picture-$(1):
+	python3 flow/reports/picture.py --def $(BUILD)/$(1)/final.def --out doc/images/$(1)_routed.png \
+	  --width $(PICTURE_WIDTH_$(1)) $$(foreach lef,$(PICTURE_LEFS) $$(PICTURE_BLOCKS_$(1)),--lef $$(lef))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),picture-$(level))
 
 .PHONY: versions
 versions:

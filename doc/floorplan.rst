@@ -316,6 +316,24 @@ scan chains            4, stitched after global placement      4, stitched after
 routing layers         M6                                      M6
 =====================  ======================================  ==============================
 
+The routed partitions of run R11 are shown in the two figures below, drawn by
+``make pictures`` from their routed DEFs. Colour gives the standard-cell
+density in 4 um squares, without fillers and taps, and the register files
+count as full. The halos and pin-side strips of the register files show as
+sparse columns beside them. The routed top is shown in the README.
+
+.. figure:: images/engine_routed.png
+   :width: 300
+
+   The routed engine, run R11 (commit 63a59ce), 73.872 x 139.860 um, with
+   its four run tables in a 2 x 2 block below the north edge.
+
+.. figure:: images/merge_routed.png
+   :width: 640
+
+   The routed merge, run R11 (commit 85703d6), 241.488 x 39.150 um, with its
+   five register files along the north edge.
+
 8.2 Top
 -------
 
