@@ -69,6 +69,13 @@ GRID = {
     "m6_m7_cut_pitch": 0.078,
     "m8_m9_cut_pitch": 0.114,
 }
+
+# The merge draws 44 mW from nine pairs of M6 pins at the core pitch, and the
+# top's static drop at those pins was four times the engines'. Its straps
+# stand at half the pitch, so that each pin carries half the current.
+GRID_OF_LEVEL = {
+    "merge": {"m6_pitch": 2.16},
+}
 BUMP_PITCH = 40.0                    # between bumps of one rail
 BUMP_PAD = 16.0
 BUMP_EDGE = 8.0                      # pad fully inside the die
@@ -570,7 +577,7 @@ def write_settings(level, plan, out):
                      f"{tcl_list(group['start'])} {tcl_list(group['end'])} "
                      f"{int(group.get('reverse', False))} {csv} {tcl_list(bits)}}}")
     lines += ["}", "", "# Power grid"]
-    for key, value in GRID.items():
+    for key, value in {**GRID, **GRID_OF_LEVEL.get(level, {})}.items():
         lines.append(f"set ::floorplan_grid({key}) {value}")
     (out / "settings.tcl").write_text("\n".join(lines) + "\n")
 
