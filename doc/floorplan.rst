@@ -257,7 +257,41 @@ copy, ``signoff/top_power.toml``, so that checks that need no layout also
 run from a clean checkout. The top's floorplan stage fails when the two
 differ.
 
-7. Checks
+7. Clock trees
+==============
+
+7.1 Targets
+-----------
+
+Each level's core_clk tree is held to two targets, skew over its registers
+and, at the top, mean insertion delay, both at SS with arrivals taken
+midway between the early and late derates. They protect the hold budgets
+of the links between levels, which revision B tightens.
+
+Port budgets count from the mean clock arrival at a level's registers
+(the constraints document, section 2). A port register clocked a time d
+after the mean loses d of its hold budget, and one clocked before the mean
+loses d of its setup budget. The run, notice and request buses between the
+partitions keep a hold window of 30 ps on each side (the constraints
+document, section 4.1). Revision B raises the hold uncertainty from 5 to
+10 ps, and the early derate of the port's own data path takes about 5 ps
+more, so a port register may lie at most 15 ps from the mean. A level
+whose registers spread over at most 30 ps, balanced about their mean,
+keeps every port register within that, wherever its ports lie. The skew
+target is therefore 30 ps at every level.
+
+Flat timing derates the clock paths of a link's launching and capturing
+registers apart, and the two share only the top's clock port and root
+buffer, about 40 ps at SS. At FF a clock buffer of the kit takes 0.56 of
+its SS delay (BUFx12f_ASAP7_75t_R with a 40 ps input edge and 23 fF, 26.7
+against 50.3 ps in the kit's RVT libraries). A hold check on a link then
+loses 0.05 x 2 x 0.56 = 0.056 of the uncommon insertion at SS, to the early
+derate of one side and the late derate of the other. Of the 30 ps window,
+revision B's 10 ps uncertainty leaves 20 ps for this, so the uncommon
+insertion must stay within 20 / 0.056 = 357 ps. With the shared 40 ps the
+insertion target is 400 ps mean at SS.
+
+8. Checks
 =========
 
 ``flow/checks/check_layout.py`` holds the placed DEF of a level, its
@@ -294,10 +328,10 @@ DEF, with two scan outputs of the top's chains swapped, with two partition
 scan inputs swapped and with two partition scan outputs swapped, and on the
 layout placed without the pin registers. Each failed on its own check.
 
-8. Runs
+9. Runs
 =======
 
-8.1 Partitions
+9.1 Partitions
 --------------
 
 Both partitions were placed on their real netlists with their flow
@@ -334,7 +368,7 @@ sparse columns beside them. The routed top is shown in the README.
    The routed merge, run R11 (commit 85703d6), 241.488 x 39.150 um, with its
    five register files along the north edge.
 
-8.2 Top
+9.2 Top
 -------
 
 The top was placed on its real netlist with the partitions as their placed
