@@ -75,9 +75,47 @@ proc set_driving_cell {args} {
   }]
   set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $kept
 }
+
+# Sign-off's timer takes an output delay's reference pin on the data path's
+# own side, late for setup and early for hold, with no common path credit.
+# The router's timer takes it as a capture clock instead, which read each
+# partition's link outputs about 17 ps worse for hold at FF. The pin's
+# arrival is folded into the delay, so that each level alone reads as at
+# sign-off. Clock edges are taken to rise at 0.
+rename set_output_delay set_output_delay_of_sdc
+proc set_output_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [set_output_delay_of_sdc {*}$args]
+  }
+  set pin [get_pins [get_full_name [lindex $args $at+1]]]
+  set words [lreplace $args $at $at+1]
+  if {[lsearch -glob $words -*fall*] >= 0 || [lsearch -exact $words -network_latency_included] >= 0} {
+    error "flat_timing: no fold for set_output_delay $args"
+  }
+  set sides [lmap side {max min} {
+    if {"-$side" ni $words} continue
+    set side
+  }]
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set words [lsearch -all -inline -not -regexp $words {^-(max|min)$}]
+  set delay [lindex $words end-1]
+  foreach side $sides {
+    set arrival [get_property $pin arrival_${side}_rise]
+    if {![string is double -strict $arrival]} {
+      error "flat_timing: no $side clock arrival at [get_full_name $pin]"
+    }
+    set_output_delay_of_sdc {*}[lrange $words 0 end-2] -$side [expr {$delay - $arrival}] [lindex $words end]
+  }
+}
+
 read_sdc $::env(FLAT_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
+rename set_output_delay {}
+rename set_output_delay_of_sdc set_output_delay
 
 # The register files' derate stands in the partition constraints, which a
 # flat run does not read, so it is repeated here for the macros inside
@@ -87,6 +125,13 @@ foreach macro $::env(FLAT_TYPICAL_ONLY) {
     set_timing_derate -cell_delay -early 0.90 $cells
     set_timing_derate -cell_delay -late  1.10 $cells
   }
+}
+
+# Parasitics again, since a load that the constraints set after the first
+# arrival was asked for is timed wrongly until then, as at sign-off
+read_spef $::env(FLAT_SPEF)
+foreach {instance spef} $::env(FLAT_INSTANCES) {
+  read_spef -path $instance $spef
 }
 
 # The partitions' built trees are then timed from their roots, and each
