@@ -117,19 +117,35 @@ def check_cuts(report, def_path, lefs, guide):
     masters = read_lef(sorted(str(path) for path in (plan.PLATFORM / "lef").glob("*.lef")) + lefs)
     design = read_def(def_path)
     bands, span = cut_counts.channels(design, masters)
+    units = design["units"]
     if guide:
-        spans = cut_counts.guide_spans(guide, {name: (low * design["units"], high * design["units"])
-                                               for name, (low, high) in bands.items()})
-        scale, source = design["units"], "route guide"
+        spans = cut_counts.guide_spans(guide, {name: (low * units, high * units) for name, (low, high) in bands.items()})
+        scale, source = units, "route guide"
     else:
         pins = cut_counts.lef_pins(lefs, {"sbt_engine", "sbt_merge"})
         spans = cut_counts.placement_spans(design, masters, pins, bands)
         scale, source = 1.0, "placement estimate"
+
+    # A routed DEF is judged on the tracks that its wires take. The guide
+    # rounds every net out to whole GCells, so it also counts the nets that
+    # end in the cut's GCell, and is shown beside it.
+    routed = None
+    if design["wire_layers"]:
+        routed = cut_counts.routed_segments(def_path, {name: (low * units, high * units)
+                                                       for name, (low, high) in bands.items()})
     for name, (low, high) in bands.items():
         count, x = cut_counts.busiest(spans[name], span[0], span[1], scale)
         limit = cut_counts.capacity(high - low, 0.7)
-        report.line("top", f"cut {name}", count <= limit,
-                    f"{count} wires at x = {x:.1f} um, capacity {limit:.0f} ({source})")
+        if routed is None:
+            report.line("top", f"cut {name}", count <= limit,
+                        f"{count} wires at x = {x:.1f} um, capacity {limit:.0f} ({source})")
+            continue
+        tracks, at = cut_counts.busiest_routed(routed[name], span[0] * units, span[1] * units)
+        layers = cut_counts.across(routed[name], at)
+        split = ", ".join(f"{layer} {sum(1 for wire in layers if wire[1] == layer)}" for layer in cut_counts.HORIZONTAL)
+        report.line("top", f"cut {name}", tracks <= limit,
+                    f"{tracks} tracks at x = {at / units:.1f} um ({split}), capacity {limit:.0f} (routed)")
+        print(f"{'':6}{'top':<8}{'':21}{count} wires at x = {x:.1f} um by the {source}, not judged")
 
 
 def check_clocks(report, level, path):
