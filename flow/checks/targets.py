@@ -22,8 +22,15 @@ CHANNEL_MAX = 12.0
 SLVT_MAX = 0.35
 SKEW_MAX = 30.0
 LATENCY_MAX = 400.0
+HOLD_SHARE_MAX = 0.08
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+
+# The resizer names each buffer that its hold repair inserts holdN, and the
+# tree builder its buffers clkbuf_*
+HOLD_BUFFER = re.compile(r"hold\d+$")
+TREE_BUFFER = "clkbuf_"
+REPEATERS = ("BUF", "INV", "HB")
 
 
 class Report:
@@ -74,6 +81,106 @@ def check_utilization(report, level, def_path, design, masters):
     low, high = START[level] + BAND[0], START[level] + BAND[1]
     report.line(level, "utilization", low <= value <= high,
                 f"{100 * value:.1f}% (start {100 * START[level]:.0f}%, band {100 * low:.0f} to {100 * high:.0f}%)")
+
+
+def hold_endpoints(design, masters, directions):
+    """Each hold buffer's class, by the endpoints it serves and their source."""
+    components = design["components"]
+
+    def output(inst, pin):
+        return inst != "PIN" and directions.get(components[inst]["master"], {}).get(pin) == "OUTPUT"
+
+    driven, driver = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if output(inst, pin):
+                driven[inst] = net
+                driver[net] = (inst, pin)
+            elif inst == "PIN" and design["pins"].get(pin, {}).get("net") == net:
+                driver.setdefault(net, ("PIN", pin))
+    inputs = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and not output(inst, pin):
+                inputs.setdefault(inst, net)
+
+    def repeater(inst):
+        return inst != "PIN" and components[inst]["master"].startswith(REPEATERS)
+
+    def sinks(inst, depth=0):
+        found = []
+        for sink, pin in design["nets"].get(driven.get(inst), []):
+            if output(sink, pin):
+                continue
+            if repeater(sink) and depth < 100:
+                found += sinks(sink, depth + 1)
+            else:
+                found.append((sink, pin))
+        return found
+
+    def source(inst):
+        for _ in range(100):
+            origin = driver.get(inputs.get(inst))
+            if origin is None or not repeater(origin[0]):
+                return origin
+            inst = origin[0]
+        return None
+
+    def kind(inst, pin):
+        if inst == "PIN":
+            return "output port"
+        master = masters.get(components[inst]["master"], {})
+        if master.get("class", "").startswith("BLOCK"):
+            return "partition pin" if components[inst]["master"].startswith("sbt_") else "register file"
+        if pin == "SI":
+            return "scan hop"
+        return "register" if pin == "D" else "logic"
+
+    classes = {}
+    for inst in components:
+        if not HOLD_BUFFER.match(inst):
+            continue
+        kinds = {kind(*sink) for sink in sinks(inst)}
+        name = kinds.pop() if len(kinds) == 1 else "several" if kinds else "no endpoint"
+        origin = source(inst)
+        if name in ("register", "partition pin") and origin:
+            if origin[0] == "PIN":
+                name = f"{name} from input port"
+            elif masters.get(components[origin[0]]["master"], {}).get("class", "").startswith("BLOCK"):
+                name = f"{name} from partition"
+        classes[inst] = name
+    return classes
+
+
+def check_hold_buffers(report, level, design, masters, directions):
+    components = design["components"]
+    if not any(name.startswith(TREE_BUFFER) for name in components):
+        report.line(level, "hold buffers", False, "no clock tree in the DEF, so no hold repair yet")
+        return
+    total = held = 0.0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            report.line(level, "hold buffers", False, f"no LEF for {component['master']}")
+            return
+        kind = master["class"]
+        if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind:
+            continue
+        area = master["size"][0] * master["size"][1]
+        total += area
+        held += area if HOLD_BUFFER.match(name) else 0.0
+    if not total:
+        report.line(level, "hold buffers", False, "no standard cells in the DEF")
+        return
+    share = held / total
+    count = sum(1 for name in components if HOLD_BUFFER.match(name))
+    report.line(level, "hold buffers", share < HOLD_SHARE_MAX,
+                f"{100 * share:.1f}% of {total:.1f} um2, {count} buffers (under {100 * HOLD_SHARE_MAX:.0f}%)")
+    counts = {}
+    for name in hold_endpoints(design, masters, directions).values():
+        counts[name] = counts.get(name, 0) + 1
+    for name, number in sorted(counts.items(), key=lambda item: -item[1]):
+        print(f"{'':6}{'':8}{'':21}{number:>5} to {name}")
 
 
 def check_slvt(report, level, design, masters):
@@ -195,6 +302,7 @@ def main():
     report = Report()
     lefs = sorted(str(path) for path in (plan.PLATFORM / "lef").glob("*.lef")) + args.lef
     masters = read_lef(lefs)
+    directions = cut_counts.pin_directions(lefs)
     for level in ("engine", "merge", "top"):
         if level not in defs:
             continue
@@ -208,6 +316,7 @@ def main():
             check_channels(report, design, masters)
             check_cuts(report, defs[level], args.lef, args.guide)
         check_slvt(report, level, design, masters)
+        check_hold_buffers(report, level, design, masters, directions)
         check_clocks(report, level, clocks.get(level))
     if report.failed:
         print(f"targets: FAIL, {report.failed} of {report.total} missed")
