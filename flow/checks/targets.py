@@ -22,8 +22,15 @@ CHANNEL_MAX = 12.0
 SLVT_MAX = 0.35
 SKEW_MAX = 30.0
 LATENCY_MAX = 400.0
+HOLD_SHARE_MAX = 0.08
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+
+# The resizer names each buffer that its hold repair inserts holdN, and the
+# tree builder its buffers clkbuf_*
+HOLD_BUFFER = re.compile(r"hold\d+$")
+TREE_BUFFER = "clkbuf_"
+REPEATERS = ("BUF", "INV", "HB")
 
 
 class Report:
@@ -76,6 +83,106 @@ def check_utilization(report, level, def_path, design, masters):
                 f"{100 * value:.1f}% (start {100 * START[level]:.0f}%, band {100 * low:.0f} to {100 * high:.0f}%)")
 
 
+def hold_endpoints(design, masters, directions):
+    """Each hold buffer's class, by the endpoints it serves and their source."""
+    components = design["components"]
+
+    def output(inst, pin):
+        return inst != "PIN" and directions.get(components[inst]["master"], {}).get(pin) == "OUTPUT"
+
+    driven, driver = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if output(inst, pin):
+                driven[inst] = net
+                driver[net] = (inst, pin)
+            elif inst == "PIN" and design["pins"].get(pin, {}).get("net") == net:
+                driver.setdefault(net, ("PIN", pin))
+    inputs = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and not output(inst, pin):
+                inputs.setdefault(inst, net)
+
+    def repeater(inst):
+        return inst != "PIN" and components[inst]["master"].startswith(REPEATERS)
+
+    def sinks(inst, depth=0):
+        found = []
+        for sink, pin in design["nets"].get(driven.get(inst), []):
+            if output(sink, pin):
+                continue
+            if repeater(sink) and depth < 100:
+                found += sinks(sink, depth + 1)
+            else:
+                found.append((sink, pin))
+        return found
+
+    def source(inst):
+        for _ in range(100):
+            origin = driver.get(inputs.get(inst))
+            if origin is None or not repeater(origin[0]):
+                return origin
+            inst = origin[0]
+        return None
+
+    def kind(inst, pin):
+        if inst == "PIN":
+            return "output port"
+        master = masters.get(components[inst]["master"], {})
+        if master.get("class", "").startswith("BLOCK"):
+            return "partition pin" if components[inst]["master"].startswith("sbt_") else "register file"
+        if pin == "SI":
+            return "scan hop"
+        return "register" if pin == "D" else "logic"
+
+    classes = {}
+    for inst in components:
+        if not HOLD_BUFFER.match(inst):
+            continue
+        kinds = {kind(*sink) for sink in sinks(inst)}
+        name = kinds.pop() if len(kinds) == 1 else "several" if kinds else "no endpoint"
+        origin = source(inst)
+        if name in ("register", "partition pin") and origin:
+            if origin[0] == "PIN":
+                name = f"{name} from input port"
+            elif masters.get(components[origin[0]]["master"], {}).get("class", "").startswith("BLOCK"):
+                name = f"{name} from partition"
+        classes[inst] = name
+    return classes
+
+
+def check_hold_buffers(report, level, design, masters, directions):
+    components = design["components"]
+    if not any(name.startswith(TREE_BUFFER) for name in components):
+        report.line(level, "hold buffers", False, "no clock tree in the DEF, so no hold repair yet")
+        return
+    total = held = 0.0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            report.line(level, "hold buffers", False, f"no LEF for {component['master']}")
+            return
+        kind = master["class"]
+        if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind:
+            continue
+        area = master["size"][0] * master["size"][1]
+        total += area
+        held += area if HOLD_BUFFER.match(name) else 0.0
+    if not total:
+        report.line(level, "hold buffers", False, "no standard cells in the DEF")
+        return
+    share = held / total
+    count = sum(1 for name in components if HOLD_BUFFER.match(name))
+    report.line(level, "hold buffers", share < HOLD_SHARE_MAX,
+                f"{100 * share:.1f}% of {total:.1f} um2, {count} buffers (under {100 * HOLD_SHARE_MAX:.0f}%)")
+    counts = {}
+    for name in hold_endpoints(design, masters, directions).values():
+        counts[name] = counts.get(name, 0) + 1
+    for name, number in sorted(counts.items(), key=lambda item: -item[1]):
+        print(f"{'':6}{'':8}{'':21}{number:>5} to {name}")
+
+
 def check_slvt(report, level, design, masters):
     cells = [component["master"] for component in design["components"].values()
              if not masters.get(component["master"], {}).get("class", "").startswith("BLOCK")
@@ -117,19 +224,35 @@ def check_cuts(report, def_path, lefs, guide):
     masters = read_lef(sorted(str(path) for path in (plan.PLATFORM / "lef").glob("*.lef")) + lefs)
     design = read_def(def_path)
     bands, span = cut_counts.channels(design, masters)
+    units = design["units"]
     if guide:
-        spans = cut_counts.guide_spans(guide, {name: (low * design["units"], high * design["units"])
-                                               for name, (low, high) in bands.items()})
-        scale, source = design["units"], "route guide"
+        spans = cut_counts.guide_spans(guide, {name: (low * units, high * units) for name, (low, high) in bands.items()})
+        scale, source = units, "route guide"
     else:
         pins = cut_counts.lef_pins(lefs, {"sbt_engine", "sbt_merge"})
         spans = cut_counts.placement_spans(design, masters, pins, bands)
         scale, source = 1.0, "placement estimate"
+
+    # A routed DEF is judged on the tracks that its wires take. The guide
+    # rounds every net out to whole GCells, so it also counts the nets that
+    # end in the cut's GCell, and is shown beside it.
+    routed = None
+    if design["wire_layers"]:
+        routed = cut_counts.routed_segments(def_path, {name: (low * units, high * units)
+                                                       for name, (low, high) in bands.items()})
     for name, (low, high) in bands.items():
         count, x = cut_counts.busiest(spans[name], span[0], span[1], scale)
         limit = cut_counts.capacity(high - low, 0.7)
-        report.line("top", f"cut {name}", count <= limit,
-                    f"{count} wires at x = {x:.1f} um, capacity {limit:.0f} ({source})")
+        if routed is None:
+            report.line("top", f"cut {name}", count <= limit,
+                        f"{count} wires at x = {x:.1f} um, capacity {limit:.0f} ({source})")
+            continue
+        tracks, at = cut_counts.busiest_routed(routed[name], span[0] * units, span[1] * units)
+        layers = cut_counts.across(routed[name], at)
+        split = ", ".join(f"{layer} {sum(1 for wire in layers if wire[1] == layer)}" for layer in cut_counts.HORIZONTAL)
+        report.line("top", f"cut {name}", tracks <= limit,
+                    f"{tracks} tracks at x = {at / units:.1f} um ({split}), capacity {limit:.0f} (routed)")
+        print(f"{'':6}{'top':<8}{'':21}{count} wires at x = {x:.1f} um by the {source}, not judged")
 
 
 def check_clocks(report, level, path):
@@ -179,6 +302,7 @@ def main():
     report = Report()
     lefs = sorted(str(path) for path in (plan.PLATFORM / "lef").glob("*.lef")) + args.lef
     masters = read_lef(lefs)
+    directions = cut_counts.pin_directions(lefs)
     for level in ("engine", "merge", "top"):
         if level not in defs:
             continue
@@ -192,6 +316,7 @@ def main():
             check_channels(report, design, masters)
             check_cuts(report, defs[level], args.lef, args.guide)
         check_slvt(report, level, design, masters)
+        check_hold_buffers(report, level, design, masters, directions)
         check_clocks(report, level, clocks.get(level))
     if report.failed:
         print(f"targets: FAIL, {report.failed} of {report.total} missed")
