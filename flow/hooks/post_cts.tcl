@@ -58,8 +58,12 @@ if {![llength $leaves]} {
 
 # A register file clock pin loads a leaf like ten flops, and on a shared leaf
 # it slowed the flops' edges past the 60 ps typical clock slew. Each pin gets
-# its own buffer, a twin of the nearest leaf's driver on the same input net,
-# so it keeps that leaf's latency and no flop shares its edge.
+# its own buffer on the input net of the nearest leaf's driver, so no flop
+# shares its edge. The buffer stands beside that driver and is strong enough
+# to drive the wire to the pin: a twin of the leaf driver placed at the pin
+# loaded the input net with that wire and clocked the register files up to
+# 55 ps after the flops of the same branch.
+set regfile_buffer_master [[ord::get_db] findMaster $::env(REGFILE_CLOCK_CELL)]
 set index 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name mterm_name
@@ -77,7 +81,7 @@ foreach pin $::macro_clock_pins {
   }
 
   set driver [[$best_net getFirstOutput] getInst]
-  set master [$driver getMaster]
+  set master $regfile_buffer_master
   set parent NULL
   foreach driver_iterm [$driver getITerms] {
     if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
@@ -95,14 +99,8 @@ foreach pin $::macro_clock_pins {
     }
   }
   $iterm connect $net
-  set macro_box [[$block findInst $inst_name] getBBox]
-  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set site_x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
-  } else {
-    set site_x [expr {[$macro_box xMax] + $gap}]
-  }
-  $buffer setLocation $site_x $pin_y
+  lassign [$driver getLocation] driver_x driver_y
+  $buffer setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 132 "$inst_name/$mterm_name on clknet_regfile_$index, beside [$best_net getName] ([$master getName])"
   incr index

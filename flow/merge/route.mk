@@ -14,6 +14,7 @@ export LEVEL_SDC              = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/hooks/post_cts.tcl
+export REGFILE_CLOCK_CELL     = BUFx12f_ASAP7_75t_R
 
 # Flat timing reads hold inside a partition a few ps worse than alone
 export HOLD_SLACK_MARGIN      = 15
