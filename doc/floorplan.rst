@@ -134,7 +134,7 @@ Group        Edge  Pins  Ports
 control      N     27    core_clk, rst_n, scan_en, test_mode, scan_in,
                          scan_out, cfg_limit, sts_*
 lanes_north  N     128   cap_draw, cap_inst and cap_prim of lanes 2 and 3
-run          N     346   req_*, run_*, run_done_*, at the east end
+run          N     338   req_*, run_*, run_done_*, at the east end
 lanes_south  S     143   cap_valid, cap_ready, cap_mask, cap_tag, cap_last,
                          lanes 0 and 1
 ===========  ====  ====  ================================================

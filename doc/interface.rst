@@ -368,7 +368,6 @@ req_credit          in     1      The merge freed one closed-batch notice slot
 run_valid           out    1      Run beat valid
 run_count           out    3      Runs in the beat, in slots 0 to count-1 (0 on a drop or empty beat)
 run_data            out    256    Slot i in bits [64i+63:64i]: {draw, instance, offset, length}
-run_tag             out    8      Tag of the batch served
 run_base            out    32     Base primitive ID of the batch served
 run_first           out    1      The beat holds the batch's first run
 run_last            out    1      The beat holds the batch's last run
@@ -424,7 +423,6 @@ req_credit          out    4      Per engine
 run_valid           in     4      Per engine
 run_count           in     12     Per engine, 3 bits each
 run_data            in     1024   Per engine, 256 bits each
-run_tag             in     32     Per engine
 run_base            in     128    Per engine
 run_first           in     4      Per engine
 run_last            in     4      Per engine
@@ -459,11 +457,11 @@ of them can carry the same tag. The engine serves its requests in order.
 For a request with tag ``t``, the engine first compares ``t`` with the tag
 of the batch that it completed last, that is, whose last run it sent with
 ``run_last``. If they are equal, it sends one empty beat: ``run_end`` set,
-``run_count`` of 0, ``run_drop``, ``run_first`` and ``run_last`` clear, and
-``run_tag`` set to ``t``. The engine forgets the completed tag when it
-completes the next batch, when it drops a batch, when it sends a drop beat,
-and at a core reset. Otherwise it looks at its oldest batch not yet
-delivered, with tag ``o``.
+``run_count`` of 0, and ``run_drop``, ``run_first`` and ``run_last`` clear.
+The engine forgets the completed tag when it completes the next batch, when
+it drops a batch, when it sends a drop beat, and at a core reset. An empty
+beat keeps it, so every request for that tag gets an empty beat. Otherwise
+the engine looks at its oldest batch not yet delivered, with tag ``o``.
 
 - If ``o`` equals ``t``, it sends that batch's runs from the next unsent one,
   up to four a beat and up to the grant in all. The request ends with the
@@ -472,9 +470,13 @@ delivered, with tag ``o``.
 - If ``o`` is older than ``t``, the batch is dropped: its runs are read and
   discarded, also those written later while it is still open, and it is
   freed once closed. The request is then served against the next batch.
-- If ``o`` is newer than ``t``, the engine sends one beat with ``run_drop``,
-  ``run_end`` and ``run_count`` of 0, and ``run_tag`` set to ``o``.
+- If ``o`` is newer than ``t``, the engine sends one drop beat, with
+  ``run_drop`` and ``run_end`` set and ``run_count`` of 0.
 - With no batch, the request waits.
+
+Run beats carry no tag. The merge matches every beat with its request by
+order alone, because the engine serves its requests in order and reports the
+outcome of its tag comparison with ``run_drop`` and ``run_end``.
 
 A beat of an open batch carries the runs that have been written. When the
 engine has sent every written run of the batch asked for, its request is

@@ -55,9 +55,12 @@ type
     grant : Grant;
   end;
 
+  -- The engine sends no tag with a beat. The tag here is a ghost that only
+  -- the checks read, that of the batch served or, for an empty beat, that
+  -- of the request.
   Beat : record
     valid : boolean;
-    tag   : Tag;
+    tag   : Tag;           -- ghost
     index : 0..MAX_RUNS-1;
     last  : boolean;
     stop  : boolean;       -- run_end
