@@ -182,9 +182,13 @@ no batch yet    The tracker waits for engine ``e``'s next batch. Later headers w
 ==============  ======================================================================
 
 A header whose tag equals that of the batch delivered last from engine
-``e`` has no batch either. If engine ``e`` has no batch yet, the header is
-dropped at once instead of waiting, provided that no batch of engine ``e``
-and no header naming engine ``e`` has been dropped since that delivery.
+``e`` since the last core reset has no batch either. It is dropped at once,
+also while engine ``e`` has no batch yet, where any other header would wait.
+Every further copy of that header is dropped in the same way.
+
+These outcomes hold while the tags of engine ``e`` in flight lie within 127
+of each other, counting the headers queued, the batches held and the batch
+delivered last. Outside that range an outcome can depend on timing.
 
 Each error bit that is set raises its interrupt status bit. Traffic
 continues in every case.

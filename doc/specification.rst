@@ -277,9 +277,9 @@ only the safety checks finish within five minutes (2,343,065 states, no
 error). The model leaves out four runs a beat, tag wrap-around at 256, the
 order and base queues, the expander and the AHB reset. Its decisions and
 the cases that it passes to the testbench are listed in
-model/protocol/README.rst. The reference model still lets a repeated header
-wait when its engine is empty, where the interface (section 3.4) drops it
-at once. The outcome is the same and only the timing of the drop differs.
+model/protocol/README.rst. Like the interface (section 3.4), the reference
+model drops a header that repeats the tag of its engine's last delivered
+batch at once, also while that engine has no batch.
 
 The RTL was frozen at commit 90de79d. After the freeze, an RTL change needs
 a reason from a report, a review or a failing test. One change followed:

@@ -207,6 +207,7 @@ def prefetch_location(sequence):
 
 def follow_headers(engines, headers):
     oldest = [0] * len(engines)
+    completed = [None] * len(engines)
     delivered = []
     drops = [0] * len(engines)
     header_drops = 0
@@ -215,6 +216,14 @@ def follow_headers(engines, headers):
 
     for position, (engine_index, tag) in enumerate(headers):
         engine = engines[engine_index]
+
+        # A header for the batch delivered last has no batch. It is dropped
+        # at once, also while its engine has no batch to compare it with.
+        if completed[engine_index] == tag:
+            header_drops += 1
+            error |= 1 << ERROR_HEADER_DROP_BIT
+            continue
+
         while waiting is None:
             if oldest[engine_index] >= len(engine.batches):
                 waiting = position
@@ -224,6 +233,7 @@ def follow_headers(engines, headers):
             if outcome == "deliver":
                 delivered.append((engine_index, batch))
                 oldest[engine_index] += 1
+                completed[engine_index] = batch.tag
                 # An open batch ends the stream here: its later runs are unknown.
                 if not batch.closed:
                     waiting = position + 1

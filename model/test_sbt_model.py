@@ -71,6 +71,42 @@ class InputTests(unittest.TestCase):
             self.assertLessEqual(engine.waiting_writes, 1)
 
 
+class HeaderTests(unittest.TestCase):
+
+    def follow(self, engines, headers):
+        case = {"engines": engines, "headers": headers}
+        return sbt_model.run_case(case)
+
+    def test_repeated_header_on_empty_engine(self):
+        result = self.follow(
+            {"0": [{"tag": 7, "mask": 1, "last": True, "lanes": [[1, 1, 70]]}],
+             "2": [{"tag": 3, "mask": 1, "last": True, "lanes": [[2, 2, 30]]}]},
+            [[0, 7], [0, 7], [2, 3]])
+        self.assertIsNone(result["waiting_header"])
+        self.assertEqual(result["delivered"], [[0, 7], [2, 3]])
+        self.assertEqual(result["header_drops"], 1)
+        self.assertEqual(result["error"], 1 << sbt_model.ERROR_HEADER_DROP_BIT)
+
+    def test_repeated_header_before_next_batch(self):
+        result = self.follow(
+            {"0": [{"tag": 7, "mask": 1, "last": True, "lanes": [[1, 1, 70]]},
+                   {"tag": 8, "mask": 1, "last": True, "lanes": [[1, 1, 80]]}]},
+            [[0, 7], [0, 7], [0, 8]])
+        self.assertEqual(result["delivered"], [[0, 7], [0, 8]])
+        self.assertEqual(result["header_drops"], 1)
+        self.assertEqual(result["drops"], [0, 0, 0, 0])
+
+    def test_header_of_earlier_batch_waits(self):
+        # Only the batch delivered last counts. An older tag on an empty
+        # engine waits for the engine's next batch.
+        result = self.follow(
+            {"0": [{"tag": 7, "mask": 1, "last": True, "lanes": [[1, 1, 70]]},
+                   {"tag": 8, "mask": 1, "last": True, "lanes": [[1, 1, 80]]}]},
+            [[0, 7], [0, 8], [0, 7]])
+        self.assertEqual(result["waiting_header"], 2)
+        self.assertEqual(result["header_drops"], 0)
+
+
 class CaseTests(unittest.TestCase):
 
     def test_cases_present(self):
