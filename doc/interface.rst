@@ -289,7 +289,91 @@ The set that is sent again after either reset does not set
 
 Core-side registers are read from a snapshot that the core takes on request
 and the hclk domain copies on acknowledge. Snapshots repeat without pause,
-so a value read is at most 20 hclk cycles old.
+so a value read is at most 20 hclk cycles old. Section 4.4 gives the
+snapshot crossing in detail.
+
+4.4 Status snapshot
+-------------------
+
+``ERROR`` and the 18 counters cross to the hclk domain as one snapshot of
+585 bits. The core side (``sbt_top_snapshot_take``) holds the snapshot
+registers, and the hclk side (``sbt_top_snapshot_copy``) holds the copy that
+the register file reads. Neither set has a reset. The request and the
+acknowledge each pass a two-stage synchronizer, and the data paths between
+the two sets are bounded to 1 ns without a hold check. The handshake runs
+in the steps listed in the following table.
+
+====  ========  ==========================================================================
+Step  Domain    Action
+====  ========  ==========================================================================
+1     hclk      The request rises when the request and the synchronized acknowledge are
+                both low and the core is running (section 5).
+2     core_clk  The request is seen 2 to 3 cycles later. In the first cycle in which it is
+                high and the acknowledge is low, the snapshot clock gate opens, and at the
+                next edge the snapshot registers load ``ERROR`` and the counters while the
+                acknowledge rises.
+3     hclk      The acknowledge is seen 2 to 3 cycles later. For the one cycle in which it
+                and the request are both high, the copy clock gate opens, and at the next
+                edge the copy loads the snapshot while the request falls. ``copied`` is
+                high in the following cycle.
+4     core_clk  The request is seen low 2 to 3 cycles later, and the acknowledge falls.
+5     hclk      The acknowledge is seen low 2 to 3 cycles later, and step 1 follows at
+                the next edge.
+====  ========  ==========================================================================
+
+The snapshot registers load only in step 2, once for each rise of the
+request, and every bit is taken at the same ``core_clk`` edge from
+registers of that domain, so a snapshot is consistent. The copy loads in
+step 3, at the third ``hclk`` edge or later after the acknowledge rose. The
+snapshot has then been stable for more than two ``hclk`` cycles (5 ns),
+which covers the 1 ns bound. It stays stable after the copy edge until the
+falling request has crossed to the core and back again (steps 4, 5, 1 and
+2), which takes at least 8 ns and makes a hold check unnecessary. One round
+takes about 9 to 12 ``hclk`` cycles, so a copy is at most about 15
+``hclk`` cycles old when it is replaced.
+
+The effect of each reset alone on the crossing is given in the following
+table.
+
+=============  ==========================================================================
+Reset          Effect on the snapshot crossing
+=============  ==========================================================================
+ahb_resetn     The handshake is not reset and keeps running. The copy clock gate is open
+               during the reset, so the copy loads the snapshot at every ``hclk`` edge
+               without the handshake and can catch it while it changes. Such a value is
+               never read, because ``copied`` and ``STATUS.CORE_READY`` are held at 0,
+               core-side accesses get ERROR, and the interrupt logic loads its sample
+               only on ``copied``. After the release, ``STATUS.CORE_READY`` rises in the
+               cycle after the first copy of step 3, which replaces the value loaded
+               during the reset. That first copy only sets the interrupt baseline.
+core_rst_n     The partitions' reset and the port enable fall at the third ``core_clk``
+               edge after ``core_rst_n`` falls (c0). The acknowledge is cleared at the
+               next edge. The snapshot clock gate is open during the reset, so the
+               snapshot registers load the counters' last values at the edge after c0
+               and the cleared values at every edge from the second edge after c0. The
+               hclk domain sees the reset 2 to 3 ``hclk`` cycles after c0. At the next
+               edge it holds the request low, clears its error sample and lowers
+               ``STATUS.CORE_READY``. After the release the request rises once the
+               acknowledge is seen low, and ``STATUS.CORE_READY`` rises after the first
+               copy, which holds a snapshot taken after the release.
+=============  ==========================================================================
+
+A core reset has one known weakness. A copy whose acknowledge rose before
+the reset can still take place in the 2 to 3 ``hclk`` cycles between c0 and
+the moment that the hclk domain sees the reset, while the snapshot
+registers reload at the first two edges after c0. This happens when c0 lies
+less than 5 ns before the copy edge of step 3. When c0 lies between about
+1 and 3 ns before that edge, a reload falls within the 1 ns bound of the
+copy edge. The copy can then hold a mix of bits from the last snapshot,
+from the counters' last values and from zeros, or a bit can be metastable.
+Otherwise it holds one of those whole values, and not the last copy that
+section 8 states. ``STATUS.CORE_READY`` is still 1 for one or two more
+``hclk`` cycles, and a core-side read in them returns that value with an
+OKAY response. An ``ERROR`` bit set in the value can raise its
+``IRQ_STATUS`` bit. Because error bits are sticky, such a bit belongs to an
+error that occurred before the reset. A core-side access whose address
+phase is at the fifth ``hclk`` edge after c0 or later gets ERROR, and the
+copy is replaced before ``STATUS.CORE_READY`` rises again.
 
 5. Resets
 =========
@@ -547,7 +631,8 @@ AHB reset during a configuration transfer       The held data is kept, the old h
                                                 then the reset values are sent.
 Core reset during a configuration transfer      The core takes the held set again after the release.
 Core reset during a snapshot                    The hclk domain keeps its last copy, and core-side
-                                                accesses get ERROR until a new snapshot arrives.
+                                                accesses get ERROR until a new snapshot arrives,
+                                                except for the weakness of section 4.4.
 AHB read of a counter while it counts           The read returns the last snapshot.
 Write of 1 to an IRQ_STATUS bit in the cycle    The bit stays set (the new event wins).
 it is set again
