@@ -272,10 +272,14 @@ and the interface document. The merge and engine protocol of the interface
 (section 7) is model-checked in Murphi with two engines, two descriptors,
 tags modulo 8 and up to two requests outstanding for one open batch. With
 three batches and headers in all and every check (run ownership, data,
-order, deadlock), it explores 192,941 states without an error. With four,
-only the safety checks finish within five minutes (2,343,065 states, no
+order, deadlock), it explores 195,605 states without an error. With four,
+only the safety checks finish within five minutes (2,479,877 states, no
 error). The model leaves out four runs a beat, tag wrap-around at 256, the
-order and base queues, the expander and the AHB reset. Its decisions and
+order and base queues, the expander and the AHB reset. It checks when the
+engine keeps and forgets its completed tag (interface, section 7.2) at the
+partition ports. Within the tag window the top's pins show the same outcome
+whether or not the engine forgets the tag after a drop beat, so the
+testbench cannot check that rule. Its decisions and
 the cases that it passes to the testbench are listed in
 model/protocol/README.rst. Like the interface (section 3.4), the reference
 model drops a header that repeats the tag of its engine's last delivered

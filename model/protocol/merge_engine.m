@@ -37,8 +37,10 @@ type
   Capture : enum { IDLE, OPEN_RUN, CLOSE_RUN, LAST_BEAT };
 
   -- Distributor events. A repeated header carries the tag of its engine's
-  -- previous event, so its batch, if any, has already been delivered.
-  EventKind : enum { NO_EVENT, BATCH_AND_HEADER, BATCH_ONLY, HEADER_ONLY, REPEAT_HEADER };
+  -- previous event, and an earlier header that of the event before, so
+  -- their batch, if any, came before them.
+  EventKind : enum { NO_EVENT, BATCH_AND_HEADER, BATCH_ONLY, HEADER_ONLY, REPEAT_HEADER,
+                     EARLIER_HEADER };
 
   Batch : record
     tag      : Tag;
@@ -321,7 +323,7 @@ begin
   end;
 end;
 
-procedure serve(e : EngineId);
+procedure serve(e : EngineId; var dropped : boolean);
 var tag : Tag;
 var oldest : Tag;
 var run : RunCount;
@@ -363,6 +365,7 @@ begin
   -- Batch without a header
   if oldest != tag then
     assert !engines[e].batches[0].headed "engine drops a batch that has a header";
+    dropped := true;
     engines[e].dropping := true;
     engines[e].batches[0].sent := engines[e].batches[0].runs;
     forget_done(e);
@@ -453,13 +456,20 @@ begin
     finish_header();
   elsif beat.empty then
     assert pending.open "empty beat for a request of known length";
-    assert pending.tag = beat.tag "empty beat with the wrong tag";
   end;
 
+  -- A request gets an empty beat exactly when its tag is the completed tag
+  -- that section 7.2 lets the engine keep.
   if beat.empty then
-    assert merge.completed_valid[e] & merge.completed_tag[e] = beat.tag
-      "empty beat for a batch not delivered";
-  elsif beat.drop then
+    assert pending.tag = beat.tag "empty beat with the wrong tag";
+    assert merge.completed_valid[e] & merge.completed_tag[e] = pending.tag
+      "empty beat for a batch not delivered, or for a tag already forgotten";
+  else
+    assert !(merge.completed_valid[e] & merge.completed_tag[e] = pending.tag)
+      "request for the batch completed last not answered by an empty beat";
+  end;
+
+  if beat.drop then
     assert merge.receive < merge.count "drop beat without a header";
     h := merge.headers[merge.receive];
     assert h.engine = e & pending.tag = h.tag "drop beat out of header order";
@@ -467,7 +477,7 @@ begin
     assert !h.batched "header dropped although its batch exists";
     assert merge.got = 0 "drop beat after runs";
     finish_header();
-  else
+  elsif !beat.empty then
     assert merge.receive < merge.count "run beat without a header";
     h := merge.headers[merge.receive];
     assert h.engine = e "run beat out of header order";
@@ -681,12 +691,21 @@ begin
   return kind = BATCH_AND_HEADER | kind = BATCH_ONLY;
 end;
 
+function repeats(kind : EventKind) : 0..2;
+begin
+  switch kind
+  case REPEAT_HEADER:  return 1;
+  case EARLIER_HEADER: return 2;
+  end;
+  return 0;
+end;
+
 function event_allowed(kind : EventKind; e : EngineId) : boolean;
 begin
   if kind = NO_EVENT then return e = 0; end;
   if events_left = 0 then return false; end;
   if has_batch(kind) & (newest_open(e) | engines[e].held = DESCRIPTORS) then return false; end;
-  if kind = REPEAT_HEADER & engines[e].next_tag = 0 then return false; end;
+  if engines[e].next_tag < repeats(kind) then return false; end;
   return true;
 end;
 
@@ -724,6 +743,7 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
   var batch_done : boolean;
   var issued : boolean;
   var ended : boolean;
+  var dropped : array [EngineId] of boolean;
   begin
     requests := request_in;
     credits := credit_in;
@@ -745,16 +765,12 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
       end;
       if kind != BATCH_ONLY then
         h.engine := target;
-        if kind = REPEAT_HEADER then
-          h.tag := (engines[target].next_tag + TAGS - 1) % TAGS;
-        else
-          h.tag := engines[target].next_tag;
-        end;
+        h.tag := (engines[target].next_tag + TAGS - repeats(kind)) % TAGS;
         h.batched := kind = BATCH_AND_HEADER;
         merge.headers[merge.count] := h;
         merge.count := merge.count + 1;
       end;
-      if kind != REPEAT_HEADER then
+      if repeats(kind) = 0 then
         engines[target].next_tag := (engines[target].next_tag + 1) % TAGS;
       end;
     end;
@@ -775,7 +791,8 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
     capture(0, capture0);
     capture(1, capture1);
     for e : EngineId do
-      serve(e);
+      dropped[e] := false;
+      serve(e, dropped[e]);
       send_notice(e);
     end;
 
@@ -803,6 +820,15 @@ ruleset kind : EventKind; target : EngineId; capture0 : Capture; capture1 : Capt
     end;
     for e : EngineId do
       if notices[e].valid then take_notice(e, notices[e]); end;
+    end;
+
+    -- A batch drop ends the completed tag for every later request, and it
+    -- comes after the beats that arrive in this cycle.
+    for e : EngineId do
+      if dropped[e] then
+        merge.completed_valid[e] := false;
+        undefine merge.completed_tag[e];
+      end;
     end;
 
     -- Merge: request from the batch register, then its update
@@ -908,8 +934,8 @@ invariant "notice credits kept"
   forall e : EngineId do credits_held(e) = NOTICES end;
 
 -- A header may wait for a batch that cannot come, or for the rest of an open
--- batch once the distributor has stopped. A header whose batch was the last
--- one completed by its engine never waits.
+-- batch once the distributor has stopped. A header with the completed tag
+-- that section 7.2 lets its engine keep never waits.
 function allowed_wait() : boolean;
 var h : Header;
 var e : EngineId;
@@ -919,7 +945,7 @@ begin
   e := h.engine;
   if engines[e].held = 0 then
     return (events_left = 0 | stalled)
-         & !(engines[e].done_valid & engines[e].done_tag = h.tag);
+         & !(merge.completed_valid[e] & merge.completed_tag[e] = h.tag);
   end;
   return stalled
        & !engines[e].batches[0].closed
