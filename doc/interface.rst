@@ -182,9 +182,13 @@ no batch yet    The tracker waits for engine ``e``'s next batch. Later headers w
 ==============  ======================================================================
 
 A header whose tag equals that of the batch delivered last from engine
-``e`` has no batch either. If engine ``e`` has no batch yet, the header is
-dropped at once instead of waiting, provided that no batch of engine ``e``
-and no header naming engine ``e`` has been dropped since that delivery.
+``e`` since the last core reset has no batch either. It is dropped at once,
+also while engine ``e`` has no batch yet, where any other header would wait.
+Every further copy of that header is dropped in the same way.
+
+These outcomes hold while the tags of engine ``e`` in flight lie within 127
+of each other, counting the headers queued, the batches held and the batch
+delivered last. Outside that range an outcome can depend on timing.
 
 Each error bit that is set raises its interrupt status bit. Traffic
 continues in every case.
@@ -285,7 +289,91 @@ The set that is sent again after either reset does not set
 
 Core-side registers are read from a snapshot that the core takes on request
 and the hclk domain copies on acknowledge. Snapshots repeat without pause,
-so a value read is at most 20 hclk cycles old.
+so a value read is at most 20 hclk cycles old. Section 4.4 gives the
+snapshot crossing in detail.
+
+4.4 Status snapshot
+-------------------
+
+``ERROR`` and the 18 counters cross to the hclk domain as one snapshot of
+585 bits. The core side (``sbt_top_snapshot_take``) holds the snapshot
+registers, and the hclk side (``sbt_top_snapshot_copy``) holds the copy that
+the register file reads. Neither set has a reset. The request and the
+acknowledge each pass a two-stage synchronizer, and the data paths between
+the two sets are bounded to 1 ns without a hold check. The handshake runs
+in the steps listed in the following table.
+
+====  ========  ==========================================================================
+Step  Domain    Action
+====  ========  ==========================================================================
+1     hclk      The request rises when the request and the synchronized acknowledge are
+                both low and the core is running (section 5).
+2     core_clk  The request is seen 2 to 3 cycles later. In the first cycle in which it is
+                high and the acknowledge is low, the snapshot clock gate opens, and at the
+                next edge the snapshot registers load ``ERROR`` and the counters while the
+                acknowledge rises.
+3     hclk      The acknowledge is seen 2 to 3 cycles later. For the one cycle in which it
+                and the request are both high, the copy clock gate opens, and at the next
+                edge the copy loads the snapshot while the request falls. ``copied`` is
+                high in the following cycle.
+4     core_clk  The request is seen low 2 to 3 cycles later, and the acknowledge falls.
+5     hclk      The acknowledge is seen low 2 to 3 cycles later, and step 1 follows at
+                the next edge.
+====  ========  ==========================================================================
+
+The snapshot registers load only in step 2, once for each rise of the
+request, and every bit is taken at the same ``core_clk`` edge from
+registers of that domain, so a snapshot is consistent. The copy loads in
+step 3, at the third ``hclk`` edge or later after the acknowledge rose. The
+snapshot has then been stable for more than two ``hclk`` cycles (5 ns),
+which covers the 1 ns bound. It stays stable after the copy edge until the
+falling request has crossed to the core and back again (steps 4, 5, 1 and
+2), which takes at least 8 ns and makes a hold check unnecessary. One round
+takes about 9 to 12 ``hclk`` cycles, so a copy is at most about 15
+``hclk`` cycles old when it is replaced.
+
+The effect of each reset alone on the crossing is given in the following
+table.
+
+=============  ==========================================================================
+Reset          Effect on the snapshot crossing
+=============  ==========================================================================
+ahb_resetn     The handshake is not reset and keeps running. The copy clock gate is open
+               during the reset, so the copy loads the snapshot at every ``hclk`` edge
+               without the handshake and can catch it while it changes. Such a value is
+               never read, because ``copied`` and ``STATUS.CORE_READY`` are held at 0,
+               core-side accesses get ERROR, and the interrupt logic loads its sample
+               only on ``copied``. After the release, ``STATUS.CORE_READY`` rises in the
+               cycle after the first copy of step 3, which replaces the value loaded
+               during the reset. That first copy only sets the interrupt baseline.
+core_rst_n     The partitions' reset and the port enable fall at the third ``core_clk``
+               edge after ``core_rst_n`` falls (c0). The acknowledge is cleared at the
+               next edge. The snapshot clock gate is open during the reset, so the
+               snapshot registers load the counters' last values at the edge after c0
+               and the cleared values at every edge from the second edge after c0. The
+               hclk domain sees the reset 2 to 3 ``hclk`` cycles after c0. At the next
+               edge it holds the request low, clears its error sample and lowers
+               ``STATUS.CORE_READY``. After the release the request rises once the
+               acknowledge is seen low, and ``STATUS.CORE_READY`` rises after the first
+               copy, which holds a snapshot taken after the release.
+=============  ==========================================================================
+
+A core reset has one known weakness. A copy whose acknowledge rose before
+the reset can still take place in the 2 to 3 ``hclk`` cycles between c0 and
+the moment that the hclk domain sees the reset, while the snapshot
+registers reload at the first two edges after c0. This happens when c0 lies
+less than 5 ns before the copy edge of step 3. When c0 lies between about
+1 and 3 ns before that edge, a reload falls within the 1 ns bound of the
+copy edge. The copy can then hold a mix of bits from the last snapshot,
+from the counters' last values and from zeros, or a bit can be metastable.
+Otherwise it holds one of those whole values, and not the last copy that
+section 8 states. ``STATUS.CORE_READY`` is still 1 for one or two more
+``hclk`` cycles, and a core-side read in them returns that value with an
+OKAY response. An ``ERROR`` bit set in the value can raise its
+``IRQ_STATUS`` bit. Because error bits are sticky, such a bit belongs to an
+error that occurred before the reset. A core-side access whose address
+phase is at the fifth ``hclk`` edge after c0 or later gets ERROR, and the
+copy is replaced before ``STATUS.CORE_READY`` rises again.
 
 5. Resets
 =========
@@ -368,7 +456,6 @@ req_credit          in     1      The merge freed one closed-batch notice slot
 run_valid           out    1      Run beat valid
 run_count           out    3      Runs in the beat, in slots 0 to count-1 (0 on a drop or empty beat)
 run_data            out    256    Slot i in bits [64i+63:64i]: {draw, instance, offset, length}
-run_tag             out    8      Tag of the batch served
 run_base            out    32     Base primitive ID of the batch served
 run_first           out    1      The beat holds the batch's first run
 run_last            out    1      The beat holds the batch's last run
@@ -424,7 +511,6 @@ req_credit          out    4      Per engine
 run_valid           in     4      Per engine
 run_count           in     12     Per engine, 3 bits each
 run_data            in     1024   Per engine, 256 bits each
-run_tag             in     32     Per engine
 run_base            in     128    Per engine
 run_first           in     4      Per engine
 run_last            in     4      Per engine
@@ -459,11 +545,11 @@ of them can carry the same tag. The engine serves its requests in order.
 For a request with tag ``t``, the engine first compares ``t`` with the tag
 of the batch that it completed last, that is, whose last run it sent with
 ``run_last``. If they are equal, it sends one empty beat: ``run_end`` set,
-``run_count`` of 0, ``run_drop``, ``run_first`` and ``run_last`` clear, and
-``run_tag`` set to ``t``. The engine forgets the completed tag when it
-completes the next batch, when it drops a batch, when it sends a drop beat,
-and at a core reset. Otherwise it looks at its oldest batch not yet
-delivered, with tag ``o``.
+``run_count`` of 0, and ``run_drop``, ``run_first`` and ``run_last`` clear.
+The engine forgets the completed tag when it completes the next batch, when
+it drops a batch, when it sends a drop beat, and at a core reset. An empty
+beat keeps it, so every request for that tag gets an empty beat. Otherwise
+the engine looks at its oldest batch not yet delivered, with tag ``o``.
 
 - If ``o`` equals ``t``, it sends that batch's runs from the next unsent one,
   up to four a beat and up to the grant in all. The request ends with the
@@ -472,9 +558,13 @@ delivered, with tag ``o``.
 - If ``o`` is older than ``t``, the batch is dropped: its runs are read and
   discarded, also those written later while it is still open, and it is
   freed once closed. The request is then served against the next batch.
-- If ``o`` is newer than ``t``, the engine sends one beat with ``run_drop``,
-  ``run_end`` and ``run_count`` of 0, and ``run_tag`` set to ``o``.
+- If ``o`` is newer than ``t``, the engine sends one drop beat, with
+  ``run_drop`` and ``run_end`` set and ``run_count`` of 0.
 - With no batch, the request waits.
+
+Run beats carry no tag. The merge matches every beat with its request by
+order alone, because the engine serves its requests in order and reports the
+outcome of its tag comparison with ``run_drop`` and ``run_end``.
 
 A beat of an open batch carries the runs that have been written. When the
 engine has sent every written run of the batch asked for, its request is
@@ -541,7 +631,8 @@ AHB reset during a configuration transfer       The held data is kept, the old h
                                                 then the reset values are sent.
 Core reset during a configuration transfer      The core takes the held set again after the release.
 Core reset during a snapshot                    The hclk domain keeps its last copy, and core-side
-                                                accesses get ERROR until a new snapshot arrives.
+                                                accesses get ERROR until a new snapshot arrives,
+                                                except for the weakness of section 4.4.
 AHB read of a counter while it counts           The read returns the last snapshot.
 Write of 1 to an IRQ_STATUS bit in the cycle    The bit stays set (the new event wins).
 it is set again
