@@ -348,9 +348,8 @@ ahb_resetn     The handshake is not reset and keeps running. The copy clock gate
                during the reset. That first copy only sets the interrupt baseline.
 core_rst_n     The partitions' reset and the port enable fall at the third ``core_clk``
                edge after ``core_rst_n`` falls (c0). The acknowledge is cleared at the
-               next edge. The snapshot clock gate is open during the reset, so the
-               snapshot registers load the counters' last values at the edge after c0
-               and the cleared values at every edge from the second edge after c0. The
+               next edge. The snapshot registers never load during the reset, because
+               the reset closes their clock gate, so they keep the last snapshot. The
                hclk domain sees the reset 2 to 3 ``hclk`` cycles after c0. At the next
                edge it holds the request low, clears its error sample and lowers
                ``STATUS.CORE_READY``. After the release the request rises once the
@@ -358,22 +357,14 @@ core_rst_n     The partitions' reset and the port enable fall at the third ``cor
                copy, which holds a snapshot taken after the release.
 =============  ==========================================================================
 
-A core reset has one known weakness. A copy whose acknowledge rose before
-the reset can still take place in the 2 to 3 ``hclk`` cycles between c0 and
-the moment that the hclk domain sees the reset, while the snapshot
-registers reload at the first two edges after c0. This happens when c0 lies
-less than 5 ns before the copy edge of step 3. When c0 lies between about
-1 and 3 ns before that edge, a reload falls within the 1 ns bound of the
-copy edge. The copy can then hold a mix of bits from the last snapshot,
-from the counters' last values and from zeros, or a bit can be metastable.
-Otherwise it holds one of those whole values, and not the last copy that
-section 8 states. ``STATUS.CORE_READY`` is still 1 for one or two more
-``hclk`` cycles, and a core-side read in them returns that value with an
-OKAY response. An ``ERROR`` bit set in the value can raise its
-``IRQ_STATUS`` bit. Because error bits are sticky, such a bit belongs to an
-error that occurred before the reset. A core-side access whose address
-phase is at the fifth ``hclk`` edge after c0 or later gets ERROR, and the
-copy is replaced before ``STATUS.CORE_READY`` rises again.
+A copy whose acknowledge rose before the reset can still take place in the
+2 to 3 ``hclk`` cycles between c0 and the moment that the hclk domain sees
+the reset. It copies the snapshot taken before the reset, which no longer
+changes, so the 1 ns bound holds as in normal operation. ``STATUS.CORE_READY``
+is still 1 for one or two more ``hclk`` cycles, and a core-side read in them
+returns that snapshot with an OKAY response. A core-side access whose
+address phase is at the fifth ``hclk`` edge after c0 or later gets ERROR,
+and the copy is replaced before ``STATUS.CORE_READY`` rises again.
 
 5. Resets
 =========
@@ -630,9 +621,10 @@ takes the previous set                          finishes, then the new set is se
 AHB reset during a configuration transfer       The held data is kept, the old handshake finishes,
                                                 then the reset values are sent.
 Core reset during a configuration transfer      The core takes the held set again after the release.
-Core reset during a snapshot                    The hclk domain keeps its last copy, and core-side
-                                                accesses get ERROR until a new snapshot arrives,
-                                                except for the weakness of section 4.4.
+Core reset during a snapshot                    The hclk domain keeps its last copy, or takes the
+                                                snapshot acknowledged before the reset (section 4.4),
+                                                and core-side accesses get ERROR until a new
+                                                snapshot arrives.
 AHB read of a counter while it counts           The read returns the last snapshot.
 Write of 1 to an IRQ_STATUS bit in the cycle    The bit stays set (the new event wins).
 it is set again

@@ -27,7 +27,9 @@ module sbt_top_snapshot_take #(
   );
 
   // Handshake
-  assign take = request_sync & ~snapshot_ack;
+  // A core reset stops the snapshot, which holds no reset value, so that a
+  // copy that hclk makes after an acknowledge never meets a changing value.
+  assign take = request_sync & ~snapshot_ack & core_reset_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -40,7 +42,7 @@ module sbt_top_snapshot_take #(
   // Snapshot registers
   sbt_clock_gate u_snapshot_gate (
     .clk     (core_clk),
-    .rst_n   (core_reset_n),
+    .rst_n   (1'b1),
     .enable  (take),
     .scan_en (scan_en),
     .gclk    (snapshot_clk)
