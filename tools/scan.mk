@@ -2,8 +2,8 @@
 # scan.mk : scan shift and four-state reset simulations
 # ============================================================================
 SCAN_DIR      := $(BUILD)/scansim
-SCAN_STAGE    ?= 3_place
-SCAN_DONE     ?= place
+SCAN_STAGE    ?= 6_final
+SCAN_DONE     ?= eco
 SCAN_CELLS    := $(SCAN_DIR)/cells/cells.v
 SCAN_SCRIPT   := flow/checks/scan_flush.py
 RESET_SCRIPT  := flow/checks/reset_x.py
@@ -118,10 +118,10 @@ reset-x: $(SCAN_CELLS)
 	@python3 $(RESET_SCRIPT) files --design $(DESIGN_top) $(foreach model,$(RESET_MODELS),--model $(model)) --out $(RESET_DIR)/rtl/files.f
 	@$(call reset_x_run,$(RESET_DIR)/rtl,$(RESET_DIR)/rtl/files.f,); exit $$status
 
-# The top's placed netlist with the partitions' placed netlists in place of their RTL
+# The top's routed netlist with the partitions' routed netlists in place of their RTL
 .PHONY: reset-x-netlist
 reset-x-netlist: $(SCAN_CELLS) $(SCAN_NETLISTS_top)
-	@echo "reset-x: placed netlists"
+	@echo "reset-x: routed netlists"
 	@mkdir -p $(RESET_DIR)/netlist
 	@printf '%s\n' $(abspath $(RESET_MODELS) $(SCAN_NETLISTS_top)) > $(RESET_DIR)/netlist/files.f
 	@$(call reset_x_run,$(RESET_DIR)/netlist,$(RESET_DIR)/netlist/files.f,); exit $$status
