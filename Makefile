@@ -379,7 +379,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
-	for check in scan-flush reset-x flat-timing targets; do \
+	for check in scan-flush reset-x reset-x-netlist flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
