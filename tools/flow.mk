@@ -64,7 +64,7 @@ orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/asap7/$(2)/base
 
 # The netlist and SDC come from synthesis, so the flow must not remake them
 define orfs
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   OPENROAD_EXE=$(ROUTER) \
