@@ -369,20 +369,24 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and any failure fails the target.
+# checks. Every step runs, and any failure fails the target. Under make -j3
+# the partitions are built side by side, and their sign-off runs go on while
+# the top is routed. The top's run needs theirs, for its levels check.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory eco-engine eco-merge
 	$(MAKE) --no-print-directory views-engine views-merge
-	$(MAKE) --no-print-directory eco-top
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k eco-top signoff-run-engine signoff-run-merge || status=1; \
+	$(MAKE) --no-print-directory signoff-run-top || status=1; \
 	for check in scan-flush reset-x reset-x-netlist flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: $(foreach level,$(LEVELS),signoff-run-$(level))
+$(foreach level,$(LEVELS),signoff-run-$(level)):
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(THREADS) --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
