@@ -8,23 +8,26 @@ BENCH_PERIOD ?= 1
 BENCH_TESTS  ?= workload runs_of_one stalled_raster random_stalls short_batches long_grant \
                 tag_mismatch window_error core_reset ahb_reset latency order_fill
 
-# Package first, then every other RTL file, the macro models and the bench
+# Package first, then every other RTL file, the macro models and the bench.
+# The capture FIFO check binds into the RTL, so the sign-off bench, which
+# also runs on netlists, leaves it out.
 BENCH_RTL   := rtl/common/sbt_pkg.sv \
                $(filter-out rtl/common/sbt_pkg.sv,$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard rtl/models/*.v))
-BENCH_TB    := tb/sbt_tb_pkg.sv tb/sbt_tb.sv
+BENCH_TB    := tb/sbt_tb_pkg.sv tb/sbt_tb.sv tb/sbt_tb_capture_check.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_TB)
 
 # Kit cells that the RTL instantiates, taken from the platform where it lies
 BENCH_CELLS ?= $(firstword $(shell grep -l 'module ICGx1_ASAP7_75t_R' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v 2>/dev/null))
 BENCH_LIST  := $(BENCH_DIR)/sbt_tb.f
 
-# A run passes when its own last line is BENCH PASS and it printed no
-# failure. Lines that start with "- " are the simulator's closing report.
+# A run passes when it exits 0, its own last line is BENCH PASS and it
+# printed no failure. Lines that start with "- " are the simulator's closing
+# report, and Poppy reports an $error as a line that starts with ERROR.
 define bench_judge
 	status=0; \
 	last=$$(grep -v '^- ' $(1) | tail -n 1 || true); \
-	if [ "$$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed|\$$error' $(1); then status=1; fi
+	if [ $(2) -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|^ERROR:|Assertion failed|\$$error' $(1); then status=1; fi
 endef
 
 .PHONY: bench bench-verilator bench-poppy
@@ -52,9 +55,9 @@ bench-verilator: $(BENCH_VL_BIN)
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_VL_DIR)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_VL_BIN) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  code=0; $(BENCH_VL_BIN) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  $(call bench_judge,$$log); \
+	  $(call bench_judge,$$log,$$code); \
 	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; failed=1; fi; \
 	  printf '%-16s %s %6.2f s  %s\n' $$test $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ' || true)"; \
 	  grep -m 1 'BENCH FAIL' $$log || true; \
@@ -72,9 +75,9 @@ bench-poppy: $(BENCH_LIST)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_POPPY_DIR)/$$test.log; \
-	  poppy sim -f $(BENCH_LIST) --top sbt_tb --timescale 1ns/1ps --cache $(BENCH_POPPY_DIR)/cache \
-	    +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
-	  $(call bench_judge,$$log); \
+	  code=0; poppy sim -f $(BENCH_LIST) --top sbt_tb --timescale 1ns/1ps --cache $(BENCH_POPPY_DIR)/cache \
+	    +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
+	  $(call bench_judge,$$log,$$code); \
 	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; failed=1; fi; \
 	  printf '%-16s %s  %s\n' $$test $$result "$$(grep '^FIGURE' $$log | tr '\n' ' ' || true)"; \
 	  grep -m 1 'BENCH FAIL' $$log || true; \
