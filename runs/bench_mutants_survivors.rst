@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. bench_mutants_survivors.rst : run B2, better tests for survivors
+.. bench_mutants_survivors.rst : runs B2 and B3, answers to survivors
 .. ===========================================================================
 
 =============================================
@@ -71,3 +71,167 @@ earlier RTL, drawn under a new number where the changed files moved the
 draw (engine 23 is now 24, merge control 107 is now 108). The earlier
 engine control survivor 99, in the run reader's written-run limit, is no
 longer drawn. No new survivor needed a test or an answer.
+
+Run B3: survivors after the response tag was removed
+=====================================================
+
+The mutant draws were repeated at every level on commit 5b64c86, which took
+``run_tag`` off the engine and merge ports, with
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 4``.
+The draw did not move, and the results are listed in the following table.
+
+======  ==========  ==========  =====================================
+Level   All         Control     Survivors
+======  ==========  ==========  =====================================
+top     28/30       20/20       7 and 24
+engine  26/30       16/20       4, 11, 24 and 29; control 91, 95, 98
+                                and 102
+merge   29/30       18/20       9; control 93 and 108
+======  ==========  ==========  =====================================
+
+The survivors are those of run B2. The report gives them as follows, at the
+engine level for instance::
+
+  note: survivor 11 (all): rtl/engine/sbt_engine_descriptors.sv:164: 'limit > LIMIT_W'(ENTRIES)' stuck at 0 ...
+  note: survivor 98 (control): rtl/engine/sbt_engine_descriptors.sv:233: u_descriptors.notice_send stuck at 1 ...
+
+The check proved none of them equivalent, so every one was answered by
+hand. Each mutant was also written into a scratch copy
+of the RTL, and the twelve runs were repeated with every top output
+(raster beat, the three readies and the AHB outputs) recorded in every
+cycle. Eleven of the thirteen survivors gave the same record as the unchanged
+RTL in every run, which the following table marks as identical.
+
+==============  ==============================================  ==========  ============================================
+Survivor        Mutant                                          Outputs     Reason
+==============  ==============================================  ==========  ============================================
+top 7           Descriptor entry 6: the tag gate does not open  identical   The tag register has no reset. It is read
+                in reset                                                    through the head register only while the
+                                                                            head is valid, and the entry's allocation
+                                                                            writes it first, with a bypass into the
+                                                                            head register in the same cycle.
+top 24          Configuration send: ``alive_previous``          timing      See below.
+                inverted
+engine 4        Fold: reset value of ``build_batch`` 4          identical   ``build_batch`` is read only beside
+                instead of 0                                                ``build_valid``, and the stage that raises
+                                                                            ``build_valid`` also writes it.
+engine 11       Descriptors: the clamp of ``limit`` to          identical   The top clamps LIMIT to DESCRIPTORS before
+                DESCRIPTORS is lost                                         ``cfg_limit``, so the engine's own clamp
+                                                                            never sees a larger value.
+engine 24       Run build: bit 16 of the batch run count        identical   The count leaves the engine only in the
+                stuck at 0                                                  closed-batch notice. A batch of 65,536 runs
+                                                                            or more cannot close before the merge has
+                                                                            asked for it, because the run table holds
+                                                                            512 runs, and the merge discards the notice
+                                                                            of a batch that it has already asked for.
+engine 29       Run build: reset value of bank 2's write        identical   ``write_enable`` is low in that cycle, and
+                address 16 instead of 0                                     the address is loaded again in the next.
+                                                                            Only an idle RAM pin changes.
+engine 91       Admission: the fold stage's gate does not open  identical   Its four registers are read only beside
+                in reset                                                    ``fold_valid``, which has its own reset, and
+                                                                            every admitted beat writes them.
+engine 95, 102  Descriptor entries 24 and 22: the finish gate   identical   Count and end are read only for a closed
+                does not open in reset                                      entry, and the close of an entry comes with
+                                                                            or after its finish write.
+engine 98       Descriptors: notice tag and count loaded in     identical   Only the notice outputs change while
+                every cycle                                                 ``run_done_valid`` is low, and the merge
+                                                                            reads them only with it.
+merge 9         Order queue: the word write enable stuck at 1   identical   The extra writes go to ``word_write``, a
+                                                                            free word. ``ord_ready`` falls at 250
+                                                                            headers and at most four more arrive, so
+                                                                            at most 127 words are stored and that word
+                                                                            is never one still to be read.
+merge 93        Order queue: the empty bypass lost              timing      See below.
+merge 108       Prefetcher: every engine's ``req_tag`` and      identical   Only request fields change while
+                ``req_grant`` loaded on any issue                           ``req_valid`` is low, and the engine reads
+                                                                            them only with it.
+==============  ==============================================  ==========  ============================================
+
+Two survivors change only the timing of outputs, within the bounds that
+the interface states, so no check written from the documents can tell them
+apart from the design.
+
+Top 24 makes the hclk side send the unchanged configuration set again and
+again while the core runs. A write that changes the set then waits for the
+resend in flight, so ``STATUS.CONFIG_BUSY`` lasts up to 13 hclk cycles
+instead of 7. The interface allows 20. The records differed in the
+ahb_reset, core_reset and random_stalls runs, which are the runs that
+write the configuration set while traffic flows.
+
+Merge 93 sends a header that reaches an empty order queue through the
+pending half word, two cycles later than the bypass. The first IDs of the
+batch leave at the same cycle, because the engine's request waits for the
+first run in any case (14 cycles in the latency run with and without the
+mutant). The request also reaches the engine two cycles later, so the open
+run behind the first one is flushed later, and the batch's second raster
+beat comes two cycles later. The interface bounds only the first IDs and
+the rate, so this stays a survivor. A bound on the IDs that follow the
+first beat would be needed to test it.
+
+Drop beat and the completed tag
+===============================
+
+The tag_mismatch run now also covers section 7.2 of the interface
+document, which makes the engine forget its completed tag when it sends a
+drop beat. On engine 1 and then on engine 3, batch A is delivered, a header
+older than A follows (one tag older, and then 128 tags older than the next
+batch B), then a repeated header for A, then B, with batches of the other
+engines between them. B stays open for 40 or more beats, so the merge has
+no notice for it and must ask the engine. The stale header gets a drop
+beat, so the engine forgets A, and the repeated header then gets a second
+drop beat instead of the empty beat for A. Both headers are dropped and B
+is delivered whole. The run checks every ID and reads HEADER_DROPS.
+
+An empty beat would also drop the repeated header, so the top's outputs do
+not show which beat the engine sent. The project's own bench runs
+therefore bind a check into every engine that follows its requests and end
+beats in order and fails on an empty beat whose request tag is not the
+completed tag. With the forget at a drop beat taken out of the run reader
+in a scratch copy, all twelve runs still passed on the top's outputs, and
+the check failed tag_mismatch::
+
+  %Error: sbt_tb_response_check.sv:45: Assertion failed in sbt_tb.dut.u_engine1.u_response_check:
+    ... answered tag 14 with an empty beat, but its completed tag is forgotten, last 14
+
+Capture FIFO room
+=================
+
+Section 6.1 of the interface document gives the engine five cycles of
+beats after it lowers ``cap_ready``. With the threshold of five beats, the
+capture FIFO then holds at most 10 of its 12 entries. A second bound check
+counts each FIFO's pushes and pops and fails above 10. The bound is
+reached in six runs (workload, runs_of_one, stalled_raster, core_reset,
+ahb_reset and order_fill) and never passed. With the bound set to 9 in a
+scratch copy, those six runs failed::
+
+  %Error: sbt_tb_capture_check.sv:38: Assertion failed in sbt_tb.dut.u_engine0.u_capture_fifo.u_room_check:
+    capture FIFO ... holds 10 of 12 beats, at most 9 expected
+
+The sign-off bench must not reach inside the design, since it also runs on
+netlists, so both bound checks are compiled only by the project's own
+bench targets, in both simulators. They count for neither the sign-off mutants nor its
+coverage. The four-state runs had not been judged on their exit status,
+and an ``$error`` there printed a line that the judge did not read, so a
+failing check passed. The judge now also fails a run that exits non-zero
+or prints such a line.
+
+Run after the changes
+=====================
+
+The same command was run at every level on the changed testbench, with the
+results in the following table. The draws and survivors did not change,
+and the twelve runs of the top took 3.04 s of simulation against 2.84 s
+before.
+
+======  ==========  ==========  ==========================
+Level   All         Control     Survivors
+======  ==========  ==========  ==========================
+top     28/30       20/20       7 and 24
+engine  26/30       16/20       4, 11, 24, 29, 91, 95, 98,
+                                102
+merge   29/30       18/20       9, 93 and 108
+======  ==========  ==========  ==========================
+
+Every run passed in both simulators through ``make bench`` and its
+four-state counterpart, with capture_rate, raster_rate and open_batch_rate
+at 4.000 and first_id_latency at 14.
