@@ -194,7 +194,7 @@ place: place-engine place-merge place-top
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 CTS_SCRIPTS   := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
-GRT_SCRIPTS   := flow/hooks/post_global_route.tcl flow/reports/figures.tcl
+GRT_SCRIPTS   := flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/reports/figures.tcl
 FINAL_SCRIPTS := flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
 ROUTE_STAGES  := 4_1_cts 5_1_grt 5_route
 ROUTE_THREADS ?= $(THREADS)

@@ -15,7 +15,8 @@ export PLATFORM            = asap7
 export SYNTH_NETLIST_FILES = $(LEVEL_OUT)/synth.v
 export SDC_FILE            = $(PROJECT)/constraints/engine_func.sdc
 
-# RVT first: flops, clock buffers, taps and ties; LVT and SLVT for repair
+# RVT first: flops, taps and ties; LVT and SLVT for repair. The clock tree
+# takes LVT buffers by its own cell list.
 export ASAP7_USE_VT        = RVT LVT SLVT
 export CORNER              = WC
 export CORNERS             = slow fast

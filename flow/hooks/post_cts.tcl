@@ -63,7 +63,9 @@ if {![llength $leaves]} {
 # to drive the wire to the pin: a twin of the leaf driver placed at the pin
 # loaded the input net with that wire and clocked the register files up to
 # 55 ps after the flops of the same branch.
-set regfile_buffer_master [[ord::get_db] findMaster $::env(REGFILE_CLOCK_CELL)]
+set regfile_sizes [lmap name $::env(REGFILE_CLOCK_CELLS) {[ord::get_db] findMaster $name}]
+set regfile_buffer_master [lindex $regfile_sizes end]
+set regfile_buffers {}
 set index 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name mterm_name
@@ -102,10 +104,47 @@ foreach pin $::macro_clock_pins {
   lassign [$driver getLocation] driver_x driver_y
   $buffer setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 132 "$inst_name/$mterm_name on clknet_regfile_$index, beside [$best_net getName] ([$master getName])"
+  lappend regfile_buffers [list $buffer "$inst_name/$mterm_name"]
   incr index
 }
 global_connect
+
+# Each buffer then takes the size that brings its pin nearest the flops'
+# mean arrival. The wire to the pin differs from pin to pin, and with one
+# size the merge's register files came 18 ps early to 35 ps late.
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+if {!$count} {
+  utl::error FLW 134 "no flop clock arrival after the tree"
+}
+set flop_mean [expr {$total / $count}]
+foreach entry $regfile_buffers {
+  lassign $entry buffer pin_name
+  set best_master ""
+  set best_error inf
+  foreach size $regfile_sizes {
+    $buffer swapMaster $size
+    set error [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $flop_mean)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_master $size
+    }
+  }
+  $buffer swapMaster $best_master
+  utl::info FLW 132 [format "%s on %s, %s, %.1f ps from the flops' mean of %.1f ps" \
+    $pin_name [$buffer getName] [$best_master getName] $best_error $flop_mean]
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers

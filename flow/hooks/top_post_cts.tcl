@@ -111,8 +111,22 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch [get_nets $held]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $::env(TOP_BRANCH_WIRE)
 unset_dont_touch [get_nets $held]
+
+# Repair picks the smallest repeater that meets the slew limit, which left
+# BUFx3 and BUFx6f cells on 50 um hops and put the partition pins 210 ps
+# after the root. The branch repeaters take the branch cell instead.
+set branch_master [[ord::get_db] findMaster $::env(TOP_BRANCH_CELL)]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] ne [$branch_master getName]} {
+    $inst swapMaster $branch_master
+  }
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ export LEVEL_SDC              = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/hooks/post_cts.tcl
-export REGFILE_CLOCK_CELL     = BUFx12f_ASAP7_75t_R
+export REGFILE_CLOCK_CELLS    = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Flat timing reads hold inside a partition a few ps worse than alone
 export HOLD_SLACK_MARGIN      = 15
@@ -23,5 +23,7 @@ export SETUP_SLACK_MARGIN     = 10
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/hooks/pre_global_route.tcl
+export CLOCK_ROUTING_LAYERS   = M5-M6
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
 export SKIP_REPORT_METRICS    = 1

@@ -27,8 +27,8 @@ export POST_CTS_TCL           = $(PROJECT)/flow/hooks/top_post_cts.tcl
 
 # Partition clock branch
 export TOP_CLOCK_PORT         = core_clk
-export TOP_ROOT_CELL          = BUFx24_ASAP7_75t_R
-export TOP_BRANCH_CELL        = BUFx12f_ASAP7_75t_R
+export TOP_ROOT_CELL          = BUFx24_ASAP7_75t_L
+export TOP_BRANCH_CELL        = BUFx16f_ASAP7_75t_L
 export TOP_DELAY_CELL         = BUFx4f_ASAP7_75t_R
 export TOP_BRANCH_SLEW        = 20
 export TOP_BALANCE_TOLERANCE  = 12
@@ -40,6 +40,8 @@ export SETUP_SLACK_MARGIN     = 10
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/hooks/pre_global_route.tcl
+export CLOCK_ROUTING_LAYERS   = M6-M7
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
 export SKIP_REPORT_METRICS    = 1
 
