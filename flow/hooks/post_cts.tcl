@@ -116,7 +116,7 @@ estimate_parasitics -placement
 set total 0.0
 set count 0
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-  if {[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock} {
+  if {[[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} {
     continue
   }
   set arrival [get_property $clock_pin arrival_max_rise]
