@@ -18,6 +18,7 @@ export REGFILE_CLOCK_CELLS    = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
 
 # Flat timing reads hold inside a partition a few ps worse than alone
 export HOLD_SLACK_MARGIN      = 10
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------

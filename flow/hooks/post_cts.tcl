@@ -230,6 +230,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+
+# The kit's hold cells carry nearly twice a BUFx2's delay for each unit of
+# area. The platform's ban on weak cells also bars them, so they are let in
+# for this repair.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -210,6 +210,11 @@ estimate_parasitics -placement
 # functional constraints leave its hold unchecked, so the exception is taken
 # back here and its path to the synchronizer's first stage is repaired too.
 unset_path_exceptions -hold -from [get_ports core_rst_n]
+
+# The kit's hold cells carry nearly twice a BUFx2's delay for each unit of
+# area. The platform's ban on weak cells also bars them, so they are let in
+# for this repair.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

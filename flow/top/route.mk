@@ -35,6 +35,7 @@ export TOP_BALANCE_TOLERANCE  = 12
 export TOP_BRANCH_WIRE        = 70
 
 export HOLD_SLACK_MARGIN      = 10
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
