@@ -64,6 +64,7 @@ GRID = {
     "m5_regfile_pitch": 1.08,
     "m6_width": 0.288, "m6_spacing": 0.096, "m6_pitch": 4.32, "m6_offset": 0.60,
     "m7_width": 0.544, "m7_spacing": 0.256, "m7_pitch": 4.32, "m7_offset": 1.00,
+    "m7_partition_pitch": 2.16,
     "m8_width": 1.96, "m8_spacing": 1.04, "m8_pitch": 6.0, "m8_offset": 2.0,
     "m9_width": 1.96, "m9_spacing": 1.04, "m9_pitch": 6.0, "m9_offset": 2.0,
     "m6_m7_cut_pitch": 0.078,

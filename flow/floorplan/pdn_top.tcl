@@ -38,6 +38,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::floorplan_grid(m8_m9_cu
 # Partitions
 # -----------------------------------------------------------------------------
 # Their supply pins are the M6 straps, reached from the M7 straps above them.
+# A partition's current leaves each pin within a micron or two of the M7
+# straps, and at the core pitch the M6 between pin and strap held half of
+# the top's drop at the merge. The straps over the partitions therefore
+# stand at half the core pitch.
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -50,7 +54,7 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions
   -orient {R0 MY} -halo {0 0 0 0}
 
 add_pdn_stripe -grid partitions -layer M7 -width $::floorplan_grid(m7_width) \
-  -spacing $::floorplan_grid(m7_spacing) -pitch $::floorplan_grid(m7_pitch) \
+  -spacing $::floorplan_grid(m7_spacing) -pitch $::floorplan_grid(m7_partition_pitch) \
   -offset $::floorplan_grid(m7_offset)
 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::floorplan_grid(m6_m7_cut_pitch)
