@@ -41,21 +41,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::floorplan_grid(m8_m9_cu
 # A partition's current leaves each pin within a micron or two of the M7
 # straps, and at the core pitch the M6 between pin and strap held half of
 # the top's drop at the merge. The straps over the partitions therefore
-# stand at half the core pitch.
+# stand at half the core pitch. Each master gets its own grid, with the
+# pattern centred on it: the VSS and VDD straps of one pair stand 0.4 um
+# either side of its centre line, where the drop analysis feeds each pin,
+# and the mirrored engines get the same grid.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pair_centre [expr {($::floorplan_grid(m7_width) + $::floorplan_grid(m7_spacing)) / 2.0}]
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [string match sbt_* $master] && $master ni $partitions } {
-    lappend partitions $master
+  set master [$inst getMaster]
+  if { [string match sbt_* [$master getName]] && [$master getName] ni $partitions } {
+    lappend partitions [$master getName]
+    set half_width [expr {[$master getWidth] / double($dbu) / 2.0}]
+    set offset [expr {fmod($half_width - $pair_centre, $::floorplan_grid(m7_partition_pitch))}]
+    set grid "partition_[$master getName]"
+
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells [$master getName] \
+      -orient {R0 MY} -halo {0 0 0 0}
+    add_pdn_stripe -grid $grid -layer M7 -width $::floorplan_grid(m7_width) \
+      -spacing $::floorplan_grid(m7_spacing) -pitch $::floorplan_grid(m7_partition_pitch) \
+      -offset $offset
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $::floorplan_grid(m6_m7_cut_pitch)
+    add_pdn_connect -grid $grid -layers {M7 M8}
   }
 }
-
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
-  -orient {R0 MY} -halo {0 0 0 0}
-
-add_pdn_stripe -grid partitions -layer M7 -width $::floorplan_grid(m7_width) \
-  -spacing $::floorplan_grid(m7_spacing) -pitch $::floorplan_grid(m7_partition_pitch) \
-  -offset $::floorplan_grid(m7_offset)
-
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::floorplan_grid(m6_m7_cut_pitch)
-add_pdn_connect -grid partitions -layers {M7 M8}
