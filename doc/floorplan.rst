@@ -84,7 +84,11 @@ The planned count includes the capture control bits and cap_ready, and
 control from the corners adds about 30 to each cut. The placed count takes
 every net of the DEF, repair buffers and scan hops included, and counts a net
 that joins the two channels as rising on M7. Once global routing has run, the
-script counts the route guide instead.
+script counts the route guide, and once the top is routed, the wires of the
+routed DEF, which the targets judge. The guide counts every net over whole
+0.57 um routing cells, so at the mouth of a channel it also counts nets that
+end there: at the south cut of run T3 the guide gave 506 wires and the
+routed DEF 481.
 
 3. Macros
 =========
@@ -226,19 +230,25 @@ Layer  Width (um)  Spacing (um)  Pitch (um)  Levels
 M1     0.018       followpin     0.54        all
 M2     0.018       followpin     0.54        all
 M5     0.120       0.072         2.16        all
-M6     0.288       0.096         4.32        all, partition supply pins
-M7     0.544       0.256         4.32        top
+M6     0.288       0.096         4.32        engine and top, engine supply pins
+M6     0.288       0.096         2.16        merge, merge supply pins
+M7     0.544       0.256         4.32        top, over the channels
+M7     0.544       0.256         2.16        top, over the partitions
 M8     1.960       1.040         6.00        top
 M9     1.960       1.040         6.00        top
 =====  ==========  ============  ==========  ====================================
 
 The M8 and M9 straps are the widest that the deck allows (2 um), at the
-wide-metal spacing of 1 um. With 1.6 um straps at an 8 um pitch the top
-dropped 3.3% at the merge (run T1), whose 44 mW enters the top grid over
-9,450 um2 (4.7 W/mm2, against 3.6 W/mm2 in an engine). The wider straps
-took the VSS drop to 2.5% and left the VDD drop at 2.8% (run T3), both
-above the top's 1.6%, so the rest of the drop lies in the M7 straps over
-the merge and their vias to its pins.
+wide-metal spacing of 1 um. The sign-off drop analysis feeds each
+partition's current into the top grid at the midpoint of each of its
+supply pins. The merge's 44 mW on nine pins per rail at the core pitch put
+about 7 mA into each, and the top dropped 2.76% at the merge (run T3)
+against about 0.6% at the engines, whose 36.7 mW spread over 32 pins. The
+drop along one pin from its midpoint to the nearest M7 strap, 2 um away,
+was about half of it. The merge's M6 straps therefore stand at half the
+core pitch (18 pins per rail), which took the drop to 1.83% (run T4), and
+the top's M7 straps over the partitions at half their pitch, so that no
+pin midpoint lies more than about 1 um from a strap.
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
 pitch of 0.114 um, because the default arrays break the kit's cut spacing.
@@ -290,6 +300,41 @@ derate of one side and the late derate of the other. Of the 30 ps window,
 revision B's 10 ps uncertainty leaves 20 ps for this, so the uncommon
 insertion must stay within 20 / 0.056 = 357 ps. With the shared 40 ps the
 insertion target is 400 ps mean at SS.
+
+The same loss applies to the top's own input ports, whose delays count
+from a register of the top. A capture input with its minimum delay of 0
+must be padded by about 0.1 of the insertion at FF, which made hold
+buffers 17% of the top's cell area in run T3.
+
+7.2 Structure
+-------------
+
+Each level's clock port drives a tree that the tree builder balances
+within 30 ps, from LVT buffers (BUFx4f to BUFx24). The LVT cells cut the
+insertion delay by about a quarter against the RVT cells that the builder
+picked by itself. Nets of the tree that reach no register are routed on
+the level's two highest layers (M5 and M6 in the partitions, M6 and M7 at
+the top), which have a third of M2's resistance per micron. The leaf nets
+stay with the router.
+
+The register files' clock pins are taken off the clock net while the tree
+is built, so that the builder does not give them a tree of their own. Each
+pin then gets its own buffer, placed beside the driver of the nearest leaf
+and fed from that driver's input net, so that it sees the same part of the
+tree as its neighbouring flops. The buffer's size is chosen from BUFx4f to
+BUFx16f to bring the pin nearest the flops' mean arrival.
+
+At the top, the partitions' clock pins are also taken off the tree. The
+root buffer beside the core_clk pin drives the top's register tree and a
+branch to each partition pin, whose long wires are repeated by BUFx16f
+cells at most 70 um apart. The partitions' insertion delay is read from
+their slow views. The top's register tree is then delayed at its root by
+BUFx4f stages until it matches the latest partition's registers, and each
+earlier partition gets BUFx4f stages before its pin, to within 6 ps.
+
+The effect of each step is given in the following table, as the mean
+insertion delay and the skew at SS, both midway between the derates.
+Runs C1 and C2 are described in ``runs/clock_tree.rst``.
 
 8. Checks
 =========
