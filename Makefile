@@ -283,17 +283,19 @@ $(foreach level,$(PARTITIONS) top,$(eval $(call route_rules,$(level))))
 ECO_SCRIPTS      := flow/eco/vt_swap.tcl flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN  := 5
+ECO_SLEW_LIMIT   := 160
+ECO_SLEW_MARGIN  := 5
 
 define eco_rules
 $(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/gds.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS),$(1) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS),$(1) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key
 	@echo "threshold swaps: $(1)"
 	@test -f $(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb \
 	  || cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.odb $(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb
-	@$(call router_script,$(1),$(TOP_$(1)),flow/eco/vt_swap.tcl,eco,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS="slow fast" REPORT_DIR=$(abspath $(BUILD)/$(1)) ECO_INPUT=$(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb ECO_REPORT=$(abspath $(BUILD)/$(1)/eco_swaps.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
-	@grep -E 'FLW-014[1-3]' $(BUILD)/$(1)/eco.log | sed 's/^/  /'
+	@$(call router_script,$(1),$(TOP_$(1)),flow/eco/vt_swap.tcl,eco,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS="slow fast" REPORT_DIR=$(abspath $(BUILD)/$(1)) ECO_INPUT=$(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb ECO_REPORT=$(abspath $(BUILD)/$(1)/eco_swaps.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+	@grep -E 'FLW-014[1-5]' $(BUILD)/$(1)/eco.log | sed 's/^/  /'
 	@$$(call orfs_route,$(1),$(TOP_$(1)),do-gds,$(ROUTE_THREADS)) > $(BUILD)/$(1)/eco_gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/eco_gds.log; exit 1; }
 	@for corner in slow fast; do \

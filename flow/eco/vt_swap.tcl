@@ -83,6 +83,46 @@ foreach path_end $misses {
 }
 
 # ----------------------------------------------------------------------------
+# Transition misses
+# ----------------------------------------------------------------------------
+
+# Routed wires can slow an edge past the limit where repair judged it on
+# estimates, as on one scan enable net of the merge (166 ps). The driver of
+# each pin over the limit less the margin takes its SLVT twin, whose
+# stronger drive sharpens the edge without moving a wire.
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * 1e-12 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set_max_transition [expr {$slew_limit * 1e12}] [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slew_drivers {}
+foreach line [split $slew_report \n] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex [regexp -inline {\S+} $line] 0]]
+  if {![llength $pin]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set db_inst [sta::sta_to_db_inst [$driver instance]]
+    if {![$db_inst isBlock]} {
+      dict set slew_drivers [$db_inst getName] $driver
+    }
+  }
+}
+dict for {name driver} $slew_drivers {
+  set db_inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$db_inst getMaster] getName]
+  set twin [slvt_twin $master]
+  if {$twin eq "" || [dict exists $swaps $name]} {
+    utl::warn FLW 144 "$name ($master) drives a pin over the transition limit and has no twin to take"
+    continue
+  }
+  replace_cell [$driver instance] [get_lib_cells */$twin]
+  dict set swaps $name [list $master $twin]
+}
+utl::info FLW 145 "transition: [dict size $slew_drivers] drivers of pins over [format %.1f [expr {$slew_limit * 1e12}]] ps"
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 set report [open $::env(ECO_REPORT) w]
