@@ -10,5 +10,6 @@ ROUTER_CTS_ARGS := -max_skew 30 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # $(1) level, $(2) design name, $(3) flow target, $(4) threads
 define orfs_route
-$(call orfs,$(1),$(2)) DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) NUM_CORES=$(4) CTS_ARGS="$(ROUTER_CTS_ARGS)" $(3)
+$(call orfs,$(1),$(2)) DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) NUM_CORES=$(4) CTS_ARGS="$(ROUTER_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/post_detail_route.tcl) $(3)
 endef
