@@ -233,7 +233,7 @@ $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/keys/grt.key
 
 # Detailed route and filler cells
 $(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/grt.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/grt.done flow/reports/write_def.tcl,$(1))
+	$$(call content_key,$$@,$(BUILD)/$(1)/grt.done flow/reports/write_def.tcl tools/hooks/post_detail_route.tcl,$(1))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/keys/route.key
 	@echo "detailed route: $(1)"
@@ -386,9 +386,13 @@ signoff:
 	done; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv, in
+# place of comparing them with the figures recorded there
+SIGNOFF_ARGS ?=
+
 .PHONY: $(foreach level,$(LEVELS),signoff-run-$(level))
 $(foreach level,$(LEVELS),signoff-run-$(level)):
-	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(THREADS) --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@)
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(THREADS) --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

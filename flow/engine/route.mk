@@ -27,4 +27,5 @@ export SETUP_SLACK_MARGIN     = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/hooks/pre_global_route.tcl
 export CLOCK_ROUTING_LAYERS   = M5-M6
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
+export ROUTE_SLEW_MARGIN      = 20
 export SKIP_REPORT_METRICS    = 1

@@ -8,8 +8,11 @@ source [file join [file dirname [info script]] .. reports figures.tcl]
 # ----------------------------------------------------------------------------
 
 # Stage repair skips the scan enable under case analysis, and placement
-# estimates read its slew low. Repair it again on global routes.
+# estimates read its slew low. Repair it again on global routes, with a
+# margin for detailed routing: with none, one scan enable pin of the merge
+# routed at 166 ps against the 160 ps limit (run R12).
 unset_case_analysis [get_ports scan_en]
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 repair_design_helper
 detailed_placement

@@ -44,6 +44,7 @@ export SETUP_SLACK_MARGIN     = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/hooks/pre_global_route.tcl
 export CLOCK_ROUTING_LAYERS   = M6-M7
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
+export ROUTE_SLEW_MARGIN      = 0
 export SKIP_REPORT_METRICS    = 1
 
 # The partitions' own layouts are merged into the GDS, so that no empty
