@@ -177,3 +177,37 @@ The cases of this second review are listed in the following table.
      - bench run ahb_reset for the outcome (passes); crossings check of
        sign-off for the structure (not run yet). Metastability itself is not
        simulated.
+
+3. Faults found after the freeze
+================================
+
+The following faults were found by reading the RTL against the interface
+document after the RTL freeze. Each fix is an RTL change after the freeze,
+and each row names the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A core reset opens the snapshot clock gate, as the fix of R8 asks of
+       every gate, and clears the acknowledge while the hclk request is still
+       high. A copy acknowledged before the reset can then be made while the
+       snapshot registers reload, within the 1 ns bound of the crossing.
+     - medium
+     - The snapshot registers have no reset value, so their gate leaves the
+       reset out, and a snapshot is taken only outside a core reset.
+     - the interface document, section 4.4 (written argument); bench run
+       core_reset and the four-state reset simulation (pass)
+   * - F2
+     - Every engine drives ``run_tag``, and the merge reads none of it, since
+       each engine serves requests in order and reports a tag mismatch with
+       ``run_drop`` and ``run_end``.
+     - low
+     - The port is removed from both partitions.
+     - bench runs tag_mismatch and workload (pass)
