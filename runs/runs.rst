@@ -18,35 +18,49 @@ partitions. Overflow is the worst global-route cell. A dash marks a figure
 that the stage does not give. Runs R1 to R3 used the routing flow as
 committed in c6ca99b.
 
-=====  =======  ======  ==========  ========  ========  ========  ========  =====  ========
-Run    Commit   Level   Stage       WNS       TNS       Hold WNS  Overflow  DRC    Area um2
-=====  =======  ======  ==========  ========  ========  ========  ========  =====  ========
-S1     fa8bef2  engine  synthesis   \-        \-        \-        \-        \-     \-
-P1     9e7b03d  top     placement   -637.9    -85204.8  +19.5     \-        \-     \-
-P2     6951ad4  engine  placement   +46.0     0.0       -4.7      \-        \-     5673
-P2     6951ad4  merge   placement   -14.9     -23.6     -5.3      \-        \-     5038
-P2     6951ad4  top     placement   -149.3    -1300.8   -2.2      \-        \-     \-
-P3     1c8e2ba  top     placement   +62.1     0.0       +7.9      \-        \-     \-
-R1     c6ca99b  engine  sign-off    +15.2     0.0       -28.5     0         0      6084
-R2     c6ca99b  engine  sign-off    +14.7     0.0       -34.6     0         0      6047
-R3     c6ca99b  merge   global rt   \-        \-        \-        270%      \-     \-
-R6     5b7f3ed  merge   sign-off    -29.7     -19837.7  -18.5     0         \-     5349
-R7     b274a9b  engine  sign-off    +8.7      0.0       +8.2      0         0      4823
-R7     b274a9b  merge   sign-off    +3.8      0.0       -1.6 (a)  0         0      4010
-T1     02a4423  top     sign-off    -88.5     -289.9    +5.4 (b)  66 edges  \-     \-
-B1     076a04b  top     mutants     \-        \-        \-        \-        \-     \-
-B2     086730f  top     mutants     \-        \-        \-        \-        \-     \-
-P4     862770e  top     placement   +128.8    0.0       +7.9      \-        \-     \-
-R8     272a84e  engine  sign-off    +13.6     0.0       +6.9      0         0      4818
-R8     272a84e  merge   sign-off    -3.7      -3.7      +0.7 (a)  0         0      4009
-T2     862770e  top     sign-off    +99.7 (c) 0.0 (c)   -15.0 (d) 0         \-     \-
-R9     cb8b342  engine  routed (c)  +12.5     0.0       -3.5      \-        \-     \-
-R9     cb8b342  merge   routed (c)  -13.3     -108.4    -7.2 (a)  \-        \-     \-
-R10    b06fd51  merge   routed (c)  -21.2     -111.9    -6.8 (a)  \-        \-     \-
-R11    63a59ce  engine  sign-off    +13.2     0.0       +5.7      0         0      4823
-R11    85703d6  merge   sign-off    +2.4      0.0       +0.7 (a)  0         0      4009
-T3     6254c2a  top     sign-off    +48.3     0.0       +10.7     0         0      4044
-=====  =======  ======  ==========  ========  ========  ========  ========  =====  ========
+===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
+Run  Commit   Level   Stage       WNS        TNS       Hold WNS   Overflow  DRC  Area um2
+===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
+S1   fa8bef2  engine  synthesis   \-         \-        \-         \-        \-   \-
+P1   9e7b03d  top     placement   -637.9     -85204.8  +19.5      \-        \-   \-
+P2   6951ad4  engine  placement   +46.0      0.0       -4.7       \-        \-   5673
+P2   6951ad4  merge   placement   -14.9      -23.6     -5.3       \-        \-   5038
+P2   6951ad4  top     placement   -149.3     -1300.8   -2.2       \-        \-   \-
+P3   1c8e2ba  top     placement   +62.1      0.0       +7.9       \-        \-   \-
+R1   c6ca99b  engine  sign-off    +15.2      0.0       -28.5      0         0    6084
+R2   c6ca99b  engine  sign-off    +14.7      0.0       -34.6      0         0    6047
+R3   c6ca99b  merge   global rt   \-         \-        \-         270%      \-   \-
+R6   5b7f3ed  merge   sign-off    -29.7      -19837.7  -18.5      0         \-   5349
+R7   b274a9b  engine  sign-off    +8.7       0.0       +8.2       0         0    4823
+R7   b274a9b  merge   sign-off    +3.8       0.0       -1.6 (a)   0         0    4010
+T1   02a4423  top     sign-off    -88.5      -289.9    +5.4 (b)   66 edges  \-   \-
+B1   076a04b  top     mutants     \-         \-        \-         \-        \-   \-
+B2   086730f  top     mutants     \-         \-        \-         \-        \-   \-
+P4   862770e  top     placement   +128.8     0.0       +7.9       \-        \-   \-
+R8   272a84e  engine  sign-off    +13.6      0.0       +6.9       0         0    4818
+R8   272a84e  merge   sign-off    -3.7       -3.7      +0.7 (a)   0         0    4009
+T2   862770e  top     sign-off    +99.7 (c)  0.0 (c)   -15.0 (d)  0         \-   \-
+R9   cb8b342  engine  routed (c)  +12.5      0.0       -3.5       \-        \-   \-
+R9   cb8b342  merge   routed (c)  -13.3      -108.4    -7.2 (a)   \-        \-   \-
+R10  b06fd51  merge   routed (c)  -21.2      -111.9    -6.8 (a)   \-        \-   \-
+R11  63a59ce  engine  sign-off    +13.2      0.0       +5.7       0         0    4823
+R11  85703d6  merge   sign-off    +2.4       0.0       +0.7 (a)   0         0    4009
+T3   6254c2a  top     sign-off    +48.3      0.0       +10.7      0         0    4044
+B3   5b64c86  all     mutants     \-         \-        \-         \-        \-   \-
+T4   6740dfd  top     drop (e)    +78.8      0.0       +5.5       \-        \-   \-
+C1   (f)      engine  routed (c)  +13.2      0.0       -3.2       \-        \-   \-
+C1   (f)      merge   routed (c)  -0.7       -1.1      -7.8       \-        \-   \-
+C1   (f)      top     routed (c)  +112.3     0.0       +12.8      \-        \-   \-
+C2   (g)      top     routed (c)  +82.0      0.0       +13.0      \-        \-   \-
+T5   dad9d07  top     drop (e)    +114.6     0.0       +11.3      \-        \-   \-
+T6   25d8334  top     drop (e)    +73.7      0.0       +10.8      \-        \-   \-
+R12  549808c  engine  sign-off    +15.8      0.0       +9.8       0         0    4691
+R12  549808c  merge   sign-off    +10.7      0.0       +10.0 (i)  0         0    3975
+T7   549808c  top     sign-off    (h)        (h)       (h)        0         \-   \-
+R13  39453b0  engine  sign-off    +11.6      0.0       +9.7       0         0    4693
+R13  39453b0  merge   sign-off    +11.5      0.0       +9.4       0         0    3973
+T8   39453b0  top     sign-off    +105.0     0.0       +12.6      0         0    3592
+===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
 report at FF. The sign-off run found no hold miss. (c) From the flow's
@@ -55,7 +69,15 @@ and runs R9 and R10 were judged on the flow's report alone. (d) Shift mode,
 at SS. Run R11's merge is run R8's layout (the same DEF and netlist) after
 the threshold swap stage of commit 85703d6. Run T3 was routed at commit
 75843ad, its GDS streamed again at commit 85703d6, and signed off at commit
-6254c2a.
+6254c2a. (e) The drop item alone on a routed top, with the partitions'
+power given in an uncommitted copy of the top's configuration; the timing
+figures are the flow's routed report at SS and FF. (f) Commit c2c01cc without the
+register-file clock buffer sizing. (g) Run C1's partitions, and run C1's
+top with hold repair allowed the HB delay cells (commit b1208a5). (h) Run
+T7 was stopped in drc once run R13 had begun; every check that it reached
+passed, and the levels check could not pass, since run R12's merge had
+failed. (i) The merge of run R12 failed the sign-off on one scan enable
+pin's transition (166 ps against 160 ps).
 
 2. Records
 ==========
@@ -84,4 +106,14 @@ R11    signoff_r11.rst
 T3     signoff_r11.rst
 B1     bench_mutants_part_select.rst
 B2     bench_mutants_survivors.rst
+B3     bench_mutants_survivors.rst
+T4     signoff_r12.rst
+C1     signoff_r12.rst
+C2     signoff_r12.rst
+T5     signoff_r12.rst
+T6     signoff_r12.rst
+R12    signoff_r12.rst
+T7     signoff_r12.rst
+R13    signoff_r12.rst
+T8     signoff_r12.rst
 =====  ================================================================
