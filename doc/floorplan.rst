@@ -22,15 +22,16 @@ the merge above them, comes out at 1.6:1. The merge is one macro row high
 The top is built around the partitions: 12 um channels south, between the
 rows and north, and 10 um between the engines and at the die's sides.
 
-The outlines of the current netlists are given in the following table. The
-top's row counts its own cells only.
+The outlines of the netlists of runs R13 and T8 are given in the following
+table, as the floorplan generator reported them. The top's row counts its
+own cells only.
 
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 Level    Cells    Flops    Cell area    Macro area   Utilization  Core (um)         Die (um)
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
-engine   19,800   8,092    4,208 um2    1,124 um2    54.0 %       71.712 x 137.70   73.872 x 139.860
-merge    19,839   5,234    3,378 um2    1,217 um2    51.9 %       239.328 x 36.99   241.488 x 39.150
-top      8,324    3,277    1,568 um2    partitions   n/a          343.440 x 212.49  345.600 x 214.650
+engine   19,509   8,077    4,186 um2    1,124 um2    54.0 %       71.712 x 137.16   73.872 x 139.320
+merge    19,903   5,237    3,386 um2    1,217 um2    52.0 %       239.328 x 36.99   241.488 x 39.150
+top      10,466   4,357    2,009 um2    partitions   n/a          343.440 x 211.95  345.600 x 214.110
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 
 The die is 1.61:1 with its long side south, within the 2.5:1 limit. The
@@ -246,9 +247,12 @@ about 7 mA into each, and the top dropped 2.76% at the merge (run T3)
 against about 0.6% at the engines, whose 36.7 mW spread over 32 pins. The
 drop along one pin from its midpoint to the nearest M7 strap, 2 um away,
 was about half of it. The merge's M6 straps therefore stand at half the
-core pitch (18 pins per rail), which took the drop to 1.83% (run T4), and
-the top's M7 straps over the partitions at half their pitch, so that no
-pin midpoint lies more than about 1 um from a strap.
+core pitch (17 pins per rail), which took the drop to 1.83% (run T4), and
+the top's M7 straps over the partitions at half their pitch, centred on
+each partition so that each rail's strap passes 0.4 um from the pins'
+midpoints. Run T8 read 1.26% on VDD and 1.42% on VSS at the top, and each
+partition's own drop stayed within its 0.4%: 0.19% and 0.20% in the
+engine, 0.26% and 0.29% in the merge.
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
 pitch of 0.114 um, because the default arrays break the kit's cut spacing.
@@ -332,9 +336,23 @@ their slow views. The top's register tree is then delayed at its root by
 BUFx4f stages until it matches the latest partition's registers, and each
 earlier partition gets BUFx4f stages before its pin, to within 6 ps.
 
-The effect of each step is given in the following table, as the mean
-insertion delay and the skew at SS, both midway between the derates.
-Runs C1 and C2 are described in ``runs/clock_tree.rst``.
+The clock figures before and after these changes are given in the
+following table, from the targets script on the flat timing run of each,
+at SS and midway between the derates. The steps between are described in
+the record of runs T4 to T8.
+
+======  ==========================  ==========================  =================
+Level   Skew, T3 / T8 (ps)          Mean insertion, T3 / T8     Hold buffers,
+                                    (ps)                        T3 / T8
+======  ==========================  ==========================  =================
+engine  34.6 / 18.7                 254.8 / 208.3               4.8% / 2.4%
+merge   38.8 / 17.8                 275.3 / 223.4               4.4% / 2.1%
+top     68.6 / 24.2                 535.1 / 389.5               17.1% / 5.5%
+======  ==========================  ==========================  =================
+
+Runs R11 and T3 give the partitions' and the top's figures before, and
+runs R13 and T8 after. Hold buffers are given as a share of each level's
+standard-cell area.
 
 8. Checks
 =========
@@ -404,13 +422,13 @@ sparse columns beside them. The routed top is shown in the README.
 .. figure:: images/engine_routed.png
    :width: 300
 
-   The routed engine, run R11 (commit 63a59ce), 73.872 x 139.860 um, with
+   The routed engine, run R13 (commit 39453b0), 73.872 x 139.320 um, with
    its four run tables in a 2 x 2 block below the north edge.
 
 .. figure:: images/merge_routed.png
    :width: 640
 
-   The routed merge, run R11 (commit 85703d6), 241.488 x 39.150 um, with its
+   The routed merge, run R13 (commit 39453b0), 241.488 x 39.150 um, with its
    five register files along the north edge.
 
 9.2 Top
