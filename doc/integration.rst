@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration of the tracker
+.. ===========================================================================
+
+==========================================
+Partington-SBT integration notes
+==========================================
+
+1. Instance
+===========
+
+The tracker is one hard block, ``sbt_top``, placed once for each graphics
+cluster of the GPU. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) and
+holds four engine partitions and one merge partition as hard blocks of its
+own. The die is 345.6 x 214.11 um with the long side south. The ports and
+their protocols are specified in the interface document, section 2, and the
+figures below are those of revision A, runs R13 and T8 (commit 39453b0).
+
+Every wide bus is on the south edge in the order of ``flow/pin_order.csv``
+(1,363 pins), which follows the geometry crossbar's byte interleave. AHB,
+clocks, resets and scan are on the north edge. Signals route on M2 to M7,
+and M8 and M9 carry the supply mesh only.
+
+2. Clocks and resets
+====================
+
+The clocks are listed in the following table, with the insertion delay of
+the block's trees at SS, midway between the early and late derates, from
+the flat timing run.
+
+==========  =========================  ===================  ===========
+Clock       Frequency                  Insertion (mean)     Skew
+==========  =========================  ===================  ===========
+core_clk    1.0 GHz (func), 100 MHz    389.5 ps             24.2 ps
+            (shift)
+hclk        400 MHz, asynchronous to   197.4 ps             8.4 ps
+            core_clk
+==========  =========================  ===================  ===========
+
+The port budgets count from the mean arrival at the block's registers, so
+the chip's tree must deliver each clock pin early by that insertion delay
+for the budgets of section 3 to hold. ``core_rst_n`` is asserted
+asynchronously and released through the block's own synchronizer. It must
+be asserted together with the distributor's and the raster's resets.
+``ahb_resetn`` must be released on an ``hclk`` edge, since it is used as a
+synchronous reset. The effect of each reset alone is given in the interface
+document, section 5.
+
+3. Port budgets
+===============
+
+The budgets are the specification's and are listed in the constraints
+document, section 3, as the delay outside the block: 450 ps on capture
+inputs, 400 ps on order, 500 ps on alignment, 550 ps on every core output
+and 1.1 ns each way on AHB, with a minimum of 0 on every port. The block's
+SDC of each mode (``constraints/top_func.sdc``, ``constraints/top_shift.sdc``)
+holds them, with the clocks and the exceptions of the constraints document,
+section 5.
+
+4. Supplies
+===========
+
+The block has one supply pair, VDD and VSS, on its M8 and M9 mesh. Its
+straps are 1.96 um wide at a 6 um pitch on both layers. Each rail expects
+bumps on a 40 um square lattice, the VSS lattice offset by 20 um in x and y
+from the VDD lattice, with 16 um pads fully inside the die (40 VDD and 40
+VSS bumps). The feed points under each pad, on the M9 straps of its rail,
+are listed in ``signoff/top_power.toml``.
+
+The static drop limit of 2% per rail is shared as 0.4% inside each
+partition and 1.6% at the top. The drops measured are given in the
+following table, from the workload activity at TT.
+
+==========  ===========  ===========  ==========
+Level       VDD          VSS          Power
+==========  ===========  ===========  ==========
+top         1.26%        1.42%        197.0 mW
+engine      0.19%        0.20%        36.7 mW
+merge       0.26%        0.29%        44.2 mW
+==========  ===========  ===========  ==========
+
+The top's figure includes the partitions' currents, and the power is that
+of the whole block, each engine counted with its own run. The chip's grid
+above the bumps must keep its own drop within what is left of the rail's
+budget after these.
+
+5. Scan
+=======
+
+The block has 24 scan chains from ``scan_in[c]`` to ``scan_out[c]``, shifted
+at 100 MHz with ``scan_en`` high and ``test_mode`` high. Their lengths are
+given in the following table, from the scan flush of the routed netlists.
+
+==========  ================================  ==========  ===========
+Chains      Owner                             Length      Clock
+==========  ================================  ==========  ===========
+0 to 15     engines, four each (engine e on   2,019 or    core_clk
+            4e to 4e+3)                       2,020
+16 to 19    merge                             1,309 or    core_clk
+                                              1,310
+20 to 22    top                               1,234 or    core_clk
+                                              1,235
+23          top                               654         hclk
+==========  ================================  ==========  ===========
+
+A chain that inverts its data (the scan flops have only an inverted
+output) is marked in the scan flush report. No chain ends on a
+synchronizer's first stage.
+
+6. Views
+========
+
+The views that ``make -j3 signoff`` leaves in the build folder are listed
+in the following table.
+
+=================================================  ====================================
+File                                               Contents
+=================================================  ====================================
+``top/final.gds``                                  The block's layout, partitions merged
+``top/final.v``, ``top/final.def``                 Routed netlist and layout of the top
+``top/6_final_slow.spef``, ``6_final_fast.spef``   Parasitics of the top at SS and FF
+``engine/views``, ``merge/views``                  Each partition's LEF and Liberty (SS,
+                                                   TT, FF), written a corner a session
+``constraints/top_func.sdc``, ``top_shift.sdc``    The SDC of each mode
+``flow/pin_order.csv``                             The south pin order
+=================================================  ====================================
+
+The register files have a typical view only, with their derate doubled, so
+timing through them and the power and drop figures are estimates. Power
+comes from a simulation without cell delays, which leaves out glitch power.
+
+7. Open items
+=============
+
+The block is signed off at revision A. Revision B, the ECO for 10 ps of
+hold uncertainty and a 110 ps data transition limit, is not yet built. The
+top's own LEF abstract and Liberty models, and an acceptance run that reads
+the views cold, are not yet built either.
