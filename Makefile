@@ -313,6 +313,102 @@ endef
 $(foreach level,$(PARTITIONS) top,$(eval $(call eco_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+
+# The ECO starts from each level's revision A database as the threshold swaps
+# left it, and keeps revision A's build untouched. The partitions come first;
+# the top then times them by their revision B views and merges their revision
+# B layouts. Every database is reported at both corners, one corner a session,
+# against the revision B constraints: revision A's as it stands (before) and
+# the repaired one (after).
+REVB             := $(BUILD)/revb
+REVB_SCRIPTS     := flow/eco/revb.tcl tools/hooks/revb_repair.tcl flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
+REVB_ROUNDS      := 4
+REVB_HOLD_MARGIN := 0
+REVB_SLEW_MARGIN := 5
+
+revb_sdc_files   = $(sort $(wildcard constraints/revb/$(1)_*.sdc))
+revb_settings    = REVB_REPAIR_TCL=$(abspath tools/hooks/revb_repair.tcl) REVB_ROUNDS=$(REVB_ROUNDS) \
+                   REVB_HOLD_MARGIN=$(REVB_HOLD_MARGIN) REVB_SLEW_MARGIN=$(REVB_SLEW_MARGIN)
+revb_results     = $(abspath $(REVB)/$(1)/orfs)/results/asap7/$(2)/base
+
+# $(1) level, $(2) design name
+define revb_orfs
+$(call orfs,$(1),$(2)) DESIGN_CONFIG=$(abspath flow/revb/$(1).mk) WORK_HOME=$(abspath $(REVB)/$(1)/orfs)
+endef
+
+# $(1) level, $(2) design name, $(3) script, $(4) log, $(5) more variables
+define revb_script
+$(call revb_orfs,$(1),$(2)) run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(4) $(5) \
+  > $(REVB)/$(1)/$(4).log 2>&1 \
+  || { tail -20 $(REVB)/$(1)/$(4).log; exit 1; }
+endef
+
+REVB_INPUTS_top   = $(foreach part,$(PARTITIONS),$(REVB)/$(part)/views.done)
+
+define revb_rules
+$(REVB)/$(1)/keys/revb.key: $(BUILD)/$(1)/eco.done $$(REVB_INPUTS_$(1)) FORCE
+	$$(call content_key,$$@,$(BUILD)/$(1)/eco.done $(REVB_SCRIPTS) $$(call revb_sdc_files,$(1)) flow/revb/$(1).mk $$(REVB_INPUTS_$(1)),$(1) $(REVB_ROUNDS) $(REVB_HOLD_MARGIN) $(REVB_SLEW_MARGIN))
+
+$(REVB)/$(1)/revb.done: $(REVB)/$(1)/keys/revb.key
+	@echo "revision B: $(1)"
+	@rm -rf $(REVB)/$(1)/orfs $(REVB)/$(1)/before $(REVB)/$(1)/final.* $(REVB)/$(1)/*.spef
+	@mkdir -p $(call revb_results,$(1),$(TOP_$(1))) $(REVB)/$(1)/before
+	@cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.odb $(call revb_results,$(1),$(TOP_$(1)))/6_final_reva.odb
+	@for corner in slow fast; do \
+	  $(call revb_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,before_$$$$corner,CORNERS=$$$$corner STAGE=6_final_reva REPORT_DIR=$(abspath $(REVB)/$(1)/before)); \
+	done
+	@$(call revb_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,eco_1_limits,CORNERS=slow REVB_STEP=limits REVB_FILL=0 $(call revb_settings,$(1)) \
+	  ECO_INPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_final_reva.odb ECO_OUTPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_eco_1.odb)
+	@$(call revb_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,eco_2_hold,CORNERS=fast REVB_STEP=hold REVB_FILL=0 $(call revb_settings,$(1)) \
+	  ECO_INPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_eco_1.odb ECO_OUTPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_eco_2.odb)
+	@$(call revb_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,eco_3_limits,CORNERS=slow REVB_STEP=limits REVB_FILL=1 $(call revb_settings,$(1)) \
+	  ECO_INPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_eco_2.odb ECO_OUTPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_final.odb)
+	@grep -H -E 'FLW-015[1-4]|RCX-09(10|11|12|21|70)' $(REVB)/$(1)/eco_*.log | cut -c1-220 | sed 's/^/  /'
+	@$$(call revb_orfs,$(1),$(TOP_$(1))) do-gds > $(REVB)/$(1)/gds.log 2>&1 \
+	  || { tail -30 $(REVB)/$(1)/gds.log; exit 1; }
+	@for corner in slow fast; do \
+	  $(call revb_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,report_final_$$$$corner,CORNERS=$$$$corner STAGE=6_final REPORT_DIR=$(abspath $(REVB)/$(1))); \
+	done
+	@for ext in def gds v; do cp $(call revb_results,$(1),$(TOP_$(1)))/6_final.$$$$ext $(REVB)/$(1)/final.$$$$ext; done
+	@python3 flow/reports/summary.py $(1) $(REVB)/$(1) route | tee $(REVB)/$(1)/route_summary.txt
+	@cp $$< $$@
+
+.PHONY: revb-$(1)
+revb-$(1): $(REVB)/$(1)/revb.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call revb_rules,$(level))))
+
+# Partition views of revision B, one corner a session, from the revision B
+# constraints without driving cells
+define revb_views_rules
+$(REVB)/$(1)/views.done: $(REVB)/$(1)/revb.done
+	@echo "views, revision B: $(1)"
+	@rm -rf $(REVB)/$(1)/views
+	@mkdir -p $(REVB)/$(1)/views/sdc/revb
+	@for file in $$(call sdc_files,$(1)); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(REVB)/$(1)/views/sdc/$$$$(basename $$$$file); \
+	done
+	@for file in $$(call revb_sdc_files,$(1)); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(REVB)/$(1)/views/sdc/revb/$$$$(basename $$$$file); \
+	done
+	@for corner in slow typical fast; do \
+	  $(call revb_script,$(1),$(TOP_$(1)),flow/hooks/write_abstract.tcl,views_$$$$corner,CORNERS=$$$$corner ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(abspath $(REVB)/$(1)/views/sdc/revb/$(1)_func.sdc) ABSTRACT_OUT=$(abspath $(REVB)/$(1)/views)); \
+	done
+	@cp $$< $$@
+
+.PHONY: revb-views-$(1)
+revb-views-$(1): $(REVB)/$(1)/views.done
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call revb_views_rules,$(part))))
+
+.PHONY: revb
+revb: $(foreach level,$(LEVELS),$(REVB)/$(level)/revb.done)
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed engine
 # ----------------------------------------------------------------------------
 

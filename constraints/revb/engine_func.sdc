@@ -1,0 +1,12 @@
+# ============================================================================
+# engine_func.sdc : revision B, engine partition, functional mode
+# ============================================================================
+source [file join [file dirname [info script]] .. engine_func.sdc]
+
+# ----------------------------------------------------------------------------
+# Revision B clock quality and limits
+# ----------------------------------------------------------------------------
+set_clock_uncertainty -hold 10 [all_clocks]
+
+set_max_transition 110 [current_design]
+set_max_transition 80  -clock_path [all_clocks]
