@@ -325,12 +325,18 @@ $(foreach level,$(PARTITIONS) top,$(eval $(call eco_rules,$(level))))
 REVB             := $(BUILD)/revb
 REVB_SCRIPTS     := flow/eco/revb.tcl tools/hooks/revb_repair.tcl flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
 REVB_ROUNDS      := 4
-REVB_HOLD_MARGIN := 0
 REVB_SLEW_MARGIN := 5
+
+# Hold is repaired to this margin at FF, in ps. Flat timing reads the top's
+# own capture registers 7 ps worse than the top alone (run T8), and the
+# partitions' registers as they are alone.
+REVB_HOLD_MARGIN_engine := 0
+REVB_HOLD_MARGIN_merge  := 0
+REVB_HOLD_MARGIN_top    := 8
 
 revb_sdc_files   = $(sort $(wildcard constraints/revb/$(1)_*.sdc))
 revb_settings    = REVB_REPAIR_TCL=$(abspath tools/hooks/revb_repair.tcl) REVB_ROUNDS=$(REVB_ROUNDS) \
-                   REVB_HOLD_MARGIN=$(REVB_HOLD_MARGIN) REVB_SLEW_MARGIN=$(REVB_SLEW_MARGIN)
+                   REVB_HOLD_MARGIN=$(REVB_HOLD_MARGIN_$(1)) REVB_SLEW_MARGIN=$(REVB_SLEW_MARGIN)
 revb_results     = $(abspath $(REVB)/$(1)/orfs)/results/asap7/$(2)/base
 
 # $(1) level, $(2) design name
@@ -349,11 +355,11 @@ REVB_INPUTS_top   = $(foreach part,$(PARTITIONS),$(REVB)/$(part)/views.done)
 
 define revb_rules
 $(REVB)/$(1)/keys/revb.key: $(BUILD)/$(1)/eco.done $$(REVB_INPUTS_$(1)) FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/eco.done $(REVB_SCRIPTS) $$(call revb_sdc_files,$(1)) flow/revb/$(1).mk $$(REVB_INPUTS_$(1)),$(1) $(REVB_ROUNDS) $(REVB_HOLD_MARGIN) $(REVB_SLEW_MARGIN))
+	$$(call content_key,$$@,$(BUILD)/$(1)/eco.done $(REVB_SCRIPTS) $$(call revb_sdc_files,$(1)) flow/revb/$(1).mk $$(REVB_INPUTS_$(1)),$(1) $(REVB_ROUNDS) $(REVB_HOLD_MARGIN_$(1)) $(REVB_SLEW_MARGIN))
 
 $(REVB)/$(1)/revb.done: $(REVB)/$(1)/keys/revb.key
 	@echo "revision B: $(1)"
-	@rm -rf $(REVB)/$(1)/orfs $(REVB)/$(1)/before $(REVB)/$(1)/final.* $(REVB)/$(1)/*.spef
+	@rm -rf $(REVB)/$(1)/orfs $(REVB)/$(1)/before $(REVB)/$(1)/final.* $(REVB)/$(1)/*.spef $(REVB)/$(1)/*.log
 	@mkdir -p $(call revb_results,$(1),$(TOP_$(1))) $(REVB)/$(1)/before
 	@cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.odb $(call revb_results,$(1),$(TOP_$(1)))/6_final_reva.odb
 	@for corner in slow fast; do \
