@@ -414,6 +414,13 @@ $(foreach part,$(PARTITIONS),$(eval $(call revb_views_rules,$(part))))
 .PHONY: revb
 revb: $(foreach level,$(LEVELS),$(REVB)/$(level)/revb.done)
 
+# The reports before and after, written to runs/ for the run named by RUN
+RUN ?= unnamed
+
+.PHONY: revb-paths
+revb-paths:
+	python3 flow/reports/revb_paths.py --build $(BUILD) --run "$(RUN)" --out runs/revb_paths.rst
+
 # ----------------------------------------------------------------------------
 # Equivalence of the placed engine
 # ----------------------------------------------------------------------------
@@ -472,18 +479,26 @@ include tools/checks.mk
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and any failure fails the target. Under make -j3
-# the partitions are built side by side, and their sign-off runs go on while
-# the top is routed. The top's run needs theirs, for its levels check.
+# Every level of both revisions to GDS, the sign-off command on each, the
+# project's own checks, and the hand-off views with their acceptance run.
+# Every step runs, and any failure fails the target. Under make -j3 the
+# partitions are built side by side, and sign-off runs go on while later
+# stages are built. A top's run needs its partitions', for its levels check,
+# so the tops come last, side by side, revision A's in the background.
+SIGNOFF_CONFIGS := engine merge top engine_revb merge_revb top_revb
+OWN_CHECKS      := scan-flush reset-x reset-x-netlist flat-timing targets revb-changes revb-checks
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory eco-engine eco-merge
 	$(MAKE) --no-print-directory views-engine views-merge
 	@status=0; \
-	$(MAKE) --no-print-directory -k eco-top signoff-run-engine signoff-run-merge || status=1; \
-	$(MAKE) --no-print-directory signoff-run-top || status=1; \
-	for check in scan-flush reset-x reset-x-netlist flat-timing targets; do \
+	$(MAKE) --no-print-directory -k eco-top revb-top $(foreach config,engine merge engine_revb merge_revb,signoff-run-$(config)) || status=1; \
+	$(MAKE) --no-print-directory signoff-run-top > $(BUILD)/signoff-run-top.log 2>&1 & top_run=$$!; \
+	$(MAKE) --no-print-directory signoff-run-top_revb || status=1; \
+	wait $$top_run || status=1; \
+	cat $(BUILD)/signoff-run-top.log; \
+	for check in $(OWN_CHECKS) views acceptance; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -492,9 +507,12 @@ signoff:
 # place of comparing them with the figures recorded there
 SIGNOFF_ARGS ?=
 
-.PHONY: $(foreach level,$(LEVELS),signoff-run-$(level))
-$(foreach level,$(LEVELS),signoff-run-$(level)):
-	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(THREADS) --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@) $(SIGNOFF_ARGS)
+# Revision A's runs go to build/signoff, revision B's to build/revb/signoff
+signoff_out = $(if $(filter %_revb,$(1)),$(REVB)/signoff/$(patsubst %_revb,%,$(1)),$(BUILD)/signoff/$(1))
+
+.PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config))
+$(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config)):
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(THREADS) --out $(call signoff_out,$(patsubst signoff-run-%,%,$@)) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
