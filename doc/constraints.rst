@@ -262,7 +262,37 @@ The shift files are read only at sign-off. Scan ports are added to the
 netlist at stitching, so the scan budgets match paths only after that
 step.
 
-8. Checks
+8. Revision B
+=============
+
+Revision B is an ECO on the routed databases of revision A. Its constraint
+files (``constraints/revb/LEVEL_MODE.sdc``) read revision A's file of the
+same level and mode and then change the items in the following table. Port
+budgets, exceptions, case analysis and derates are unchanged.
+
+==============================  ==============  ==============
+Item                            Revision A      Revision B
+==============================  ==============  ==============
+Hold uncertainty                5 ps            10 ps
+Setup uncertainty               30 ps           30 ps
+Maximum transition, data        160 ps          110 ps
+Maximum transition, clock       80 ps           80 ps
+==============================  ==============  ==============
+
+The hold windows of the links between partitions (section 4.1) stay at
+30 ps on each side. Of each window, the 10 ps uncertainty and about 5 ps
+of early derate on the port's own path leave 15 ps for the distance of a
+port register from the mean clock arrival, which the clock tree targets
+of the floorplan document, section 7.1, were set for.
+
+The sign-off configurations of revision B (``signoff/LEVEL_revb.toml``)
+hold the same locked limits as revision A's and state the 10 ps hold
+uncertainty as a named clock entry. The 110 ps limit is read from the
+SDC. Each has a frozen table that starts from revision A's routed DEF and
+keeps logic, ports, pins, pin order, outline and clock tree, and a goal
+that at most 3% of the placed cells move.
+
+9. Checks
 =========
 
 The constraints of every level were run through the sign-off command's
