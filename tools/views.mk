@@ -1,0 +1,5 @@
+# ============================================================================
+# views.mk : router command of the hand-off views and acceptance
+# ============================================================================
+VIEWS_THREADS ?= 4
+VIEWS_ROUTER  := $(ROUTER) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
