@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_views.py : hand-off views of one revision
+# =============================================================================
+"""Gather the routed layouts of one revision into its hand-off folder."""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+REPO = HERE.parent.parent
+sys.path.insert(0, str(HERE.parent / "checks"))
+import flat_timing  # noqa: E402
+
+LEVELS = {"engine": "sbt_engine", "merge": "sbt_merge", "top": "sbt_top"}
+PARTITIONS = ("engine", "merge")
+INSTANCES = {"engine": 4, "merge": 1}
+MODES = ("func", "shift")
+
+# Corner of the hand-off, the flow's name for it, and the kit's file tag
+CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
+
+# The sign-off helper that the SDC sources, and the calls resolved in its place
+HELPER = "/opt/signoff/sdc.tcl"
+SOURCE_RELATIVE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^\]]+)\]\s*$")
+SOURCE_HELPER = re.compile(r"^\s*source\s+" + re.escape(HELPER) + r"\s*$")
+
+
+class Failure(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Inputs of a revision
+# -----------------------------------------------------------------------------
+def revision_inputs(build, revision):
+    """Every file the views are made from, by role."""
+    base = build if revision == "reva" else build / "revb"
+    constraints = REPO / "constraints" if revision == "reva" else REPO / "constraints" / "revb"
+    done = "eco.done" if revision == "reva" else "revb.done"
+    inputs = {"done": [], "level": {}}
+    for level, design in LEVELS.items():
+        folder = base / level
+        inputs["done"].append(folder / done)
+        inputs["level"][level] = {
+            "gds": folder / "final.gds",
+            "netlist": folder / "final.v",
+            "odb": folder / "orfs" / "results" / "asap7" / design / "base" / "6_final.odb",
+        }
+    for part in PARTITIONS:
+        views = base / part / "views"
+        inputs["done"].append(base / part / "views.done")
+        entry = inputs["level"][part]
+        entry["lef"] = views / f"{LEVELS[part]}.lef"
+        for corner, name in CORNERS:
+            entry[f"lib_{corner}"] = views / f"{LEVELS[part]}_{name}.lib"
+            entry[f"spef_{corner}"] = views / f"{LEVELS[part]}_{name}.spef"
+    inputs["sdc"] = {mode: constraints / f"top_{mode}.sdc" for mode in MODES}
+    inputs["pin_order"] = REPO / "flow" / "pin_order.csv"
+    return inputs
+
+
+def require(inputs):
+    missing = [path for path in inputs["done"] if not path.exists()]
+    for entry in inputs["level"].values():
+        missing += [path for path in entry.values() if not path.exists()]
+    missing += [path for path in inputs["sdc"].values() if not path.exists()]
+    if not inputs["pin_order"].exists():
+        missing.append(inputs["pin_order"])
+    if missing:
+        raise Failure("missing inputs, build them first:\n  " + "\n  ".join(map(str, missing)))
+
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+def lef_size(path):
+    found = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", path.read_text(), flags=re.M)
+    if not found:
+        raise Failure(f"{path}: no SIZE")
+    return float(found.group(1)), float(found.group(2))
+
+
+def check_merged_gds(inputs):
+    """The top's GDS must hold each partition's own layout, not an empty cell."""
+    import klayout.db as db
+
+    top = db.Layout()
+    top.read(str(inputs["level"]["top"]["gds"]))
+    lines = []
+    for part in PARTITIONS:
+        name = LEVELS[part]
+        cell = top.cell(name)
+        if cell is None:
+            raise Failure(f"top GDS: no cell {name}")
+        shapes = sum(cell.shapes(layer).size() for layer in top.layer_indexes())
+        children = cell.child_cells()
+        if not shapes or not children:
+            raise Failure(f"top GDS: cell {name} is empty ({shapes} shapes, {children} child cells)")
+
+        own = db.Layout()
+        own.read(str(inputs["level"][part]["gds"]))
+        own_cell = own.top_cell()
+        own_shapes = sum(own_cell.shapes(layer).size() for layer in own.layer_indexes())
+        if own_cell.name != name or own_shapes != shapes:
+            raise Failure(f"top GDS: {name} holds {shapes} shapes, its own GDS {own_cell.name} {own_shapes}")
+
+        width, height = lef_size(inputs["level"][part]["lef"])
+        box = cell.bbox()
+        size = (round(box.width() * top.dbu, 3), round(box.height() * top.dbu, 3))
+        if size != (width, height):
+            raise Failure(f"top GDS: {name} spans {size[0]} x {size[1]} um, its LEF {width} x {height}")
+
+        placed = sum(1 for instance in top.cell(LEVELS["top"]).each_inst() if instance.cell_index == cell.cell_index())
+        if placed != INSTANCES[part]:
+            raise Failure(f"top GDS: {placed} instances of {name}, {INSTANCES[part]} expected")
+        lines.append(f"{name}: {placed} placed, {shapes} shapes as in its own GDS, {size[0]} x {size[1]} um")
+    return lines
+
+
+# -----------------------------------------------------------------------------
+# Router sessions
+# -----------------------------------------------------------------------------
+def run(command, log, env):
+    started = time.time()
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env={**os.environ, **env})
+    if result.returncode != 0:
+        tail = Path(log).read_text().splitlines()[-8:]
+        raise Failure(f"{Path(log).name}: exit {result.returncode}\n  " + "\n  ".join(tail))
+    return time.time() - started
+
+
+def strip_driving_cells(inputs, folder):
+    """Copies of the mode SDCs and what they source, without set_driving_cell."""
+    copies = {}
+    for mode, path in inputs["sdc"].items():
+        for source in resolve_chain(path):
+            target = folder / source.relative_to(REPO / "constraints")
+            target.parent.mkdir(parents=True, exist_ok=True)
+            lines = source.read_text().splitlines(keepends=True)
+            target.write_text("".join(line for line in lines if not line.lstrip().startswith("set_driving_cell")))
+        copies[mode] = folder / path.relative_to(REPO / "constraints")
+    return copies
+
+
+def resolve_chain(path):
+    """The SDC and every project file it sources, in order."""
+    files = [path]
+    for line in path.read_text().splitlines():
+        found = SOURCE_RELATIVE.match(line)
+        if found:
+            files += resolve_chain(path.parent.joinpath(*found.group(1).split()).resolve())
+    return files
+
+
+def timing_sessions(args, inputs, out, scratch):
+    """Parasitics, clock arrivals and timing model of the top, one corner a session."""
+    database = inputs["level"]["top"]["odb"]
+    plain = strip_driving_cells(inputs, scratch / "sdc")
+    rules = args.platform / "rcx_patterns.rules"
+    clocks = {}
+    seconds = 0.0
+    for corner, name in CORNERS:
+        libraries = flat_timing.liberty(args.platform, corner, scratch / "liberty")
+        libraries += [inputs["level"][part][f"lib_{corner}"] for part in PARTITIONS]
+        common = {"VIEWS_CORNER": corner, "VIEWS_LIBS": " ".join(map(str, libraries)),
+                  "VIEWS_ODB": str(database), "VIEWS_RCX_RULES": str(rules),
+                  "VIEWS_SPEF": str(out / "spef" / f"sbt_top_{corner}.spef")}
+        for mode in MODES:
+            table = scratch / f"clocks_{mode}_{corner}.tsv"
+            seconds += run(args.router + [str(HERE / "top_clocks.tcl")], scratch / f"clocks_{mode}_{corner}.log", {
+                **common, "VIEWS_SDC": str(inputs["sdc"][mode]), "VIEWS_CLOCKS": str(table),
+                "VIEWS_EXTRACT": "1" if mode == MODES[0] else "0"})
+            clocks[(mode, corner)] = read_clocks(table)
+        model = {**common, "VIEWS_SDC": str(plain["func"]), "VIEWS_LIB": str(out / "lib" / f"sbt_top_{corner}.lib")}
+        if corner == "SS":
+            model["VIEWS_LEF"] = str(out / "lef" / "sbt_top.lef")
+        seconds += run(args.router + [str(HERE / "top_model.tcl")], scratch / f"model_{corner}.log", model)
+    return clocks, seconds
+
+
+def read_clocks(path):
+    table = {}
+    for line in path.read_text().splitlines():
+        clock, pin, mean, early, late = line.split("\t")
+        table[clock] = {"pin": pin, "mean": float(mean), "early": float(early), "late": float(late)}
+    if not table:
+        raise Failure(f"{path}: no clocks")
+    return table
+
+
+# -----------------------------------------------------------------------------
+# Self-contained SDC
+# -----------------------------------------------------------------------------
+def inline(path, clocks, corner):
+    """The SDC with project sources inlined and the helper replaced."""
+    lines = []
+    for line in path.read_text().splitlines():
+        relative = SOURCE_RELATIVE.match(line)
+        if relative:
+            source = path.parent.joinpath(*relative.group(1).split()).resolve()
+            lines.append(f"# ---- begin {source.relative_to(REPO)}")
+            lines += inline(source, clocks, corner)
+            lines.append(f"# ---- end {source.relative_to(REPO)}")
+        elif SOURCE_HELPER.match(line):
+            lines += reference_pins(clocks, corner)
+        else:
+            lines.append(line)
+    return lines
+
+
+def reference_pins(clocks, corner):
+    """A stand-in for the helper's at_mean_arrival, with this corner's pins."""
+    lines = [f"# Reference pins at {corner}, the registers nearest each clock's mean arrival"]
+    for clock, entry in clocks.items():
+        lines.append(f"#   {clock:<10} {entry['mean']:6.1f} ps  {entry['pin']}")
+    pins = " ".join(f"{clock} {{{entry['pin']}}}" for clock, entry in clocks.items())
+    lines += ["# Before the clock tree the budgets count from the clock itself.",
+              "proc at_mean_arrival {clock} {",
+              f"    set pins [dict create {pins}]",
+              "    if {[info exists ::clock_tree_built] && $::clock_tree_built} {",
+              "        return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]",
+              "    }",
+              "    return [list -clock $clock]",
+              "}"]
+    return lines
+
+
+def write_sdcs(inputs, clocks, out, revision):
+    written = []
+    for mode, path in inputs["sdc"].items():
+        for corner, _ in CORNERS:
+            target = out / "sdc" / f"sbt_top_{mode}_{corner}.sdc"
+            banner = ["# " + "=" * 76,
+                      f"# {target.name} : tracker top, {mode} mode at {corner}, revision {revision[-1].upper()}",
+                      "# " + "=" * 76]
+            body = inline(path, clocks[(mode, corner)], corner)
+            target.write_text("\n".join(banner + body) + "\n")
+            if "source " in "\n".join(line for line in body if not line.lstrip().startswith("#")):
+                raise Failure(f"{target.name}: a source line is left")
+            written.append((target, path))
+    return written
+
+
+# -----------------------------------------------------------------------------
+# Manifest
+# -----------------------------------------------------------------------------
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def shown(path):
+    path = Path(path).resolve()
+    for root in (REPO, REPO / "build"):
+        try:
+            return str(path.relative_to(root.resolve()))
+        except ValueError:
+            pass
+    return str(path)
+
+
+def copy(source, target, entries, note=""):
+    target.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(source, target)
+    entries.append((target, f"copy of {shown(source)}{note}"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--revision", choices=("reva", "revb"), required=True)
+    parser.add_argument("--build", type=Path, default=REPO / "build")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--scratch", type=Path, required=True)
+    parser.add_argument("--platform", type=Path, required=True)
+    parser.add_argument("--router", required=True)
+    args = parser.parse_args()
+    args.router = args.router.split()
+
+    try:
+        inputs = revision_inputs(args.build, args.revision)
+        require(inputs)
+        for line in check_merged_gds(inputs):
+            print(f"views: {line}")
+
+        for folder in (args.out, args.scratch):
+            if folder.exists():
+                shutil.rmtree(folder)
+        for sub in ("gds", "lef", "lib", "netlist", "spef", "sdc"):
+            (args.out / sub).mkdir(parents=True)
+        args.scratch.mkdir(parents=True)
+
+        entries = []
+        clocks, seconds = timing_sessions(args, inputs, args.out, args.scratch)
+        print(f"views: top model, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
+        for corner, name in CORNERS:
+            entries.append((args.out / "lib" / f"sbt_top_{corner}.lib",
+                            f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}"))
+            entries.append((args.out / "spef" / f"sbt_top_{corner}.spef",
+                            f"extracted by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}"))
+        entries.append((args.out / "lef" / "sbt_top.lef",
+                        f"written by the router from {shown(inputs['level']['top']['odb'])}"))
+
+        copy(inputs["level"]["top"]["gds"], args.out / "gds" / "sbt_top.gds", entries, ", partitions merged")
+        for level, design in LEVELS.items():
+            copy(inputs["level"][level]["netlist"], args.out / "netlist" / f"{design}.v", entries)
+        for part in PARTITIONS:
+            design = LEVELS[part]
+            copy(inputs["level"][part]["lef"], args.out / "lef" / f"{design}.lef", entries)
+            for corner, _ in CORNERS:
+                copy(inputs["level"][part][f"lib_{corner}"], args.out / "lib" / f"{design}_{corner}.lib", entries)
+                copy(inputs["level"][part][f"spef_{corner}"], args.out / "spef" / f"{design}_{corner}.spef", entries)
+        for target, source in write_sdcs(inputs, clocks, args.out, args.revision):
+            entries.append((target, f"{shown(source)} with its sources inlined and reference pins resolved"))
+        copy(inputs["pin_order"], args.out / "pin_order.csv", entries)
+
+        table = args.out / "clocks.csv"
+        rows = ["mode,corner,clock,mean_ps,reference_pin,reference_early_ps,reference_late_ps"]
+        for (mode, corner), found in clocks.items():
+            for clock, entry in found.items():
+                rows.append(f"{mode},{corner},{clock},{entry['mean']:.2f},{entry['pin']},"
+                            f"{entry['early']:.2f},{entry['late']:.2f}")
+        table.write_text("\n".join(rows) + "\n")
+        entries.append((table, "clock arrivals at the registers, from the router sessions that wrote the SDC"))
+
+        manifest = args.out / "MANIFEST"
+        width = max(len(str(path.relative_to(args.out))) for path, _ in entries)
+        lines = [f"# Hand-off views of revision {args.revision[-1].upper()}: file, SHA-256, source", ""]
+        for path, source in sorted(entries):
+            lines.append(f"{str(path.relative_to(args.out)):<{width}}  {sha256(path)}  {source}")
+        manifest.write_text("\n".join(lines) + "\n")
+        print(f"views: {len(entries)} files in {args.out}, listed in MANIFEST")
+    except Failure as failure:
+        print(f"views: FAIL {failure}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
