@@ -1,12 +1,20 @@
 # ============================================================================
-# views.mk : hand-off views of both revisions
+# views.mk : hand-off views of both revisions and their acceptance
 # ============================================================================
 
-# The views read the routed build as it stands and remake no layout stage,
-# so a missing input fails with its name instead of starting a rebuild
+# Both read the routed build as it stands and remake no layout stage, so a
+# missing input fails with its name instead of starting a rebuild
 VIEWS_DIR          := $(BUILD)/views
 VIEWS_SCRATCH      := $(BUILD)/scratch_views
+ACCEPT_DIR         := $(BUILD)/acceptance
 VIEWS_REVISIONS    := reva revb
+
+# Sign-off outputs of the top that each revision is judged against
+ACCEPT_SIGNOFF_reva = $(BUILD)/signoff/top
+ACCEPT_SIGNOFF_revb = $(BUILD)/revb/signoff/top
+
+ACCEPT_CASES       := $(patsubst tests/cases/%/recipe.json,%,$(wildcard tests/cases/acceptance_*/recipe.json))
+ACCEPT_CASE_VIEWS  ?= $(VIEWS_DIR)/reva
 
 # ----------------------------------------------------------------------------
 # Views
@@ -18,3 +26,41 @@ $(foreach revision,$(VIEWS_REVISIONS),views-$(revision)): views-%:
 	@echo "views: $*"
 	@python3 flow/views/make_views.py --revision $* --build $(BUILD) --out $(VIEWS_DIR)/$* \
 	  --scratch $(VIEWS_SCRATCH)/$* --platform $(PLATFORM) --router "$(VIEWS_ROUTER)"
+
+# ----------------------------------------------------------------------------
+# Acceptance
+# ----------------------------------------------------------------------------
+.PHONY: acceptance $(foreach revision,$(VIEWS_REVISIONS),acceptance-$(revision))
+acceptance:
+	@status=0; \
+	for revision in $(VIEWS_REVISIONS); do \
+	  $(MAKE) --no-print-directory acceptance-$$revision || status=1; \
+	done; \
+	exit $$status
+
+$(foreach revision,$(VIEWS_REVISIONS),acceptance-$(revision)): acceptance-%:
+	@mkdir -p $(ACCEPT_DIR)
+	@python3 flow/views/acceptance.py --views $(VIEWS_DIR)/$* --signoff $(ACCEPT_SIGNOFF_$*) \
+	  --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --work $(ACCEPT_DIR)/$* \
+	  2>&1 | tee $(ACCEPT_DIR)/$*.log
+
+# Each case edits one file of revision A's views and must fail with its
+# expected line
+.PHONY: acceptance-cases
+acceptance-cases:
+	@test -n "$(ACCEPT_CASES)" || { echo "acceptance: no tests/cases/acceptance_* cases"; exit 1; }
+	@mkdir -p $(ACCEPT_DIR)/cases
+	@wrong=0; \
+	for case in $(ACCEPT_CASES); do \
+	  status=0; \
+	  python3 flow/views/acceptance.py --views $(ACCEPT_CASE_VIEWS) --signoff $(ACCEPT_SIGNOFF_reva) \
+	    --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --work $(ACCEPT_DIR)/cases/$$case \
+	    --case tests/cases/$$case > $(ACCEPT_DIR)/cases/$$case.log 2>&1 || status=$$?; \
+	  expect=$$(head -n 1 tests/cases/$$case/expect); \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $(ACCEPT_DIR)/cases/$$case.log; then \
+	    echo "$$case: failed as expected"; grep -F "$$expect" $(ACCEPT_DIR)/cases/$$case.log | head -n 2 | sed 's/^/  /'; \
+	  else \
+	    echo "$$case: WRONG, status $$status, expected '$$expect'"; tail -n 6 $(ACCEPT_DIR)/cases/$$case.log | sed 's/^/  /'; wrong=1; \
+	  fi; \
+	done; \
+	exit $$wrong

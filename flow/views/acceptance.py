@@ -1,0 +1,673 @@
+#!/usr/bin/env python3
+# =============================================================================
+# acceptance.py : hand-off views of one revision, read cold
+# =============================================================================
+"""Check a revision's hand-off folder as chip integration would read it."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import statistics
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "checks"))
+import flat_timing  # noqa: E402
+CORNERS = ("SS", "TT", "FF")
+PARTITIONS = ("sbt_engine", "sbt_merge")
+MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
+LIBRARY_RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
+
+# Window of the model's port slack, in ps, against the views' own netlist
+# timing and against sign-off. Sign-off counts a budget from its reference
+# pin's late arrival (input setup) or early arrival (input hold), which the
+# views' clock table gives, so an input matches to TOLERANCE. Sign-off's
+# figure for an input is the worst of the endpoints whose worst path it
+# starts, which can miss the input's own worst path, so against sign-off an
+# input is held only to lie no more than TOLERANCE above it. At an output
+# the reference pin and the launching register share part of the clock
+# path, whose early to late difference the timer credits back and no model
+# knows: an output may lie below by up to the reference pin's own early to
+# late spread more.
+TOLERANCE = 10.0
+
+
+class Failure(Exception):
+    pass
+
+
+def report(name, passed, text):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+    return passed
+
+
+def need(path):
+    if not Path(path).exists():
+        raise Failure(f"missing {path}")
+    return Path(path)
+
+
+def run(command, log, env):
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env={**os.environ, **env})
+    if result.returncode != 0:
+        tail = Path(log).read_text().splitlines()[-4:]
+        raise Failure(f"{Path(log).name} exit {result.returncode}: " + " | ".join(tail))
+    return Path(log).read_text()
+
+
+# -----------------------------------------------------------------------------
+# LEF
+# -----------------------------------------------------------------------------
+def read_lef(path):
+    """Outline and pins of the one macro in a LEF: {name: [(layer, rect)]}."""
+    text = need(path).read_text()
+    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, flags=re.M | re.S)
+    if not macro:
+        raise Failure(f"{path}: no MACRO")
+    body = macro.group(2)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, flags=re.M)
+    origin = re.search(r"^\s*ORIGIN\s+([-\d.]+)\s+([-\d.]+)\s*;", body, flags=re.M)
+    if not size:
+        raise Failure(f"{path}: no SIZE")
+    pins = {}
+    for found in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, flags=re.M | re.S):
+        name, block = found.groups()
+        use = re.search(r"USE\s+(\w+)", block)
+        shapes, layer = [], None
+        for line in block.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(float(value) for value in words[1:5])))
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    return {"name": macro.group(1), "size": (float(size.group(1)), float(size.group(2))),
+            "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0), "pins": pins}
+
+
+# -----------------------------------------------------------------------------
+# (a) Timing model against the sign-off port slacks
+# -----------------------------------------------------------------------------
+def liberty_ports(path):
+    """Ports of the model's cell: [(name, direction, (from, to) or None)]."""
+    text = need(path).read_text()
+    types = {found.group(1): (int(found.group(2)), int(found.group(3))) for found in re.finditer(
+        r"type\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)\s*;", text)}
+    start = re.search(r"\bcell\s*\(", text)
+    if not start:
+        raise Failure(f"{path}: no cell")
+    group = re.compile(r"(bus|pin)\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{")
+    ports, depth, position = [], 1, text.index("{", start.end()) + 1
+    while depth and position < len(text):
+        found = group.match(text, position) if depth == 1 else None
+        if found:
+            level, end = 1, found.end()
+            while level:
+                level += {"{": 1, "}": -1}.get(text[end], 0)
+                end += 1
+            body = text[found.end():end]
+            direction = re.search(r"direction\s*:\s*(\w+)", body).group(1)
+            width = None
+            if found.group(1) == "bus":
+                width = types[re.search(r"bus_type\s*:\s*\"?(\w+)\"?", body).group(1)]
+            ports.append((found.group(2), direction, width))
+            position = end
+            continue
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        position += 1
+    if not ports:
+        raise Failure(f"{path}: no ports")
+    return ports
+
+
+def wrapper(ports, path):
+    lines = [f"module sbt_top_wrapper ({', '.join(name for name, _, _ in ports)});"]
+    for name, direction, width in ports:
+        lines.append(f"  {direction} {f'[{width[0]}:{width[1]}] ' if width else ''}{name};")
+    lines.append("  sbt_top u_top (")
+    lines.append(",\n".join(f"    .{name}({name})" for name, _, _ in ports))
+    lines.append("  );")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def clock_table(views):
+    table = {}
+    for line in need(views / "clocks.csv").read_text().splitlines()[1:]:
+        mode, corner, clock, mean, pin, early, late = line.split(",")
+        table[(mode, corner, clock)] = {"mean": float(mean), "early": float(early), "late": float(late)}
+    return table
+
+
+def signoff_ports(path):
+    """Worst sign-off slack of each port on same-clock paths, in ps."""
+    sinks, port_clock, rows = {}, {}, []
+    for line in need(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "sink":
+            sinks[fields[2].rsplit("/", 1)[0]] = fields[1]
+        elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+            clock = fields[fields.index("-clock") + 1].split(":", 1)[1]
+            port_clock[fields[-1].split(":", 1)[1]] = clock
+        elif fields[0] == "slack":
+            rows.append(fields)
+    if not rows:
+        raise Failure(f"{path}: no slack rows")
+    found = {}
+    for _, _, kind, _, slack, end, start in rows:
+        if kind in ("output setup", "output hold"):
+            port, register, side = end, start, "max" if kind == "output setup" else "min"
+        elif start in port_clock:
+            port, register, side = start, end, "max" if kind == "setup" else "min"
+        else:
+            continue
+        other = sinks.get(register.rsplit("/", 1)[0])
+        if other is not None and other != port_clock.get(port):
+            continue
+        key = (port, side)
+        found[key] = min(float(slack) * 1000.0, found.get(key, float("inf")))
+    return found, port_clock
+
+
+def max_delay_ports(sdc):
+    """Ports that the SDC bounds with set_max_delay, timed apart from budgets."""
+    names = set()
+    for line in sdc.read_text().splitlines():
+        if line.lstrip().startswith("set_max_delay"):
+            names.update(re.findall(r"-from\s+\[get_ports\s+\{?([^\]}]+)\}?\]", line))
+    return {name.strip() for name in names}
+
+
+def check_timing(args, views, work):
+    passed = True
+    ports = liberty_ports(views / "lib" / "sbt_top_SS.lib")
+    netlist = work / "wrapper.v"
+    wrapper(ports, netlist)
+    clocks = clock_table(views)
+    platform = args.platform / "lef"
+    cell_lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    for corner in args.corners:
+        try:
+            model = need(views / "lib" / f"sbt_top_{corner}.lib")
+            sdc = need(views / "sdc" / f"sbt_top_func_{corner}.sdc")
+            common = {"ACCEPT_CORNER": corner, "ACCEPT_TECH_LEF": str(platform / "asap7_tech_1x_201209.lef"),
+                      "ACCEPT_SDC": str(sdc)}
+            run(args.router + [str(HERE / "acceptance.tcl")], work / f"model_{corner}.log", {
+                **common, "ACCEPT_STEP": "model", "ACCEPT_TOP": "sbt_top_wrapper",
+                "ACCEPT_LEFS": str(need(views / "lef" / "sbt_top.lef")),
+                "ACCEPT_LIBS": " ".join([str(driver_library(args.platform, corner)), str(model)]),
+                "ACCEPT_NETLISTS": str(netlist), "ACCEPT_OUT": str(work / f"model_{corner}.tsv")})
+            libraries = flat_timing.liberty(args.platform, corner, work / "liberty")
+            run(args.router + [str(HERE / "acceptance.tcl")], work / f"flat_{corner}.log", {
+                **common, "ACCEPT_STEP": "flat", "ACCEPT_TOP": "sbt_top",
+                "ACCEPT_LEFS": " ".join(map(str, cell_lefs + [need(views / "lef" / f"{part}.lef") for part in PARTITIONS])),
+                "ACCEPT_LIBS": " ".join(map(str, libraries + [need(views / "lib" / f"{part}_{corner}.lib") for part in PARTITIONS])),
+                "ACCEPT_NETLISTS": str(need(views / "netlist" / "sbt_top.v")),
+                "ACCEPT_SPEF": str(need(views / "spef" / f"sbt_top_{corner}.spef")),
+                "ACCEPT_OUT": str(work / f"flat_{corner}.tsv")})
+            bounded = max_delay_ports(sdc)
+            ours = model_slacks(need(work / f"model_{corner}.tsv"), clocks, corner)
+            flat = port_slacks(need(work / f"flat_{corner}.tsv"))
+
+            # The model against the views' own netlist timing
+            passed &= compare(f"model/{corner}", ours, {key: value[2] for key, value in flat.items()},
+                              bounded, clocks, corner, work, exact_inputs=True)
+        except Failure as failure:
+            passed &= report(f"model/{corner}", False, str(failure))
+            continue
+
+        # The model against sign-off
+        try:
+            signoff, _ = signoff_ports(args.signoff / "timing" / "func" / corner / "sta.tsv")
+            passed &= compare(f"timing/{corner}", ours, signoff, bounded, clocks, corner, work, exact_inputs=False)
+            note_gap(f"netlist/{corner}", flat, signoff, bounded)
+        except Failure as failure:
+            passed &= report(f"timing/{corner}", False, str(failure))
+    return passed
+
+
+def driver_library(platform, corner):
+    found = sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_*.lib*"))
+    if len(found) != 1:
+        raise Failure(f"{len(found)} INVBUF RVT libraries for {corner}")
+    return found[0]
+
+
+def port_slacks(path):
+    found = {}
+    for line in path.read_text().splitlines():
+        name, direction, clock, side, slack = line.split("\t")
+        key = (name, side)
+        if key not in found or float(slack) < found[key][2]:
+            found[key] = (direction, clock, float(slack))
+    if not found:
+        raise Failure(f"{path.name}: no port slack")
+    return found
+
+
+def model_slacks(path, clocks, corner):
+    """Model slack counted from the reference pin's arrival, as sign-off counts.
+
+    Input setup launches at the reference pin's late arrival and input hold at
+    its early arrival. Outputs are required by its early (setup) or late (hold)
+    arrival, before any credit for a clock path shared with the launching
+    register.
+    """
+    adjusted = {}
+    for (port, side), (direction, clock, slack) in port_slacks(path).items():
+        reference = clocks.get(("func", corner, clock))
+        if reference is None:
+            raise Failure(f"clocks.csv has no {clock} at {corner}")
+        if direction == "input":
+            value = slack - reference["late"] if side == "max" else slack + reference["early"]
+        else:
+            value = slack + reference["early"] if side == "max" else slack - reference["late"]
+        adjusted[(port, side)] = (direction, clock, value, reference["late"] - reference["early"])
+    return adjusted
+
+
+def compare(name, ours, theirs, bounded, clocks, corner, work, exact_inputs):
+    groups, outside, missing = {}, [], []
+    for (port, side), expected in sorted(theirs.items()):
+        if port in bounded and side == "max":
+            continue
+        if (port, side) not in ours:
+            missing.append(f"{port} {'setup' if side == 'max' else 'hold'}")
+            continue
+        direction, clock, value, spread = ours[(port, side)]
+        if direction == "input":
+            low, high = (-TOLERANCE if exact_inputs else -float("inf")), TOLERANCE
+        else:
+            low, high = -TOLERANCE - spread, TOLERANCE
+        difference = value - expected
+        group = f"{'in' if direction == 'input' else 'out'}_{'setup' if side == 'max' else 'hold'}/{clock}"
+        groups.setdefault(group, []).append(difference)
+        if not low <= difference <= high:
+            outside.append((difference, port, side, value, expected, low, high))
+
+    lines = [f"{group} {len(values)} ports, model minus reference {statistics.mean(values):+.1f} ps mean, "
+             f"{min(values):+.1f} to {max(values):+.1f}" for group, values in sorted(groups.items())]
+    table = work / f"{name.replace('/', '_')}.txt"
+    table.write_text("\n".join(lines + [
+        f"{port} {side} model {value:.1f} reference {expected:.1f} ({difference:+.1f}, window {low:+.1f} to {high:+.1f})"
+        for difference, port, side, value, expected, low, high in sorted(outside)]) + "\n")
+    compared = sum(len(values) for values in groups.values())
+    text = f"{compared} port checks compared, {len(outside)} outside the window, {len(missing)} without a model path"
+    passed = report(name, not outside and not missing and compared > 0, text)
+    for line in lines:
+        print(f"    {line}")
+    for difference, port, side, value, expected, low, high in sorted(outside, key=lambda row: -abs(row[0]))[:4]:
+        print(f"    {port} {'setup' if side == 'max' else 'hold'}: model {value:.1f} ps, reference {expected:.1f} ps")
+    for entry in missing[:4]:
+        print(f"    {entry}: no path in the model")
+    if bounded:
+        print(f"    setup of {', '.join(sorted(bounded))} not compared: bounded by set_max_delay in the SDC")
+    return passed
+
+
+def note_gap(name, flat, signoff, bounded):
+    """How far the views' netlist timing lies from sign-off, for the record."""
+    groups = {}
+    for (port, side), expected in signoff.items():
+        if (port, side) not in flat or (port in bounded and side == "max"):
+            continue
+        direction, clock, slack = flat[(port, side)]
+        group = f"{'in' if direction == 'input' else 'out'}_{'setup' if side == 'max' else 'hold'}/{clock}"
+        groups.setdefault(group, []).append(slack - expected)
+    print(f"note {name}: the views' netlist timing minus sign-off, for the record")
+    for group, values in sorted(groups.items()):
+        print(f"    {group} {len(values)} ports, {statistics.mean(values):+.1f} ps mean, "
+              f"{min(values):+.1f} to {max(values):+.1f}")
+
+
+# -----------------------------------------------------------------------------
+# (b) LEF against GDS, (c) pin order
+# -----------------------------------------------------------------------------
+def layer_map(platform):
+    text = need(platform / "KLayout" / "asap7.lyt").read_text()
+    table = {}
+    for name, layer, datatype in re.findall(r"'(\w+(?:\.\w+)?) : (\d+)/(\d+)'", text):
+        table[name] = (int(layer), int(datatype))
+    if "DIEAREA" not in table:
+        raise Failure("no DIEAREA in the layer map")
+    return table
+
+
+def check_layout(args, views):
+    import klayout.db as db
+
+    lef = read_lef(views / "lef" / "sbt_top.lef")
+    layers = layer_map(args.platform)
+    layout = db.Layout()
+    layout.read(str(need(views / "gds" / "sbt_top.gds")))
+    top = layout.cell(lef["name"])
+    if top is None:
+        raise Failure(f"GDS has no cell {lef['name']}")
+    unit = layout.dbu
+
+    die = layout.find_layer(*layers["DIEAREA"])
+    boxes = [shape.bbox() for shape in top.shapes(die).each()] if die is not None else []
+    if len(boxes) != 1:
+        raise Failure(f"GDS has {len(boxes)} die area shapes")
+    box = boxes[0]
+    width, height = lef["size"]
+    ox, oy = lef["origin"]
+    gds_die = (box.left * unit, box.bottom * unit, box.right * unit, box.top * unit)
+    lef_die = (-ox, -oy, width - ox, height - oy)
+    outline_ok = all(abs(a - b) < 0.001 for a, b in zip(gds_die, lef_die))
+    bbox = top.bbox()
+    inside_ok = bbox.left >= box.left and bbox.bottom >= box.bottom and bbox.right <= box.right and bbox.top <= box.top
+    passed = report("outline", outline_ok and inside_ok,
+                    f"LEF {width} x {height} um, GDS die box {gds_die[2] - gds_die[0]:.3f} x {gds_die[3] - gds_die[1]:.3f} um"
+                    f" at ({gds_die[0]:.3f}, {gds_die[1]:.3f}), every shape inside: {inside_ok}")
+
+    # Partition layouts merged, placed as often as the netlist places them
+    netlist = need(views / "netlist" / "sbt_top.v").read_text()
+    wrong = []
+    for part in PARTITIONS:
+        cell = layout.cell(part)
+        placed = len(re.findall(rf"^\s*{part}\s+\S+\s*\(", netlist, flags=re.M))
+        if cell is None:
+            wrong.append(f"{part}: no cell in the GDS")
+            continue
+        shapes = sum(cell.shapes(index).size() for index in layout.layer_indexes())
+        size = (round(cell.bbox().width() * unit, 3), round(cell.bbox().height() * unit, 3))
+        expected = read_lef(views / "lef" / f"{part}.lef")["size"]
+        instances = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+        if not shapes or not cell.child_cells():
+            wrong.append(f"{part}: empty cell ({shapes} shapes, {cell.child_cells()} child cells)")
+        if size != expected:
+            wrong.append(f"{part}: {size[0]} x {size[1]} um in the GDS, {expected[0]} x {expected[1]} in its LEF")
+        if instances != placed:
+            wrong.append(f"{part}: placed {instances} times in the GDS, {placed} in the netlist")
+    passed &= report("partitions", not wrong and all(layout.cell(part) for part in PARTITIONS),
+                     ", ".join(f"{part} {layout.cell(part).child_cells() if layout.cell(part) else 0} child cells"
+                               for part in PARTITIONS) + f", {len(wrong)} faults")
+    for line in wrong[:5]:
+        print(f"    {line}")
+
+    # Pin shapes and labels of the top cell only
+    shapes, labels = {}, {}
+    for name, (layer, datatype) in layers.items():
+        if name.endswith(".PIN"):
+            index = layout.find_layer(layer, datatype)
+            if index is not None:
+                shapes[name[:-4]] = {(round(s.bbox().left * unit, 3), round(s.bbox().bottom * unit, 3),
+                                      round(s.bbox().right * unit, 3), round(s.bbox().top * unit, 3))
+                                     for s in top.shapes(index).each()}
+        if name.endswith(".LABEL"):
+            index = layout.find_layer(layer, datatype)
+            if index is not None:
+                for shape in top.shapes(index).each():
+                    if shape.is_text():
+                        point = shape.text.trans.disp
+                        labels.setdefault(shape.text.string, []).append((name[:-6], point.x * unit, point.y * unit))
+    signal = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    wrong = []
+    for name, pin in sorted(signal.items()):
+        if not pin["shapes"]:
+            wrong.append(f"{name}: no shape in the LEF")
+            continue
+        for layer, rect in pin["shapes"]:
+            placed = tuple(round(value, 3) for value in (rect[0] - ox, rect[1] - oy, rect[2] - ox, rect[3] - oy))
+            if not (lef_die[0] <= placed[0] and placed[2] <= lef_die[2] and lef_die[1] <= placed[1] and placed[3] <= lef_die[3]):
+                wrong.append(f"{name}: {layer} {placed} outside the outline")
+            if placed not in shapes.get(layer, set()):
+                wrong.append(f"{name}: {layer} {placed} has no pin shape in the GDS")
+        found = [label for label in labels.get(name, []) if any(
+            label[0] == layer and rect[0] - ox <= label[1] <= rect[2] - ox and rect[1] - oy <= label[2] <= rect[3] - oy
+            for layer, rect in pin["shapes"])]
+        if not found:
+            wrong.append(f"{name}: no GDS label on its shape")
+    extra = sorted(set(labels) - set(lef["pins"]))
+    wrong += [f"{name}: GDS label with no LEF pin" for name in extra]
+    gds_pins = sum(len(value) for value in shapes.values())
+    passed &= report("pins", not wrong,
+                     f"{len(signal)} LEF signal pins, {gds_pins} GDS pin shapes, {len(labels)} GDS labels, {len(wrong)} mismatches")
+    for line in wrong[:5]:
+        print(f"    {line}")
+    return passed, lef
+
+
+def check_pin_order(views, lef):
+    rows = []
+    for line in need(views / "pin_order.csv").read_text().splitlines():
+        if not line or line.startswith("#") or line.startswith("pin,"):
+            continue
+        pin, edge, index = line.split(",")
+        rows.append((int(index), pin, edge))
+    if not rows:
+        raise Failure("pin_order.csv has no rows")
+    width, height = lef["size"]
+    ox, oy = lef["origin"]
+    wrong, placed = [], {}
+    for index, pin, edge in sorted(rows):
+        shapes = lef["pins"].get(pin, {}).get("shapes")
+        if not shapes:
+            wrong.append(f"{pin}: not in the LEF")
+            continue
+        left = min(rect[0] for _, rect in shapes) - ox
+        bottom = min(rect[1] for _, rect in shapes) - oy
+        right = max(rect[2] for _, rect in shapes) - ox
+        top = max(rect[3] for _, rect in shapes) - oy
+        sides = {"S": bottom <= 0.0005, "N": top >= height - 0.0005, "W": left <= 0.0005, "E": right >= width - 0.0005}
+        if not sides.get(edge):
+            wrong.append(f"{pin}: not on edge {edge}")
+        position = (left + right) / 2 if edge in "SN" else (bottom + top) / 2
+        placed.setdefault(edge, []).append((index, position, pin))
+    for edge, entries in placed.items():
+        for before, after in zip(entries, entries[1:]):
+            if not before[1] < after[1]:
+                wrong.append(f"{after[2]} (index {after[0]}) at {after[1]:.3f} um is not past "
+                             f"{before[2]} (index {before[0]}) at {before[1]:.3f} um")
+    counts = ", ".join(f"{len(entries)} on {edge}" for edge, entries in sorted(placed.items()))
+    passed = report("pin_order", not wrong, f"{len(rows)} pins in the order ({counts}), {len(wrong)} out of place")
+    for line in wrong[:5]:
+        print(f"    {line}")
+    return passed
+
+
+# -----------------------------------------------------------------------------
+# (d) Netlists against the LEFs
+# -----------------------------------------------------------------------------
+def verilog_instances(path, module):
+    text = need(path).read_text()
+    found = re.search(rf"^module\s+{re.escape(module)}\b(.*?)^endmodule", text, flags=re.M | re.S)
+    if not found:
+        raise Failure(f"{path.name}: no module {module}")
+    keywords = {"input", "output", "inout", "wire", "assign", "module", "endmodule", "reg", "supply0", "supply1"}
+    count = 0
+    for line in found.group(1).splitlines():
+        words = line.split()
+        if len(words) >= 3 and words[0] not in keywords and words[2].startswith("("):
+            count += 1
+    return count
+
+
+def check_netlists(args, views, work):
+    platform = args.platform / "lef"
+    cell_lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    macro_lefs = [platform / f"{macro}.lef" for macro in MACROS]
+    passed = True
+    for design in PARTITIONS + ("sbt_top",):
+        try:
+            netlist = need(views / "netlist" / f"{design}.v")
+            lefs = cell_lefs + macro_lefs
+            if design == "sbt_top":
+                lefs += [need(views / "lef" / f"{part}.lef") for part in PARTITIONS]
+            env = {"ACCEPT_STEP": "netlist", "ACCEPT_CORNER": "SS", "ACCEPT_TOP": design,
+                   "ACCEPT_TECH_LEF": str(platform / "asap7_tech_1x_201209.lef"),
+                   "ACCEPT_LEFS": " ".join(map(str, lefs)), "ACCEPT_LIBS": "",
+                   "ACCEPT_NETLISTS": str(netlist), "ACCEPT_OUT": str(work / f"netlist_{design}.tsv")}
+            if design == "sbt_top":
+                env["ACCEPT_LIBS"] = " ".join(map(str, top_libraries(args.platform, views)))
+                env["ACCEPT_SDC"] = str(need(views / "sdc" / "sbt_top_func_SS.sdc"))
+            else:
+                env["ACCEPT_SDC"] = ""
+            log = run(args.router + [str(HERE / "acceptance.tcl")], work / f"netlist_{design}.log", env)
+            figures = dict(line.split("\t") for line in need(work / f"netlist_{design}.tsv").read_text().splitlines())
+            expected = verilog_instances(netlist, design)
+            unmatched = re.findall(r"\[WARNING STA-\d+\].*(?:not found|does nothing).*", log)
+            ok = int(figures["missing"]) == 0 and int(figures["instances"]) == expected and not unmatched
+            text = (f"{figures['instances']} instances linked of {expected} in the netlist, "
+                    f"{figures['missing']} without a master, {figures['masters']} masters")
+            if design == "sbt_top":
+                text += f", SDC read with {len(unmatched)} names unmatched"
+            passed &= report(f"netlist/{design}", ok, text)
+            for line in unmatched[:3]:
+                print(f"    {line}")
+        except Failure as failure:
+            passed &= report(f"netlist/{design}", False, str(failure))
+    return passed
+
+
+def top_libraries(platform, views):
+    folder = platform / "lib" / "NLDM"
+    files = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        for group, release in LIBRARY_RELEASES.items():
+            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{vt}_SS_nldm_{release}.lib*"))
+            if len(found) != 1:
+                raise Failure(f"{len(found)} libraries for {group} {vt} SS")
+            files.append(found[0])
+    return files + [need(views / "lib" / f"{part}_SS.lib") for part in PARTITIONS]
+
+
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+def mutate(views, recipe, out):
+    """A copy of the views with one file edited as the recipe says."""
+    if out.exists():
+        shutil.rmtree(out)
+    edit = json.loads(need(recipe).read_text())
+    target = edit["file"]
+    for source in sorted(need(views).rglob("*")):
+        if source.is_dir():
+            continue
+        relative = source.relative_to(views)
+        placed = out / relative
+        placed.parent.mkdir(parents=True, exist_ok=True)
+        if str(relative) != target:
+            placed.symlink_to(source.resolve())
+    source = need(views / target)
+    kind = edit["edit"]
+    if kind == "remove":
+        return edit
+    if kind == "clear_cell":
+        import klayout.db as db
+        layout = db.Layout()
+        layout.read(str(source))
+        layout.cell(edit["cell"]).clear()
+        layout.write(str(out / target))
+        return edit
+    text = source.read_text()
+    if kind == "move_pin":
+        block = re.search(rf"^\s*PIN {re.escape(edit['pin'])}\n.*?^\s*END {re.escape(edit['pin'])}\n", text, flags=re.M | re.S)
+        if not block:
+            raise Failure(f"recipe: no pin {edit['pin']}")
+        moved = re.sub(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)",
+                       lambda found: "RECT  " + " ".join(f"{float(value) + (edit['dx'] if index % 2 == 0 else 0):.3f}"
+                                                         for index, value in enumerate(found.groups())), block.group(0))
+        text = text[:block.start()] + moved + text[block.end():]
+    elif kind == "size":
+        text, count = re.subn(r"^(\s*SIZE\s+)[\d.]+(\s+BY\s+[\d.]+\s*;)", rf"\g<1>{edit['width']}\g<2>", text, count=1, flags=re.M)
+        if not count:
+            raise Failure("recipe: no SIZE")
+    elif kind == "swap_rows":
+        first, second = edit["pins"]
+        lines = text.splitlines()
+        rows = {line.split(",")[0]: number for number, line in enumerate(lines)}
+        a, b = rows[first], rows[second]
+        name_a, rest_a = lines[a].split(",", 1)
+        name_b, rest_b = lines[b].split(",", 1)
+        lines[a], lines[b] = f"{name_b},{rest_a}", f"{name_a},{rest_b}"
+        text = "\n".join(lines) + "\n"
+    elif kind == "set_edge":
+        text, count = re.subn(rf"^({re.escape(edit['pin'])}),\w+,", rf"\g<1>,{edit['edge']},", text, flags=re.M)
+        if not count:
+            raise Failure(f"recipe: no row {edit['pin']}")
+    elif kind == "shift_constraint":
+        start = text.index(f'pin("{edit["pin"]}")')
+        end = text.index("\n    pin(", start + 1)
+        block = text[start:end]
+        timing = re.search(rf"timing_type : {edit['type']};.*?(?=timing\(\)|\Z)", block, flags=re.S)
+        if not timing:
+            raise Failure(f"recipe: no {edit['type']} arc on {edit['pin']}")
+        shifted = re.sub(r"values\(([^;]*)\);", lambda found: "values(" + re.sub(
+            r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + edit['ps']:.2f}", found.group(1)) + ");",
+            timing.group(0))
+        block = block[:timing.start()] + shifted + block[timing.end():]
+        text = text[:start] + block + text[end:]
+    elif kind == "rename_master":
+        text, count = re.subn(rf"^(\s*){re.escape(edit['master'])}(\s)", rf"\g<1>{edit['to']}\g<2>", text, count=1, flags=re.M)
+        if not count:
+            raise Failure(f"recipe: no instance of {edit['master']}")
+    else:
+        raise Failure(f"recipe: unknown edit {kind}")
+    (out / target).write_text(text)
+    return edit
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+CHECKS = ("timing", "layout", "pin_order", "netlist")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
+    parser.add_argument("--platform", type=Path, required=True)
+    parser.add_argument("--router", required=True)
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--only", default=",".join(CHECKS))
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--case", type=Path, help="a bad input: check a copy of the views edited by its recipe.json")
+    args = parser.parse_args()
+    args.router = args.router.split()
+    args.corners = args.corners.split(",")
+    only = args.only.split(",")
+
+    if args.work.exists():
+        shutil.rmtree(args.work)
+    args.work.mkdir(parents=True)
+    if args.case:
+        try:
+            edit = mutate(args.views, args.case / "recipe.json", args.work / "views")
+        except Failure as failure:
+            print(f"acceptance: case {args.case.name} can't be made: {failure}")
+            return 2
+        args.views = args.work / "views"
+        only = edit["checks"]
+        args.corners = edit.get("corners", list(CORNERS))
+    print(f"acceptance: {args.views} against {args.signoff}")
+    passed = True
+    lef = None
+    for check in CHECKS:
+        if check not in only:
+            continue
+        try:
+            if check == "timing":
+                passed &= check_timing(args, args.views, args.work)
+            elif check == "layout":
+                result, lef = check_layout(args, args.views)
+                passed &= result
+            elif check == "pin_order":
+                passed &= check_pin_order(args.views, lef or read_lef(args.views / "lef" / "sbt_top.lef"))
+            elif check == "netlist":
+                passed &= check_netlists(args, args.views, args.work)
+        except Failure as failure:
+            passed &= report(check, False, str(failure))
+    print(f"acceptance: {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
