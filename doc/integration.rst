@@ -110,29 +110,54 @@ synchronizer's first stage.
 6. Views
 ========
 
-The views that ``make -j3 signoff`` leaves in the build folder are listed
-in the following table.
+``make views`` writes the hand-off views of each revision to
+``build/views/reva`` and ``build/views/revb`` from the routed databases as
+they stand, and ``MANIFEST`` there lists each file with its source and
+SHA-256. The files are listed in the following table.
 
-=================================================  ====================================
-File                                               Contents
-=================================================  ====================================
-``top/final.gds``                                  The block's layout, partitions merged
-``top/final.v``, ``top/final.def``                 Routed netlist and layout of the top
-``top/6_final_slow.spef``, ``6_final_fast.spef``   Parasitics of the top at SS and FF
-``engine/views``, ``merge/views``                  Each partition's LEF and Liberty (SS,
-                                                   TT, FF), written a corner a session
-``constraints/top_func.sdc``, ``top_shift.sdc``    The SDC of each mode
-``flow/pin_order.csv``                             The south pin order
-=================================================  ====================================
+====================================  ==========================================
+File                                  Contents
+====================================  ==========================================
+``gds/sbt_top.gds``                   The block's layout, partitions merged
+``lef/sbt_top.lef``                   Abstract of the block
+``lef/sbt_engine.lef``,               Abstracts of the partitions
+``lef/sbt_merge.lef``
+``lib/<design>_<corner>.lib``         Timing models at SS, TT and FF, each
+                                      written in a session of its own
+``netlist/<design>.v``                Routed netlists of the three levels
+``spef/<design>_<corner>.spef``       Parasitics, one extraction a level
+``sdc/sbt_top_<mode>_<corner>.sdc``   Self-contained SDC of each mode
+``clocks.csv``                        Mean clock arrivals and reference pins
+``pin_order.csv``                     The south pin order
+====================================  ==========================================
+
+The kit has one set of extraction rules, so a level's SS, TT and FF
+parasitics are the same extraction. The SDC of a corner names that corner's
+reference pins, the registers nearest each clock's mean arrival, so a flat
+run of the netlists reads the SDC of the corner that it times. The block's
+timing model covers functional mode only, and its arcs count from the clock
+at the block's pin. To apply the budgets of section 3 to it, the mean
+arrival of ``clocks.csv`` is added to each input delay and taken from each
+output delay. These arrivals are the router's, about 9 ps below sign-off's
+at SS (380.1 against 389.4 ps for ``core_clk``).
 
 The register files have a typical view only, with their derate doubled, so
 timing through them and the power and drop figures are estimates. Power
 comes from a simulation without cell delays, which leaves out glitch power.
 
+``make acceptance`` reads each revision's views alone and checks the
+block's model against its own netlist timing and against sign-off, the LEF
+against the GDS and the pin order, and each netlist against the LEFs. Its
+results are given in the acceptance run record, sections 3 and 5.
+
 7. Open items
 =============
 
-The block is signed off at revision A. Revision B, the ECO for 10 ps of
-hold uncertainty and a 110 ps data transition limit, is not yet built. The
-top's own LEF abstract and Liberty models, and an acceptance run that reads
-the views cold, are not yet built either.
+The block is signed off at revision A. In run A1 every check of the views
+passes but the port timing against sign-off, which misses its 10 ps window
+on 55 port checks at SS, 8 at TT and 4 at FF. The block's model equals the
+netlist timing of the same views to within 0.7 ps at every input, and the
+misses lie between the router's timing of the routed top and sign-off's,
+as the acceptance run record, section 4, gives. Revision B's views are made
+and pass every check that does not need its sign-off, which was not
+complete when run A2 was made.

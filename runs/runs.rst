@@ -60,6 +60,8 @@ T7   549808c  top     sign-off    (h)        (h)       (h)        0         \-  
 R13  39453b0  engine  sign-off    +11.6      0.0       +9.7       0         0    4693
 R13  39453b0  merge   sign-off    +11.5      0.0       +9.4       0         0    3973
 T8   39453b0  top     sign-off    +105.0     0.0       +12.6      0         0    3592
+A1   616cf07  top     views (j)   \-         \-        \-         \-        \-   \-
+A2   616cf07  top     views (j)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -77,7 +79,8 @@ top with hold repair allowed the HB delay cells (commit b1208a5). (h) Run
 T7 was stopped in drc once run R13 had begun; every check that it reached
 passed, and the levels check could not pass, since run R12's merge had
 failed. (i) The merge of run R12 failed the sign-off on one scan enable
-pin's transition (166 ps against 160 ps).
+pin's transition (166 ps against 160 ps). (j) The hand-off views of
+revision A (A1) and revision B (A2) and the acceptance run on them.
 
 2. Records
 ==========
@@ -116,4 +119,6 @@ R12    signoff_r12.rst
 T7     signoff_r12.rst
 R13    signoff_r12.rst
 T8     signoff_r12.rst
+A1     acceptance.rst
+A2     acceptance.rst
 =====  ================================================================
