@@ -158,6 +158,6 @@ passes but the port timing against sign-off, which misses its 10 ps window
 on 55 port checks at SS, 8 at TT and 4 at FF. The block's model equals the
 netlist timing of the same views to within 0.7 ps at every input, and the
 misses lie between the router's timing of the routed top and sign-off's,
-as the acceptance run record, section 4, gives. Revision B's views are made
-and pass every check that does not need its sign-off, which was not
-complete when run A2 was made.
+as the acceptance run record, section 4, gives. Run A2 gives the same
+result for revision B, with 50, 8 and 4 misses, against the timing of its
+top's sign-off run, which had not finished its other checks.

@@ -186,27 +186,35 @@ hold slack in sign-off.
 =====================
 
 Run A2 made the views of revision B at commit 908c63c from the revision B
-databases of every level and their partition views. Its layout and netlist
-checks pass, and its model agrees with its own netlist timing, as the
-following table gives.
+databases of every level and their partition views, and checked them at
+commit 616cf07. It compared them with the timing of the revision B top's
+sign-off run, which had finished its timing sessions (``sta.tsv`` of each
+corner) and was still running its other checks. The results are given in
+the following table, with the model minus the reference as the range over
+ports.
 
-============  ======  ==============================================================
+============  ======  =================================================================
 Check         Result  Figures
-============  ======  ==============================================================
+============  ======  =================================================================
 model/SS      PASS    inputs -0.1 to +0.5, outputs -35.3 to -7.3, 0 of 2,902 outside
 model/TT      PASS    inputs -0.2 to +0.7, outputs -25.9 to -4.9, 0 of 2,902 outside
 model/FF      PASS    inputs -0.2 to +0.6, outputs -25.4 to -3.4, 0 of 2,902 outside
-timing/<c>    FAIL    no sign-off outputs of the revision B top
+timing/SS     FAIL    inputs -81.6 to +12.9, outputs -60.9 to -4.8, 50 of 2,862 outside
+timing/TT     FAIL    inputs -50.2 to +9.5, outputs -44.4 to -6.2, 8 of 2,864 outside
+timing/FF     FAIL    inputs -37.8 to +6.7, outputs -36.4 to -7.4, 4 of 2,864 outside
 outline       PASS    345.6 x 214.11 um in LEF and GDS
 partitions    PASS    4 engines and 1 merge, none empty, LEF sizes
 pins          PASS    1,504 signal pins, shapes and labels, 0 mismatches
 pin_order     PASS    1,363 south pins, 0 out of place
 netlist       PASS    25,207, 27,118 and 30,408 instances linked, SDC clean
-============  ======  ==============================================================
+============  ======  =================================================================
 
-The timing check against sign-off failed because
-``build/revb/signoff/top/timing/func/*/sta.tsv`` did not exist when the run
-was made. It must be run again once the revision B top has been signed off.
+The misses are of the same kind as in run A1. At SS, 10 lie above the
+window, the hold of 8 capture inputs 10.0 to 11.1 ps above sign-off and of
+``scan_in[21]`` and ``scan_in[22]`` 12.6 and 12.9 ps above it, each with at
+least 86 ps of hold slack in sign-off. The other 40 at SS, and all misses at
+TT and FF, are AHB read data outputs below the window. The revision B
+checks must be run again if its sign-off run changes its timing.
 
 6. Not checked
 ==============
