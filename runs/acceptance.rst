@@ -95,8 +95,9 @@ derates.
 
 The tolerance is 10 ps, which is 1% of the core period and about three
 times the gap between the router's and sign-off's worst setup slack of the
-top at SS (101.9 against 105.0 ps). Two effects widen it, and each by a rule
-fixed before the runs. The sign-off figure for an input is the worst slack
+top at SS (101.9 against 105.0 ps). Two effects widen the window, and both
+rules were set while run A1 was first read, so they are not independent of
+it. The sign-off figure for an input is the worst slack
 of the endpoints whose worst path starts there, which can miss the input's
 own worst path. Against sign-off an input is therefore held only to lie no
 more than 10 ps above it. At an output the timer credits back the clock path
