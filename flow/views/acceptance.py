@@ -23,17 +23,14 @@ MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
 LIBRARY_RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 
 # Window of the model's port slack, in ps, against the views' own netlist
-# timing and against sign-off. Sign-off counts a budget from its reference
-# pin's late arrival (input setup) or early arrival (input hold), which the
-# views' clock table gives, so an input matches to TOLERANCE. Sign-off's
-# figure for an input is the worst of the endpoints whose worst path it
-# starts, which can miss the input's own worst path, so against sign-off an
-# input is held only to lie no more than TOLERANCE above it. At an output
-# the reference pin and the launching register share part of the clock
-# path, whose early to late difference the timer credits back and no model
-# knows: an output may lie below by up to the reference pin's own early to
-# late spread more.
-TOLERANCE = 10.0
+# timing and against sign-off. The views carry sign-off's parasitics,
+# constraints and reference pins, and both timers count a budget from the
+# reference pin's late arrival on setup and its early arrival on hold, with
+# no reconvergence credit, so nothing of the clock path is left for a model
+# to miss. What remains is the model's lumped port loads and tabulated arcs
+# (up to 1.0 ps seen) and the two timers' own delay calculation on the same
+# parasitics (up to 0.2 ps), and the window is about twice their sum.
+TOLERANCE = 3.0
 
 
 class Failure(Exception):
@@ -139,9 +136,22 @@ def wrapper(ports, path):
 def clock_table(views):
     table = {}
     for line in need(views / "clocks.csv").read_text().splitlines()[1:]:
-        mode, corner, clock, mean, pin, early, late = line.split(",")
-        table[(mode, corner, clock)] = {"mean": float(mean), "early": float(early), "late": float(late)}
+        mode, corner, clock, pin, early, late = line.split(",")
+        table[(mode, corner, clock)] = {"pin": pin, "early": float(early), "late": float(late)}
+    if not table:
+        raise Failure("clocks.csv has no rows")
     return table
+
+
+def signoff_endpoints(path):
+    """Sign-off's slack and worst startpoint of each endpoint, in ps."""
+    found = {}
+    for line in need(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack":
+            _, side, _, _, slack, end, start = fields
+            found[(end, side)] = (float(slack) * 1000.0, start)
+    return found
 
 
 def signoff_ports(path):
@@ -177,10 +187,19 @@ def signoff_ports(path):
 def max_delay_ports(sdc):
     """Ports that the SDC bounds with set_max_delay, timed apart from budgets."""
     names = set()
-    for line in sdc.read_text().splitlines():
+    for line in sdc.read_text().replace("\\\n", " ").splitlines():
         if line.lstrip().startswith("set_max_delay"):
             names.update(re.findall(r"-from\s+\[get_ports\s+\{?([^\]}]+)\}?\]", line))
     return {name.strip() for name in names}
+
+
+def budgets_at_port(sdc, target):
+    """The SDC with every budget counted from the clock at the block's pin."""
+    text, count = re.subn(r" -reference_pin \[get_pins \{[^}]*\}\]", "", sdc.read_text())
+    if not count:
+        raise Failure(f"{sdc.name}: no budget with a reference pin")
+    target.write_text(text)
+    return target
 
 
 def check_timing(args, views, work):
@@ -195,8 +214,9 @@ def check_timing(args, views, work):
         try:
             model = need(views / "lib" / f"sbt_top_{corner}.lib")
             sdc = need(views / "sdc" / f"sbt_top_func_{corner}.sdc")
+            at_port = budgets_at_port(sdc, work / f"func_{corner}_at_port.sdc")
             common = {"ACCEPT_CORNER": corner, "ACCEPT_TECH_LEF": str(platform / "asap7_tech_1x_201209.lef"),
-                      "ACCEPT_SDC": str(sdc)}
+                      "ACCEPT_SDC": str(at_port), "ACCEPT_TIMER": str(args.timer)}
             run(args.router + [str(HERE / "acceptance.tcl")], work / f"model_{corner}.log", {
                 **common, "ACCEPT_STEP": "model", "ACCEPT_TOP": "sbt_top_wrapper",
                 "ACCEPT_LEFS": str(need(views / "lef" / "sbt_top.lef")),
@@ -211,20 +231,22 @@ def check_timing(args, views, work):
                 "ACCEPT_SPEF": str(need(views / "spef" / f"sbt_top_{corner}.spef")),
                 "ACCEPT_OUT": str(work / f"flat_{corner}.tsv")})
             bounded = max_delay_ports(sdc)
-            ours = model_slacks(need(work / f"model_{corner}.tsv"), clocks, corner)
-            flat = port_slacks(need(work / f"flat_{corner}.tsv"))
+            ours = counted_as_signoff(port_slacks(need(work / f"model_{corner}.tsv")), clocks, corner)
+            flat = counted_as_signoff(port_slacks(need(work / f"flat_{corner}.tsv")), clocks, corner)
 
             # The model against the views' own netlist timing
-            passed &= compare(f"model/{corner}", ours, {key: value[2] for key, value in flat.items()},
-                              bounded, clocks, corner, work, exact_inputs=True)
+            passed &= compare(f"model/{corner}", ours, {key: (value[2], value[2]) for key, value in flat.items()},
+                              bounded, work)
         except Failure as failure:
             passed &= report(f"model/{corner}", False, str(failure))
             continue
 
         # The model against sign-off
         try:
-            signoff, _ = signoff_ports(args.signoff / "timing" / "func" / corner / "sta.tsv")
-            passed &= compare(f"timing/{corner}", ours, signoff, bounded, clocks, corner, work, exact_inputs=False)
+            facts = args.signoff / "timing" / "func" / corner / "sta.tsv"
+            signoff, _ = signoff_ports(facts)
+            passed &= compare(f"timing/{corner}", ours, signoff_windows(signoff, flat, signoff_endpoints(facts)),
+                              bounded, work)
             note_gap(f"netlist/{corner}", flat, signoff, bounded)
         except Failure as failure:
             passed &= report(f"timing/{corner}", False, str(failure))
@@ -241,73 +263,93 @@ def driver_library(platform, corner):
 def port_slacks(path):
     found = {}
     for line in path.read_text().splitlines():
-        name, direction, clock, side, slack = line.split("\t")
+        name, direction, clock, side, slack, endpoint = line.split("\t")
         key = (name, side)
         if key not in found or float(slack) < found[key][2]:
-            found[key] = (direction, clock, float(slack))
+            found[key] = (direction, clock, float(slack), endpoint)
     if not found:
         raise Failure(f"{path.name}: no port slack")
     return found
 
 
-def model_slacks(path, clocks, corner):
-    """Model slack counted from the reference pin's arrival, as sign-off counts.
+def counted_as_signoff(slacks, clocks, corner):
+    """Slack counted from the reference pin, as sign-off's timer counts it.
 
-    Input setup launches at the reference pin's late arrival and input hold at
-    its early arrival. Outputs are required by its early (setup) or late (hold)
-    arrival, before any credit for a clock path shared with the launching
-    register.
+    The budgets were timed from the clock at the block's pin. Sign-off takes
+    the reference pin's late arrival on setup and its early arrival on hold,
+    at inputs and outputs alike, and gives such a check no reconvergence
+    credit.
     """
     adjusted = {}
-    for (port, side), (direction, clock, slack) in port_slacks(path).items():
+    for (port, side), (direction, clock, slack, endpoint) in slacks.items():
         reference = clocks.get(("func", corner, clock))
         if reference is None:
             raise Failure(f"clocks.csv has no {clock} at {corner}")
-        if direction == "input":
-            value = slack - reference["late"] if side == "max" else slack + reference["early"]
-        else:
-            value = slack + reference["early"] if side == "max" else slack - reference["late"]
-        adjusted[(port, side)] = (direction, clock, value, reference["late"] - reference["early"])
+        shift = reference["late"] if side == "max" else reference["early"]
+        value = slack - shift if (direction == "input") == (side == "max") else slack + shift
+        adjusted[(port, side)] = (direction, clock, value, endpoint)
     return adjusted
 
 
-def compare(name, ours, theirs, bounded, clocks, corner, work, exact_inputs):
+def signoff_windows(signoff, flat, endpoints):
+    """The range in which each port's own worst slack must lie by sign-off.
+
+    Sign-off's figure for an input is the worst slack of the endpoints whose
+    own worst path starts there, which can miss the input's worst path, so it
+    bounds that slack only from above. The endpoint of that path in the views'
+    netlist bounds it from below by its slack in sign-off. Where that
+    endpoint's worst path starts at the input, the two bounds are one figure.
+    """
+    windows = {}
+    for (port, side), figure in signoff.items():
+        low = figure
+        if (port, side) in flat and flat[(port, side)][0] == "input":
+            entry = endpoints.get((flat[(port, side)][3], side))
+            low = min(figure, entry[0]) if entry else float("-inf")
+        windows[(port, side)] = (low, figure)
+    return windows
+
+
+def compare(name, ours, theirs, bounded, work):
     groups, outside, missing = {}, [], []
-    for (port, side), expected in sorted(theirs.items()):
+    for (port, side), (lowest, highest) in sorted(theirs.items()):
         if port in bounded and side == "max":
             continue
         if (port, side) not in ours:
             missing.append(f"{port} {'setup' if side == 'max' else 'hold'}")
             continue
-        direction, clock, value, spread = ours[(port, side)]
-        if direction == "input":
-            low, high = (-TOLERANCE if exact_inputs else -float("inf")), TOLERANCE
-        else:
-            low, high = -TOLERANCE - spread, TOLERANCE
-        difference = value - expected
+        direction, clock, value, _ = ours[(port, side)]
+        low, high = lowest - TOLERANCE, highest + TOLERANCE
+        difference = value - highest if value > highest else value - lowest if value < lowest else 0.0
         group = f"{'in' if direction == 'input' else 'out'}_{'setup' if side == 'max' else 'hold'}/{clock}"
-        groups.setdefault(group, []).append(difference)
-        if not low <= difference <= high:
-            outside.append((difference, port, side, value, expected, low, high))
+        groups.setdefault(group, []).append(value - highest)
+        if not low <= value <= high:
+            outside.append((difference, port, side, value, lowest, highest))
 
     lines = [f"{group} {len(values)} ports, model minus reference {statistics.mean(values):+.1f} ps mean, "
              f"{min(values):+.1f} to {max(values):+.1f}" for group, values in sorted(groups.items())]
     table = work / f"{name.replace('/', '_')}.txt"
     table.write_text("\n".join(lines + [
-        f"{port} {side} model {value:.1f} reference {expected:.1f} ({difference:+.1f}, window {low:+.1f} to {high:+.1f})"
-        for difference, port, side, value, expected, low, high in sorted(outside)]) + "\n")
+        f"{port} {side} model {value:.1f} reference {reference(lowest, highest)} ({difference:+.1f} outside it)"
+        for difference, port, side, value, lowest, highest in sorted(outside)]) + "\n")
     compared = sum(len(values) for values in groups.values())
-    text = f"{compared} port checks compared, {len(outside)} outside the window, {len(missing)} without a model path"
+    text = (f"{compared} port checks compared within {TOLERANCE:.0f} ps, {len(outside)} outside, "
+            f"{len(missing)} without a model path")
     passed = report(name, not outside and not missing and compared > 0, text)
     for line in lines:
         print(f"    {line}")
-    for difference, port, side, value, expected, low, high in sorted(outside, key=lambda row: -abs(row[0]))[:4]:
-        print(f"    {port} {'setup' if side == 'max' else 'hold'}: model {value:.1f} ps, reference {expected:.1f} ps")
+    for difference, port, side, value, lowest, highest in sorted(outside, key=lambda row: -abs(row[0]))[:6]:
+        print(f"    {port} {'setup' if side == 'max' else 'hold'}: model {value:.1f} ps, "
+              f"reference {reference(lowest, highest)} ps")
     for entry in missing[:4]:
         print(f"    {entry}: no path in the model")
     if bounded:
         print(f"    setup of {', '.join(sorted(bounded))} not compared: bounded by set_max_delay in the SDC")
     return passed
+
+
+def reference(lowest, highest):
+    return f"{highest:.1f}" if lowest == highest else f"{lowest:.1f} to {highest:.1f}"
 
 
 def note_gap(name, flat, signoff, bounded):
@@ -316,7 +358,7 @@ def note_gap(name, flat, signoff, bounded):
     for (port, side), expected in signoff.items():
         if (port, side) not in flat or (port in bounded and side == "max"):
             continue
-        direction, clock, slack = flat[(port, side)]
+        direction, clock, slack, _ = flat[(port, side)]
         group = f"{'in' if direction == 'input' else 'out'}_{'setup' if side == 'max' else 'hold'}/{clock}"
         groups.setdefault(group, []).append(slack - expected)
     print(f"note {name}: the views' netlist timing minus sign-off, for the record")
@@ -626,6 +668,7 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--router", required=True)
+    parser.add_argument("--timer", type=Path, required=True, help="timer setting sourced by every router session")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--corners", default=",".join(CORNERS))

@@ -17,7 +17,8 @@ link_design $::env(ACCEPT_TOP)
 set step $::env(ACCEPT_STEP)
 set out [open $::env(ACCEPT_OUT) w]
 
-# Worst slack of each port on paths launched and captured by one clock
+# Worst slack of each port on paths launched and captured by one clock, and
+# the endpoint of that path
 proc port_slacks {out} {
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -37,7 +38,8 @@ proc port_slacks {out} {
             continue
           }
           if {[get_name $launch] eq $clock_name && [get_name $capture] eq $clock_name} {
-            puts $out [join [list $name $direction $clock_name $side [get_property $end slack]] \t]
+            set endpoint [get_full_name [get_property $end endpoint]]
+            puts $out [join [list $name $direction $clock_name $side [get_property $end slack] $endpoint] \t]
           }
         }
       }
@@ -66,7 +68,6 @@ if {$step eq "netlist"} {
 
   # The hand-off SDC on the netlist, every name found
   if {$::env(ACCEPT_SDC) ne ""} {
-    set ::clock_tree_built 1
     read_sdc $::env(ACCEPT_SDC)
   }
 }
@@ -75,25 +76,26 @@ if {$step eq "netlist"} {
 # Port slack of the top's netlist with its parasitics
 # ----------------------------------------------------------------------------
 # The partitions enter by their timing models, as the top's own model was
-# written, and the SDC takes its reference pins
+# written. The budgets count from the clock at the block's pin, as in the
+# model's session.
 if {$step eq "flat"} {
+  source $::env(ACCEPT_TIMER)
   read_spef $::env(ACCEPT_SPEF)
-  set ::clock_tree_built 1
   read_sdc $::env(ACCEPT_SDC)
+  read_spef $::env(ACCEPT_SPEF)
   port_slacks $out
 }
 
 # ----------------------------------------------------------------------------
 # Port slack of the timing model
 # ----------------------------------------------------------------------------
-# The budgets are read as before the tree, so they count from the clock at
-# the block's pin, and the clocks are then propagated through the driving
-# cells. The model's setup and hold arcs already carry the SDC's derates and
-# its delay arcs do not, which is what the SDC's derates add here.
+# The budgets count from the clock at the block's pin, and the clocks are
+# propagated through the driving cells. The model's setup and hold arcs
+# already carry the SDC's derates and its delay arcs do not, which is what
+# the SDC's derates add here.
 if {$step eq "model"} {
-  set ::clock_tree_built 0
+  source $::env(ACCEPT_TIMER)
   read_sdc $::env(ACCEPT_SDC)
-  set_propagated_clock [all_clocks]
   port_slacks $out
 }
 close $out

@@ -27,10 +27,8 @@ MODES = ("func", "shift")
 # Corner of the hand-off, the flow's name for it, and the kit's file tag
 CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
 
-# The sign-off helper that the SDC sources, and the calls resolved in its place
-HELPER = "/opt/signoff/sdc.tcl"
-SOURCE_RELATIVE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^\]]+)\]\s*$")
-SOURCE_HELPER = re.compile(r"^\s*source\s+" + re.escape(HELPER) + r"\s*$")
+# Reference pin of each budget in sign-off's constraints
+REFERENCE = re.compile(r"^set_(?:input|output)_delay\s.*-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
 
 
 class Failure(Exception):
@@ -40,10 +38,9 @@ class Failure(Exception):
 # -----------------------------------------------------------------------------
 # Inputs of a revision
 # -----------------------------------------------------------------------------
-def revision_inputs(build, revision):
+def revision_inputs(build, revision, signoff):
     """Every file the views are made from, by role."""
     base = build if revision == "reva" else build / "revb"
-    constraints = REPO / "constraints" if revision == "reva" else REPO / "constraints" / "revb"
     done = "eco.done" if revision == "reva" else "revb.done"
     inputs = {"done": [], "level": {}}
     for level, design in LEVELS.items():
@@ -62,8 +59,12 @@ def revision_inputs(build, revision):
         for corner, name in CORNERS:
             entry[f"lib_{corner}"] = views / f"{LEVELS[part]}_{name}.lib"
             entry[f"spef_{corner}"] = views / f"{LEVELS[part]}_{name}.spef"
-    inputs["sdc"] = {mode: constraints / f"top_{mode}.sdc" for mode in MODES}
     inputs["pin_order"] = REPO / "flow" / "pin_order.csv"
+    inputs["signoff"] = {}
+    for corner, _ in CORNERS:
+        inputs["signoff"][f"spef_{corner}"] = signoff / "parasitics" / f"{corner}.spef"
+        for mode in MODES:
+            inputs["signoff"][f"sdc_{mode}_{corner}"] = signoff / "timing" / mode / corner / "effective.sdc"
     return inputs
 
 
@@ -71,11 +72,14 @@ def require(inputs):
     missing = [path for path in inputs["done"] if not path.exists()]
     for entry in inputs["level"].values():
         missing += [path for path in entry.values() if not path.exists()]
-    missing += [path for path in inputs["sdc"].values() if not path.exists()]
     if not inputs["pin_order"].exists():
         missing.append(inputs["pin_order"])
     if missing:
         raise Failure("missing inputs, build them first:\n  " + "\n  ".join(map(str, missing)))
+    missing = [path for path in inputs["signoff"].values() if not path.exists()]
+    if missing:
+        raise Failure("missing outputs of the top's sign-off, which the views are written from; "
+                      "run it first:\n  " + "\n  ".join(map(str, missing)))
 
 
 # -----------------------------------------------------------------------------
@@ -138,115 +142,85 @@ def run(command, log, env):
     return time.time() - started
 
 
-def strip_driving_cells(inputs, folder):
-    """Copies of the mode SDCs and what they source, without set_driving_cell."""
-    copies = {}
-    for mode, path in inputs["sdc"].items():
-        for source in resolve_chain(path):
-            target = folder / source.relative_to(REPO / "constraints")
-            target.parent.mkdir(parents=True, exist_ok=True)
-            lines = source.read_text().splitlines(keepends=True)
-            target.write_text("".join(line for line in lines if not line.lstrip().startswith("set_driving_cell")))
-        copies[mode] = folder / path.relative_to(REPO / "constraints")
-    return copies
-
-
-def resolve_chain(path):
-    """The SDC and every project file it sources, in order."""
-    files = [path]
+def references(path):
+    """Each clock's reference pin in sign-off's constraints, exactly one a clock."""
+    found = {}
     for line in path.read_text().splitlines():
-        found = SOURCE_RELATIVE.match(line)
-        if found:
-            files += resolve_chain(path.parent.joinpath(*found.group(1).split()).resolve())
-    return files
+        match = REFERENCE.match(line)
+        if match:
+            found.setdefault(match.group(1), set()).add(match.group(2))
+    if not found:
+        raise Failure(f"{path}: no budget with a reference pin")
+    several = {clock: pins for clock, pins in found.items() if len(pins) != 1}
+    if several:
+        raise Failure(f"{path}: clocks with several reference pins: {several}")
+    return {clock: pins.pop() for clock, pins in found.items()}
+
+
+def without_driving_cells(source, target):
+    lines = source.read_text().splitlines(keepends=True)
+    target.write_text("".join(line for line in lines if not line.startswith("set_driving_cell")))
+    return target
 
 
 def timing_sessions(args, inputs, out, scratch):
-    """Parasitics, clock arrivals and timing model of the top, one corner a session."""
+    """Hand-off SDC, reference arrivals and timing model of the top, one corner a session."""
     database = inputs["level"]["top"]["odb"]
-    plain = strip_driving_cells(inputs, scratch / "sdc")
-    rules = args.platform / "rcx_patterns.rules"
     clocks = {}
     seconds = 0.0
-    for corner, name in CORNERS:
+    for corner, _ in CORNERS:
         libraries = flat_timing.liberty(args.platform, corner, scratch / "liberty")
         libraries += [inputs["level"][part][f"lib_{corner}"] for part in PARTITIONS]
+        spef = out / "spef" / f"sbt_top_{corner}.spef"
+        shutil.copyfile(inputs["signoff"][f"spef_{corner}"], spef)
         common = {"VIEWS_CORNER": corner, "VIEWS_LIBS": " ".join(map(str, libraries)),
-                  "VIEWS_ODB": str(database), "VIEWS_RCX_RULES": str(rules),
-                  "VIEWS_SPEF": str(out / "spef" / f"sbt_top_{corner}.spef")}
+                  "VIEWS_ODB": str(database), "VIEWS_SPEF": str(spef), "VIEWS_TIMER": str(args.timer)}
         for mode in MODES:
+            signoff_sdc = inputs["signoff"][f"sdc_{mode}_{corner}"]
+            pins = references(signoff_sdc)
             table = scratch / f"clocks_{mode}_{corner}.tsv"
             seconds += run(args.router + [str(HERE / "top_clocks.tcl")], scratch / f"clocks_{mode}_{corner}.log", {
-                **common, "VIEWS_SDC": str(inputs["sdc"][mode]), "VIEWS_CLOCKS": str(table),
-                "VIEWS_EXTRACT": "1" if mode == MODES[0] else "0"})
-            clocks[(mode, corner)] = read_clocks(table)
-        model = {**common, "VIEWS_SDC": str(plain["func"]), "VIEWS_LIB": str(out / "lib" / f"sbt_top_{corner}.lib")}
+                **common, "VIEWS_SIGNOFF_SDC": str(signoff_sdc), "VIEWS_SDC": str(scratch / f"{mode}_{corner}.sdc"),
+                "VIEWS_CLOCKS": str(table), "VIEWS_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, pin in pins.items())})
+            clocks[(mode, corner)] = read_clocks(table, pins)
+        plain = without_driving_cells(scratch / f"func_{corner}.sdc", scratch / f"model_{corner}.sdc")
+        model = {**common, "VIEWS_SDC": str(plain), "VIEWS_LIB": str(out / "lib" / f"sbt_top_{corner}.lib")}
         if corner == "SS":
             model["VIEWS_LEF"] = str(out / "lef" / "sbt_top.lef")
         seconds += run(args.router + [str(HERE / "top_model.tcl")], scratch / f"model_{corner}.log", model)
     return clocks, seconds
 
 
-def read_clocks(path):
+def read_clocks(path, pins):
     table = {}
     for line in path.read_text().splitlines():
-        clock, pin, mean, early, late = line.split("\t")
-        table[clock] = {"pin": pin, "mean": float(mean), "early": float(early), "late": float(late)}
-    if not table:
-        raise Failure(f"{path}: no clocks")
+        clock, pin, early, late = line.split("\t")
+        table[clock] = {"pin": pin, "early": float(early), "late": float(late)}
+    if set(table) != set(pins):
+        raise Failure(f"{path}: arrivals of {sorted(table)}, reference pins of {sorted(pins)}")
     return table
 
 
 # -----------------------------------------------------------------------------
 # Self-contained SDC
 # -----------------------------------------------------------------------------
-def inline(path, clocks, corner):
-    """The SDC with project sources inlined and the helper replaced."""
-    lines = []
-    for line in path.read_text().splitlines():
-        relative = SOURCE_RELATIVE.match(line)
-        if relative:
-            source = path.parent.joinpath(*relative.group(1).split()).resolve()
-            lines.append(f"# ---- begin {source.relative_to(REPO)}")
-            lines += inline(source, clocks, corner)
-            lines.append(f"# ---- end {source.relative_to(REPO)}")
-        elif SOURCE_HELPER.match(line):
-            lines += reference_pins(clocks, corner)
-        else:
-            lines.append(line)
-    return lines
-
-
-def reference_pins(clocks, corner):
-    """A stand-in for the helper's at_mean_arrival, with this corner's pins."""
-    lines = [f"# Reference pins at {corner}, the registers nearest each clock's mean arrival"]
-    for clock, entry in clocks.items():
-        lines.append(f"#   {clock:<10} {entry['mean']:6.1f} ps  {entry['pin']}")
-    pins = " ".join(f"{clock} {{{entry['pin']}}}" for clock, entry in clocks.items())
-    lines += ["# Before the clock tree the budgets count from the clock itself.",
-              "proc at_mean_arrival {clock} {",
-              f"    set pins [dict create {pins}]",
-              "    if {[info exists ::clock_tree_built] && $::clock_tree_built} {",
-              "        return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]",
-              "    }",
-              "    return [list -clock $clock]",
-              "}"]
-    return lines
-
-
-def write_sdcs(inputs, clocks, out, revision):
+def write_sdcs(inputs, scratch, out, revision):
+    """Sign-off's constraints of each mode and corner, in ps, with a banner."""
     written = []
-    for mode, path in inputs["sdc"].items():
+    for mode in MODES:
         for corner, _ in CORNERS:
+            source = inputs["signoff"][f"sdc_{mode}_{corner}"]
             target = out / "sdc" / f"sbt_top_{mode}_{corner}.sdc"
             banner = ["# " + "=" * 76,
                       f"# {target.name} : tracker top, {mode} mode at {corner}, revision {revision[-1].upper()}",
-                      "# " + "=" * 76]
-            body = inline(path, clocks[(mode, corner)], corner)
+                      "# " + "=" * 76,
+                      f"# Constraints as sign-off read them ({shown(source)}), in ps and fF"]
+            body = [line for line in (scratch / f"{mode}_{corner}.sdc").read_text().splitlines()
+                    if not line.startswith("# generated-by") and not line.startswith("# libraries")]
+            if not any(line.startswith("create_clock") for line in body):
+                raise Failure(f"{target.name}: no clock")
             target.write_text("\n".join(banner + body) + "\n")
-            if "source " in "\n".join(line for line in body if not line.lstrip().startswith("#")):
-                raise Failure(f"{target.name}: a source line is left")
-            written.append((target, path))
+            written.append((target, source))
     return written
 
 
@@ -283,13 +257,15 @@ def main():
     parser.add_argument("--build", type=Path, default=REPO / "build")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scratch", type=Path, required=True)
+    parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
+    parser.add_argument("--timer", type=Path, required=True, help="timer setting sourced by every router session")
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--router", required=True)
     args = parser.parse_args()
     args.router = args.router.split()
 
     try:
-        inputs = revision_inputs(args.build, args.revision)
+        inputs = revision_inputs(args.build, args.revision, args.signoff)
         require(inputs)
         for line in check_merged_gds(inputs):
             print(f"views: {line}")
@@ -306,9 +282,10 @@ def main():
         print(f"views: top model, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
         for corner, name in CORNERS:
             entries.append((args.out / "lib" / f"sbt_top_{corner}.lib",
-                            f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}"))
+                            f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}, "
+                            f"sign-off's {corner} parasitics and func constraints without driving cells"))
             entries.append((args.out / "spef" / f"sbt_top_{corner}.spef",
-                            f"extracted by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}"))
+                            f"copy of {shown(inputs['signoff'][f'spef_{corner}'])}, sign-off's extraction"))
         entries.append((args.out / "lef" / "sbt_top.lef",
                         f"written by the router from {shown(inputs['level']['top']['odb'])}"))
 
@@ -321,22 +298,24 @@ def main():
             for corner, _ in CORNERS:
                 copy(inputs["level"][part][f"lib_{corner}"], args.out / "lib" / f"{design}_{corner}.lib", entries)
                 copy(inputs["level"][part][f"spef_{corner}"], args.out / "spef" / f"{design}_{corner}.spef", entries)
-        for target, source in write_sdcs(inputs, clocks, args.out, args.revision):
-            entries.append((target, f"{shown(source)} with its sources inlined and reference pins resolved"))
+        for target, source in write_sdcs(inputs, args.scratch, args.out, args.revision):
+            entries.append((target, f"{shown(source)} converted to ps"))
         copy(inputs["pin_order"], args.out / "pin_order.csv", entries)
 
         table = args.out / "clocks.csv"
-        rows = ["mode,corner,clock,mean_ps,reference_pin,reference_early_ps,reference_late_ps"]
+        rows = ["mode,corner,clock,reference_pin,reference_early_ps,reference_late_ps"]
         for (mode, corner), found in clocks.items():
             for clock, entry in found.items():
-                rows.append(f"{mode},{corner},{clock},{entry['mean']:.2f},{entry['pin']},"
-                            f"{entry['early']:.2f},{entry['late']:.2f}")
+                rows.append(f"{mode},{corner},{clock},{entry['pin']},{entry['early']:.2f},{entry['late']:.2f}")
         table.write_text("\n".join(rows) + "\n")
-        entries.append((table, "clock arrivals at the registers, from the router sessions that wrote the SDC"))
+        entries.append((table, "sign-off's reference pins and their early and late clock arrivals, "
+                               "timed on sign-off's parasitics"))
 
         manifest = args.out / "MANIFEST"
         width = max(len(str(path.relative_to(args.out))) for path, _ in entries)
-        lines = [f"# Hand-off views of revision {args.revision[-1].upper()}: file, SHA-256, source", ""]
+        lines = [f"# Hand-off views of revision {args.revision[-1].upper()}: file, SHA-256, source",
+                 f"# Timing rests on the top's sign-off in {shown(args.signoff)}: its parasitics, "
+                 "its constraints as read and its reference pins", ""]
         for path, source in sorted(entries):
             lines.append(f"{str(path.relative_to(args.out)):<{width}}  {sha256(path)}  {source}")
         manifest.write_text("\n".join(lines) + "\n")

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_clocks.tcl : top's parasitics and clock arrivals, one corner
+# top_clocks.tcl : hand-off SDC and reference arrivals, one corner
 # ============================================================================
 set corner $::env(VIEWS_CORNER)
 define_corners $corner
@@ -7,33 +7,29 @@ foreach library $::env(VIEWS_LIBS) {
   read_liberty -corner $corner $library
 }
 read_db $::env(VIEWS_ODB)
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# One extraction a corner, read again for the second mode
-if {$::env(VIEWS_EXTRACT)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
-  write_spef $::env(VIEWS_SPEF)
-}
+source $::env(VIEWS_TIMER)
 read_spef $::env(VIEWS_SPEF)
 
 # ----------------------------------------------------------------------------
-# Clock arrivals
+# Constraints as sign-off read them
 # ----------------------------------------------------------------------------
-# The mode's own SDC, driving cells included, as sign-off reads it. Each
-# clock's mean arrival at the registers and the register nearest it give
-# the reference pins of the hand-off SDC.
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+# Sign-off writes its constraints in ns, and the kit's libraries are in ps
+set_cmd_units -time ns -capacitance fF
+read_sdc $::env(VIEWS_SIGNOFF_SDC)
+set_cmd_units -time ps -capacitance fF
+write_sdc -no_timestamp -digits 4 $::env(VIEWS_SDC)
 
+# A load set after the parasitics is timed wrongly until they are read again
+read_spef $::env(VIEWS_SPEF)
+
+# ----------------------------------------------------------------------------
+# Reference arrivals
+# ----------------------------------------------------------------------------
 set table [open $::env(VIEWS_CLOCKS) w]
-foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-  set pin [lindex [at_mean_arrival $clock] end]
-  set mean [mean_clock_arrival $clock]
+foreach {clock name} $::env(VIEWS_REFERENCES) {
+  set pin [get_pins $name]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  puts $table [join [list $clock [get_full_name $pin] $mean $early $late] \t]
+  puts $table [join [list $clock $name $early $late] \t]
 }
 close $table

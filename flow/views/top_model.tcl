@@ -7,12 +7,13 @@ foreach library $::env(VIEWS_LIBS) {
   read_liberty -corner $corner $library
 }
 read_db $::env(VIEWS_ODB)
+source $::env(VIEWS_TIMER)
 read_spef $::env(VIEWS_SPEF)
 
-# The SDC has no driving cells, so that the clock port's driver is not
-# counted into every arc
-set ::clock_tree_built 1
+# Sign-off's constraints without driving cells, so that the clock port's
+# driver is not counted into every arc
 read_sdc $::env(VIEWS_SDC)
+read_spef $::env(VIEWS_SPEF)
 
 # The model carries the top's own insertion delay, not the source's
 set_clock_latency -source 0 [all_clocks]

@@ -2,14 +2,16 @@
 # views.mk : hand-off views of both revisions and their acceptance
 # ============================================================================
 
-# Both read the routed build as it stands and remake no layout stage, so a
-# missing input fails with its name instead of starting a rebuild
+# Both read the routed build and the top's sign-off outputs as they stand
+# and remake no layout stage, so a missing input fails with its name instead
+# of starting a rebuild
 VIEWS_DIR          := $(BUILD)/views
 VIEWS_SCRATCH      := $(BUILD)/scratch_views
 ACCEPT_DIR         := $(BUILD)/acceptance
 VIEWS_REVISIONS    := reva revb
 
-# Sign-off outputs of the top that each revision is judged against
+# Sign-off outputs of the top that each revision's views are written from
+# and judged against
 ACCEPT_SIGNOFF_reva = $(BUILD)/signoff/top
 ACCEPT_SIGNOFF_revb = $(BUILD)/revb/signoff/top
 
@@ -25,7 +27,8 @@ views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 $(foreach revision,$(VIEWS_REVISIONS),views-$(revision)): views-%:
 	@echo "views: $*"
 	@python3 flow/views/make_views.py --revision $* --build $(BUILD) --out $(VIEWS_DIR)/$* \
-	  --scratch $(VIEWS_SCRATCH)/$* --platform $(PLATFORM) --router "$(VIEWS_ROUTER)"
+	  --scratch $(VIEWS_SCRATCH)/$* --signoff $(ACCEPT_SIGNOFF_$*) --platform $(PLATFORM) \
+	  --router "$(VIEWS_ROUTER)" --timer $(VIEWS_TIMER)
 
 # ----------------------------------------------------------------------------
 # Acceptance
@@ -41,7 +44,7 @@ acceptance:
 $(foreach revision,$(VIEWS_REVISIONS),acceptance-$(revision)): acceptance-%:
 	@mkdir -p $(ACCEPT_DIR)
 	@python3 flow/views/acceptance.py --views $(VIEWS_DIR)/$* --signoff $(ACCEPT_SIGNOFF_$*) \
-	  --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --work $(ACCEPT_DIR)/$* \
+	  --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --timer $(VIEWS_TIMER) --work $(ACCEPT_DIR)/$* \
 	  2>&1 | tee $(ACCEPT_DIR)/$*.log
 
 # Each case edits one file of revision A's views and must fail with its
@@ -54,7 +57,7 @@ acceptance-cases:
 	for case in $(ACCEPT_CASES); do \
 	  status=0; \
 	  python3 flow/views/acceptance.py --views $(ACCEPT_CASE_VIEWS) --signoff $(ACCEPT_SIGNOFF_reva) \
-	    --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --work $(ACCEPT_DIR)/cases/$$case \
+	    --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --timer $(VIEWS_TIMER) --work $(ACCEPT_DIR)/cases/$$case \
 	    --case tests/cases/$$case > $(ACCEPT_DIR)/cases/$$case.log 2>&1 || status=$$?; \
 	  expect=$$(head -n 1 tests/cases/$$case/expect); \
 	  if [ $$status -eq 1 ] && grep -qF "$$expect" $(ACCEPT_DIR)/cases/$$case.log; then \
