@@ -111,9 +111,11 @@ synchronizer's first stage.
 ========
 
 ``make views`` writes the hand-off views of each revision to
-``build/views/reva`` and ``build/views/revb`` from the routed databases as
-they stand, and ``MANIFEST`` there lists each file with its source and
-SHA-256. The files are listed in the following table.
+``build/views/reva`` and ``build/views/revb`` from the routed databases and
+the top's sign-off outputs as they stand, and ``MANIFEST`` there lists each
+file with its source and SHA-256. It runs after the top's sign-off and
+fails if its parasitics or constraints are missing. The files are listed in
+the following table.
 
 ====================================  ==========================================
 File                                  Contents
@@ -125,21 +127,28 @@ File                                  Contents
 ``lib/<design>_<corner>.lib``         Timing models at SS, TT and FF, each
                                       written in a session of its own
 ``netlist/<design>.v``                Routed netlists of the three levels
-``spef/<design>_<corner>.spef``       Parasitics, one extraction a level
-``sdc/sbt_top_<mode>_<corner>.sdc``   Self-contained SDC of each mode
-``clocks.csv``                        Mean clock arrivals and reference pins
+``spef/<design>_<corner>.spef``       Parasitics, one extraction a level, the
+                                      top's that of its sign-off
+``sdc/sbt_top_<mode>_<corner>.sdc``   Sign-off's constraints of each mode and
+                                      corner, in ps and fF
+``clocks.csv``                        Sign-off's reference pins, with their
+                                      early and late clock arrivals
 ``pin_order.csv``                     The south pin order
 ====================================  ==========================================
 
 The kit has one set of extraction rules, so a level's SS, TT and FF
-parasitics are the same extraction. The SDC of a corner names that corner's
-reference pins, the registers nearest each clock's mean arrival, so a flat
-run of the netlists reads the SDC of the corner that it times. The block's
-timing model covers functional mode only, and its arcs count from the clock
-at the block's pin. To apply the budgets of section 3 to it, the mean
-arrival of ``clocks.csv`` is added to each input delay and taken from each
-output delay. These arrivals are the router's, about 9 ps below sign-off's
-at SS (380.1 against 389.4 ps for ``core_clk``).
+parasitics are the same extraction. The SDC of a corner is the one that
+sign-off read at that corner, with the reference pins that it chose, the
+registers nearest each clock's mean arrival, and the port drivers of
+section 3. A flat run of the netlists therefore reads the SDC of the corner
+that it times. The block's timing model is written from sign-off's
+parasitics and the functional SDC without the drivers. It covers functional
+mode only, and its arcs count from the clock at the block's pin. To apply
+the budgets of section 3 to it, the reference pin's late arrival of
+``clocks.csv`` is added to each ``-max`` input delay and taken from each
+``-max`` output delay, and its early arrival likewise for ``-min``. This is
+how sign-off counts them, and the model then gives each port's sign-off
+slack to within 3 ps.
 
 The register files have a typical view only, with their derate doubled, so
 timing through them and the power and drop figures are estimates. Power
@@ -153,11 +162,10 @@ results are given in the acceptance run record, sections 3 and 5.
 7. Open items
 =============
 
-The block is signed off at revision A. In run A1 every check of the views
-passes but the port timing against sign-off, which misses its 10 ps window
-on 55 port checks at SS, 8 at TT and 4 at FF. The block's model equals the
-netlist timing of the same views to within 0.7 ps at every input, and the
-misses lie between the router's timing of the routed top and sign-off's,
-as the acceptance run record, section 4, gives. Run A2 gives the same
-result for revision B, with 50, 8 and 4 misses, against the timing of its
-top's sign-off run, which had not finished its other checks.
+The block is signed off at revision A. In runs A3 and A4 every check of
+the views of both revisions passes, and the block's model gives each port's
+slack within 3 ps of its top's sign-off at SS, TT and FF. Four or five AHB
+inputs a corner are held only to a range, because sign-off's figure for
+them is that of another endpoint, as the acceptance run record, section 6,
+gives. Run A4 was checked against the revision B top's sign-off timing,
+whose run may not have finished its other checks.

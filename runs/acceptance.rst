@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. acceptance.rst : runs A1 and A2, hand-off views read cold
+.. acceptance.rst : runs A1 to A4, hand-off views read cold
 .. ===========================================================================
 
 ===============================================
-Runs A1 and A2: hand-off views and acceptance
+Runs A1 to A4: hand-off views and acceptance
 ===============================================
 
 1. Views
@@ -13,11 +13,13 @@ Runs A1 and A2: hand-off views and acceptance
 ``build/views/reva`` and ``build/views/revb`` and remakes no layout stage.
 It first checks that the top's GDS holds each partition's own layout, with
 the same shape count as the partition's GDS, the LEF's size and the expected
-number of placements. The top's LEF, its three Liberty models and its SPEF
-are new, and each corner is written in a router session of its own from the
-mode's SDC without ``set_driving_cell``. The partitions' timing views are
-loaded at the same corner. The files of one revision are listed in the
-following table.
+number of placements. The top's timing views rest on what sign-off timed
+for that revision: its parasitics (``parasitics/<corner>.spef``) and its
+constraints of each mode and corner as it read them
+(``timing/<mode>/<corner>/effective.sdc``), with its reference pins resolved.
+``make views`` therefore runs after the top's sign-off, and it fails with
+the name of each missing sign-off file. The files of one revision are listed
+in the following table.
 
 ================================  ===================================================
 File                              Contents
@@ -30,23 +32,34 @@ File                              Contents
 ``lib/<design>_<corner>.lib``     Timing models of the three levels at SS, TT and FF,
                                   the top's new
 ``netlist/<design>.v``            Routed netlists of the three levels
-``spef/<design>_<corner>.spef``   Parasitics of each level and corner
-``sdc/sbt_top_<mode>_<c>.sdc``    SDC of each mode and corner with every ``source``
-                                  resolved
-``clocks.csv``                    Mean arrival and reference pin of each clock, by
-                                  mode and corner
+``spef/<design>_<corner>.spef``   Parasitics of each level and corner, the top's
+                                  copied from its sign-off
+``sdc/sbt_top_<mode>_<c>.sdc``    Sign-off's constraints of each mode and corner, in
+                                  ps and fF
+``clocks.csv``                    Sign-off's reference pin of each clock, with its
+                                  early and late arrival, by mode and corner
 ``pin_order.csv``                 South pin order of the top
 ``MANIFEST``                      Each file with its source and SHA-256
 ================================  ===================================================
 
-The kit has one set of extraction rules, so the SS, TT and FF parasitics of
-a level are one extraction written three times. They differ only in the
-header and in the last digit of a few values. The top's SS file equals the
-flow's ``6_final_slow.spef`` line for line. Each SDC replaces the sign-off
-helper by a procedure that holds that corner's reference pins, found by the
-helper's own ``at_mean_arrival`` in the router session. Before the clock
-tree is built it returns the plain clock, as the helper does. The timing
-model covers functional mode only.
+Sign-off writes its constraints in ns, so each SDC is read in a router
+session in ns and written again in ps. Its content is sign-off's, with the
+reference pin of every budget named, and it keeps the port drivers
+(``set_driving_cell``) that sign-off timed. The top's model of each corner
+is written in a session of its own from sign-off's parasitics and the
+functional SDC of that corner without the drivers, since a driver on the
+clock port would be counted into every arc. The partitions' timing views are
+loaded at the same corner. The reference arrivals of ``clocks.csv`` are
+timed in the same session on sign-off's parasitics. They agree with
+sign-off's own timer to 0.03 ps (``hclk`` at SS, 181.26 and 213.41 ps
+against 181.27 and 213.44 ps). Every router session of the views and of the
+acceptance is timed by the cell tables alone, as sign-off's timer is
+(Flow tools, section 4). The timing model covers functional mode only.
+
+The kit has one set of extraction rules, so the top's SS, TT and FF
+parasitics are one extraction and carry the same SHA-256. The router can't
+read sign-off's own database of the top, so the LEF and the model are
+written from the flow's ``6_final.odb``, whose DEF sign-off reads.
 
 In revision A the GDS and the partitions' LEF and Liberty files carry the
 same SHA-256 as the inputs of run T8's top sign-off. Revision B keeps the
@@ -67,9 +80,9 @@ Check            What must hold
 ===============  ==============================================================
 model/<c>        The top's model in a one-instance wrapper, under the budgets
                  of the views' functional SDC, gives each port's slack within
-                 10 ps of the views' own netlist timing (top netlist, top
-                 SPEF, partition models, same SDC with its reference pins)
-timing/<c>       The same port slacks against the sign-off run of that
+                 3 ps of the views' own netlist timing (top netlist, top
+                 SPEF, partition models, same SDC)
+timing/<c>       The same port slacks within 3 ps of the sign-off run of that
                  revision's top, per port, from its ``sta.tsv``
 outline          LEF size equals the GDS die box, and every GDS shape lies
                  inside it
@@ -84,43 +97,55 @@ netlist/<d>      Each netlist links against the LEFs with every instance's
                  unmatched
 ===============  ==============================================================
 
-The model is timed before the clock tree, so its budgets count from the
-clock at the block's pin, and the clocks are then propagated through the
-SDC's driving cells. Sign-off counts an input budget from its reference
-pin's late arrival (setup) or early arrival (hold), and an output budget
-from its early (setup) or late (hold) arrival, so the model's slack is moved
-by those arrivals from ``clocks.csv``. The model's setup and hold arcs carry
-the SDC's derates, and its delay arcs do not, so the wrapper keeps the SDC's
-derates.
+The model and the netlist are both timed with the budgets counted from the
+clock at the block's pin, that is the views' SDC without its reference
+pins, with the clocks propagated through the SDC's drivers. Sign-off's timer
+counts a budget from the reference pin's late arrival on setup and its early
+arrival on hold, at inputs and outputs alike, and gives such a check no
+reconvergence credit (``clock reconvergence pessimism 0.00`` in its
+reports). Each slack is therefore moved by the arrival from ``clocks.csv``
+that sign-off used. The model's setup and hold arcs carry the SDC's
+derates, and its delay arcs do not, so the wrapper keeps the SDC's derates.
 
-The tolerance is 10 ps, which is 1% of the core period and about three
-times the gap between the router's and sign-off's worst setup slack of the
-top at SS (101.9 against 105.0 ps). Two effects widen the window, and both
-rules were set while run A1 was first read, so they are not independent of
-it. The sign-off figure for an input is the worst slack
-of the endpoints whose worst path starts there, which can miss the input's
-own worst path. Against sign-off an input is therefore held only to lie no
-more than 10 ps above it. At an output the timer credits back the clock path
-that the launching register shares with the reference pin, which no model
-can know. An output may therefore lie below by the reference pin's early to
-late spread besides (55.2 ps for ``core_clk`` and 31.8 ps for ``hclk`` at
-SS). The setup of ``core_rst_n`` is bounded by ``set_max_delay`` and is not
-compared.
+The tolerance is 3 ps, which is 0.3% of the core period. Once the views
+rest on sign-off's parasitics, constraints and reference pins, and sign-off
+gives a port check no reconvergence credit, two mechanisms are left. The
+model gives each input one pin load in place of the routed net behind it,
+and it tabulates its arcs at its own slew and load points. This was seen
+at up to 1.0 ps in runs A3 and A4. The router and sign-off's timer compute
+delays on the same parasitics with their own net reduction, which was seen
+at up to 0.2 ps. The window is about twice their sum, so that a change of a
+few ps in one arc still fails. It was set after runs A3 and A4 were first
+read, so it is not independent of them.
 
-Eight bad inputs under ``tests/cases/acceptance_*`` each edit one file of
+Sign-off's figure for an input is the worst slack of the endpoints whose
+own worst path starts there. Where the input's worst path ends at an
+endpoint whose worst path starts at another input, that figure lies above
+the input's own worst slack. The netlist timing names the endpoint of each
+input's worst path, and sign-off's slack at that endpoint bounds the input's
+slack from below. Against sign-off an input is therefore held to lie within
+3 ps of the range from that endpoint's slack to the input's figure. Where
+the endpoint's worst path starts at the input itself, the two bounds are one
+figure. The setup of ``core_rst_n`` is bounded by ``set_max_delay`` and is
+not compared.
+
+Nine bad inputs under ``tests/cases/acceptance_*`` each edit one file of
 revision A's views. ``make acceptance-cases`` shows every one failing with
 its expected line: a LEF pin moved by one track, a LEF one track wider, two
 pins swapped in the pin order, a pin placed on the wrong edge, a setup arc
-of the SS model lowered by 40 ps, an engine instance with an unknown master,
-the TT model missing, and the merge cell of the GDS emptied.
+of the SS model lowered by 40 ps, a hold arc of the SS model raised by 4 ps,
+an engine instance with an unknown master, the TT model missing, and the
+merge cell of the GDS emptied.
 
 3. Run A1, revision A
 =====================
 
 Run A1 made the views of revision A at commit 908c63c and checked them at
-commit 616cf07 against run T8's sign-off. The results are given in the
-following table, with the model minus the reference as the range over
-ports.
+commit 616cf07 against run T8's sign-off. Its views were written from the
+router's own extraction and reference pins, and each input delay of the
+model was moved by the reference pin's arrival as the router counts it,
+within a window of 10 ps. The results are given in the following table,
+with the model minus the reference as the range over ports.
 
 ============  ======  =================================================================
 Check         Result  Figures
@@ -178,10 +203,10 @@ output gap is thus in how the two timers count an output budget from the
 reference pin. Four AHB inputs, led by ``ahb_addr[8]`` (81.6 ps lower than
 sign-off), stay apart with either set of parasitics as well.
 
-No change was made to the views for these misses. The model is more
-optimistic than sign-off only on the 15 input holds at SS, by at most
-3.1 ps beyond the window, and each of those ports has at least 59 ps of
-hold slack in sign-off.
+The views were not changed after run A1. The model was more optimistic
+than sign-off only on the 15 input holds at SS, by at most 3.1 ps beyond
+the window, and each of those ports had at least 59 ps of hold slack in
+sign-off. Section 6 gives the causes that were found later.
 
 5. Run A2, revision B
 =====================
@@ -217,7 +242,147 @@ least 86 ps of hold slack in sign-off. The other 40 at SS, and all misses at
 TT and FF, are AHB read data outputs below the window. The revision B
 checks must be run again if its sign-off run changes its timing.
 
-6. Not checked
+6. Causes found
+===============
+
+The top was timed three ways at SS in a scratch folder, with sign-off's
+parasitics and sign-off's ``effective.sdc`` in every session: by
+sign-off's own timer on sign-off's database, and by the router on the
+flow's database with and without its delay for inputs that switch
+together. Each session reported the worst path to ``ahb_rdata[5]`` and
+from ``ahb_addr[8]``. The figures are given in the following table, in ps,
+beside the figure of ``sta.tsv`` and that of the acceptance of run A3,
+which times the netlist by the tables alone and counts the budget as
+sign-off's timer does.
+
+========================  ========  ==========  ======  ============  ==========
+Port and figure           Sign-off  Sign-off's  Router  Router,       Acceptance
+                          figure    timer               tables alone  run A3
+========================  ========  ==========  ======  ============  ==========
+``ahb_rdata[5]`` slack    677.7     677.7       648.3   659.2         677.6
+data arrival                        905.8       916.8   905.8
+reference pin arrival               2713.4      2681.3  2681.3
+reconvergence credit                0.0         13.8    13.8
+``ahb_addr[8]`` slack     997.1     919.5       919.4   919.6         919.6
+========================  ========  ==========  ======  ============  ==========
+
+The output gap of runs A1 and A2 has two causes. The router counts an
+output budget from the reference pin's early arrival with a reconvergence
+credit, and sign-off's timer counts it from the late arrival with none, so
+the router's required time on ``ahb_rdata[5]`` lies 18.4 ps lower. The
+router also adds a delay where several inputs of one gate switch together,
+which put 11.0 ps on the data path, 10.6 ps of it on two ``AO32x1``
+cells. The views' sessions are now timed by the tables alone,
+and the acceptance counts every budget as sign-off's timer does.
+
+The four AHB inputs far below sign-off have no timing gap at all. Sign-off's
+timer gives ``ahb_addr[8]`` a worst setup slack of 919.5 ps, to
+``u_ahb_slave.reg_read``, whose own worst path starts at ``ahb_resetn``
+(854.5 ps). That endpoint is therefore not counted for ``ahb_addr[8]`` in
+the sign-off figure, which comes from ``u_ahb_slave.reg_index[4]`` at
+997.1 ps. The acceptance now bounds such an input from below by the slack
+of its worst path's endpoint.
+
+The input holds above the window at SS came from the router's extraction,
+as section 4 gives, and the views now carry sign-off's parasitics. The
+router's reference pins (``u_capture1.cap_prim[116]`` for ``core_clk`` at
+SS) also differed from sign-off's (``u_counters.counters[197]``), and the
+views now name sign-off's.
+
+7. Run A3, revision A
+=====================
+
+Run A3 made the views of revision A with the scripts of commit 27a510b
+and checked them against run T8's sign-off. The results are given in the
+following table, with the model minus the reference as the range over
+ports. Against sign-off the range is taken from the sign-off figure of each
+port.
+
+============  ======  =================================================================
+Check         Result  Figures
+============  ======  =================================================================
+model/SS      PASS    inputs -0.2 to +0.7, outputs -0.8 to +0.1, 0 of 2,902 outside
+model/TT      PASS    inputs -0.2 to +0.7, outputs -0.8 to +0.1, 0 of 2,902 outside
+model/FF      PASS    inputs -0.2 to +0.7, outputs -0.5 to +0.1, 0 of 2,902 outside
+timing/SS     PASS    inputs -77.5 to +0.6, outputs -1.0 to +0.1, 0 of 2,862 outside
+timing/TT     PASS    inputs -47.6 to +0.6, outputs -0.8 to +0.1, 0 of 2,864 outside
+timing/FF     PASS    inputs -35.4 to +0.7, outputs -0.4 to +0.1, 0 of 2,864 outside
+outline       PASS    345.6 x 214.11 um in LEF and GDS
+partitions    PASS    4 engines and 1 merge, none empty, LEF sizes
+pins          PASS    1,504 signal pins, shapes and labels, 0 mismatches
+pin_order     PASS    1,363 south pins, 0 out of place
+netlist       PASS    24,865, 26,960 and 30,176 instances linked, SDC clean
+============  ======  =================================================================
+
+The views' netlist timing lies within 0.2 ps of sign-off at every output
+and at every input whose sign-off figure is its own worst path. On
+``ahb_rdata[5]`` at SS the model gives 677.4 ps, the netlist 677.6 ps and
+sign-off 677.7 ps. The inputs more than 3 ps below their sign-off figure
+are the AHB inputs of section 6, each within the range that its worst
+path's endpoint gives. They are listed in the following table for SS, in
+ps.
+
+=====================  =====  ======  ========  ====================================
+Port                   Check  Model   Sign-off  Lower bound, endpoint's worst start
+=====================  =====  ======  ========  ====================================
+``ahb_addr[3]``        setup  897.7   905.7     854.5, ``ahb_resetn``
+``ahb_addr[8]``        setup  919.5   997.1     854.5, ``ahb_resetn``
+``ahb_ready``          setup  1044.3  1066.7    854.5, ``ahb_resetn``
+``ahb_trans[1]``       hold   78.3    86.3      32.8, ``ahb_write``
+=====================  =====  ======  ========  ====================================
+
+At TT five such inputs lie below (``ahb_addr[3]``, ``[5]``, ``[8]``,
+``ahb_ready``, ``ahb_trans[1]``) and at FF four (``ahb_addr[5]``, ``[11]``,
+``ahb_ready``, ``ahb_trans[1]``), all of the same kind. The nine bad inputs
+of ``make acceptance-cases`` each failed with their expected line. The hold
+arc raised by 4 ps gave 69.8 ps against sign-off's 73.9 ps on
+``cap0_valid``. With an empty sign-off folder ``make_views.py`` stopped
+before writing anything and named the nine missing files.
+
+The results before and after are compared in the following table, as
+port checks outside the window.
+
+==========  ==========  ==========  ==========  ==========
+Corner      A1 (10 ps)  A3 (3 ps)   A2 (10 ps)  A4 (3 ps)
+==========  ==========  ==========  ==========  ==========
+SS          55          0           50          0
+TT          8           0           8           0
+FF          4           0           4           0
+==========  ==========  ==========  ==========  ==========
+
+8. Run A4, revision B
+=====================
+
+Run A4 made the views of revision B with the scripts of commit 27a510b
+from the revision B databases and the revision B top's sign-off, and
+checked them against it. That sign-off run had finished its timing
+sessions and may still have been running its other checks. The results are
+given in the following table.
+
+============  ======  =================================================================
+Check         Result  Figures
+============  ======  =================================================================
+model/SS      PASS    inputs -0.2 to +0.7, outputs -0.8 to +0.1, 0 of 2,902 outside
+model/TT      PASS    inputs -0.2 to +0.7, outputs -0.8 to +0.1, 0 of 2,902 outside
+model/FF      PASS    inputs -0.2 to +0.7, outputs -0.5 to +0.1, 0 of 2,902 outside
+timing/SS     PASS    inputs -77.5 to +0.5, outputs -1.0 to +0.2, 0 of 2,862 outside
+timing/TT     PASS    inputs -47.6 to +0.6, outputs -0.8 to +0.1, 0 of 2,864 outside
+timing/FF     PASS    inputs -35.4 to +0.7, outputs -0.4 to +0.1, 0 of 2,864 outside
+outline       PASS    345.6 x 214.11 um in LEF and GDS
+partitions    PASS    4 engines and 1 merge, none empty, LEF sizes
+pins          PASS    1,504 signal pins, shapes and labels, 0 mismatches
+pin_order     PASS    1,363 south pins, 0 out of place
+netlist       PASS    25,207, 27,118 and 30,408 instances linked, SDC clean
+============  ======  =================================================================
+
+The inputs below their sign-off figure are the same AHB inputs as in run
+A3, with ``ahb_trans[1]`` hold at 73.3 ps against 81.3 ps at SS and a lower
+bound of 27.8 ps. Sign-off's reference pin for ``core_clk`` differs from
+revision A's (``u_capture0.cap_prim[50]`` at SS), and the views follow it.
+The revision B views and checks must be made again if that sign-off run
+changes its timing.
+
+9. Not checked
 ==============
 
 The following items were not checked, each for the reason given.
@@ -233,4 +398,10 @@ North edge pin order                   ``pin_order.csv`` lists the south edge
 Partitions' models against their own   They are the files that the top's
 sign-off                               sign-off read, by SHA-256
 DRC and LVS of the hand-off GDS        The GDS is the signed-off file itself
+Shift mode SDC against sign-off        Copied from sign-off's constraints, and
+                                       read by no check here
+The top's LEF and model from           The router can't read that database, so
+sign-off's own database                they are written from the flow's copy
+Inputs whose worst endpoint's worst    Held only to a range, which is 31 to
+path starts at another input           143 ps wide on these AHB inputs
 =====================================  =========================================

@@ -62,6 +62,8 @@ R13  39453b0  merge   sign-off    +11.5      0.0       +9.4       0         0   
 T8   39453b0  top     sign-off    +105.0     0.0       +12.6      0         0    3592
 A1   616cf07  top     views (j)   \-         \-        \-         \-        \-   \-
 A2   616cf07  top     views (j)   \-         \-        \-         \-        \-   \-
+A3   27a510b  top     views (j)   \-         \-        \-         \-        \-   \-
+A4   27a510b  top     views (j)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -80,7 +82,9 @@ T7 was stopped in drc once run R13 had begun; every check that it reached
 passed, and the levels check could not pass, since run R12's merge had
 failed. (i) The merge of run R12 failed the sign-off on one scan enable
 pin's transition (166 ps against 160 ps). (j) The hand-off views of
-revision A (A1) and revision B (A2) and the acceptance run on them.
+revision A (A1, A3) and revision B (A2, A4) and the acceptance run on them.
+Runs A3 and A4 write the views from the top's sign-off and pass every
+check.
 
 2. Records
 ==========
@@ -121,4 +125,6 @@ R13    signoff_r12.rst
 T8     signoff_r12.rst
 A1     acceptance.rst
 A2     acceptance.rst
+A3     acceptance.rst
+A4     acceptance.rst
 =====  ================================================================
