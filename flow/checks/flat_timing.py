@@ -218,7 +218,7 @@ def sessions(args, levels, instances, libraries, out):
                 "FLAT_TOP": LEVELS["top"],
                 "FLAT_SPEF": str(levels["top"]["spef"][corner]),
                 "FLAT_INSTANCES": " ".join(pairs),
-                "FLAT_SDC": str(REPO / "constraints" / f"top_{mode}.sdc"),
+                "FLAT_SDC": str(args.constraints / f"top_{mode}.sdc"),
                 "FLAT_TREE": "1" if levels["top"]["tree"] else "0",
                 "FLAT_IDEAL_PORTS": top_ideal,
                 "FLAT_PROPAGATE": " ".join(propagate),
@@ -233,7 +233,7 @@ def sessions(args, levels, instances, libraries, out):
                     "FLAT_TOP": LEVELS[level],
                     "FLAT_SPEF": str(levels[level]["spef"][corner]),
                     "FLAT_INSTANCES": "",
-                    "FLAT_SDC": str(REPO / "constraints" / f"{level}_{mode}.sdc"),
+                    "FLAT_SDC": str(args.constraints / f"{level}_{mode}.sdc"),
                     "FLAT_TREE": "1" if levels[level]["tree"] else "0",
                     "FLAT_IDEAL_PORTS": top_ideal if level == "top" else "",
                     "FLAT_PROPAGATE": "",
@@ -402,6 +402,8 @@ def main():
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--build", type=Path, default=REPO / "build")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--constraints", type=Path, default=REPO / "constraints",
+                        help="folder of the LEVEL_MODE.sdc files, such as constraints/revb")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--paths", type=int, default=8, help="crossing paths listed per mode, corner and side")
     parser.add_argument("--unannotated", type=int, default=10, help="loaded nets without parasitics allowed")
@@ -412,6 +414,7 @@ def main():
     args = parser.parse_args()
     args.router = shlex.split(args.router)
     args.build = args.build.resolve()
+    args.constraints = args.constraints.resolve()
     args.stage = dict(item.split("=", 1) for item in args.stage)
     if args.stage:
         args.allow_estimates = True
