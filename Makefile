@@ -409,6 +409,61 @@ $(foreach part,$(PARTITIONS),$(eval $(call revb_views_rules,$(part))))
 revb: $(foreach level,$(LEVELS),$(REVB)/$(level)/revb.done)
 
 # ----------------------------------------------------------------------------
+# Revision B changes and own checks
+# ----------------------------------------------------------------------------
+
+# Both targets read the layouts as they stand and remake none of them. The
+# change lists go to runs/, where they are kept as the record of the ECO.
+comma            := ,
+CHANGE_LEVELS    ?= $(LEVELS)
+CHANGE_LEFS       = $(foreach part,$(PARTITIONS),$(firstword $(wildcard $(REVB)/$(part)/views/$(TOP_$(part)).lef) \
+                      $(BUILD)/$(part)/views/$(TOP_$(part)).lef))
+CHANGE_CASES     := $(patsubst tests/cases/%/expect,%,$(wildcard tests/cases/eco_changes_*/expect))
+
+.PHONY: revb-changes
+revb-changes:
+	@mkdir -p $(REVB)/changes
+	python3 flow/reports/eco_changes.py --out runs $(foreach lef,$(CHANGE_LEFS),--lef $(lef)) \
+	  $(foreach level,$(CHANGE_LEVELS),--level $(level)=$(BUILD)/$(level)/final.def$(comma)$(REVB)/$(level)/final.def) \
+	  | tee $(REVB)/changes/summary.txt
+
+# Each case is a pair of DEF files, and must pass or fail with its expected line
+.PHONY: revb-changes-cases
+revb-changes-cases:
+	@test -n "$(CHANGE_CASES)" || { echo "eco changes: no tests/cases/eco_changes_* cases"; exit 1; }
+	@wrong=0; \
+	for case in $(CHANGE_CASES); do \
+	  folder=tests/cases/$$case; out=$(REVB)/changes/cases/$$case; mkdir -p $$out; \
+	  status=0; python3 flow/reports/eco_changes.py --out $$out \
+	    --level engine=$$folder/revision_a.def,$$folder/revision_b.def > $$out/run.log 2>&1 || status=$$?; \
+	  expect=$$(head -n 1 $$folder/expect); \
+	  if [ "$$expect" = PASS ] && [ $$status -eq 0 ]; then \
+	    echo "$$case: passed as expected"; \
+	  elif [ "$$expect" != PASS ] && [ $$status -ne 0 ] && grep -qF "$$expect" $$out/run.log; then \
+	    echo "$$case: failed as expected"; grep -F "$$expect" $$out/run.log | sed 's/^/  /'; \
+	  else \
+	    echo "$$case: WRONG, status $$status, expected '$$expect'"; tail -n 4 $$out/run.log | sed 's/^/  /'; wrong=1; \
+	  fi; \
+	done; \
+	exit $$wrong
+
+# The scan flush, the reset simulation of the routed netlists, flat timing
+# and the level targets, each run on revision B against its constraints,
+# with revision A's layouts as the start of the moved cells. Revision A's
+# own runs are left as they are. Flat timing needs revision B's sign-off
+# outputs, or FLAT_ARGS=--allow-estimates for a run on the flow's databases.
+REVB_CHECKS ?= scan-flush reset-x-netlist flat-timing targets
+
+.PHONY: revb-checks
+revb-checks:
+	@status=0; \
+	for check in $(REVB_CHECKS); do \
+	  $(MAKE) --no-print-directory BUILD=$(REVB) SCAN_DONE=revb FLAT_CONSTRAINTS=constraints/revb \
+	    TARGETS_START=$(BUILD) $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed engine
 # ----------------------------------------------------------------------------
 
