@@ -80,13 +80,17 @@ def liberty(platform, corner, out):
     return copies
 
 
-def signoff_outputs(build, level):
+def signoff_outputs(build, level, unfinished=False):
+    """Netlist and parasitics of a level's sign-off run, once the run has ended.
+
+    An unfinished run is taken where asked, once its parasitics are written.
+    """
     folder = build / "signoff" / level
     report = folder / "report.json"
     files = {"netlist": folder / "layout" / "final.v"}
     for corner in CORNERS:
         files[corner] = folder / "parasitics" / f"{corner}.spef"
-    if report.exists() and all(path.exists() for path in files.values()):
+    if (report.exists() or unfinished) and all(path.exists() for path in files.values()):
         return files
     return None
 
@@ -153,9 +157,13 @@ def collect(args, libraries, out):
     """Netlist and parasitics of every level, from sign-off or the flow."""
     levels = {}
     for level in LEVELS:
-        outputs = None if args.stage.get(level) else signoff_outputs(args.build, level)
+        unfinished = level in args.unfinished
+        outputs = None if args.stage.get(level) else signoff_outputs(args.build, level, unfinished)
+        if unfinished and not outputs:
+            raise Failure(f"{level}: no sign-off netlist and parasitics under {args.build / 'signoff' / level}")
         if outputs:
-            levels[level] = {"source": "sign-off", "parasitics": "extracted", "tree": True,
+            source = "unfinished" if unfinished else "sign-off"
+            levels[level] = {"source": source, "parasitics": "extracted", "tree": True,
                              "netlist": outputs["netlist"],
                              "spef": {corner: outputs[corner] for corner in CORNERS}}
             continue
@@ -411,6 +419,8 @@ def main():
                         help="take a level without sign-off outputs from its latest flow database")
     parser.add_argument("--stage", action="append", default=[], metavar="LEVEL=STAGE",
                         help="take a level from this flow stage, such as top=3_place")
+    parser.add_argument("--unfinished", action="append", default=[], metavar="LEVEL",
+                        help="take a level's sign-off netlist and parasitics before its run has ended, as an estimate")
     args = parser.parse_args()
     args.router = shlex.split(args.router)
     args.build = args.build.resolve()
