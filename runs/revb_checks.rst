@@ -18,9 +18,9 @@ layouts are named by the content keys that the stage left beside them.
 ======  ============  ==============  ==================================
 Level   Key           Final DEF       Sign-off run of revision B
 ======  ============  ==============  ==================================
-engine  afc41b6a968f  07:44, 23 Dec   done, read by flat timing
-merge   aa82f727ff40  07:45, 23 Dec   done, read by flat timing
-top     b130f1fb4f91  07:51, 23 Dec   still in DRC, not read
+engine  afc41b6a968f  07:44, 23 Dec   ended, read by flat timing
+merge   aa82f727ff40  07:45, 23 Dec   ended, read by flat timing
+top     b130f1fb4f91  07:51, 23 Dec   in DRC, its extraction read
 ======  ============  ==============  ==================================
 
 Every check ran through ``make revb-checks``, which calls the same targets
@@ -113,44 +113,48 @@ revision A:
 4. Flat timing
 ==============
 
-Flat timing ran twice on revision B with ``FLAT_ARGS=--allow-estimates``.
+Flat timing ran three times on revision B, as its sign-off outputs came in.
 The first run took every level from its final flow database, which the
-script extracts itself. The second took the partitions from their revision
-B sign-off outputs and the top still from its flow database, because the
-top's sign-off run had not finished. For a like comparison, revision A was
-timed in the same way as the second run (``--stage top=6_final``, output in
-a scratch folder). All of these are estimates, and the register files'
-timing rests on a typical-only model at every corner. Revision A is timed
-against its own constraints (hold uncertainty 5 ps) and revision B against
-``constraints/revb`` (10 ps). The worst slack in ps, flat across the
-hierarchy, is given in the following table.
+script extracts itself (``FLAT_ARGS=--allow-estimates``). The second took
+the partitions from their sign-off outputs and the top still from its flow
+database. The third took the top from its sign-off run as well, whose
+netlist and parasitics were written while the run was still in its DRC
+windows (``FLAT_ARGS="--unfinished top"``). The third is the one that
+counts, and it is still marked as an estimate until the top's sign-off run
+has ended. Revision A was also timed with its top from the flow database
+(``--stage top=6_final``, in a scratch folder), to compare the extractions.
+The register files' timing rests on a typical-only model at every corner.
+Revision A is timed against its own constraints (hold uncertainty 5 ps) and
+revision B against ``constraints/revb`` (10 ps).
 
-=====  ======  ======  ===========  ===========  ===========  ===========
-Mode   Corner  Check   A, all       A, top from  B, all from  B, top from
-                       signed off   flow         flow         flow
-=====  ======  ======  ===========  ===========  ===========  ===========
-func   SS      setup   +39.1        +39.1        +32.5        +39.0
-func   SS      hold    +19.1        +19.1        +14.6        +14.2
-func   FF      setup   +320.8       +328.5       +328.3       +327.7
-func   FF      hold    +5.5         +9.8         +4.6         +4.7
-shift  SS      setup   +782.0       +781.1       +781.1       +781.1
-shift  SS      hold    +19.1        +19.1        +14.6        +14.2
-shift  FF      setup   +897.3       +896.8       +896.8       +896.8
-shift  FF      hold    +5.5         +9.8         +4.6         +4.7
-=====  ======  ======  ===========  ===========  ===========  ===========
+The worst slack in ps, flat across the hierarchy, is given in the following
+table for each run.
+
+=====  ======  ======  =========  =========  =========  =========  ==========
+Mode   Corner  Check   A, signed  A, top     B, all     B, top     B, signed
+                       off        from flow  from flow  from flow  off (3rd)
+=====  ======  ======  =========  =========  =========  =========  ==========
+func   SS      setup   +39.1      +39.1      +32.5      +39.0      +39.0
+func   SS      hold    +19.1      +19.1      +14.6      +14.2      +14.2
+func   FF      setup   +320.8     +328.5     +328.3     +327.7     +320.8
+func   FF      hold    +5.5       +9.8       +4.6       +4.7       +4.7
+shift  SS      setup   +782.0     +781.1     +781.1     +781.1     +782.0
+shift  SS      hold    +19.1      +19.1      +14.6      +14.2      +14.2
+shift  FF      setup   +897.3     +896.8     +896.8     +896.8     +897.3
+shift  FF      hold    +5.5       +9.8       +4.6       +4.7       +4.7
+=====  ======  ======  =========  =========  =========  =========  ==========
 
 No endpoint misses, and TNS is zero in every mode and corner of every run.
-Between the two like runs, flat hold fell by 4.9 ps at SS and 5.1 ps at FF,
-about the 5 ps by which the hold uncertainty rose. The worst hold endpoints
-of revision B at FF lie inside the engine (4.7 ps, alone and flat), which
-the engine's sign-off run reads as 4.65 ps, and the merge (6.3 ps).
+Against revision A, flat hold fell by 4.9 ps at SS and 0.8 ps at FF. The
+worst hold endpoints of revision B at FF lie inside the engine (4.7 ps,
+alone and flat), which the engine's sign-off run reads as 4.65 ps. The
+merge's read 6.3 ps and the top's own 5.0 ps flat (8.1 ps alone), against
+5.5 ps flat in revision A.
 
-The top's own endpoints read 8.3 ps of hold at FF, flat and alone, from its
-flow database. In revision A the same endpoints read 12.7 ps flat from the
-flow database but 5.5 ps from the sign-off outputs, with the partitions
-alike in both runs. A loss of that size would leave revision B's top about
-1 ps of flat hold, so this figure stays open until flat timing is run on
-the top's sign-off outputs.
+The top's flow database reads its own endpoints optimistically in a flat
+run. Revision A's read 12.7 ps of hold at FF from it and 5.5 ps from the
+sign-off outputs, and revision B's 8.3 ps and 5.0 ps. Flat figures of the
+top from its flow database are therefore no ground for a hold decision.
 
 5. Level targets
 ================
@@ -163,29 +167,33 @@ given in the following table.
 Level   Target               Revision A              Revision B
 ======  ===================  ======================  ======================
 engine  utilization          59.7%                   60.0%
+engine  slvt share           5.2%                    5.1%
 engine  hold buffers         2.4%, 1,626 buffers     2.4%, 1,655 buffers
 engine  skew core_clk        18.7 ps                 18.8 ps
 engine  moved cells          \-                      0.33%, 82 cells
+merge   utilization          59.2%                   59.3%
+merge   slvt share           7.0%                    7.1%
 merge   hold buffers         2.1%, 1,335 buffers     2.1%, 1,346 buffers
 merge   moved cells          \-                      0.05%, 13 cells
 top     hold buffers         5.5%, 2,364 buffers     5.9%, 2,596 buffers
-top     skew core_clk        24.2 ps                 28.1 ps
-top     insertion core_clk   389.5 ps                380.1 ps
 top     moved cells          \-                      0.01%, 2 cells
 ======  ===================  ======================  ======================
 
-The clock figures come from the second flat run, so the top's rest on its
-flow database and revision A's on its sign-off outputs. Revision A timed
-with its top from the flow database reads the same 28.1 ps of skew and
-380.1 ps of insertion as revision B, so the top's change in the table comes
-from the extraction alone. The partitions' clocks, read from sign-off in
-both revisions, moved by 0.1 ps or less.
+The clock figures come from the third flat run. Every clock's skew and
+mean insertion delay moved by 0.1 ps or less, as the held clock tree
+leads one to expect. The first run, on the flow database, read the top at
+28.1 ps of skew and 380.1 ps of insertion, and so does revision A timed the
+same way, so that difference came from the extraction alone.
 
 6. Not run
 ==========
 
-Flat timing on the top's revision B sign-off outputs was not run, because
-the top's sign-off run was still in its DRC windows when these checks ended.
-Its figures above therefore rest on the script's own extraction of the
-top. The RTL reset simulation (``reset-x``) was
-not repeated, since revision B leaves the RTL unchanged.
+The top's revision B sign-off run had not ended when these checks ended
+(24 of its 154 DRC windows done), so its verdict is unknown and flat
+timing read its netlist and parasitics as an unfinished run's. Flat timing
+must be run once more, without ``--unfinished``, when it ends. The
+partitions' sign-off runs passed every check but the record check, which
+wants a row for each revision B configuration in ``runs/signoff.csv``.
+
+The RTL reset simulation (``reset-x``) was not repeated, since revision B
+leaves the RTL unchanged.
