@@ -571,7 +571,12 @@ SIGNOFF_ARGS ?=
 # Revision A's runs go to build/signoff, revision B's to build/revb/signoff
 signoff_out = $(if $(filter %_revb,$(1)),$(REVB)/signoff/$(patsubst %_revb,%,$(1)),$(BUILD)/signoff/$(1))
 
+# Each run needs its level's last stage: threshold swaps for revision A,
+# the ECO for revision B
+signoff_done = $(if $(filter %_revb,$(1)),$(REVB)/$(patsubst %_revb,%,$(1))/revb.done,$(BUILD)/$(1)/eco.done)
+
 .PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-run-$(config): $(call signoff_done,$(config))))
 $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config)):
 	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(THREADS) --out $(call signoff_out,$(patsubst signoff-run-%,%,$@)) $(SIGNOFF_ARGS)
 
