@@ -545,7 +545,8 @@ include flow/views/views.mk
 # Every step runs, and any failure fails the target. Under make -j3 the
 # partitions are built side by side, and sign-off runs go on while later
 # stages are built. A top's run needs its partitions', for its levels check,
-# so the tops come last, side by side, revision A's in the background.
+# so the tops come last, side by side in one make, since two makes would
+# rewrite the same content keys at once.
 SIGNOFF_CONFIGS := engine merge top engine_revb merge_revb top_revb
 OWN_CHECKS      := scan-flush reset-x reset-x-netlist flat-timing targets revb-changes revb-checks
 
@@ -555,10 +556,7 @@ signoff:
 	$(MAKE) --no-print-directory views-engine views-merge
 	@status=0; \
 	$(MAKE) --no-print-directory -k eco-top revb-top $(foreach config,engine merge engine_revb merge_revb,signoff-run-$(config)) || status=1; \
-	$(MAKE) --no-print-directory signoff-run-top > $(BUILD)/signoff-run-top.log 2>&1 & top_run=$$!; \
-	$(MAKE) --no-print-directory signoff-run-top_revb || status=1; \
-	wait $$top_run || status=1; \
-	cat $(BUILD)/signoff-run-top.log; \
+	$(MAKE) --no-print-directory -k signoff-run-top signoff-run-top_revb || status=1; \
 	for check in $(OWN_CHECKS) views acceptance; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
