@@ -14,7 +14,27 @@ cluster of the GPU. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) and
 holds four engine partitions and one merge partition as hard blocks of its
 own. The die is 345.6 x 214.11 um with the long side south. The ports and
 their protocols are specified in the interface document, section 2, and the
-figures below are those of revision A, runs R13 and T8 (commit 39453b0).
+figures below are those of revision A, runs R13 and T8 (commit 39453b0),
+which the release run repeated exactly.
+
+Revision B is an ECO of revision A with the same ports, pins, pin order,
+outline, register files and clock trees. It holds hold uncertainty at
+10 ps and data transitions at 110 ps. Its figures that differ from revision
+A's are given in the following table, from run E4 (commit 977b5ea).
+
+==========================  ====================  ====================
+Figure                      Revision A            Revision B
+==========================  ====================  ====================
+Hold uncertainty            5 ps                  10 ps
+Data transition limit       160 ps                110 ps
+Top setup, hold             +105.0, +12.6 ps      +105.0, +8.1 ps
+Flat hold at FF             +5.5 ps               +4.7 ps
+Cells, all levels, routed   156,570               158,328
+Power at TT                 197.0 mW              197.1 mW
+==========================  ====================  ====================
+
+Clock insertion, skew, drop and scan chains are the same in both
+revisions within 0.1 ps and 0.01%.
 
 Every wide bus is on the south edge in the order of ``flow/pin_order.csv``
 (1,363 pins), which follows the geometry crossbar's byte interleave. AHB,
@@ -162,10 +182,10 @@ results are given in the acceptance run record, sections 3 and 5.
 7. Open items
 =============
 
-The block is signed off at revision A. In runs A3 and A4 every check of
-the views of both revisions passes, and the block's model gives each port's
+Both revisions are signed off, and the acceptance run passes on the views
+of both (runs A5 and A6, release 1.0). The block's model gives each port's
 slack within 3 ps of its top's sign-off at SS, TT and FF. Four or five AHB
 inputs a corner are held only to a range, because sign-off's figure for
 them is that of another endpoint, as the acceptance run record, section 6,
-gives. Run A4 was checked against the revision B top's sign-off timing,
-whose run may not have finished its other checks.
+gives. The model covers functional mode only. The open items of the
+release are listed in the release note, section 5.

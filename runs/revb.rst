@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. revb.rst : runs E0 to E3, the revision B ECO
+.. revb.rst : runs E0 to E4, the revision B ECO
 .. ===========================================================================
 
 =====================================
-Runs E0 to E3: the revision B ECO
+Runs E0 to E4: the revision B ECO
 =====================================
 
 1. Starting point
@@ -71,34 +71,68 @@ resizing them, and their delay stays. Hold is repaired at FF with no
 margin in the partitions. A third session repairs the limits and setup at
 SS again, after the hold buffers. The top repairs hold to 8 ps, because
 flat timing read its capture registers 7 ps worse than the top alone in run
-T8. The sign-off runs of the partitions then passed every check but record,
-which had no rows for the revision B configurations yet:
+T8. The sign-off runs of all three levels then passed every check but record,
+which had no rows for the revision B configurations yet, and, at the top,
+levels, which read the partitions' failed verdicts:
 
 .. code-block:: text
 
    engine_revb  setup_slack_ns=0.008508 hold_slack_ns=0.004654 moved_cells_pct=0.32536
    merge_revb   setup_slack_ns=0.012136 hold_slack_ns=0.005072 moved_cells_pct=0.047947
-   SIGNOFF FAIL engine_revb (not signed off): 29 passed; failed: record
-   SIGNOFF FAIL merge_revb (not signed off): 29 passed; failed: record
+   top_revb     setup_slack_ns=0.10502 hold_slack_ns=0.008131 moved_cells_pct=0.0065783
+   SIGNOFF FAIL top_revb (not signed off): 29 passed; failed: levels, record
+
+Run E4 is revision B of the release run, one ``make -j3 signoff`` on a
+fresh clone of commit 977b5ea with an empty build folder. Its ECO repeated
+run E3's layouts exactly (the same changes at every level, the same
+figures), and it recorded the revision B rows of ``signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS engine_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS merge_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+In the same run flat timing of revision B passed (setup +39.0 ps at SS,
+hold +4.7 ps at FF, the engine's own worst path), the scan flush passed on
+all 24 chains, the four-state reset simulation of the routed netlists
+passed, all 29 targets were met, the list of changes passed, and the
+acceptance run on revision B's views passed (run A6).
 
 3. Results
 ==========
 
-The figures of runs E0 and E3 are compared in the following table, from the
-sign-off command. Transition is the worst at SS.
+The figures of runs E0 and E4 are compared in the following table, from the
+sign-off command. Transition is the worst at SS, with the number of pins
+over 110 ps. Hold is the worst at any corner.
 
 ======  =================  ===========  ==========  ================  ===========  ==========
-Level   E0 transition      E0 setup     E0 hold     E3 transition     E3 setup     E3 hold
+Level   E0 transition      E0 setup     E0 hold     E4 transition     E4 setup     E4 hold
 ======  =================  ===========  ==========  ================  ===========  ==========
 engine  128.2 ps, 410      +11.6 ps     +4.7 ps     pass              +8.5 ps      +4.7 ps
 merge   146.1 ps, 285      +11.5 ps     +4.4 ps     pass              +12.1 ps     +5.1 ps
-top     pass               +105.0 ps    +7.6 ps     pass              (a)          +8.1 ps
+top     pass               +105.0 ps    +7.6 ps     pass              +105.0 ps    +8.1 ps
 ======  =================  ===========  ==========  ================  ===========  ==========
 
-(a) From the timing reports of run E3's top, read before the run ended.
+The changes of run E4 are given in the following table, from
+``make revb-changes`` against revision A's final DEF. Cells are standard
+cells without fill, taps and blocks, and the moved share is of revision
+A's cells. The lists are ``revb_changes_engine.csv``,
+``revb_changes_merge.csv`` and ``revb_changes_top.csv``.
 
-The router's own reports before and after, with the worst paths of each
-level, are written by ``make revb-paths`` to ``revb_paths.rst``.
+======  ========  ========  =======  =======  ========  ==============
+Level   Added     Removed   Resized  Moved    Moved %   Hold buffers
+======  ========  ========  =======  =======  ========  ==============
+engine  342       0         68       82       0.33      2.40 to 2.43%
+merge   158       0         160      13       0.05      2.11 to 2.12%
+top     232       0         0        2        0.01      5.48 to 5.92%
+======  ========  ========  =======  =======  ========  ==============
+
+Of the engine's added cells 313 buffer the loads of revision A's hold
+cells and other slow nets, and 29 are hold buffers. Of the merge's 147 and
+11. Every cell added at the top is a hold buffer. The router's own reports
+before and after, with the worst paths of each level, are written by
+``make revb-paths`` to ``revb_paths.rst``.
 
 4. Open
 =======
