@@ -23,6 +23,12 @@ merge   aa82f727ff40  07:45, 23 Dec   ended, read by flat timing
 top     b130f1fb4f91  07:51, 23 Dec   in DRC, its extraction read
 ======  ============  ==============  ==================================
 
+The release run E4 (commit 977b5ea) made the same three layouts again, byte
+for byte, and its own ``make revb-checks`` and ``make revb-changes`` gave
+the figures below again, with flat timing now on every level's finished
+sign-off outputs: setup +39.0 ps at SS and hold +4.7 ps at FF, and 29 of 29
+targets met.
+
 Every check ran through ``make revb-checks``, which calls the same targets
 as revision A with the revision B build folder, the constraints in
 ``constraints/revb`` and revision A's final DEF as the start layout of the

@@ -64,6 +64,23 @@ A1   616cf07  top     views (j)   \-         \-        \-         \-        \-  
 A2   616cf07  top     views (j)   \-         \-        \-         \-        \-   \-
 A3   27a510b  top     views (j)   \-         \-        \-         \-        \-   \-
 A4   27a510b  top     views (j)   \-         \-        \-         \-        \-   \-
+E0   (k)      engine  slack (l)   +11.6      0.0       +4.7       \-        \-   4693
+E0   (k)      merge   slack (l)   +11.5      0.0       +4.4 (a)   \-        \-   3973
+E0   (k)      top     slack (l)   +105.0     0.0       +7.6       \-        \-   3592
+E1   (m)      engine  routed (c)  +7.9       0.0       -5.3       \-        \-   \-
+E2   794c2f9  engine  routed (c)  -32.0      -425.6    +5.3       \-        \-   \-
+E2   794c2f9  merge   routed (c)  -41.9      -504.4    +5.2       \-        \-   \-
+E3   f0df08d  engine  sign-off    +8.5       0.0       +4.7       0         0    4719
+E3   f0df08d  merge   sign-off    +12.1      0.0       +5.1 (a)   0         0    3984
+E3   f0df08d  top     sign-off    +105.0     0.0       +8.1       0         0    3609
+R14  977b5ea  engine  sign-off    +11.6      0.0       +9.7       0         0    4693
+R14  977b5ea  merge   sign-off    +11.5      0.0       +9.4 (a)   0         0    3973
+T9   977b5ea  top     sign-off    +105.0     0.0       +12.6      0         0    3592
+E4   977b5ea  engine  sign-off    +8.5       0.0       +4.7       0         0    4719
+E4   977b5ea  merge   sign-off    +12.1      0.0       +5.1 (a)   0         0    3984
+E4   977b5ea  top     sign-off    +105.0     0.0       +8.1       0         0    3609
+A5   977b5ea  top     views (j)   \-         \-        \-         \-        \-   \-
+A6   977b5ea  top     views (j)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -84,7 +101,15 @@ failed. (i) The merge of run R12 failed the sign-off on one scan enable
 pin's transition (166 ps against 160 ps). (j) The hand-off views of
 revision A (A1, A3) and revision B (A2, A4) and the acceptance run on them.
 Runs A3 and A4 write the views from the top's sign-off and pass every
-check.
+check. (k) Revision A's layouts of runs R13 and T8 read with the revision B
+constraints, by scratch copies of the revision B configurations that named
+revision A's DEF. Runs E0 to E4 take revision B's 10 ps hold uncertainty
+and 110 ps transition limit. (l) The slack and electrical checks alone;
+the transition limit failed in both partitions (the revision B record).
+(m) Uncommitted first version of the ECO script, both corners in one
+session; every round of repair on the engine was undone. Runs R14, T9 and
+E4 are the release run, whose revision A layouts equal those of runs R13
+and T8 byte for byte. Run T9 was made after it in its build folder.
 
 2. Records
 ==========
@@ -127,4 +152,13 @@ A1     acceptance.rst
 A2     acceptance.rst
 A3     acceptance.rst
 A4     acceptance.rst
+E0     revb.rst
+E1     revb.rst
+E2     revb.rst
+E3     revb.rst, revb_checks.rst (own checks of its layouts)
+R14    revb.rst and the release note (release run)
+T9     the release note, section 1 (after the release run)
+E4     revb.rst, revb_checks.rst, revb_paths.rst
+A5     acceptance.rst
+A6     acceptance.rst
 =====  ================================================================

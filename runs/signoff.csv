@@ -15,6 +15,23 @@ engine,setup_slack_ns,0.011632
 engine,synth_cells,19509
 engine,timed_endpoints,33768
 engine,wire_length_um,178595
+engine_revb,bench_capture_rate,4
+engine_revb,bench_first_id_latency,14
+engine_revb,bench_open_batch_rate,4
+engine_revb,bench_raster_rate,4
+engine_revb,cell_area_um2,4718.57
+engine_revb,core_area_um2,9836.02
+engine_revb,die_area_um2,10291.8
+engine_revb,excepted_endpoints,0
+engine_revb,exceptions,4
+engine_revb,hold_slack_ns,0.004654
+engine_revb,moved_cells_pct,0.325358
+engine_revb,period_ns,1
+engine_revb,power_mw,36.6681
+engine_revb,setup_slack_ns,0.008508
+engine_revb,synth_cells,19509
+engine_revb,timed_endpoints,33768
+engine_revb,wire_length_um,179014
 merge,bench_capture_rate,4
 merge,bench_first_id_latency,14
 merge,bench_open_batch_rate,4
@@ -31,6 +48,23 @@ merge,setup_slack_ns,0.01145
 merge,synth_cells,19903
 merge,timed_endpoints,22240
 merge,wire_length_um,265556
+merge_revb,bench_capture_rate,4
+merge_revb,bench_first_id_latency,14
+merge_revb,bench_open_batch_rate,4
+merge_revb,bench_raster_rate,4
+merge_revb,cell_area_um2,3983.74
+merge_revb,core_area_um2,8852.74
+merge_revb,die_area_um2,9454.26
+merge_revb,excepted_endpoints,0
+merge_revb,exceptions,4
+merge_revb,hold_slack_ns,0.005072
+merge_revb,moved_cells_pct,0.0479475
+merge_revb,period_ns,1
+merge_revb,power_mw,44.2057
+merge_revb,setup_slack_ns,0.012136
+merge_revb,synth_cells,19903
+merge_revb,timed_endpoints,22240
+merge_revb,wire_length_um,265662
 top,bench_capture_rate,4
 top,bench_first_id_latency,14
 top,bench_open_batch_rate,4
@@ -48,3 +82,21 @@ top,setup_slack_ns,0.104965
 top,synth_cells,10466
 top,timed_endpoints,22653
 top,wire_length_um,426032
+top_revb,bench_capture_rate,4
+top_revb,bench_first_id_latency,14
+top_revb,bench_open_batch_rate,4
+top_revb,bench_raster_rate,4
+top_revb,cell_area_um2,3608.97
+top_revb,core_area_um2,72792.1
+top_revb,die_area_um2,73996.4
+top_revb,excepted_endpoints,2444
+top_revb,exceptions,12
+top_revb,hold_slack_ns,0.008131
+top_revb,max_delays_ns,1
+top_revb,moved_cells_pct,0.0065783
+top_revb,period_ns,1
+top_revb,power_mw,197.057
+top_revb,setup_slack_ns,0.105025
+top_revb,synth_cells,10466
+top_revb,timed_endpoints,22653
+top_revb,wire_length_um,426492
