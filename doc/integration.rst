@@ -15,12 +15,12 @@ holds four engine partitions and one merge partition as hard blocks of its
 own. The die is 345.6 x 214.11 um with the long side south. The ports and
 their protocols are specified in the interface document, section 2, and the
 figures below are those of revision A, runs R13 and T8 (commit 39453b0),
-which the release run repeated exactly.
+which the release run repeated exactly (release 1.0).
 
 Revision B is an ECO of revision A with the same ports, pins, pin order,
 outline, register files and clock trees. It holds hold uncertainty at
 10 ps and data transitions at 110 ps. Its figures that differ from revision
-A's are given in the following table, from run E4 (commit 977b5ea).
+A's are given in the following table, from run E5 (commit 55abfdf).
 
 ==========================  ====================  ====================
 Figure                      Revision A            Revision B
@@ -183,7 +183,7 @@ results are given in the acceptance run record, sections 3 and 5.
 =============
 
 Both revisions are signed off, and the acceptance run passes on the views
-of both (runs A5 and A6, release 1.0). The block's model gives each port's
+of both (runs A7 and A8, release 1.0). The block's model gives each port's
 slack within 3 ps of its top's sign-off at SS, TT and FF. Four or five AHB
 inputs a corner are held only to a range, because sign-off's figure for
 them is that of another endpoint, as the acceptance run record, section 6,

@@ -13,38 +13,41 @@ Release 1.0 hands both revisions of the tracker block to chip integration.
 Revision A is the design signed off at the specification's limits.
 Revision B is the ECO on revision A's routed databases that raises the hold
 uncertainty to 10 ps and lowers the data transition limit to 110 ps, with
-sizing and added cells only. The release is commit 977b5ea.
+sizing and added cells only. The release is commit 55abfdf.
 
-One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone of
-that commit, with an empty build folder, made the results below. It started
-at 09:18 and ended at 11:39 on 23 December. It rebuilt every level of
-revision A from synthesis to GDS, made revision B by its scripted ECO, ran
-the sign-off command on five of the six configurations, ran the project's
-own checks on revision B and the scan and reset simulations on revision A,
-and built and accepted revision B's views. Revision A's top was not signed
-off in it. Its run was started by a second make in the background, which
-rewrote the same content keys as the first and stopped. That run (T9) was
-made afterwards in the same build folder at the same commit (11:41 to
-12:59), and the
-checks of revision A that read it (flat timing, targets, views and
-acceptance) followed it there. Commit 94e3e27 puts both tops in one make.
-The runs are listed in the following table.
+One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone
+of that commit, with an empty build folder, made the results below. It
+started at 13:17 and ended at 15:16 on 23 December, and exited with status
+0. It rebuilt every level of revision A from synthesis to GDS, made
+revision B by its scripted ECO, ran the sign-off command on all six
+configurations, ran the project's own checks on both revisions, and built
+and accepted the views of both. Every layout of both revisions equals that
+of the first release attempt (below) byte for byte in its DEF and netlist,
+and every figure that the sign-off command recorded is unchanged from it.
+The runs are listed in the following table, and their report lines are in
+the release record of ``runs/``.
 
 ===  ========  ===================================  ============
 Run  Revision  Configurations and scripts           Verdict
 ===  ========  ===================================  ============
-R14  A         ``engine``, ``merge``                SIGNOFF PASS
-T9   A         ``top``, after the release run       SIGNOFF PASS
-E4   B         ``engine_revb``, ``merge_revb``,     SIGNOFF PASS
+R15  A         ``engine``, ``merge``                SIGNOFF PASS
+T10  A         ``top``                              SIGNOFF PASS
+E5   B         ``engine_revb``, ``merge_revb``,     SIGNOFF PASS
                ``top_revb``
-F1   B         flat timing, scan flush, four-state  pass
+F3   A         flat timing, scan flush, four-state  pass
+               reset simulation on RTL and routed
+               netlists, targets
+F4   B         flat timing, scan flush, four-state  pass
                reset simulation, targets, changes
-F2   A         scan flush and reset simulations in  pass
-               the release run, flat timing and
-               targets after run T9
-A5   A         views and acceptance, after run T9   pass
-A6   B         views and acceptance                 pass
+A7   A         views and acceptance                 pass
+A8   B         views and acceptance                 pass
 ===  ========  ===================================  ============
+
+The first release attempt, on commit 977b5ea (runs R14, E4, T9, A5 and
+A6), did not sign off revision A's top within the run. Its sign-off was
+started by a second make in the background, which rewrote the same content
+keys as the first and stopped. Commit 94e3e27 puts both tops in one make,
+and the run above is the first whole run of that target.
 
 2. Results
 ==========
@@ -80,7 +83,7 @@ Reset simulation, RTL     pass                     not run (same RTL)
 Reset simulation, routed  pass                     pass
 Targets                   26 met                   29 met
 Changes of revision B     \-                       pass
-Acceptance of the views   pass (A5)                pass (A6)
+Acceptance of the views   pass (A7)                pass (A8)
 ========================  =======================  =======================
 
 3. Revision B changes
@@ -111,15 +114,13 @@ describe: the top's GDS with the partitions merged, LEF abstracts of the
 engine, the merge and the top, Liberty models at SS, TT and FF, the routed
 netlists, SPEF per corner, the SDC of each mode and corner and the south
 pin order. The acceptance run read each revision's views alone and passed
-every check (runs A5 and A6).
+every check (runs A7 and A8).
 
 5. Open items
 =============
 
-``signoff/pending`` holds one row, ``release-run``: the release run did not
-sign off revision A's top itself (section 1), and one whole run of the
-fixed make target has not been made. The following items stand open
-without failing a check.
+``signoff/pending`` is empty. The following items stand open without
+failing a check.
 
 - The register files have a typical view only. Every path through them,
   and the power and drop figures, are estimates.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. acceptance.rst : runs A1 to A6, hand-off views read cold
+.. acceptance.rst : runs A1 to A8, hand-off views read cold
 .. ===========================================================================
 
 ===============================================
-Runs A1 to A6: hand-off views and acceptance
+Runs A1 to A8: hand-off views and acceptance
 ===============================================
 
 1. Views
@@ -424,3 +424,10 @@ SS, TT and FF, as the following lines of run A5 show.
    PASS pin_order: 1363 pins in the order (1363 on S), 0 out of place
    acceptance: PASS
 
+11. Release runs A7 and A8
+==========================
+
+Runs A7 (revision A) and A8 (revision B) are the views and acceptance of
+the whole release run of commit 55abfdf, both inside that run. Their views
+were written from the same layouts as runs A5 and A6, and every check
+passed with the same lines. The release record gives them.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. revb.rst : runs E0 to E4, the revision B ECO
+.. revb.rst : runs E0 to E5, the revision B ECO
 .. ===========================================================================
 
 =====================================
-Runs E0 to E4: the revision B ECO
+Runs E0 to E5: the revision B ECO
 =====================================
 
 1. Starting point
@@ -98,6 +98,11 @@ hold +4.7 ps at FF, the engine's own worst path), the scan flush passed on
 all 24 chains, the four-state reset simulation of the routed netlists
 passed, all 29 targets were met, the list of changes passed, and the
 acceptance run on revision B's views passed (run A6).
+
+Run E5 is revision B of the whole release run of commit 55abfdf. It made
+run E4's layouts again, byte for byte in every DEF and netlist, and gave
+the same sign-off figures and the same own checks. The release record
+gives its lines.
 
 3. Results
 ==========

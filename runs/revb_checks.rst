@@ -27,7 +27,8 @@ The release run E4 (commit 977b5ea) made the same three layouts again, byte
 for byte, and its own ``make revb-checks`` and ``make revb-changes`` gave
 the figures below again, with flat timing now on every level's finished
 sign-off outputs: setup +39.0 ps at SS and hold +4.7 ps at FF, and 29 of 29
-targets met.
+targets met. The whole release run E5 (commit 55abfdf) repeated them
+again, with the same layouts and figures.
 
 Every check ran through ``make revb-checks``, which calls the same targets
 as revision A with the revision B build folder, the constraints in

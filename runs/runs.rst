@@ -81,6 +81,14 @@ E4   977b5ea  merge   sign-off    +12.1      0.0       +5.1 (a)   0         0   
 E4   977b5ea  top     sign-off    +105.0     0.0       +8.1       0         0    3609
 A5   977b5ea  top     views (j)   \-         \-        \-         \-        \-   \-
 A6   977b5ea  top     views (j)   \-         \-        \-         \-        \-   \-
+R15  55abfdf  engine  sign-off    +11.6      0.0       +9.7       0         0    4693
+R15  55abfdf  merge   sign-off    +11.5      0.0       +9.4 (a)   0         0    3973
+T10  55abfdf  top     sign-off    +105.0     0.0       +12.6      0         0    3592
+E5   55abfdf  engine  sign-off    +8.5       0.0       +4.7       0         0    4719
+E5   55abfdf  merge   sign-off    +12.1      0.0       +5.1 (a)   0         0    3984
+E5   55abfdf  top     sign-off    +105.0     0.0       +8.1       0         0    3609
+A7   55abfdf  top     views (j)   \-         \-        \-         \-        \-   \-
+A8   55abfdf  top     views (j)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -92,24 +100,26 @@ the threshold swap stage of commit 85703d6. Run T3 was routed at commit
 75843ad, its GDS streamed again at commit 85703d6, and signed off at commit
 6254c2a. (e) The drop item alone on a routed top, with the partitions'
 power given in an uncommitted copy of the top's configuration; the timing
-figures are the flow's routed report at SS and FF. (f) Commit c2c01cc without the
-register-file clock buffer sizing. (g) Run C1's partitions, and run C1's
-top with hold repair allowed the HB delay cells (commit b1208a5). (h) Run
-T7 was stopped in drc once run R13 had begun; every check that it reached
-passed, and the levels check could not pass, since run R12's merge had
-failed. (i) The merge of run R12 failed the sign-off on one scan enable
+figures are the flow's routed report at SS and FF. (f) Commit c2c01cc
+without the register-file clock buffer sizing. (g) Run C1's partitions, and
+run C1's top with hold repair allowed the HB delay cells (commit b1208a5).
+(h) Run T7 was stopped in drc once run R13 had begun; every check that it
+reached passed, and the levels check could not pass, since run R12's merge
+had failed. (i) The merge of run R12 failed the sign-off on one scan enable
 pin's transition (166 ps against 160 ps). (j) The hand-off views of
 revision A (A1, A3) and revision B (A2, A4) and the acceptance run on them.
 Runs A3 and A4 write the views from the top's sign-off and pass every
 check. (k) Revision A's layouts of runs R13 and T8 read with the revision B
 constraints, by scratch copies of the revision B configurations that named
-revision A's DEF. Runs E0 to E4 take revision B's 10 ps hold uncertainty
-and 110 ps transition limit. (l) The slack and electrical checks alone;
-the transition limit failed in both partitions (the revision B record).
-(m) Uncommitted first version of the ECO script, both corners in one
-session; every round of repair on the engine was undone. Runs R14, T9 and
-E4 are the release run, whose revision A layouts equal those of runs R13
-and T8 byte for byte. Run T9 was made after it in its build folder.
+revision A's DEF. Runs E0 to E5 take revision B's 10 ps hold uncertainty
+and 110 ps transition limit. (l) The slack and electrical checks alone; the
+transition limit failed in both partitions (the revision B record). (m)
+Uncommitted first version of the ECO script, both corners in one session;
+every round of repair on the engine was undone. Runs R14, T9 and E4 are the
+first release attempt, whose revision A layouts equal those of runs R13 and
+T8 byte for byte. Run T9 was made after it in its build folder. Runs R15,
+T10, E5, A7 and A8 are the whole release run of commit 55abfdf, with the
+same layouts and figures.
 
 2. Records
 ==========
@@ -161,4 +171,9 @@ T9     the release note, section 1 (after the release run)
 E4     revb.rst, revb_checks.rst, revb_paths.rst
 A5     acceptance.rst
 A6     acceptance.rst
+R15    release.rst
+T10    release.rst
+E5     release.rst
+A7     release.rst
+A8     release.rst
 =====  ================================================================
