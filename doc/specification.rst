@@ -178,8 +178,9 @@ Registers use synchronous reset, because the kit's scan flops have none.
 the partitions, and ``test_mode`` bypasses the synchronizer for scan.
 ``ahb_resetn`` is released on an ``hclk`` edge, as AHB-Lite requires, so it
 is used directly as the ``hclk`` domain's synchronous reset and timed as an
-AHB input. Every clock gate's enable includes its domain's reset, so gated
-registers take their reset value. The effect of each reset alone is given in
+AHB input. Every clock gate of registers has its domain's reset in its
+enable, so gated registers take their reset value. The register file gates
+of revision C have none (section 10.1). The effect of each reset alone is given in
 section 5 of the interface document.
 
 5. Latency budget
@@ -328,3 +329,81 @@ first_id_latency   Largest cycles from a header at the merge input to its      <
 open_batch_rate    IDs delivered per cycle while one engine still captures a   >= 3.95
                    2,048-primitive batch of runs of one, runs_of_one run
 =================  ==========================================================  ========
+
+10. Revision C: register file clock gates
+=========================================
+
+The register files' Liberty charges 1.345 pJ on every edge of ``rclk`` and
+of ``wclk``, whatever the enables, so each clock pin draws 2.69 mW at
+1.0 GHz and each macro 5.38 mW. Revision C gates each port's clock with the
+port's own enable, inside the register file wrappers. The change is made
+on revision B's routed databases as described in the integration notes
+(section 8), and revisions A and B stay as released.
+
+10.1 Gates
+----------
+
+Each wrapper gains a ``scan_en`` input and two clock gates (the wrapper of
+section 8), one on ``wclk`` enabled by ``write_enable`` and one on ``rclk``
+enabled by ``read_enable``. The macros' own enables are kept, so a port
+acts exactly as before in every cycle in which its clock runs. The gates
+have no reset term, because the register files hold no reset state and a
+cycle without a clock is a cycle without a write or read.
+
+The gates behave in the test modes as follows.
+
+=======================  ===========  ==============================================
+Mode                     ``scan_en``  Register file clocks
+=======================  ===========  ==============================================
+Functional               0            Each port clocked only when its enable is high
+Scan shift               1            Every port clocked in every shift cycle, as in
+                                      revision B
+Scan capture             0            Each port clocked when its enable, loaded from
+                                      the chains, is high
+=======================  ===========  ==============================================
+
+10.2 Run buffer reads
+---------------------
+
+In revision B the four run buffers are read together in every cycle with a
+valid alignment beat of at least one ID (92.9% of the sustained workload's
+cycles). The read data is used in the next cycle alone, by the lanes of a
+beat that fired, each from the bank that its ``lane_bank`` names. A read is
+therefore needed only in bank ``b`` and only when the beat fires with a
+lane set in ``align_mask`` whose next bank is ``b``:
+
+.. code-block:: text
+
+   read_enable[b] = rst_n & fire & OR over lanes l of (align_mask[l] & next_bank[l] == b)
+
+A bank that is not read keeps its last read data, which no lane reads in
+the next cycle. Nothing changes at the partition's ports. The testbench on
+the patched RTL, with a bound check that every lane's bank was read in the
+cycle before and that no bank is read unused, and the equivalence of the
+routed netlist with the patched RTL are the proof. In the sustained
+workload each bank is then read in 34% of the cycles.
+
+10.3 Expected power
+-------------------
+
+The expected figures follow from the duty cycles of the sustained workload
+and the clock pin energy, with the rest of each level as in revision B. A
+macro's clock power is 2.69 mW times the sum of its two ports' duty cycles,
+and the gates' own power is under 2 uW each. The following table gives the
+figures at TT.
+
+==============  ==========  ========  ======  =========  ========  ========
+Level           Revision B  Clock     Write   Read       Expected  Goal
+                (mW)        pins      duty    duty       (mW)      (mW)
+==============  ==========  ========  ======  =========  ========  ========
+Engine          36.7        8         2.5%    3.3%       15.8      17
+Merge           44.2        10        0.8%,   0.8%,      22.6      30
+                                      14.7%   34%
+Top, whole      197.1                                    91.9      105
+==============  ==========  ========  ======  =========  ========  ========
+
+In the merge the first duty is the order queue's and the second each run
+buffer's. The duties are those of the sign-off power check's workload, in
+which an engine's power is that of the first engine instance. An engine
+saves 4 x 2.69 x (2 - 0.058) = 20.9 mW and the merge 21.6 mW, and the top
+saves the sum of four engines and the merge.
