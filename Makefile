@@ -477,6 +477,199 @@ revb-checks:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Revision C
+# ----------------------------------------------------------------------------
+
+# Revision C gates the register files' port clocks, as a patch to a copy of
+# the RTL and an edit of revision B's routed databases. Revision A's and B's
+# builds are left as they stand. The patched RTL is synthesized only as the
+# reference of the equivalence check; the layouts come from the edit.
+REVC              := $(BUILD)/revc
+REVC_PATCH        := eco/revc.patch
+REVC_SCRIPTS      := flow/eco/revc.tcl tools/hooks/revc_edit_open.tcl tools/hooks/revc_edit_route.tcl $(REVB_SCRIPTS)
+REVC_DESIGNS      := design.json designs/engine.json designs/merge.json
+
+revc_results      = $(abspath $(REVC)/$(1)/orfs)/results/asap7/$(2)/base
+REVC_EDIT_HOOKS   := REVC_EDIT_OPEN_TCL=$(abspath tools/hooks/revc_edit_open.tcl) \
+                     REVC_EDIT_ROUTE_TCL=$(abspath tools/hooks/revc_edit_route.tcl)
+revc_rtl_files    = $(patsubst rtl/%,$(REVC)/rtl/%,$(call rtl_files,$(1)))
+
+# The patched copy of the RTL and design files that name it
+$(REVC)/keys/rtl.key: FORCE
+	$(call content_key,$@,$(REVC_PATCH) $(REVC_DESIGNS) $(sort $(wildcard rtl/*/*.sv rtl/*/*.v)),revc)
+
+$(REVC)/rtl.done: $(REVC)/keys/rtl.key
+	@echo "revision C: RTL"
+	@rm -rf $(REVC)/rtl $(REVC)/designs
+	@mkdir -p $(REVC)/designs
+	@cp -r rtl $(REVC)/rtl
+	@patch -s -p1 -d $(REVC)/rtl < $(REVC_PATCH)
+	@for design in $(REVC_DESIGNS); do \
+	  sed 's#"rtl/#"$(REVC)/rtl/#' $$design > $(REVC)/designs/$$(basename $$design); \
+	done
+	@cp $< $@
+
+# $(1) level, $(2) design name
+define revc_orfs
+$(call orfs,$(1),$(2)) DESIGN_CONFIG=$(abspath flow/revc/$(1).mk) WORK_HOME=$(abspath $(REVC)/$(1)/orfs)
+endef
+
+# $(1) level, $(2) design name, $(3) script, $(4) log, $(5) more variables
+define revc_script
+$(call revc_orfs,$(1),$(2)) run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(4) $(5) \
+  > $(REVC)/$(1)/$(4).log 2>&1 \
+  || { tail -20 $(REVC)/$(1)/$(4).log; exit 1; }
+endef
+
+# The partitions take the gates in a first session at SS, and the top only
+# times its revision C partitions. Every level is then repaired as revision
+# B was: the limits at SS, hold at FF, the limits again with fillers.
+REVC_INPUTS_top    = $(foreach part,$(PARTITIONS),$(REVC)/$(part)/views.done)
+REVC_FIRST_engine  = eco_0_gates
+REVC_FIRST_merge   = eco_0_gates
+REVC_FIRST_top     =
+
+# Hold repair margin at FF, in ps. The gates clock the engine's register
+# files about 38 ps after the flops, and sign-off read the hold of their
+# write data 2 to 3 ps worse than the router did (run C1).
+REVC_HOLD_MARGIN_engine := 6
+REVC_HOLD_MARGIN_merge  := 0
+REVC_HOLD_MARGIN_top    := $(REVB_HOLD_MARGIN_top)
+
+revc_settings      = REVB_REPAIR_TCL=$(abspath tools/hooks/revb_repair.tcl) REVB_ROUNDS=$(REVB_ROUNDS) \
+                     REVB_HOLD_MARGIN=$(REVC_HOLD_MARGIN_$(1)) REVB_SLEW_MARGIN=$(REVB_SLEW_MARGIN)
+
+define revc_rules
+$(REVC)/$(1)/synth.v: $(REVC)/rtl.done
+	@echo "revision C: synthesis of $(1)"
+	@mkdir -p $(REVC)/$(1)
+	@printf '%s\n' $$(abspath $$(call revc_rtl_files,$(1))) > $(REVC)/$(1)/rtl.f
+	@$$(call synthesize,revc/$(1),$(TOP_$(1)),$(REVC)/$(1)/rtl.f,$(abspath constraints/$(1)_func.sdc),$$(call macro_libs,$(1)),$$(call macro_lefs,$(1)),$(BOXES_$(1)))
+
+$(REVC)/$(1)/keys/revc.key: $(REVB)/$(1)/revb.done $(REVC)/rtl.done $$(REVC_INPUTS_$(1)) FORCE
+	$$(call content_key,$$@,$(REVB)/$(1)/revb.done $(REVC)/rtl.done $(REVC_SCRIPTS) $$(call revb_sdc_files,$(1)) flow/revc/$(1).mk $$(REVC_INPUTS_$(1)),$(1) $(REVB_ROUNDS) $(REVC_HOLD_MARGIN_$(1)) $(REVB_SLEW_MARGIN))
+
+$(REVC)/$(1)/revc.done: $(REVC)/$(1)/keys/revc.key
+	@echo "revision C: $(1)"
+	@rm -rf $(REVC)/$(1)/orfs $(REVC)/$(1)/final.* $(REVC)/$(1)/*.spef $(REVC)/$(1)/*.log
+	@mkdir -p $(call revc_results,$(1),$(TOP_$(1)))
+	@cp $(call revb_results,$(1),$(TOP_$(1)))/6_final.odb $(call revc_results,$(1),$(TOP_$(1)))/6_eco_0.odb
+	@if [ -n "$(REVC_FIRST_$(1))" ]; then \
+	  $(call revc_script,$(1),$(TOP_$(1)),flow/eco/revc.tcl,eco_0_gates,CORNERS=slow $(REVC_EDIT_HOOKS) \
+	    ECO_INPUT=$(call revb_results,$(1),$(TOP_$(1)))/6_final.odb ECO_OUTPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_eco_0.odb); \
+	fi
+	@$(call revc_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,eco_1_limits,CORNERS=slow REVB_STEP=limits REVB_FILL=0 $(call revc_settings,$(1)) \
+	  ECO_INPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_eco_0.odb ECO_OUTPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_eco_1.odb)
+	@$(call revc_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,eco_2_hold,CORNERS=fast REVB_STEP=hold REVB_FILL=0 $(call revc_settings,$(1)) \
+	  ECO_INPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_eco_1.odb ECO_OUTPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_eco_2.odb)
+	@$(call revc_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,eco_3_limits,CORNERS=slow REVB_STEP=limits REVB_FILL=1 $(call revc_settings,$(1)) \
+	  ECO_INPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_eco_2.odb ECO_OUTPUT=$(call revc_results,$(1),$(TOP_$(1)))/6_final.odb)
+	@grep -H -E 'FLW-01(5[1-4]|7[0-9]|8[0-2])|RCX-09(10|11|12|21|70)' $(REVC)/$(1)/eco_*.log | cut -c1-220 | sed 's/^/  /'
+	@$$(call revc_orfs,$(1),$(TOP_$(1))) do-gds > $(REVC)/$(1)/gds.log 2>&1 \
+	  || { tail -30 $(REVC)/$(1)/gds.log; exit 1; }
+	@for corner in slow fast; do \
+	  $(call revc_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,report_final_$$$$corner,CORNERS=$$$$corner STAGE=6_final REPORT_DIR=$(abspath $(REVC)/$(1))); \
+	done
+	@for ext in def gds v; do cp $(call revc_results,$(1),$(TOP_$(1)))/6_final.$$$$ext $(REVC)/$(1)/final.$$$$ext; done
+	@python3 flow/reports/summary.py $(1) $(REVC)/$(1) route | tee $(REVC)/$(1)/route_summary.txt
+	@cp $$< $$@
+
+.PHONY: revc-$(1) revc-synth-$(1)
+revc-$(1): $(REVC)/$(1)/revc.done
+revc-synth-$(1): $(REVC)/$(1)/synth.v
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call revc_rules,$(level))))
+
+# Partition views of revision C, one corner a session, from the revision B
+# constraints without driving cells
+define revc_views_rules
+$(REVC)/$(1)/views.done: $(REVC)/$(1)/revc.done
+	@echo "views, revision C: $(1)"
+	@rm -rf $(REVC)/$(1)/views
+	@mkdir -p $(REVC)/$(1)/views/sdc/revb
+	@for file in $$(call sdc_files,$(1)); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(REVC)/$(1)/views/sdc/$$$$(basename $$$$file); \
+	done
+	@for file in $$(call revb_sdc_files,$(1)); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$$$file > $(REVC)/$(1)/views/sdc/revb/$$$$(basename $$$$file); \
+	done
+	@for corner in slow typical fast; do \
+	  $(call revc_script,$(1),$(TOP_$(1)),flow/hooks/write_abstract.tcl,views_$$$$corner,CORNERS=$$$$corner ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(abspath $(REVC)/$(1)/views/sdc/revb/$(1)_func.sdc) ABSTRACT_OUT=$(abspath $(REVC)/$(1)/views)); \
+	done
+	@cp $$< $$@
+
+.PHONY: revc-views-$(1)
+revc-views-$(1): $(REVC)/$(1)/views.done
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call revc_views_rules,$(part))))
+
+.PHONY: revc revc-synth
+revc: $(foreach level,$(LEVELS),$(REVC)/$(level)/revc.done)
+revc-synth: $(foreach part,$(PARTITIONS),$(REVC)/$(part)/synth.v)
+
+# Register file clock arrival and port slack of revisions B and C, each
+# corner and mode in a session of its own, written to runs/ for the run
+# named by RUN
+GATED_LEVELS ?= $(PARTITIONS)
+
+define gated_rules
+.PHONY: gated-$(1)-$(2)
+gated-$(1)-$(2):
+	@mkdir -p $(BUILD)/$(1)/$(2)/gated
+	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(call $(1)_orfs,$(2),$(TOP_$(2))) run RUN_SCRIPT=$(abspath flow/reports/gated_paths.tcl) \
+	      RUN_LOG_NAME_STEM=gated_$$$${corner}_$$$$mode CORNERS=$$$$corner STAGE=6_final \
+	      GATED_SPEF=$(abspath $(BUILD)/$(1)/$(2))/6_final_$$$$corner.spef \
+	      GATED_SDC=$(abspath constraints/revb)/$(2)_$$$$mode.sdc \
+	      GATED_OUT=$(abspath $(BUILD)/$(1)/$(2))/gated/$$$${corner}_$$$$mode.tsv \
+	      > $(BUILD)/$(1)/$(2)/gated/$$$${corner}_$$$$mode.log 2>&1 \
+	      || { tail -20 $(BUILD)/$(1)/$(2)/gated/$$$${corner}_$$$$mode.log; exit 1; }; \
+	  done; \
+	done
+endef
+
+$(foreach revision,revb revc,$(foreach level,$(GATED_LEVELS),$(eval $(call gated_rules,$(revision),$(level)))))
+
+.PHONY: revc-paths
+revc-paths: $(foreach revision,revb revc,$(foreach level,$(GATED_LEVELS),gated-$(revision)-$(level)))
+	python3 flow/reports/revc_paths.py --build $(BUILD) --run "$(RUN)" --out runs/revc_paths.rst
+
+# Revision C's change lists against revision B, and its own checks, run as
+# revision B's are. The merge's narrowed read enable removes the logic of
+# the shared one, so standard cells may be removed.
+REVC_CHANGE_LEFS = $(foreach part,$(PARTITIONS),$(firstword $(wildcard $(REVC)/$(part)/views/$(TOP_$(part)).lef) \
+                     $(BUILD)/$(part)/views/$(TOP_$(part)).lef))
+
+.PHONY: revc-changes
+revc-changes:
+	@mkdir -p $(REVC)/changes
+	python3 flow/reports/eco_changes.py --out runs --revisions B,C --removable $(foreach lef,$(REVC_CHANGE_LEFS),--lef $(lef)) \
+	  $(foreach level,$(CHANGE_LEVELS),--level $(level)=$(REVB)/$(level)/final.def$(comma)$(REVC)/$(level)/final.def) \
+	  | tee $(REVC)/changes/summary.txt
+
+# The reset simulation of the RTL runs on the patched copy
+REVC_CHECKS ?= reset-x $(REVB_CHECKS)
+
+.PHONY: revc-checks
+revc-checks: $(REVC)/rtl.done
+	@status=0; \
+	for check in $(REVC_CHECKS); do \
+	  $(MAKE) --no-print-directory BUILD=$(REVC) SCAN_DONE=revc FLAT_CONSTRAINTS=constraints/revb \
+	    TARGETS_START=$(REVB) DESIGN_top=$(REVC)/designs/design.json $$check || status=1; \
+	done; \
+	exit $$status
+
+# Revision C's bench: the patched RTL with the run buffer read check bound in
+.PHONY: revc-bench
+revc-bench: $(REVC)/rtl.done
+	@$(MAKE) --no-print-directory bench-verilator BENCH_DIR=$(REVC)/bench \
+	  BENCH_RTL="$(REVC)/rtl/common/sbt_pkg.sv $(filter-out $(REVC)/rtl/common/sbt_pkg.sv,$(sort $(wildcard $(REVC)/rtl/*/*.sv))) $(sort $(wildcard $(REVC)/rtl/models/*.v))" \
+	  BENCH_TB="$(BENCH_TB) eco/sbt_merge_read_check.sv"
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed engine
 # ----------------------------------------------------------------------------
 
@@ -540,23 +733,25 @@ include flow/views/views.mk
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every level of both revisions to GDS, the sign-off command on each, the
+# Every level of the three revisions to GDS, the sign-off command on each, the
 # project's own checks, and the hand-off views with their acceptance run.
 # Every step runs, and any failure fails the target. Under make -j3 the
 # partitions are built side by side, and sign-off runs go on while later
 # stages are built. A top's run needs its partitions', for its levels check,
 # so the tops come last, side by side in one make, since two makes would
 # rewrite the same content keys at once.
-SIGNOFF_CONFIGS := engine merge top engine_revb merge_revb top_revb
-OWN_CHECKS      := scan-flush reset-x reset-x-netlist flat-timing targets revb-changes revb-checks
+SIGNOFF_CONFIGS := engine merge top engine_revb merge_revb top_revb engine_revc merge_revc top_revc
+OWN_CHECKS      := scan-flush reset-x reset-x-netlist flat-timing targets revb-changes revb-checks \
+                   revc-bench revc-changes revc-checks revc-paths
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory eco-engine eco-merge
 	$(MAKE) --no-print-directory views-engine views-merge
 	@status=0; \
-	$(MAKE) --no-print-directory -k eco-top revb-top $(foreach config,engine merge engine_revb merge_revb,signoff-run-$(config)) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-run-top signoff-run-top_revb || status=1; \
+	$(MAKE) --no-print-directory -k eco-top revb-top revc-top \
+	  $(foreach config,engine merge engine_revb merge_revb engine_revc merge_revc,signoff-run-$(config)) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-run-top signoff-run-top_revb signoff-run-top_revc || status=1; \
 	for check in $(OWN_CHECKS) views acceptance; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -567,11 +762,12 @@ signoff:
 SIGNOFF_ARGS ?=
 
 # Revision A's runs go to build/signoff, revision B's to build/revb/signoff
-signoff_out = $(if $(filter %_revb,$(1)),$(REVB)/signoff/$(patsubst %_revb,%,$(1)),$(BUILD)/signoff/$(1))
+# and revision C's to build/revc/signoff
+signoff_out = $(if $(filter %_revb,$(1)),$(REVB)/signoff/$(patsubst %_revb,%,$(1)),$(if $(filter %_revc,$(1)),$(REVC)/signoff/$(patsubst %_revc,%,$(1)),$(BUILD)/signoff/$(1)))
 
 # Each run needs its level's last stage: threshold swaps for revision A,
-# the ECO for revision B
-signoff_done = $(if $(filter %_revb,$(1)),$(REVB)/$(patsubst %_revb,%,$(1))/revb.done,$(BUILD)/$(1)/eco.done)
+# the ECO for revisions B and C, and for revision C the synthesized patch
+signoff_done = $(if $(filter %_revb,$(1)),$(REVB)/$(patsubst %_revb,%,$(1))/revb.done,$(if $(filter %_revc,$(1)),$(REVC)/$(patsubst %_revc,%,$(1))/revc.done $(filter-out $(REVC)/top/synth.v,$(REVC)/$(patsubst %_revc,%,$(1))/synth.v),$(BUILD)/$(1)/eco.done))
 
 .PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config))
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-run-$(config): $(call signoff_done,$(config))))
