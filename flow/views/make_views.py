@@ -38,10 +38,8 @@ class Failure(Exception):
 # -----------------------------------------------------------------------------
 # Inputs of a revision
 # -----------------------------------------------------------------------------
-def revision_inputs(build, revision, signoff):
+def revision_inputs(base, done, signoff):
     """Every file the views are made from, by role."""
-    base = build if revision == "reva" else build / "revb"
-    done = "eco.done" if revision == "reva" else "revb.done"
     inputs = {"done": [], "level": {}}
     for level, design in LEVELS.items():
         folder = base / level
@@ -253,8 +251,9 @@ def copy(source, target, entries, note=""):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--revision", choices=("reva", "revb"), required=True)
-    parser.add_argument("--build", type=Path, default=REPO / "build")
+    parser.add_argument("--revision", required=True, help="revision name, such as reva")
+    parser.add_argument("--base", type=Path, required=True, help="build folder of the revision's levels")
+    parser.add_argument("--done", required=True, help="marker of each level's last stage")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scratch", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
@@ -265,7 +264,9 @@ def main():
     args.router = args.router.split()
 
     try:
-        inputs = revision_inputs(args.build, args.revision, args.signoff)
+        if not re.fullmatch(r"rev[a-z]", args.revision):
+            raise Failure(f"revision {args.revision}: not of the form reva, revb and so on")
+        inputs = revision_inputs(args.base, args.done, args.signoff)
         require(inputs)
         for line in check_merged_gds(inputs):
             print(f"views: {line}")

@@ -10,10 +10,13 @@ VIEWS_SCRATCH      := $(BUILD)/scratch_views
 ACCEPT_DIR         := $(BUILD)/acceptance
 VIEWS_REVISIONS    := reva revb
 
-# Sign-off outputs of the top that each revision's views are written from
-# and judged against
-ACCEPT_SIGNOFF_reva = $(BUILD)/signoff/top
-ACCEPT_SIGNOFF_revb = $(BUILD)/revb/signoff/top
+# Revision A stands in the build folder itself and is finished by its
+# threshold swaps. Every later revision stands in a folder of its own name,
+# with its levels finished by REVISION.done and its top's sign-off outputs
+# in signoff/top there, and is added by its name above.
+views_base         = $(if $(filter reva,$(1)),$(BUILD),$(BUILD)/$(1))
+views_done         = $(if $(filter reva,$(1)),eco.done,$(1).done)
+views_signoff      = $(call views_base,$(1))/signoff/top
 
 ACCEPT_CASES       := $(patsubst tests/cases/%/recipe.json,%,$(wildcard tests/cases/acceptance_*/recipe.json))
 ACCEPT_CASE_VIEWS  ?= $(VIEWS_DIR)/reva
@@ -26,8 +29,8 @@ views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 
 $(foreach revision,$(VIEWS_REVISIONS),views-$(revision)): views-%:
 	@echo "views: $*"
-	@python3 flow/views/make_views.py --revision $* --build $(BUILD) --out $(VIEWS_DIR)/$* \
-	  --scratch $(VIEWS_SCRATCH)/$* --signoff $(ACCEPT_SIGNOFF_$*) --platform $(PLATFORM) \
+	@python3 flow/views/make_views.py --revision $* --base $(call views_base,$*) --done $(call views_done,$*) \
+	  --out $(VIEWS_DIR)/$* --scratch $(VIEWS_SCRATCH)/$* --signoff $(call views_signoff,$*) --platform $(PLATFORM) \
 	  --router "$(VIEWS_ROUTER)" --timer $(VIEWS_TIMER)
 
 # ----------------------------------------------------------------------------
@@ -43,7 +46,7 @@ acceptance:
 
 $(foreach revision,$(VIEWS_REVISIONS),acceptance-$(revision)): acceptance-%:
 	@mkdir -p $(ACCEPT_DIR)
-	@python3 flow/views/acceptance.py --views $(VIEWS_DIR)/$* --signoff $(ACCEPT_SIGNOFF_$*) \
+	@python3 flow/views/acceptance.py --views $(VIEWS_DIR)/$* --signoff $(call views_signoff,$*) \
 	  --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --timer $(VIEWS_TIMER) --work $(ACCEPT_DIR)/$* \
 	  2>&1 | tee $(ACCEPT_DIR)/$*.log
 
@@ -56,7 +59,7 @@ acceptance-cases:
 	@wrong=0; \
 	for case in $(ACCEPT_CASES); do \
 	  status=0; \
-	  python3 flow/views/acceptance.py --views $(ACCEPT_CASE_VIEWS) --signoff $(ACCEPT_SIGNOFF_reva) \
+	  python3 flow/views/acceptance.py --views $(ACCEPT_CASE_VIEWS) --signoff $(call views_signoff,reva) \
 	    --platform $(PLATFORM) --router "$(VIEWS_ROUTER)" --timer $(VIEWS_TIMER) --work $(ACCEPT_DIR)/cases/$$case \
 	    --case tests/cases/$$case > $(ACCEPT_DIR)/cases/$$case.log 2>&1 || status=$$?; \
 	  expect=$$(head -n 1 tests/cases/$$case/expect); \
