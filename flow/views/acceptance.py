@@ -18,6 +18,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "checks"))
 import flat_timing  # noqa: E402
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 PARTITIONS = ("sbt_engine", "sbt_merge")
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
 LIBRARY_RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
@@ -202,6 +203,11 @@ def budgets_at_port(sdc, target):
     return target
 
 
+def model_file(views, mode, corner):
+    """The functional model keeps its released name."""
+    return views / "lib" / (f"sbt_top_{corner}.lib" if mode == "func" else f"sbt_top_{mode}_{corner}.lib")
+
+
 def check_timing(args, views, work):
     passed = True
     ports = liberty_ports(views / "lib" / "sbt_top_SS.lib")
@@ -210,46 +216,48 @@ def check_timing(args, views, work):
     clocks = clock_table(views)
     platform = args.platform / "lef"
     cell_lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    for corner in args.corners:
-        try:
-            model = need(views / "lib" / f"sbt_top_{corner}.lib")
-            sdc = need(views / "sdc" / f"sbt_top_func_{corner}.sdc")
-            at_port = budgets_at_port(sdc, work / f"func_{corner}_at_port.sdc")
-            common = {"ACCEPT_CORNER": corner, "ACCEPT_TECH_LEF": str(platform / "asap7_tech_1x_201209.lef"),
-                      "ACCEPT_SDC": str(at_port), "ACCEPT_TIMER": str(args.timer)}
-            run(args.router + [str(HERE / "acceptance.tcl")], work / f"model_{corner}.log", {
-                **common, "ACCEPT_STEP": "model", "ACCEPT_TOP": "sbt_top_wrapper",
-                "ACCEPT_LEFS": str(need(views / "lef" / "sbt_top.lef")),
-                "ACCEPT_LIBS": " ".join([str(driver_library(args.platform, corner)), str(model)]),
-                "ACCEPT_NETLISTS": str(netlist), "ACCEPT_OUT": str(work / f"model_{corner}.tsv")})
-            libraries = flat_timing.liberty(args.platform, corner, work / "liberty")
-            run(args.router + [str(HERE / "acceptance.tcl")], work / f"flat_{corner}.log", {
-                **common, "ACCEPT_STEP": "flat", "ACCEPT_TOP": "sbt_top",
-                "ACCEPT_LEFS": " ".join(map(str, cell_lefs + [need(views / "lef" / f"{part}.lef") for part in PARTITIONS])),
-                "ACCEPT_LIBS": " ".join(map(str, libraries + [need(views / "lib" / f"{part}_{corner}.lib") for part in PARTITIONS])),
-                "ACCEPT_NETLISTS": str(need(views / "netlist" / "sbt_top.v")),
-                "ACCEPT_SPEF": str(need(views / "spef" / f"sbt_top_{corner}.spef")),
-                "ACCEPT_OUT": str(work / f"flat_{corner}.tsv")})
-            bounded = max_delay_ports(sdc)
-            ours = counted_as_signoff(port_slacks(need(work / f"model_{corner}.tsv")), clocks, corner)
-            flat = counted_as_signoff(port_slacks(need(work / f"flat_{corner}.tsv")), clocks, corner)
+    for mode in args.modes:
+        for corner in args.corners:
+            case = f"{mode}_{corner}"
+            try:
+                model = need(model_file(views, mode, corner))
+                sdc = need(views / "sdc" / f"sbt_top_{case}.sdc")
+                at_port = budgets_at_port(sdc, work / f"{case}_at_port.sdc")
+                common = {"ACCEPT_CORNER": corner, "ACCEPT_TECH_LEF": str(platform / "asap7_tech_1x_201209.lef"),
+                          "ACCEPT_SDC": str(at_port), "ACCEPT_TIMER": str(args.timer)}
+                run(args.router + [str(HERE / "acceptance.tcl")], work / f"model_{case}.log", {
+                    **common, "ACCEPT_STEP": "model", "ACCEPT_TOP": "sbt_top_wrapper",
+                    "ACCEPT_LEFS": str(need(views / "lef" / "sbt_top.lef")),
+                    "ACCEPT_LIBS": " ".join([str(driver_library(args.platform, corner)), str(model)]),
+                    "ACCEPT_NETLISTS": str(netlist), "ACCEPT_OUT": str(work / f"model_{case}.tsv")})
+                libraries = flat_timing.liberty(args.platform, corner, work / "liberty")
+                run(args.router + [str(HERE / "acceptance.tcl")], work / f"flat_{case}.log", {
+                    **common, "ACCEPT_STEP": "flat", "ACCEPT_TOP": "sbt_top",
+                    "ACCEPT_LEFS": " ".join(map(str, cell_lefs + [need(views / "lef" / f"{part}.lef") for part in PARTITIONS])),
+                    "ACCEPT_LIBS": " ".join(map(str, libraries + [need(views / "lib" / f"{part}_{corner}.lib") for part in PARTITIONS])),
+                    "ACCEPT_NETLISTS": str(need(views / "netlist" / "sbt_top.v")),
+                    "ACCEPT_SPEF": str(need(views / "spef" / f"sbt_top_{corner}.spef")),
+                    "ACCEPT_OUT": str(work / f"flat_{case}.tsv")})
+                bounded = max_delay_ports(sdc)
+                ours = counted_as_signoff(port_slacks(need(work / f"model_{case}.tsv")), clocks, mode, corner)
+                flat = counted_as_signoff(port_slacks(need(work / f"flat_{case}.tsv")), clocks, mode, corner)
 
-            # The model against the views' own netlist timing
-            passed &= compare(f"model/{corner}", ours, {key: (value[2], value[2]) for key, value in flat.items()},
-                              bounded, work)
-        except Failure as failure:
-            passed &= report(f"model/{corner}", False, str(failure))
-            continue
+                # The model against the views' own netlist timing
+                passed &= compare(f"model/{mode}/{corner}", ours,
+                                  {key: (value[2], value[2]) for key, value in flat.items()}, bounded, work)
+            except Failure as failure:
+                passed &= report(f"model/{mode}/{corner}", False, str(failure))
+                continue
 
-        # The model against sign-off
-        try:
-            facts = args.signoff / "timing" / "func" / corner / "sta.tsv"
-            signoff, _ = signoff_ports(facts)
-            passed &= compare(f"timing/{corner}", ours, signoff_windows(signoff, flat, signoff_endpoints(facts)),
-                              bounded, work)
-            note_gap(f"netlist/{corner}", flat, signoff, bounded)
-        except Failure as failure:
-            passed &= report(f"timing/{corner}", False, str(failure))
+            # The model against sign-off
+            try:
+                facts = args.signoff / "timing" / mode / corner / "sta.tsv"
+                signoff, _ = signoff_ports(facts)
+                passed &= compare(f"timing/{mode}/{corner}", ours,
+                                  signoff_windows(signoff, flat, signoff_endpoints(facts)), bounded, work)
+                note_gap(f"netlist/{mode}/{corner}", flat, signoff, bounded)
+            except Failure as failure:
+                passed &= report(f"timing/{mode}/{corner}", False, str(failure))
     return passed
 
 
@@ -272,7 +280,7 @@ def port_slacks(path):
     return found
 
 
-def counted_as_signoff(slacks, clocks, corner):
+def counted_as_signoff(slacks, clocks, mode, corner):
     """Slack counted from the reference pin, as sign-off's timer counts it.
 
     The budgets were timed from the clock at the block's pin. Sign-off takes
@@ -282,9 +290,9 @@ def counted_as_signoff(slacks, clocks, corner):
     """
     adjusted = {}
     for (port, side), (direction, clock, slack, endpoint) in slacks.items():
-        reference = clocks.get(("func", corner, clock))
+        reference = clocks.get((mode, corner, clock))
         if reference is None:
-            raise Failure(f"clocks.csv has no {clock} at {corner}")
+            raise Failure(f"clocks.csv has no {clock} in {mode} mode at {corner}")
         shift = reference["late"] if side == "max" else reference["early"]
         value = slack - shift if (direction == "input") == (side == "max") else slack + shift
         adjusted[(port, side)] = (direction, clock, value, endpoint)
@@ -672,10 +680,12 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--case", type=Path, help="a bad input: check a copy of the views edited by its recipe.json")
     args = parser.parse_args()
     args.router = args.router.split()
     args.corners = args.corners.split(",")
+    args.modes = args.modes.split(",")
     only = args.only.split(",")
 
     if args.work.exists():
@@ -690,6 +700,7 @@ def main():
         args.views = args.work / "views"
         only = edit["checks"]
         args.corners = edit.get("corners", list(CORNERS))
+        args.modes = edit.get("modes", list(MODES))
     print(f"acceptance: {args.views} against {args.signoff}")
     passed = True
     lef = None

@@ -35,6 +35,11 @@ class Failure(Exception):
     pass
 
 
+def model_name(mode, corner):
+    """The functional model keeps its released name."""
+    return f"sbt_top_{corner}" if mode == "func" else f"sbt_top_{mode}_{corner}"
+
+
 # -----------------------------------------------------------------------------
 # Inputs of a revision
 # -----------------------------------------------------------------------------
@@ -162,7 +167,7 @@ def without_driving_cells(source, target):
 
 
 def timing_sessions(args, inputs, out, scratch):
-    """Hand-off SDC, reference arrivals and timing model of the top, one corner a session."""
+    """Hand-off SDC, reference arrivals and timing models of the top, one mode and corner a session."""
     database = inputs["level"]["top"]["odb"]
     clocks = {}
     seconds = 0.0
@@ -181,11 +186,14 @@ def timing_sessions(args, inputs, out, scratch):
                 **common, "VIEWS_SIGNOFF_SDC": str(signoff_sdc), "VIEWS_SDC": str(scratch / f"{mode}_{corner}.sdc"),
                 "VIEWS_CLOCKS": str(table), "VIEWS_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, pin in pins.items())})
             clocks[(mode, corner)] = read_clocks(table, pins)
-        plain = without_driving_cells(scratch / f"func_{corner}.sdc", scratch / f"model_{corner}.sdc")
-        model = {**common, "VIEWS_SDC": str(plain), "VIEWS_LIB": str(out / "lib" / f"sbt_top_{corner}.lib")}
-        if corner == "SS":
-            model["VIEWS_LEF"] = str(out / "lef" / "sbt_top.lef")
-        seconds += run(args.router + [str(HERE / "top_model.tcl")], scratch / f"model_{corner}.log", model)
+        for mode in MODES:
+            plain = without_driving_cells(scratch / f"{mode}_{corner}.sdc", scratch / f"model_{mode}_{corner}.sdc")
+            name = model_name(mode, corner)
+            model = {**common, "VIEWS_SDC": str(plain), "VIEWS_LIB": str(out / "lib" / f"{name}.lib"),
+                     "VIEWS_LIBRARY": name}
+            if (mode, corner) == ("func", "SS"):
+                model["VIEWS_LEF"] = str(out / "lef" / "sbt_top.lef")
+            seconds += run(args.router + [str(HERE / "top_model.tcl")], scratch / f"model_{mode}_{corner}.log", model)
     return clocks, seconds
 
 
@@ -280,11 +288,12 @@ def main():
 
         entries = []
         clocks, seconds = timing_sessions(args, inputs, args.out, args.scratch)
-        print(f"views: top model, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
+        print(f"views: top models of both modes, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
         for corner, name in CORNERS:
-            entries.append((args.out / "lib" / f"sbt_top_{corner}.lib",
-                            f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}, "
-                            f"sign-off's {corner} parasitics and func constraints without driving cells"))
+            for mode in MODES:
+                entries.append((args.out / "lib" / f"{model_name(mode, corner)}.lib",
+                                f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}, "
+                                f"sign-off's {corner} parasitics and {mode} constraints without driving cells"))
             entries.append((args.out / "spef" / f"sbt_top_{corner}.spef",
                             f"copy of {shown(inputs['signoff'][f'spef_{corner}'])}, sign-off's extraction"))
         entries.append((args.out / "lef" / "sbt_top.lef",

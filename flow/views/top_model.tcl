@@ -1,5 +1,5 @@
 # ============================================================================
-# top_model.tcl : top's timing model of one corner, and its LEF
+# top_model.tcl : top's timing model of one mode and corner, and its LEF
 # ============================================================================
 set corner $::env(VIEWS_CORNER)
 define_corners $corner
@@ -18,7 +18,7 @@ read_spef $::env(VIEWS_SPEF)
 # The model carries the top's own insertion delay, not the source's
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -corner $corner -library_name sbt_top_$corner $::env(VIEWS_LIB)
+write_timing_model -corner $corner -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_LIB)
 
 # The LEF does not depend on the corner
 if {[info exists ::env(VIEWS_LEF)]} {
