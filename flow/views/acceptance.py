@@ -21,6 +21,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 PARTITIONS = ("sbt_engine", "sbt_merge")
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
+ORDERED_EDGES = ("S", "N")
 LIBRARY_RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 
 # Window of the model's port slack, in ps, against the views' own netlist
@@ -484,6 +485,18 @@ def check_layout(args, views):
     return passed, lef
 
 
+def pin_edge(pin, size, origin):
+    """Edges that a LEF pin's shapes touch, and its position along them."""
+    width, height = size
+    ox, oy = origin
+    left = min(rect[0] for _, rect in pin["shapes"]) - ox
+    bottom = min(rect[1] for _, rect in pin["shapes"]) - oy
+    right = max(rect[2] for _, rect in pin["shapes"]) - ox
+    top = max(rect[3] for _, rect in pin["shapes"]) - oy
+    sides = {"S": bottom <= 0.0005, "N": top >= height - 0.0005, "W": left <= 0.0005, "E": right >= width - 0.0005}
+    return sides, {"S": (left + right) / 2, "N": (left + right) / 2, "W": (bottom + top) / 2, "E": (bottom + top) / 2}
+
+
 def check_pin_order(views, lef):
     rows = []
     for line in need(views / "pin_order.csv").read_text().splitlines():
@@ -493,28 +506,33 @@ def check_pin_order(views, lef):
         rows.append((int(index), pin, edge))
     if not rows:
         raise Failure("pin_order.csv has no rows")
-    width, height = lef["size"]
-    ox, oy = lef["origin"]
     wrong, placed = [], {}
     for index, pin, edge in sorted(rows):
-        shapes = lef["pins"].get(pin, {}).get("shapes")
-        if not shapes:
+        if not lef["pins"].get(pin, {}).get("shapes"):
             wrong.append(f"{pin}: not in the LEF")
             continue
-        left = min(rect[0] for _, rect in shapes) - ox
-        bottom = min(rect[1] for _, rect in shapes) - oy
-        right = max(rect[2] for _, rect in shapes) - ox
-        top = max(rect[3] for _, rect in shapes) - oy
-        sides = {"S": bottom <= 0.0005, "N": top >= height - 0.0005, "W": left <= 0.0005, "E": right >= width - 0.0005}
+        sides, position = pin_edge(lef["pins"][pin], lef["size"], lef["origin"])
         if not sides.get(edge):
             wrong.append(f"{pin}: not on edge {edge}")
-        position = (left + right) / 2 if edge in "SN" else (bottom + top) / 2
-        placed.setdefault(edge, []).append((index, position, pin))
+        placed.setdefault(edge, []).append((index, position[edge], pin))
     for edge, entries in placed.items():
         for before, after in zip(entries, entries[1:]):
             if not before[1] < after[1]:
-                wrong.append(f"{after[2]} (index {after[0]}) at {after[1]:.3f} um is not past "
+                wrong.append(f"{after[2]} (index {after[0]}, edge {edge}) at {after[1]:.3f} um is not past "
                              f"{before[2]} (index {before[0]}) at {before[1]:.3f} um")
+
+    # Both wide edges in full: every LEF signal pin on them must be in the order
+    listed = {pin for _, pin, _ in rows}
+    for edge in ORDERED_EDGES:
+        if edge not in placed:
+            wrong.append(f"edge {edge}: no pin in the order")
+    for name, pin in sorted(lef["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"] or name in listed:
+            continue
+        sides, _ = pin_edge(pin, lef["size"], lef["origin"])
+        for edge in ORDERED_EDGES:
+            if sides[edge]:
+                wrong.append(f"{name}: on edge {edge} in the LEF, not in the order")
     counts = ", ".join(f"{len(entries)} on {edge}" for edge, entries in sorted(placed.items()))
     passed = report("pin_order", not wrong, f"{len(rows)} pins in the order ({counts}), {len(wrong)} out of place")
     for line in wrong[:5]:
@@ -638,6 +656,23 @@ def mutate(views, recipe, out):
         name_a, rest_a = lines[a].split(",", 1)
         name_b, rest_b = lines[b].split(",", 1)
         lines[a], lines[b] = f"{name_b},{rest_a}", f"{name_a},{rest_b}"
+        text = "\n".join(lines) + "\n"
+    elif kind == "drop_row":
+        text, count = re.subn(rf"^{re.escape(edit['pin'])},\w+,\d+\n", "", text, flags=re.M)
+        if not count:
+            raise Failure(f"recipe: no row {edit['pin']}")
+    elif kind == "move_row":
+        lines = text.splitlines()
+        rows = {line.split(",")[0]: line.split(",")[1:] for line in lines if line.count(",") == 2}
+        if edit["pin"] not in rows:
+            raise Failure(f"recipe: no row {edit['pin']}")
+        edge = rows[edit["pin"]][0]
+        order = sorted((int(index), pin) for pin, (side, index) in rows.items() if side == edge and index.isdigit())
+        order = [pin for _, pin in order if pin != edit["pin"]]
+        order.insert(edit["index"], edit["pin"])
+        renumbered = {pin: index for index, pin in enumerate(order)}
+        lines = [f"{line.split(',')[0]},{edge},{renumbered[line.split(',')[0]]}" if line.split(",")[0] in renumbered
+                 and line.split(",")[1:2] == [edge] else line for line in lines]
         text = "\n".join(lines) + "\n"
     elif kind == "set_edge":
         text, count = re.subn(rf"^({re.escape(edit['pin'])}),\w+,", rf"\g<1>,{edit['edge']},", text, flags=re.M)

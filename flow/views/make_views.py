@@ -62,7 +62,7 @@ def revision_inputs(base, done, signoff):
         for corner, name in CORNERS:
             entry[f"lib_{corner}"] = views / f"{LEVELS[part]}_{name}.lib"
             entry[f"spef_{corner}"] = views / f"{LEVELS[part]}_{name}.spef"
-    inputs["pin_order"] = REPO / "flow" / "pin_order.csv"
+    inputs["pin_order"] = {"S": REPO / "flow" / "pin_order.csv", "N": HERE / "pin_order_north.csv"}
     inputs["signoff"] = {}
     for corner, _ in CORNERS:
         inputs["signoff"][f"spef_{corner}"] = signoff / "parasitics" / f"{corner}.spef"
@@ -75,8 +75,7 @@ def require(inputs):
     missing = [path for path in inputs["done"] if not path.exists()]
     for entry in inputs["level"].values():
         missing += [path for path in entry.values() if not path.exists()]
-    if not inputs["pin_order"].exists():
-        missing.append(inputs["pin_order"])
+    missing += [path for path in inputs["pin_order"].values() if not path.exists()]
     if missing:
         raise Failure("missing inputs, build them first:\n  " + "\n  ".join(map(str, missing)))
     missing = [path for path in inputs["signoff"].values() if not path.exists()]
@@ -231,6 +230,30 @@ def write_sdcs(inputs, scratch, out, revision):
 
 
 # -----------------------------------------------------------------------------
+# Pin order
+# -----------------------------------------------------------------------------
+def write_pin_order(sources, target):
+    """South and north rows in one file, each edge indexed from its west end."""
+    rows = []
+    for edge, source in sources.items():
+        found = 0
+        for line in source.read_text().splitlines():
+            if not line or line.startswith("#") or line.startswith("pin,"):
+                continue
+            pin, side, index = line.split(",")
+            if side != edge:
+                raise Failure(f"{shown(source)}: {pin} on edge {side}, only {edge} expected")
+            rows.append(f"{pin},{side},{int(index)}")
+            found += 1
+        if not found:
+            raise Failure(f"{shown(source)}: no rows")
+    lines = ["# pin_order.csv : south and north pins of sbt_top, each edge from west to east",
+             "pin,edge,index"]
+    target.write_text("\n".join(lines + rows) + "\n")
+    return len(rows)
+
+
+# -----------------------------------------------------------------------------
 # Manifest
 # -----------------------------------------------------------------------------
 def sha256(path):
@@ -310,7 +333,9 @@ def main():
                 copy(inputs["level"][part][f"spef_{corner}"], args.out / "spef" / f"{design}_{corner}.spef", entries)
         for target, source in write_sdcs(inputs, args.scratch, args.out, args.revision):
             entries.append((target, f"{shown(source)} converted to ps"))
-        copy(inputs["pin_order"], args.out / "pin_order.csv", entries)
+        count = write_pin_order(inputs["pin_order"], args.out / "pin_order.csv")
+        entries.append((args.out / "pin_order.csv", f"{count} pins, south from {shown(inputs['pin_order']['S'])}, "
+                                                    f"north from {shown(inputs['pin_order']['N'])}"))
 
         table = args.out / "clocks.csv"
         rows = ["mode,corner,clock,reference_pin,reference_early_ps,reference_late_ps"]
