@@ -5,6 +5,8 @@
 """Check a revision's hand-off folder as chip integration would read it."""
 
 import argparse
+import gzip
+import itertools
 import json
 import os
 import re
@@ -24,15 +26,14 @@ MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
 ORDERED_EDGES = ("S", "N")
 LIBRARY_RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 
-# Window of the model's port slack, in ps, against the views' own netlist
-# timing and against sign-off. The views carry sign-off's parasitics,
-# constraints and reference pins, and both timers count a budget from the
-# reference pin's late arrival on setup and its early arrival on hold, with
-# no reconvergence credit, so nothing of the clock path is left for a model
-# to miss. What remains is the model's lumped port loads and tabulated arcs
-# (up to 1.0 ps seen) and the two timers' own delay calculation on the same
-# parasitics (up to 0.2 ps), and the window is about twice their sum.
-TOLERANCE = 3.0
+# Half a unit of the model's tables and of sign-off's slacks, both written
+# to 0.01 ps
+ROUNDING = 0.01
+
+# Arcs that time a port against its clock, and their delay or check tables
+PORT_ARCS = ("setup_rising", "hold_rising", "setup_falling", "hold_falling", "rising_edge", "falling_edge",
+             "combinational")
+ARC_TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
 
 
 class Failure(Exception):
@@ -87,6 +88,291 @@ def read_lef(path):
         pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
     return {"name": macro.group(1), "size": (float(size.group(1)), float(size.group(2))),
             "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0), "pins": pins}
+
+
+# -----------------------------------------------------------------------------
+# Tolerance from the model's own tables and the port nets
+# -----------------------------------------------------------------------------
+LIBERTY_TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|(\\\n)|(\})|([\w.\[\]]+)\s*(?:\(([^)]*)\)\s*(\{|;)?|'
+                           r':\s*("[^"]*"|[^;\n]*?)[ \t]*(?:;|(?=\n))))', re.S)
+
+
+class Group:
+    def __init__(self, kind, name):
+        self.kind, self.name, self.attributes, self.groups = kind, name, {}, []
+
+    def find(self, kind, name=None):
+        return [group for group in self.groups if group.kind == kind and (name is None or group.name == name)]
+
+
+def read_liberty(path):
+    """The library group of a Liberty file, as nested groups."""
+    text = gzip.open(path, "rt").read() if str(path).endswith(".gz") else need(path).read_text()
+    root = Group("root", "")
+    stack = [root]
+    position = 0
+    while True:
+        found = LIBERTY_TOKEN.match(text, position)
+        if not found:
+            if text[position:].strip():
+                raise Failure(f"{Path(path).name}: unparsed Liberty at {text[position:position + 60]!r}")
+            break
+        position = found.end()
+        comment, continued, close, word, arguments, opener, value = found.groups()
+        if comment or continued:
+            continue
+        if close:
+            if len(stack) == 1:
+                raise Failure(f"{Path(path).name}: unbalanced braces")
+            stack.pop()
+        elif value is not None:
+            stack[-1].attributes[word] = value.strip('"')
+        elif opener == "{":
+            group = Group(word, arguments.strip().strip('"'))
+            stack[-1].groups.append(group)
+            stack.append(group)
+        else:
+            stack[-1].attributes[word] = arguments
+    if len(stack) != 1 or not root.find("library"):
+        raise Failure(f"{Path(path).name}: no complete library group")
+    return root.find("library")[0]
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", text)]
+
+
+def templates(library):
+    found = {}
+    for group in library.find("lu_table_template"):
+        variables = [group.attributes[f"variable_{axis}"] for axis in (1, 2) if f"variable_{axis}" in group.attributes]
+        indices = [numbers(group.attributes[f"index_{axis}"]) for axis in (1, 2) if f"index_{axis}" in group.attributes]
+        found[group.name] = (variables, indices)
+    return found
+
+
+def table(group, shapes):
+    """Variables, indices and values of one table, its own indices before its template's."""
+    if group.name not in shapes:
+        raise Failure(f"table template {group.name} not found")
+    variables, indices = shapes[group.name]
+    indices = [numbers(group.attributes[f"index_{axis + 1}"]) if f"index_{axis + 1}" in group.attributes else index
+               for axis, index in enumerate(indices)]
+    flat = numbers(group.attributes["values"])
+    if len(indices) == 2:
+        width = len(indices[1])
+        values = [flat[row * width:(row + 1) * width] for row in range(len(indices[0]))]
+    else:
+        values = flat
+    return variables, indices, values
+
+
+def interval(points, x):
+    """The index interval holding x, the end ones for points outside."""
+    for index in range(len(points) - 2, 0, -1):
+        if points[index] <= x:
+            return index
+    return 0
+
+
+def linear(points, values, x):
+    if len(points) == 1:
+        return values[0]
+    index = interval(points, x)
+    low, high = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (x - low) / (high - low)
+
+
+def line_error(points, values, x):
+    """Linear interpolation's error at x, as its gap to the parabola through
+    the interval's ends and the next index point on either side."""
+    if len(points) < 3:
+        return 0.0
+    index = interval(points, x)
+    low, high = points[index], points[index + 1]
+    slope = (values[index + 1] - values[index]) / (high - low)
+    worst = 0.0
+    for other in (index - 1, index + 2):
+        if 0 <= other < len(points):
+            curvature = ((values[other] - values[index]) / (points[other] - low) - slope) / (points[other] - high)
+            worst = max(worst, abs(curvature * (x - low) * (x - high)))
+    return worst
+
+
+def table_error(indices, values, point):
+    if len(indices) == 1:
+        return line_error(indices[0], values, point[0])
+    row = interval(indices[0], point[0])
+    column = interval(indices[1], point[1])
+    across = max(line_error(indices[1], values[index], point[1]) for index in (row, row + 1))
+    down = max(line_error(indices[0], [line[index] for line in values], point[0]) for index in (column, column + 1))
+    return across + down
+
+
+def cell_pins(cell):
+    pins = {}
+    for group in cell.groups:
+        if group.kind == "pin":
+            pins[group.name] = group
+        elif group.kind == "bus":
+            pins.update({pin.name: pin for pin in group.find("pin")})
+    return pins
+
+
+def port_environment(sdc):
+    """Driving cell of each input and load of each output, as the SDC sets them, and each clock's port."""
+    drivers, loads, clock_ports = {}, {}, {}
+    for line in sdc.read_text().replace("\\\n", " ").splitlines():
+        found = re.search(r"\[get_ports (?:\{([^}]+)\}|([^\]\s]+))\]\s*$", line)
+        port = found and (found.group(1) or found.group(2))
+        if line.startswith("set_driving_cell") and port:
+            cell = re.search(r"-lib_cell (\S+)", line).group(1)
+            rise = re.search(r"-input_transition_rise (\S+)", line)
+            fall = re.search(r"-input_transition_fall (\S+)", line)
+            drivers[port] = (cell, float(rise.group(1)) if rise else 0.0, float(fall.group(1)) if fall else 0.0)
+        elif line.startswith("set_load") and port:
+            loads[port] = float(re.search(r"(-?\d+(?:\.\d+)?)\s*\[get_ports", line).group(1))
+        elif line.startswith("create_clock") and port:
+            clock_ports[re.search(r"-name (\S+)", line).group(1)] = port
+    if not drivers or not loads or not clock_ports:
+        raise Failure(f"{sdc.name}: {len(drivers)} driving cells, {len(loads)} loads, {len(clock_ports)} clocks")
+    return drivers, loads, clock_ports
+
+
+def interpolation_error(model_path, driver_path, sdc):
+    """Worst interpolation error of the model's port arcs at the slews and
+    loads that the SDC's drivers and loads give its pins, in ps."""
+    model = read_liberty(model_path)
+    shapes = templates(model)
+    cells = model.find("cell")
+    if len(cells) != 1:
+        raise Failure(f"{model_path.name}: {len(cells)} cells")
+    pins = cell_pins(cells[0])
+    drivers, loads, _ = port_environment(sdc)
+
+    # Slews at each input: the driving cell's output transition into the pin
+    library = read_liberty(driver_path)
+    driver_shapes = templates(library)
+    slews = {}
+    for name, pin in pins.items():
+        if pin.attributes.get("direction") != "input":
+            continue
+        if name not in drivers:
+            raise Failure(f"{sdc.name}: no driving cell on {name}")
+        cell, rise, fall = drivers[name]
+        found = library.find("cell", cell)
+        if not found:
+            raise Failure(f"{driver_path.name}: no cell {cell}")
+        arcs = [timing for output in cell_pins(found[0]).values() for timing in output.find("timing")]
+        if len(arcs) != 1:
+            raise Failure(f"{cell}: {len(arcs)} timing arcs, one expected")
+        load = float(pin.attributes["capacitance"])
+        slews[name] = []
+        for kind, transition in (("rise_transition", rise), ("fall_transition", fall)):
+            _, indices, values = table(arcs[0].find(kind)[0], driver_shapes)
+            slews[name].append(linear(indices[0], [linear(indices[1], row, load) for row in values], transition))
+
+    worst, where, count = 0.0, "", 0
+    for name, pin in pins.items():
+        for timing in pin.find("timing"):
+            if timing.attributes.get("timing_type", "combinational") not in PORT_ARCS:
+                continue
+            related = timing.attributes["related_pin"]
+            for kind in ARC_TABLES:
+                for group in timing.find(kind):
+                    variables, indices, values = table(group, shapes)
+                    choices = []
+                    for variable in variables:
+                        if variable in ("related_pin_transition", "input_net_transition"):
+                            choices.append(slews[related])
+                        elif variable == "constrained_pin_transition":
+                            choices.append(slews[name])
+                        elif variable == "total_output_net_capacitance":
+                            choices.append([loads[name] + float(pin.attributes["capacitance"])])
+                        else:
+                            raise Failure(f"{model_path.name}: {name} {kind} indexed by {variable}")
+                    for point in itertools.product(*choices):
+                        error = table_error(indices, values, point)
+                        count += 1
+                        if error > worst:
+                            worst = error
+                            where = f"{name} {timing.attributes['timing_type']} {kind}"
+    if not count:
+        raise Failure(f"{model_path.name}: no port arc")
+    return worst, where
+
+
+def port_wires(spef):
+    """Elmore delay of each input port's net from its pin to its farthest
+    load, in ps, with coupling counted to ground."""
+    names, directions, delays = {}, {}, {}
+    section, net, caps, resistors = None, None, {}, []
+    unit = 1.0
+
+    def finish():
+        if net is None or directions.get(net) != "I":
+            return
+        if resistors and not any(net in pair[:2] for pair in resistors):
+            raise Failure(f"{Path(spef).name}: port {net} is not a node of its own net")
+        edges = {}
+        for first, second, value in resistors:
+            edges.setdefault(first, []).append((second, value))
+            edges.setdefault(second, []).append((first, value))
+        order, parent = [net], {net: None}
+        for node in order:
+            for other, value in edges.get(node, []):
+                if other not in parent:
+                    parent[other] = (node, value)
+                    order.append(other)
+        below = {node: caps.get(node, 0.0) for node in order}
+        for node in reversed(order[1:]):
+            below[parent[node][0]] += below[node]
+        delay = {net: 0.0}
+        for node in order[1:]:
+            upstream, value = parent[node]
+            delay[node] = delay[upstream] + value * below[node]
+        delays[net] = max(delay.values()) * unit
+
+    units = {"PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}
+    for line in need(spef).open():
+        words = line.split()
+        if not words:
+            continue
+        head = words[0]
+        if head in ("*C_UNIT", "*R_UNIT"):
+            unit *= float(words[1]) * units[words[2].upper()]
+        elif head in ("*NAME_MAP", "*PORTS", "*CONN", "*CAP", "*RES"):
+            section = head
+        elif head == "*D_NET":
+            finish()
+            net, caps, resistors, section = names.get(words[1], words[1]), {}, [], None
+        elif head == "*END":
+            finish()
+            net, section = None, None
+        elif section == "*NAME_MAP":
+            names[head] = words[1]
+        elif section == "*PORTS":
+            directions[names.get(head, head)] = words[1]
+        elif section == "*CAP" and net is not None:
+            for node in words[1:-1]:
+                caps[node] = caps.get(node, 0.0) + float(words[-1])
+        elif section == "*RES" and net is not None:
+            resistors.append((words[1], words[2], float(words[3])))
+    if not delays:
+        raise Failure(f"{Path(spef).name}: no input port net")
+    return {name: value * 1e12 for name, value in delays.items()}
+
+
+def tolerances(views, mode, corner, sdc, driver):
+    """Each port's window: interpolation, its own and its clock's port nets, rounding."""
+    interpolation, where = interpolation_error(model_file(views, mode, corner), driver, sdc)
+    wires = port_wires(views / "spef" / f"sbt_top_{corner}.spef")
+    _, _, clock_ports = port_environment(sdc)
+
+    def allowance(port, clock):
+        return interpolation + wires.get(port, 0.0) + wires.get(clock_ports.get(clock, ""), 0.0) + ROUNDING
+
+    return allowance, f"interpolation {interpolation:.2f} ps at {where}, rounding {ROUNDING:.2f} ps"
 
 
 # -----------------------------------------------------------------------------
@@ -240,12 +526,15 @@ def check_timing(args, views, work):
                     "ACCEPT_SPEF": str(need(views / "spef" / f"sbt_top_{corner}.spef")),
                     "ACCEPT_OUT": str(work / f"flat_{case}.tsv")})
                 bounded = max_delay_ports(sdc)
+                allowance, basis = tolerances(views, mode, corner, sdc, driver_library(args.platform, corner))
+                print(f"tolerance/{mode}/{corner}: {basis}, and the Elmore delay of each input's own net "
+                      f"and of its clock's")
                 ours = counted_as_signoff(port_slacks(need(work / f"model_{case}.tsv")), clocks, mode, corner)
                 flat = counted_as_signoff(port_slacks(need(work / f"flat_{case}.tsv")), clocks, mode, corner)
 
                 # The model against the views' own netlist timing
                 passed &= compare(f"model/{mode}/{corner}", ours,
-                                  {key: (value[2], value[2]) for key, value in flat.items()}, bounded, work)
+                                  {key: (value[2], value[2]) for key, value in flat.items()}, bounded, allowance, work)
             except Failure as failure:
                 passed &= report(f"model/{mode}/{corner}", False, str(failure))
                 continue
@@ -255,7 +544,7 @@ def check_timing(args, views, work):
                 facts = args.signoff / "timing" / mode / corner / "sta.tsv"
                 signoff, _ = signoff_ports(facts)
                 passed &= compare(f"timing/{mode}/{corner}", ours,
-                                  signoff_windows(signoff, flat, signoff_endpoints(facts)), bounded, work)
+                                  signoff_windows(signoff, flat, signoff_endpoints(facts)), bounded, allowance, work)
                 note_gap(f"netlist/{mode}/{corner}", flat, signoff, bounded)
             except Failure as failure:
                 passed &= report(f"timing/{mode}/{corner}", False, str(failure))
@@ -319,8 +608,9 @@ def signoff_windows(signoff, flat, endpoints):
     return windows
 
 
-def compare(name, ours, theirs, bounded, work):
-    groups, outside, missing = {}, [], []
+def compare(name, ours, theirs, bounded, allowance, work):
+    groups, outside, missing, windows = {}, [], [], []
+    closest = (0.0, 0.0, 0.0, "", "")
     for (port, side), (lowest, highest) in sorted(theirs.items()):
         if port in bounded and side == "max":
             continue
@@ -328,28 +618,34 @@ def compare(name, ours, theirs, bounded, work):
             missing.append(f"{port} {'setup' if side == 'max' else 'hold'}")
             continue
         direction, clock, value, _ = ours[(port, side)]
-        low, high = lowest - TOLERANCE, highest + TOLERANCE
+        window = allowance(port, clock)
+        windows.append((window, port, side))
+        low, high = lowest - window, highest + window
         difference = value - highest if value > highest else value - lowest if value < lowest else 0.0
         group = f"{'in' if direction == 'input' else 'out'}_{'setup' if side == 'max' else 'hold'}/{clock}"
         groups.setdefault(group, []).append(value - highest)
         if not low <= value <= high:
-            outside.append((difference, port, side, value, lowest, highest))
+            outside.append((difference, port, side, value, lowest, highest, window))
+        closest = max(closest, (abs(difference) / window, difference, window, port, side))
 
     lines = [f"{group} {len(values)} ports, model minus reference {statistics.mean(values):+.1f} ps mean, "
              f"{min(values):+.1f} to {max(values):+.1f}" for group, values in sorted(groups.items())]
     table = work / f"{name.replace('/', '_')}.txt"
     table.write_text("\n".join(lines + [
-        f"{port} {side} model {value:.1f} reference {reference(lowest, highest)} ({difference:+.1f} outside it)"
-        for difference, port, side, value, lowest, highest in sorted(outside)]) + "\n")
+        f"{port} {side} model {value:.2f} reference {reference(lowest, highest)} ({difference:+.2f} past it, "
+        f"window {window:.2f})" for difference, port, side, value, lowest, highest, window in sorted(outside)]) + "\n")
     compared = sum(len(values) for values in groups.values())
-    text = (f"{compared} port checks compared within {TOLERANCE:.0f} ps, {len(outside)} outside, "
-            f"{len(missing)} without a model path")
+    text = (f"{compared} port checks compared within {min(windows)[0] if windows else 0:.2f} to "
+            f"{max(windows)[0] if windows else 0:.2f} ps, {len(outside)} outside, {len(missing)} without a model path")
     passed = report(name, not outside and not missing and compared > 0, text)
     for line in lines:
         print(f"    {line}")
-    for difference, port, side, value, lowest, highest in sorted(outside, key=lambda row: -abs(row[0]))[:6]:
-        print(f"    {port} {'setup' if side == 'max' else 'hold'}: model {value:.1f} ps, "
-              f"reference {reference(lowest, highest)} ps")
+    if closest[3]:
+        print(f"    worst against its window: {closest[3]} {'setup' if closest[4] == 'max' else 'hold'}, "
+              f"{closest[1]:+.2f} ps from the reference, window {closest[2]:.2f} ps")
+    for difference, port, side, value, lowest, highest, window in sorted(outside, key=lambda row: -abs(row[0]))[:6]:
+        print(f"    {port} {'setup' if side == 'max' else 'hold'}: model {value:.2f} ps, "
+              f"reference {reference(lowest, highest)} ps, window {window:.2f} ps")
     for entry in missing[:4]:
         print(f"    {entry}: no path in the model")
     if bounded:
@@ -358,7 +654,7 @@ def compare(name, ours, theirs, bounded, work):
 
 
 def reference(lowest, highest):
-    return f"{highest:.1f}" if lowest == highest else f"{lowest:.1f} to {highest:.1f}"
+    return f"{highest:.2f}" if lowest == highest else f"{lowest:.2f} to {highest:.2f}"
 
 
 def note_gap(name, flat, signoff, bounded):
