@@ -369,8 +369,12 @@ def tolerances(views, mode, corner, sdc, driver):
     wires = port_wires(views / "spef" / f"sbt_top_{corner}.spef")
     _, _, clock_ports = port_environment(sdc)
 
-    def allowance(port, clock):
-        return interpolation + wires.get(port, 0.0) + wires.get(clock_ports.get(clock, ""), 0.0) + ROUNDING
+    def allowance(port, direction, clock):
+        if clock not in clock_ports or clock_ports[clock] not in wires:
+            raise Failure(f"clock {clock}: no port net in the parasitics")
+        if direction == "input" and port not in wires:
+            raise Failure(f"{port}: compared, but no net in the parasitics")
+        return interpolation + wires.get(port, 0.0) + wires[clock_ports[clock]] + ROUNDING
 
     return allowance, f"interpolation {interpolation:.2f} ps at {where}, rounding {ROUNDING:.2f} ps"
 
@@ -618,7 +622,7 @@ def compare(name, ours, theirs, bounded, allowance, work):
             missing.append(f"{port} {'setup' if side == 'max' else 'hold'}")
             continue
         direction, clock, value, _ = ours[(port, side)]
-        window = allowance(port, clock)
+        window = allowance(port, direction, clock)
         windows.append((window, port, side))
         low, high = lowest - window, highest + window
         difference = value - highest if value > highest else value - lowest if value < lowest else 0.0
