@@ -5,18 +5,32 @@
 """Write the top's north pins from west to east as flow/views/pin_order_north.csv."""
 
 import argparse
+import ast
 import fnmatch
 import re
-import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 REPO = HERE.parent.parent
-sys.path.insert(0, str(REPO / "flow" / "floorplan"))
-import floorplan  # noqa: E402
-
-NORTH_GROUPS = (floorplan.TOP_NORTH_WEST, floorplan.TOP_NORTH_MIDDLE, floorplan.TOP_NORTH_EAST)
 NORTH_PINS = 141
+
+
+def north_groups(path):
+    """The floorplan's north groups, west to east, read without importing it.
+
+    Every file in the floorplan folder is an input of the floorplan stage's
+    content key, so a bytecode folder written there by an import would stop
+    that stage.
+    """
+    values = {}
+    for node in ast.parse(path.read_text()).body:
+        if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
+            values[node.targets[0].id] = node.value
+    names = ("TOP_NORTH_WEST", "TOP_NORTH_MIDDLE", "TOP_NORTH_EAST")
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise SystemExit(f"north_order: {path} has no {', '.join(missing)}")
+    return [ast.literal_eval(values[name]) for name in names]
 
 
 def top_ports(path):
@@ -36,10 +50,10 @@ def dictionary_key(name):
     return [int(part) if part.isdigit() else part.lower() for part in re.split(r"(\d+)", name)]
 
 
-def north_order(ports):
+def north_order(groups, ports):
     """Each group west to east, buses in dictionary order and bits rising, as the pin placer takes them."""
     pins = []
-    for group in NORTH_GROUPS:
+    for group in groups:
         for pattern in group:
             buses = sorted((name for name in ports if fnmatch.fnmatchcase(name, pattern)), key=dictionary_key)
             if not buses:
@@ -52,11 +66,12 @@ def north_order(ports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--floorplan", type=Path, default=REPO / "flow" / "floorplan" / "floorplan.py")
     parser.add_argument("--rtl", type=Path, default=REPO / "rtl" / "top" / "sbt_top.sv")
     parser.add_argument("--out", type=Path, default=HERE / "pin_order_north.csv")
     args = parser.parse_args()
 
-    pins = north_order(top_ports(args.rtl))
+    pins = north_order(north_groups(args.floorplan), top_ports(args.rtl))
     if len(pins) != len(set(pins)) or len(pins) != NORTH_PINS:
         raise SystemExit(f"north_order: {len(pins)} pins, {len(set(pins))} distinct, expected {NORTH_PINS}")
     lines = [
