@@ -38,8 +38,11 @@ revisions within 0.1 ps and 0.01%.
 
 Every wide bus is on the south edge in the order of ``flow/pin_order.csv``
 (1,363 pins), which follows the geometry crossbar's byte interleave. AHB,
-clocks, resets and scan are on the north edge. Signals route on M2 to M7,
-and M8 and M9 carry the supply mesh only.
+clocks, resets and scan are on the north edge (141 pins), in the order of
+``flow/views/pin_order_north.csv``: the AHB ports at the west end, then
+``hclk``, ``core_clk``, ``test_mode`` and ``scan_en`` at the middle, then
+``core_rst_n`` and the scan ports at the east end. Signals route on M2 to
+M7, and M8 and M9 carry the supply mesh only.
 
 2. Clocks and resets
 ====================
@@ -134,8 +137,12 @@ synchronizer's first stage.
 ``build/views/reva`` and ``build/views/revb`` from the routed databases and
 the top's sign-off outputs as they stand, and ``MANIFEST`` there lists each
 file with its source and SHA-256. It runs after the top's sign-off and
-fails if its parasitics or constraints are missing. The files are listed in
-the following table.
+fails if its parasitics or constraints are missing. The revisions are
+listed in ``VIEWS_REVISIONS``. Revision A is read from the build folder
+itself, and every later revision from ``build/<revision>``, with its
+levels' ``<revision>.done`` markers and its top's sign-off in
+``signoff/top`` there, as revision B is. The files are listed in the
+following table.
 
 ====================================  ==========================================
 File                                  Contents
@@ -145,7 +152,9 @@ File                                  Contents
 ``lef/sbt_engine.lef``,               Abstracts of the partitions
 ``lef/sbt_merge.lef``
 ``lib/<design>_<corner>.lib``         Timing models at SS, TT and FF, each
-                                      written in a session of its own
+                                      written in a session of its own, the
+                                      top's of functional mode
+``lib/sbt_top_shift_<corner>.lib``    The top's timing models of shift mode
 ``netlist/<design>.v``                Routed netlists of the three levels
 ``spef/<design>_<corner>.spef``       Parasitics, one extraction a level, the
                                       top's that of its sign-off
@@ -153,7 +162,8 @@ File                                  Contents
                                       corner, in ps and fF
 ``clocks.csv``                        Sign-off's reference pins, with their
                                       early and late clock arrivals
-``pin_order.csv``                     The south pin order
+``pin_order.csv``                     The south and north pin orders, each
+                                      edge indexed from its west end
 ====================================  ==========================================
 
 The kit has one set of extraction rules, so a level's SS, TT and FF
@@ -161,31 +171,104 @@ parasitics are the same extraction. The SDC of a corner is the one that
 sign-off read at that corner, with the reference pins that it chose, the
 registers nearest each clock's mean arrival, and the port drivers of
 section 3. A flat run of the netlists therefore reads the SDC of the corner
-that it times. The block's timing model is written from sign-off's
-parasitics and the functional SDC without the drivers. It covers functional
-mode only, and its arcs count from the clock at the block's pin. To apply
+that it times. The block has one timing model per mode and corner, each
+written from sign-off's parasitics and the SDC of that mode without the
+drivers. The shift model times the scan ports at 100 MHz with ``scan_en``
+and ``test_mode`` held high, and it keeps the other ports' budgets of
+shift mode. Its arcs count from the clock at the block's pin. To apply
 the budgets of section 3 to it, the reference pin's late arrival of
 ``clocks.csv`` is added to each ``-max`` input delay and taken from each
 ``-max`` output delay, and its early arrival likewise for ``-min``. This is
 how sign-off counts them, and the model then gives each port's sign-off
-slack to within 3 ps.
+slack to within the window of section 7.
 
 The register files have a typical view only, with their derate doubled, so
 timing through them and the power and drop figures are estimates. Power
 comes from a simulation without cell delays, which leaves out glitch power.
 
 ``make acceptance`` reads each revision's views alone and checks the
-block's model against its own netlist timing and against sign-off, the LEF
-against the GDS and the pin order, and each netlist against the LEFs. Its
-results are given in the acceptance run record, sections 3 and 5.
+block's models of both modes against its own netlist timing and against
+sign-off, the LEF against the GDS and against the pin order of both edges,
+and each netlist against the LEFs. Its results are given in the acceptance
+run record.
 
-7. Open items
+7. Acceptance tolerance
+=======================
+
+The acceptance holds each port's slack from the block's model to a window
+around the views' own netlist timing and around sign-off. The window is
+derived from the views alone and is printed before any slack is compared.
+The model and the netlist are timed on the same parasitics, libraries and
+constraints, so the model can differ from its netlist in two ways only. It
+reads its arcs from tables at its own index points, and it gives each
+input one pin capacitance in place of the routed net behind the pin. The
+window of a port check is the sum of the terms in the following table.
+
+==============  ==========================================================
+Term            Derivation
+==============  ==========================================================
+Interpolation   The worst error of linear interpolation in the model's
+                setup, hold and output tables, at the slews and loads that
+                the SDC gives its pins
+Port nets       The Elmore delay of the input's own net from its pin to
+                its farthest load, plus that of its clock's port net, in
+                the views' parasitics
+Rounding        0.01 ps, half a unit of the model's tables and of
+                sign-off's slacks, both written to 0.01 ps
+==============  ==========================================================
+
+Each arc is looked up at the slew that the SDC's driving cell (BUFx2, with
+no input transition) gives into the pin's capacitance, and at an output at
+the SDC's 5 fF plus the pin's capacitance. These points fall between the
+model's index points (the 5.4 fF of an output lies between 2.88 and
+23.04 fF in some of its tables). The error at such a point is estimated
+as the gap between the linear value and the parabola through the
+interval's ends and the next index point on either side, the larger of
+the two. In a table of two variables the gaps along both axes are added.
+The interpolation term is the worst over every arc of the model at that
+mode and corner, so it covers every port.
+
+The wrapper's timer charges an input's whole capacitance at the pin, and
+the netlist timing charges it through the net's resistance, which shields
+the far end. The far end charges later than the pin by at most the net's
+Elmore delay, so the two drivers' delays to the pin differ by at most that
+delay. Outputs have no term of their own, because the model's output arcs
+were tabulated with the routed net behind the pin. The clock's port net
+moves every check of its clock in the same way, so its delay is added to
+every port of that clock.
+
+The terms of revision A are given in the following table, in ps. Revision
+B has the same parasitics at the ports and the same figures to 0.01 ps,
+and shift mode the same as functional mode.
+
+======  =============  ================================  ==============
+Corner  Interpolation  Worst arc                         Window
+======  =============  ================================  ==============
+SS      1.36           ``ras_prim[35]`` falling output   1.37 to 3.08
+TT      1.04           ``ras_draw[47]`` falling output   1.05 to 2.76
+FF      0.64           ``ahb_rdata[28]`` falling output  0.65 to 2.35
+======  =============  ================================  ==============
+
+The port-net term is under 0.1 ps on every south input, on ``core_rst_n``
+and on both clock ports, and at most 0.38 ps on the AHB inputs. It is
+largest on the scan inputs, whose nets run from the north edge to the
+first flop of each chain (``scan_in[21]`` at 1.68 ps). A window therefore
+lies near the interpolation term for almost every port.
+
+Against sign-off the second timer adds its own delay calculation on the
+same files. The window does not cover it, so any gap between the two
+timers beyond the window fails. The parabola estimate assumes that an arc
+bends smoothly between index points, and a model whose tables bend
+sharply widens its own window. The acceptance prints the interpolation
+term with the arc that sets it, so that such a model is seen.
+
+8. Open items
 =============
 
 Both revisions are signed off, and the acceptance run passes on the views
-of both (runs A7 and A8, release 1.0). The block's model gives each port's
-slack within 3 ps of its top's sign-off at SS, TT and FF. Four or five AHB
-inputs a corner are held only to a range, because sign-off's figure for
-them is that of another endpoint, as the acceptance run record, section 6,
-gives. The model covers functional mode only. The open items of the
-release are listed in the release note, section 5.
+of both (runs A9 and A10). Their models of both modes give every port's
+slack within its window of section 7 of the views' netlist timing and of
+its top's sign-off at SS, TT and FF. Four or five AHB inputs a corner are
+held only to a range, because sign-off's figure for them is that of
+another endpoint, as the acceptance run record, section 6, gives. The
+open items of release 1.0 are listed in the release note, section 5.
