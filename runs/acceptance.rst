@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. acceptance.rst : runs A1 to A8, hand-off views read cold
+.. acceptance.rst : runs A1 to A10, hand-off views read cold
 .. ===========================================================================
 
-===============================================
-Runs A1 to A8: hand-off views and acceptance
-===============================================
+================================================
+Runs A1 to A10: hand-off views and acceptance
+================================================
 
 1. Views
 ========
@@ -30,7 +30,8 @@ File                              Contents
 ``lef/sbt_engine.lef``,           Partition abstracts, as the top was built with them
 ``lef/sbt_merge.lef``
 ``lib/<design>_<corner>.lib``     Timing models of the three levels at SS, TT and FF,
-                                  the top's new
+                                  the top's new, of functional mode
+``lib/sbt_top_shift_<c>.lib``     The top's timing models of shift mode (new in run A9)
 ``netlist/<design>.v``            Routed netlists of the three levels
 ``spef/<design>_<corner>.spef``   Parasitics of each level and corner, the top's
                                   copied from its sign-off
@@ -38,7 +39,8 @@ File                              Contents
                                   ps and fF
 ``clocks.csv``                    Sign-off's reference pin of each clock, with its
                                   early and late arrival, by mode and corner
-``pin_order.csv``                 South pin order of the top
+``pin_order.csv``                 South and north pin order of the top, the north
+                                  edge new in run A9
 ``MANIFEST``                      Each file with its source and SHA-256
 ================================  ===================================================
 
@@ -54,7 +56,8 @@ timed in the same session on sign-off's parasitics. They agree with
 sign-off's own timer to 0.03 ps (``hclk`` at SS, 181.26 and 213.41 ps
 against 181.27 and 213.44 ps). Every router session of the views and of the
 acceptance is timed by the cell tables alone, as sign-off's timer is
-(Flow tools, section 4). The timing model covers functional mode only.
+(Flow tools, section 4). From run A9 on, the top has a model of each mode,
+each written from the SDC of its mode without the drivers.
 
 The kit has one set of extraction rules, so the top's SS, TT and FF
 parasitics are one extraction and carry the same SHA-256. The router can't
@@ -78,12 +81,12 @@ table.
 ===============  ==============================================================
 Check            What must hold
 ===============  ==============================================================
-model/<c>        The top's model in a one-instance wrapper, under the budgets
-                 of the views' functional SDC, gives each port's slack within
-                 3 ps of the views' own netlist timing (top netlist, top
-                 SPEF, partition models, same SDC)
-timing/<c>       The same port slacks within 3 ps of the sign-off run of that
-                 revision's top, per port, from its ``sta.tsv``
+model/<m>/<c>    The top's model of mode m in a one-instance wrapper, under the
+                 budgets of the views' SDC of that mode, gives each port's
+                 slack within its window of the views' own netlist timing
+                 (top netlist, top SPEF, partition models, same SDC)
+timing/<m>/<c>   The same port slacks within their windows of the sign-off
+                 run of that revision's top, per port, from its ``sta.tsv``
 outline          LEF size equals the GDS die box, and every GDS shape lies
                  inside it
 partitions       Each partition cell of the GDS holds shapes, spans its LEF
@@ -91,7 +94,8 @@ partitions       Each partition cell of the GDS holds shapes, spans its LEF
 pins             Every LEF signal pin has a GDS pin shape of the same layer
                  and rectangle, inside the outline, and a label of its name
 pin_order        Every pin of ``pin_order.csv`` lies on its edge in the LEF,
-                 in strictly rising position by index
+                 in strictly rising position by index, and every LEF signal
+                 pin on the south and north edges is listed
 netlist/<d>      Each netlist links against the LEFs with every instance's
                  master found, and the top's SS SDC reads with no name
                  unmatched
@@ -107,16 +111,13 @@ reports). Each slack is therefore moved by the arrival from ``clocks.csv``
 that sign-off used. The model's setup and hold arcs carry the SDC's
 derates, and its delay arcs do not, so the wrapper keeps the SDC's derates.
 
-The tolerance is 3 ps, which is 0.3% of the core period. Once the views
-rest on sign-off's parasitics, constraints and reference pins, and sign-off
-gives a port check no reconvergence credit, two mechanisms are left. The
-model gives each input one pin load in place of the routed net behind it,
-and it tabulates its arcs at its own slew and load points. This was seen
-at up to 1.0 ps in runs A3 and A4. The router and sign-off's timer compute
-delays on the same parasitics with their own net reduction, which was seen
-at up to 0.2 ps. The window is about twice their sum, so that a change of a
-few ps in one arc still fails. It was set after runs A3 and A4 were first
-read, so it is not independent of them.
+Runs A3 to A8 held every port check to 3 ps, which was set after runs A3
+and A4 were first read. From run A9 on, each port check has a window of its
+own, derived from the views alone in the integration notes, section 7: the
+model's interpolation error at the slews and loads of the SDC, the Elmore
+delay of the input's own net and of its clock's, and 0.01 ps of rounding.
+Each timing check prints the terms (a ``tolerance`` line) before it
+compares, and the port that comes nearest its window.
 
 Sign-off's figure for an input is the worst slack of the endpoints whose
 own worst path starts there. Where the input's worst path ends at an
@@ -124,18 +125,19 @@ endpoint whose worst path starts at another input, that figure lies above
 the input's own worst slack. The netlist timing names the endpoint of each
 input's worst path, and sign-off's slack at that endpoint bounds the input's
 slack from below. Against sign-off an input is therefore held to lie within
-3 ps of the range from that endpoint's slack to the input's figure. Where
+its window of the range from that endpoint's slack to the input's figure. Where
 the endpoint's worst path starts at the input itself, the two bounds are one
 figure. The setup of ``core_rst_n`` is bounded by ``set_max_delay`` and is
 not compared.
 
-Nine bad inputs under ``tests/cases/acceptance_*`` each edit one file of
+Twelve bad inputs under ``tests/cases/acceptance_*`` each edit one file of
 revision A's views. ``make acceptance-cases`` shows every one failing with
 its expected line: a LEF pin moved by one track, a LEF one track wider, two
-pins swapped in the pin order, a pin placed on the wrong edge, a setup arc
-of the SS model lowered by 40 ps, a hold arc of the SS model raised by 4 ps,
-an engine instance with an unknown master, the TT model missing, and the
-merge cell of the GDS emptied.
+pins swapped in the pin order, a pin placed on the wrong edge, a north pin
+moved out of order, a north row left out, a setup arc of the SS model
+lowered by 40 ps, a hold arc of the SS model raised by 4 ps, a setup arc of
+the SS shift model lowered by 10 ps, an engine instance with an unknown
+master, the TT model missing, and the merge cell of the GDS emptied.
 
 3. Run A1, revision A
 =====================
@@ -385,21 +387,18 @@ changes its timing.
 9. Not checked
 ==============
 
-The following items were not checked, each for the reason given.
+The following items were not checked, each for the reason given. Shift
+mode timing, its SDC and the north pin order were in this list until run
+A9.
 
 =====================================  =========================================
 Item                                   Reason
 =====================================  =========================================
-Shift mode timing of the model         The model is written from the
-                                       functional SDC only
 Supply pins of the top LEF             Only signal pins are compared with the
                                        GDS, which labels signal pins alone
-North edge pin order                   ``pin_order.csv`` lists the south edge
 Partitions' models against their own   They are the files that the top's
 sign-off                               sign-off read, by SHA-256
 DRC and LVS of the hand-off GDS        The GDS is the signed-off file itself
-Shift mode SDC against sign-off        Copied from sign-off's constraints, and
-                                       read by no check here
 The top's LEF and model from           The router can't read that database, so
 sign-off's own database                they are written from the flow's copy
 Inputs whose worst endpoint's worst    Held only to a range, which is 31 to
@@ -431,3 +430,100 @@ Runs A7 (revision A) and A8 (revision B) are the views and acceptance of
 the whole release run of commit 55abfdf, both inside that run. Their views
 were written from the same layouts as runs A5 and A6, and every check
 passed with the same lines. The release record gives them.
+
+12. Runs A9 and A10
+===================
+
+Runs A9 (revision A) and A10 (revision B) made the views with ``make
+views`` at commit 5a1ee27 and checked them with ``make acceptance`` and
+``make acceptance-cases`` at commit d21ac0d, whose views scripts are the
+same. The build folder held the release's layouts and each revision's top
+sign-off outputs (verdict PASS). They add three things to runs A7 and A8.
+The top has a shift-mode model at each corner, written from sign-off's
+shift constraints, and the timing checks run in both modes. The hand-off
+pin order holds the north edge, and its check covers both edges in full.
+Each port check has its own window, derived in the integration notes,
+section 7, in place of the 3 ps read off runs A3 and A4.
+
+The six functional models of both revisions carry the same SHA-256 as
+those of the views made before these changes. Both revisions passed every
+check. The results of run A9 are given in the following table, with the
+model minus the reference as the range over ports, in ps. Against sign-off the inputs' range includes the AHB
+inputs held to a range (section 6).
+
+===============  ======  ======  =================  ===============  ============
+Check            Result  Checks  Inputs             Outputs          Window
+===============  ======  ======  =================  ===============  ============
+model/func/SS    PASS    2,902   -0.2 to +0.7       -0.8 to +0.1     1.37 to 3.08
+model/func/TT    PASS    2,902   -0.2 to +0.7       -0.8 to +0.1     1.05 to 2.76
+model/func/FF    PASS    2,902   -0.2 to +0.7       -0.5 to +0.1     0.65 to 2.35
+timing/func/SS   PASS    2,862   -77.5 to +0.6      -1.0 to +0.1     1.37 to 3.08
+timing/func/TT   PASS    2,864   -47.6 to +0.6      -0.8 to +0.1     1.05 to 2.76
+timing/func/FF   PASS    2,864   -35.4 to +0.7      -0.4 to +0.1     0.65 to 2.35
+model/shift/SS   PASS    2,952   -0.7 to +0.7       -0.8 to +0.1     1.37 to 3.08
+model/shift/TT   PASS    2,952   -0.9 to +0.7       -0.8 to +0.1     1.05 to 2.76
+model/shift/FF   PASS    2,952   -0.7 to +0.7       -0.5 to +0.1     0.65 to 2.35
+timing/shift/SS  PASS    2,913   -77.5 to +0.6      -1.0 to +0.1     1.37 to 3.08
+timing/shift/TT  PASS    2,914   -47.6 to +0.6      -0.8 to +0.1     1.05 to 2.76
+timing/shift/FF  PASS    2,914   -35.4 to +0.7      -0.5 to +0.1     0.65 to 2.35
+pin_order        PASS    1,504   141 north, 1,363   0 out of place   \-
+                                 south
+===============  ======  ======  =================  ===============  ============
+
+The outline, partitions, pins and netlist checks passed with the same
+lines as in run A7. Run A10 gave the same ranges to 0.1 ps, except against
+sign-off at SS, where its inputs reach +0.5 and its outputs +0.2. Its
+windows are the same, because its port nets and its interpolation terms
+equal revision A's to 0.01 ps. The following lines of run A9 show the
+windows' terms and the port that came nearest its window.
+
+.. code-block:: text
+
+   tolerance/func/SS: interpolation 1.36 ps at ras_prim[35] rising_edge cell_fall, rounding 0.01 ps, and the Elmore delay of each input's own net and of its clock's
+   PASS timing/func/SS: 2862 port checks compared within 1.37 to 3.08 ps, 0 outside, 0 without a model path
+       worst against its window: ahb_rdata[23] setup, -0.96 ps from the reference, window 1.37 ps
+   PASS timing/shift/FF: 2914 port checks compared within 0.65 to 2.35 ps, 0 outside, 0 without a model path
+       worst against its window: scan_out[7] setup, -0.54 ps from the reference, window 0.67 ps
+   PASS pin_order: 1504 pins in the order (141 on N, 1363 on S), 0 out of place
+
+The port that came nearest its window at each corner is given in the
+following table. Each is an output whose model lies 0.55 to 0.96 ps below
+the reference, so that the model is the more pessimistic. No port check
+used more than 82% of its window.
+
+======  ===================================  ==========  ======  =====
+Corner  Port and check                       Difference  Window  Share
+======  ===================================  ==========  ======  =====
+SS      ``ahb_rdata[23]`` setup, both modes  -0.96       1.37    70%
+TT      ``scan_out[4]`` hold, both modes     -0.84       1.07    79%
+FF      ``scan_out[7]`` setup, shift         -0.55       0.67    82%
+======  ===================================  ==========  ======  =====
+
+The windows are compared with those of runs A7 and A8 in the following
+table. The port checks outside the window are 0 in every run.
+
+==============================  ====================  ========================
+Figure                          A7, A8                A9, A10
+==============================  ====================  ========================
+Window, SS                      3 ps                  1.37 to 3.08 ps
+Window, FF                      3 ps                  0.65 to 2.35 ps
+Basis of the window             read off runs A3, A4  views alone (integration
+                                                      notes, section 7)
+Modes compared                  func                  func, shift
+Pins in the order               1,363 south           1,363 south, 141 north
+Bad inputs failing as expected  9 of 9                12 of 12
+==============================  ====================  ========================
+
+The twelve bad inputs each failed with their expected line. The shift
+setup arc of ``scan_in[3]`` lowered by 10 ps gave 4464.00 ps against the
+netlist's 4454.12 ps, in a window of 1.51 ps, and the north pin ``hclk``
+moved to index 91 stood at 171.324 um, west of ``scan_en`` at index 90
+(174.300 um). The hold arc of ``cap0_valid`` raised by 4 ps now fails in a
+window of 1.40 ps.
+
+Windows narrower than 3 ps fail on a smaller fault than before. The
+output setup checks sit 0.3 to 0.5 ps below the netlist on average at
+every corner, which is the largest use of the window and has no term of
+its own. It lies within the interpolation term, which the output arcs set.
+The two timers' own delay calculation is not part of the window, so a
+change of either that moves a port by more than its window will fail.

@@ -89,6 +89,8 @@ E5   55abfdf  merge   sign-off    +12.1      0.0       +5.1 (a)   0         0   
 E5   55abfdf  top     sign-off    +105.0     0.0       +8.1       0         0    3609
 A7   55abfdf  top     views (j)   \-         \-        \-         \-        \-   \-
 A8   55abfdf  top     views (j)   \-         \-        \-         \-        \-   \-
+A9   d21ac0d  top     views (n)   \-         \-        \-         \-        \-   \-
+A10  d21ac0d  top     views (n)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -119,7 +121,9 @@ every round of repair on the engine was undone. Runs R14, T9 and E4 are the
 first release attempt, whose revision A layouts equal those of runs R13 and
 T8 byte for byte. Run T9 was made after it in its build folder. Runs R15,
 T10, E5, A7 and A8 are the whole release run of commit 55abfdf, with the
-same layouts and figures.
+same layouts and figures. (n) The views of both modes, the north pin order
+and the derived acceptance windows, on a build folder with the release's
+layouts (revision A in A9, revision B in A10).
 
 2. Records
 ==========
@@ -176,4 +180,6 @@ T10    release.rst
 E5     release.rst
 A7     release.rst
 A8     release.rst
+A9     acceptance.rst
+A10    acceptance.rst
 =====  ================================================================
