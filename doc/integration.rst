@@ -197,7 +197,8 @@ run record.
 
 The acceptance holds each port's slack from the block's model to a window
 around the views' own netlist timing and around sign-off. The window is
-derived from the views alone and is printed before any slack is compared.
+derived from the model, the SDC and the parasitics of the views, reads no
+slack, and is printed before any slack is compared.
 The model and the netlist are timed on the same parasitics, libraries and
 constraints, so the model can differ from its netlist in two ways only. It
 reads its arcs from tables at its own index points, and it gives each
