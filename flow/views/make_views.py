@@ -35,13 +35,16 @@ class Failure(Exception):
     pass
 
 
+def model_name(mode, corner):
+    """The functional model keeps its released name."""
+    return f"sbt_top_{corner}" if mode == "func" else f"sbt_top_{mode}_{corner}"
+
+
 # -----------------------------------------------------------------------------
 # Inputs of a revision
 # -----------------------------------------------------------------------------
-def revision_inputs(build, revision, signoff):
+def revision_inputs(base, done, signoff):
     """Every file the views are made from, by role."""
-    base = build if revision == "reva" else build / "revb"
-    done = "eco.done" if revision == "reva" else "revb.done"
     inputs = {"done": [], "level": {}}
     for level, design in LEVELS.items():
         folder = base / level
@@ -59,7 +62,7 @@ def revision_inputs(build, revision, signoff):
         for corner, name in CORNERS:
             entry[f"lib_{corner}"] = views / f"{LEVELS[part]}_{name}.lib"
             entry[f"spef_{corner}"] = views / f"{LEVELS[part]}_{name}.spef"
-    inputs["pin_order"] = REPO / "flow" / "pin_order.csv"
+    inputs["pin_order"] = {"S": REPO / "flow" / "pin_order.csv", "N": HERE / "pin_order_north.csv"}
     inputs["signoff"] = {}
     for corner, _ in CORNERS:
         inputs["signoff"][f"spef_{corner}"] = signoff / "parasitics" / f"{corner}.spef"
@@ -72,8 +75,7 @@ def require(inputs):
     missing = [path for path in inputs["done"] if not path.exists()]
     for entry in inputs["level"].values():
         missing += [path for path in entry.values() if not path.exists()]
-    if not inputs["pin_order"].exists():
-        missing.append(inputs["pin_order"])
+    missing += [path for path in inputs["pin_order"].values() if not path.exists()]
     if missing:
         raise Failure("missing inputs, build them first:\n  " + "\n  ".join(map(str, missing)))
     missing = [path for path in inputs["signoff"].values() if not path.exists()]
@@ -164,7 +166,7 @@ def without_driving_cells(source, target):
 
 
 def timing_sessions(args, inputs, out, scratch):
-    """Hand-off SDC, reference arrivals and timing model of the top, one corner a session."""
+    """Hand-off SDC, reference arrivals and timing models of the top, one mode and corner a session."""
     database = inputs["level"]["top"]["odb"]
     clocks = {}
     seconds = 0.0
@@ -183,11 +185,14 @@ def timing_sessions(args, inputs, out, scratch):
                 **common, "VIEWS_SIGNOFF_SDC": str(signoff_sdc), "VIEWS_SDC": str(scratch / f"{mode}_{corner}.sdc"),
                 "VIEWS_CLOCKS": str(table), "VIEWS_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, pin in pins.items())})
             clocks[(mode, corner)] = read_clocks(table, pins)
-        plain = without_driving_cells(scratch / f"func_{corner}.sdc", scratch / f"model_{corner}.sdc")
-        model = {**common, "VIEWS_SDC": str(plain), "VIEWS_LIB": str(out / "lib" / f"sbt_top_{corner}.lib")}
-        if corner == "SS":
-            model["VIEWS_LEF"] = str(out / "lef" / "sbt_top.lef")
-        seconds += run(args.router + [str(HERE / "top_model.tcl")], scratch / f"model_{corner}.log", model)
+        for mode in MODES:
+            plain = without_driving_cells(scratch / f"{mode}_{corner}.sdc", scratch / f"model_{mode}_{corner}.sdc")
+            name = model_name(mode, corner)
+            model = {**common, "VIEWS_SDC": str(plain), "VIEWS_LIB": str(out / "lib" / f"{name}.lib"),
+                     "VIEWS_LIBRARY": name}
+            if (mode, corner) == ("func", "SS"):
+                model["VIEWS_LEF"] = str(out / "lef" / "sbt_top.lef")
+            seconds += run(args.router + [str(HERE / "top_model.tcl")], scratch / f"model_{mode}_{corner}.log", model)
     return clocks, seconds
 
 
@@ -225,6 +230,30 @@ def write_sdcs(inputs, scratch, out, revision):
 
 
 # -----------------------------------------------------------------------------
+# Pin order
+# -----------------------------------------------------------------------------
+def write_pin_order(sources, target):
+    """South and north rows in one file, each edge indexed from its west end."""
+    rows = []
+    for edge, source in sources.items():
+        found = 0
+        for line in source.read_text().splitlines():
+            if not line or line.startswith("#") or line.startswith("pin,"):
+                continue
+            pin, side, index = line.split(",")
+            if side != edge:
+                raise Failure(f"{shown(source)}: {pin} on edge {side}, only {edge} expected")
+            rows.append(f"{pin},{side},{int(index)}")
+            found += 1
+        if not found:
+            raise Failure(f"{shown(source)}: no rows")
+    lines = ["# pin_order.csv : south and north pins of sbt_top, each edge from west to east",
+             "pin,edge,index"]
+    target.write_text("\n".join(lines + rows) + "\n")
+    return len(rows)
+
+
+# -----------------------------------------------------------------------------
 # Manifest
 # -----------------------------------------------------------------------------
 def sha256(path):
@@ -253,8 +282,9 @@ def copy(source, target, entries, note=""):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--revision", choices=("reva", "revb"), required=True)
-    parser.add_argument("--build", type=Path, default=REPO / "build")
+    parser.add_argument("--revision", required=True, help="revision name, such as reva")
+    parser.add_argument("--base", type=Path, required=True, help="build folder of the revision's levels")
+    parser.add_argument("--done", required=True, help="marker of each level's last stage")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scratch", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
@@ -265,7 +295,9 @@ def main():
     args.router = args.router.split()
 
     try:
-        inputs = revision_inputs(args.build, args.revision, args.signoff)
+        if not re.fullmatch(r"rev[a-z]", args.revision):
+            raise Failure(f"revision {args.revision}: not of the form reva, revb and so on")
+        inputs = revision_inputs(args.base, args.done, args.signoff)
         require(inputs)
         for line in check_merged_gds(inputs):
             print(f"views: {line}")
@@ -279,11 +311,12 @@ def main():
 
         entries = []
         clocks, seconds = timing_sessions(args, inputs, args.out, args.scratch)
-        print(f"views: top model, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
+        print(f"views: top models of both modes, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
         for corner, name in CORNERS:
-            entries.append((args.out / "lib" / f"sbt_top_{corner}.lib",
-                            f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}, "
-                            f"sign-off's {corner} parasitics and func constraints without driving cells"))
+            for mode in MODES:
+                entries.append((args.out / "lib" / f"{model_name(mode, corner)}.lib",
+                                f"written by the router, {name} corner, from {shown(inputs['level']['top']['odb'])}, "
+                                f"sign-off's {corner} parasitics and {mode} constraints without driving cells"))
             entries.append((args.out / "spef" / f"sbt_top_{corner}.spef",
                             f"copy of {shown(inputs['signoff'][f'spef_{corner}'])}, sign-off's extraction"))
         entries.append((args.out / "lef" / "sbt_top.lef",
@@ -300,7 +333,9 @@ def main():
                 copy(inputs["level"][part][f"spef_{corner}"], args.out / "spef" / f"{design}_{corner}.spef", entries)
         for target, source in write_sdcs(inputs, args.scratch, args.out, args.revision):
             entries.append((target, f"{shown(source)} converted to ps"))
-        copy(inputs["pin_order"], args.out / "pin_order.csv", entries)
+        count = write_pin_order(inputs["pin_order"], args.out / "pin_order.csv")
+        entries.append((args.out / "pin_order.csv", f"{count} pins, south from {shown(inputs['pin_order']['S'])}, "
+                                                    f"north from {shown(inputs['pin_order']['N'])}"))
 
         table = args.out / "clocks.csv"
         rows = ["mode,corner,clock,reference_pin,reference_early_ps,reference_late_ps"]
