@@ -531,7 +531,7 @@ REVC_FIRST_top     =
 
 # Hold repair margin at FF, in ps. The gates clock the engine's register
 # files about 38 ps after the flops, and sign-off read the hold of their
-# write data 2 to 3 ps worse than the router did (run C1).
+# write data 2 to 3 ps worse than the router did (run G1).
 REVC_HOLD_MARGIN_engine := 6
 REVC_HOLD_MARGIN_merge  := 0
 REVC_HOLD_MARGIN_top    := $(REVB_HOLD_MARGIN_top)
@@ -662,6 +662,44 @@ revc-checks: $(REVC)/rtl.done
 	done; \
 	exit $$status
 
+# Proof that each run buffer is read exactly when a lane of the next cycle
+# takes it, by k-induction on the patched pointer. Each case patches the
+# pointer and must fail.
+REVC_PROOF_CASES := $(patsubst tests/cases/%/bad.patch,%,$(wildcard tests/cases/revc_proof_*/bad.patch))
+
+# $(1) work folder, $(2) pointer source
+define revc_proof_run
+rm -rf $(1) && mkdir -p $(1) && \
+printf '%s\n' '[options]' 'mode prove' 'depth 3' '' '[engines]' 'smtbmc yices' '' '[script]' \
+  'read_slang -top read_enable_proof sbt_pkg.sv sbt_merge_pointer.sv read_enable_proof.sv' \
+  'prep -top read_enable_proof' '' '[files]' $(abspath $(REVC)/rtl/common/sbt_pkg.sv) $(abspath $(2)) \
+  $(abspath eco/read_enable_proof.sv) > $(1)/proof.sby && \
+cd $(1) && timeout 600 sby -f proof.sby > proof.log 2>&1
+endef
+
+.PHONY: revc-proof
+revc-proof: $(REVC)/rtl.done
+	@status=0; ( $(call revc_proof_run,$(REVC)/proof/patched,$(REVC)/rtl/merge/sbt_merge_pointer.sv) ) || status=$$?; \
+	grep -E 'summary: (successful|engine)|DONE' $(REVC)/proof/patched/proof.log | sed 's/^.*\] //'; \
+	exit $$status
+
+.PHONY: revc-proof-cases
+revc-proof-cases: $(REVC)/rtl.done
+	@test -n "$(REVC_PROOF_CASES)" || { echo "proof: no tests/cases/revc_proof_* cases"; exit 1; }
+	@wrong=0; \
+	for case in $(REVC_PROOF_CASES); do \
+	  folder=$(REVC)/proof/$$case; mkdir -p $$folder.source; \
+	  cp $(REVC)/rtl/merge/sbt_merge_pointer.sv $$folder.source/; \
+	  patch -s -d $$folder.source < tests/cases/$$case/bad.patch || { echo "$$case: patch does not apply"; wrong=1; continue; }; \
+	  status=0; ( $(call revc_proof_run,$$folder,$$folder.source/sbt_merge_pointer.sv) ) || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $$folder/proof.log; then \
+	    echo "$$case: failed as expected"; grep -m 1 'Assert failed' $$folder/proof.log | sed 's/^.*\] /  /'; \
+	  else \
+	    echo "$$case: WRONG, status $$status"; tail -n 3 $$folder/proof.log | sed 's/^/  /'; wrong=1; \
+	  fi; \
+	done; \
+	exit $$wrong
+
 # Revision C's bench: the patched RTL with the run buffer read check bound in
 .PHONY: revc-bench
 revc-bench: $(REVC)/rtl.done
@@ -742,7 +780,7 @@ include flow/views/views.mk
 # rewrite the same content keys at once.
 SIGNOFF_CONFIGS := engine merge top engine_revb merge_revb top_revb engine_revc merge_revc top_revc
 OWN_CHECKS      := scan-flush reset-x reset-x-netlist flat-timing targets revb-changes revb-checks \
-                   revc-bench revc-changes revc-checks revc-paths
+                   revc-bench revc-proof revc-changes revc-checks revc-paths
 
 .PHONY: signoff
 signoff:

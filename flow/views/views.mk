@@ -8,7 +8,7 @@
 VIEWS_DIR          := $(BUILD)/views
 VIEWS_SCRATCH      := $(BUILD)/scratch_views
 ACCEPT_DIR         := $(BUILD)/acceptance
-VIEWS_REVISIONS    := reva revb
+VIEWS_REVISIONS    := reva revb revc
 
 # Revision A stands in the build folder itself and is finished by its
 # threshold swaps. Every later revision stands in a folder of its own name,
