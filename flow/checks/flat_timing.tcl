@@ -202,14 +202,16 @@ if {[llength $edges]} {
 # ----------------------------------------------------------------------------
 # Register clock arrivals
 # ----------------------------------------------------------------------------
-# Macros and clock gates are no sinks of the tree
+# Macros and clock gates are no sinks of the tree. The register files' Liberty
+# does not mark them as macros, so they are known by name.
 if {$::env(FLAT_CLOCK_REPORT)} {
   set clocks [open $report.clock w]
   puts $clocks "tree $::env(FLAT_TREE)"
   foreach clock [all_clocks] {
     set pins [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      set master [get_property $cell ref_name]
+      if {[get_property $cell is_macro] || $master in $::env(FLAT_TYPICAL_ONLY) || [string match ICG* $master]} continue
       set pin
     }]
     set arrivals [midway_arrivals $pins]
