@@ -211,3 +211,69 @@ and each row names the check that covers it.
      - low
      - The port is removed from both partitions.
      - bench runs tag_mismatch and workload (pass)
+
+4. Review of revision C
+=======================
+
+The plan of revision C (specification, section 10) was reviewed against the
+requirements by a reader who had no part in it, with the released RTL and
+the patch. The faults shown are listed in the following table. The cases
+worked without a fault were the use of the narrowed read data cycle by
+cycle, beats with an empty mask, stalled beats, core and AHB resets in
+mid-traffic, scan shift and capture, the power arithmetic and the
+equivalence of the gates with their enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The merge's read enables are built from ``fire`` and the lane to bank
+       mapping, three to five gate levels after the ``lane_bank`` cone, and
+       drive the enables of four gates at the far run buffers. Their setup is
+       checked against the gates' clock, which arrives before the macro pins.
+     - high
+     - Kept, with the path measured: the gate enables meet setup at SS by
+       19.8 ps or more in the router's timing, and the merge passes
+       sign-off at +11.2 ps. An enable built from registers alone would read
+       on stalled beats too.
+     - ``runs/revc_paths.rst`` section 3; merge sign-off of run G2
+   * - C2
+     - Every register file input sees its clock later by the gate's delay,
+       so hold at the macro pins at FF falls by about 15 to 25 ps, with no
+       budget in the plan.
+     - medium
+     - The gate and its driver are sized to the pin's revision B arrival,
+       which leaves the pins 21 to 40 ps late at SS, and hold is repaired with
+       buffers. The engine's repair margin at FF is 6 ps, after run G1
+       missed by 2.3 ps at 0 ps.
+     - engine and merge sign-off of run G2; hold buffers 2.8% and 2.1% of
+       cell area
+   * - C3
+     - The duties of section 10.3 disagree: engine writes give 0.40 runs a
+       cycle across 16 banks, and run buffer writes 0.59.
+     - low
+     - The duties are stated as those of the power check's workload, in
+       which an engine's power is its first instance's. The measured power
+       is within 0.1 mW of the expected figure at both partitions.
+     - power check of run G2
+   * - C4
+     - The testbench and the equivalence with the patched RTL do not show
+       that the narrowed reads serve every lane for patterns that the
+       testbench never makes.
+     - low
+     - A k-induction proof on the patched pointer: each bank is read exactly
+       when a lane of the next cycle takes it. A lane left out and an
+       enable read on every valid beat each fail it.
+     - ``make revc-proof`` and ``make revc-proof-cases``
+   * - C5
+     - Section 4 gives every clock gate a reset term, which the register file
+       gates lack, and a sentence of section 10.3 was garbled.
+     - low
+     - Both corrected.
+     - the specification, sections 4 and 10.3

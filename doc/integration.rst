@@ -263,7 +263,40 @@ bends smoothly between index points, and a model whose tables bend
 sharply widens its own window. The acceptance prints the interpolation
 term with the arc that sets it, so that such a model is seen.
 
-8. Open items
+8. Revision C
+=============
+
+Revision C gates the clock of each register file port with that port's
+enable (the specification, section 10), as a functional ECO of revision B's
+routed databases. The block's ports, pins, pin order, outline, partitions'
+outlines and pins, supplies and scan chains are those of revisions A and B,
+so nothing changes at the block's pins for chip integration. Revision B's
+limits and constraints hold unchanged. Its figures that differ from revision
+B's are given in the following table, from run G2.
+
+==========================  ====================  ====================
+Figure                      Revision B            Revision C
+==========================  ====================  ====================
+Power at TT, top            197.1 mW              91.6 mW
+Power at TT, engine         36.7 mW               15.7 mW
+Power at TT, merge          44.2 mW               22.5 mW
+Static drop, top            1.26% VDD, 1.42% VSS  0.64% VDD, 0.72% VSS
+Top setup, hold             +105.0, +8.1 ps       +104.7, +8.1 ps
+Flat setup, hold            +39.0, +4.7 ps        +26.9, +1.1 ps
+Cells, all levels, routed   158,328               159,357
+==========================  ====================  ====================
+
+The supply current falls with the power, so the drop shares of section 4
+hold with more margin. The block's views of revision C are written by
+``make views`` into ``build/views/revc`` as for the other revisions. Its
+timing models are written again from revision C's layout, and the
+acceptance run holds them to their own netlist timing and to the top's
+sign-off within the windows of section 7 (run A11). They were not compared
+arc by arc with revision B's. Inside the partitions the register files are
+clocked 21 to 40 ps after the flops at SS, which no port of the block
+sees.
+
+9. Open items
 =============
 
 Both revisions are signed off, and the acceptance run passes on the views

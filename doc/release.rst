@@ -142,3 +142,27 @@ failing a check.
 - The hold cells that revision A placed (HB1xp67 to HB4xp67) stay in
   revision B, with their loads buffered to meet 110 ps.
 
+
+6. Toward release 1.1
+=====================
+
+Release 1.1 is to add revision C, the register file clock gates of the
+specification, section 10, and the three view items that release 1.0
+leaves open above. It is not made yet. The state at commit 0ce28e9 is as
+follows.
+
+- Revision C's engine and merge give SIGNOFF PASS (run G2), with power at
+  TT of 15.7 and 22.5 mW against goals of 17 and 30 mW.
+- Revision C's top is revision B's routed top with revision C's partitions,
+  91.6 mW against a goal of 105 mW. The sign-off command refuses its frozen
+  check, since the start equals the final layout, and so also its moved
+  cells goal. Both stand in ``tb/pending`` as tool rows, and the change
+  lists of ``make revc-changes`` stand in. ``signoff/pending`` is removed,
+  since ``tb/pending`` is now the list of open items.
+- The own checks, the proof of the merge's read enables and the views of
+  revision C with their acceptance run (A11) pass.
+- The views of all revisions now hold a shift-mode timing model and the
+  north pin order, and the acceptance windows are derived from the views
+  alone (integration notes, section 7; runs A9 and A10).
+- No whole ``make signoff`` has built the three revisions from a clean
+  clone yet.

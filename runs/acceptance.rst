@@ -527,3 +527,24 @@ every corner, which is the largest use of the window and has no term of
 its own. It lies within the interpolation term, which the output arcs set.
 The two timers' own delay calculation is not part of the window, so a
 change of either that moves a port by more than its window will fail.
+
+13. Run A11, revision C
+=======================
+
+Run A11 made the views of revision C with ``make views-revc`` and read them
+with ``make acceptance-revc``, at commit 0ce28e9 on the layouts of run G2
+(runs/revc.rst). Every check passed. The worst port check against its
+window was the same pin as in run A9 at each corner, and the pins, pin
+order, outline, partitions and netlists gave the figures of run A9:
+
+.. code-block:: text
+
+   PASS model/func/SS: 2902 port checks compared within 1.37 to 3.08 ps, 0 outside, 0 without a model path
+   PASS timing/shift/FF: 2914 port checks compared within 0.65 to 2.35 ps, 0 outside, 0 without a model path
+   PASS pin_order: 1504 pins in the order (141 on N, 1363 on S), 0 out of place
+   PASS netlist/sbt_engine: 25451 instances linked of 25451 in the netlist, 0 without a master, 201 masters
+   acceptance: PASS
+
+The engine's and merge's netlists hold the gates and the added cells of
+revision C (25,451 and 27,171 instances against revision B's 25,207 and
+27,118 in the release's acceptance run A8).

@@ -91,6 +91,11 @@ A7   55abfdf  top     views (j)   \-         \-        \-         \-        \-  
 A8   55abfdf  top     views (j)   \-         \-        \-         \-        \-   \-
 A9   d21ac0d  top     views (n)   \-         \-        \-         \-        \-   \-
 A10  d21ac0d  top     views (n)   \-         \-        \-         \-        \-   \-
+G1   (o)      engine  sign-off    +8.5       0.0       -2.3       0         0    4723
+G1   (o)      merge   sign-off    +11.2      0.0       +3.4       0         0    3991
+G2   (o)      engine  sign-off    +10.2      0.0       +1.2       0         0    4739
+G2   (o)      top     sign-off    +104.7     0.0       +8.1       0         0    3609
+A11  0ce28e9  top     views (n)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -123,7 +128,13 @@ T8 byte for byte. Run T9 was made after it in its build folder. Runs R15,
 T10, E5, A7 and A8 are the whole release run of commit 55abfdf, with the
 same layouts and figures. (n) The views of both modes, the north pin order
 and the derived acceptance windows, on a build folder with the release's
-layouts (revision A in A9, revision B in A10).
+layouts (revision A in A9, revision B in A10), and of revision C in A11.
+(o) Revision C from the working tree before commit c568cfa, which
+committed its flow. Commit 8a4874f rebuilds both partitions' DEF and
+netlists byte for byte.
+Run G2's merge is run G1's, and its top is revision B's routed top with
+revision C's partitions, whose sign-off leaves its frozen check and moved
+cells goal open (tool rows of tb/pending).
 
 2. Records
 ==========
@@ -182,4 +193,7 @@ A7     release.rst
 A8     release.rst
 A9     acceptance.rst
 A10    acceptance.rst
+G1     revc.rst
+G2     revc.rst, revc_paths.rst
+A11    acceptance.rst
 =====  ================================================================

@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. revc.rst : runs G1 and G2, the revision C ECO
+.. ===========================================================================
+
+==========================================
+Runs G1 and G2: the revision C ECO
+==========================================
+
+1. Starting point
+=================
+
+Revision C gates the register files' port clocks (the specification,
+section 10) on revision B's routed databases of release 1.0 (run E5). The
+power check of run E5 gave 36.7 mW for an engine, 44.2 mW for the merge and
+197.1 mW for the top at TT, of which 34.0 mW and 38.6 mW were the register
+files: 2.69 mW for every clock pin at every cycle, and the 3 mW and 2 mW per
+macro that the limits state.
+
+The edit runs in one session of the router at SS on each partition
+(``flow/eco/revc.tcl``). It adds a gate at each of the 18 register file clock
+pins, on the net of the pin's own clock buffer, with the port's enable net
+on its enable and the nearest existing gate's scan enable net on its test
+enable. In the merge it builds the four read enables from the D inputs of
+the pointer's lane registers (32 cells) and removes the 7 cells that drove
+only the shared enable. It then sizes each gate and its clock buffer to
+bring the pin nearest its revision B arrival, places the new cells with
+every other cell locked, and routes the changed nets. Revision B's repair
+script follows, unchanged: limits at SS, hold at FF, limits at SS with
+fillers. The top takes its partitions' revision C views and is repaired the
+same way.
+
+2. Runs
+=======
+
+Run G1 made both partitions and the top. Every gate took the fastest pair
+on offer (BUFx12f_ASAP7_75t_L driving ICGx5_ASAP7_75t_L), and the register
+file clock pins still arrive 21 to 40 ps after their revision B times at
+SS, because the gate's own delay is larger than what a stronger buffer
+gives back:
+
+.. code-block:: text
+
+   u_run_table.u_bank0.u_macro/wclk: BUFx12f_ASAP7_75t_L and ICGx5_ASAP7_75t_L, arrival 279.1 ps against 241.5 ps before
+   g_buffer\[3\].u_buffer.u_macro/wclk: BUFx12f_ASAP7_75t_L and ICGx5_ASAP7_75t_L, arrival 248.9 ps against 225.4 ps before
+   merge read enables: 32 cells added, 7 cells of the shared enable removed
+
+The merge passed every check of the sign-off command but the record, since
+runs/signoff.csv had no revision C rows yet. The engine failed hold at FF
+in both modes on the register files' write data, which the later clock
+had brought within the 10 ps uncertainty:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.002324 ns (at least 0), u_run_build.g_bank[3].data[0]$_DFF_P_/QN
+        to u_run_table.u_bank3.u_macro/wdata_in[0]; 29 of 16556 endpoints miss, by 0.02402 ns in all
+
+The hold session had repaired to a 0 ps margin, as for revision B, and the
+router read these ends 0.4 ps above it. Sign-off read them 2.7 ps lower.
+
+Run G2 repairs the engine's hold at FF with a 6 ps margin and leaves the
+merge as it was. The engine adds 244 cells, resizes 402 and moves 377
+(1.50% of revision B's cells), against 26, 27 and 2 in run G1. Its
+sign-off hold at FF is +1.2 ps. The merge and the top are those of run G1
+(the top's DEF equals revision B's). Every level passes the sign-off
+command, recorded into runs/signoff.csv.
+
+The top of revision C is revision B's routed top: with the partitions'
+revision C views no repair round changed a cell, and its DEF equals
+revision B's byte for byte. Its sign-off passes every check but two, which
+the command refuses to judge:
+
+.. code-block:: text
+
+   frozen  error: frozen.start is the final layout itself
+   goals   moved_cells_pct: this run measured no figure cells_moved
+   power_mw 91.565 (at most 105), setup_slack_ns=0.104721 hold_slack_ns=0.008131
+
+Both stand in ``tb/pending`` as tool rows, and ``make revc-changes`` stands
+in for them: no cell of the top added, removed, resized or moved, and its
+pins and outline unchanged. The top's verdict is therefore open, not
+signed off.
+
+The own checks of revision C passed on the layouts of run G2: the scan
+flush of all 24 chains, the four-state reset simulation of the patched RTL
+and of the routed netlists, flat timing (+26.9 ps setup at SS, +1.1 ps hold
+at FF), the 29 targets, the change lists, the bench with the read check,
+the read enable proof, the gated-path report, and the views of revision C
+with their acceptance run (A11). The targets first failed the skew of the
+engine (49.9 ps) and merge (44.5 ps): flat timing counted the register
+files' read clocks among the flops, because their Liberty does not mark
+them as macros. It now leaves them out, as its comment always said, and
+revisions A and B keep their skew figures to 0.1 ps.
+
+The partitions of run G2 were built from the working tree before commit
+c568cfa, which moved the router's edit commands into hooks. Rebuilt from
+commit 8a4874f in a separate build folder, both partitions' DEF and
+netlists came out equal byte for byte.
+
+3. Results
+==========
+
+The sign-off figures of revision B (run E5) and revision C (run G2) are
+compared in the following table. Setup is at SS and hold at FF, in ps.
+
+==========================  ===============  ===============  ===============
+Figure                      Engine B, C      Merge B, C       Top B, C
+==========================  ===============  ===============  ===============
+Setup WNS                   +8.5, +10.2      +12.1, +11.2     +105.0, +104.7
+Hold WNS                    +4.7, +1.2       +5.1, +3.4       +8.1, +8.1
+IR drop                     0.20%, 0.13%     0.29%, 0.21%     1.42%, 0.72%
+Cells added (C)             244              60               0
+Cells removed (C)           0                7                0
+Cells resized (C)           402              22               0
+Cells moved (C)             1.50%            0.01%            0.00%
+Hold buffers, cell area     2.43%, 2.79%     2.12%, 2.13%     5.92%, 5.92%
+==========================  ===============  ===============  ===============
+
+The change lists are in ``runs/revc_changes_*.csv``, written by
+``make revc-changes`` against revision B's DEF. The merge's removed cells
+are the buffers and the gate of the shared read enable.
+
+4. Power
+========
+
+The power of each level at TT, with the activity of the sustained workload,
+is given in the following table as the sign-off command splits it, in mW.
+A partition's figure is that of its own run, and the top counts each
+partition with it.
+
+=============  ========  ========  =======  =======  ======  =====
+Component      Engine B  Engine C  Merge B  Merge C  Top B   Top C
+=============  ========  ========  =======  =======  ======  =====
+Internal       23.18     2.31      30.87    9.27     4.57    4.57
+Switching      0.94      0.85      1.66     1.58     1.57    1.57
+Leakage        0.55      0.55      0.68     0.68     0.04    0.04
+Clock          1.29      1.20      1.60     1.53     1.86    1.86
+Sequential     1.22      1.24      3.42     3.42     3.82    3.82
+Combinational  0.13      0.12      0.62     0.64     0.50    0.50
+Macros         34.04     13.15     38.57    16.94    190.88  85.39
+Total          36.67     15.72     44.21    22.53    197.06  91.56
+Goal           \-        17        \-       30       \-      105
+Expected       \-        15.8      \-       22.6     \-      91.9
+=============  ========  ========  =======  =======  ======  =====
+
+The macro rows include the 3 mW and 2 mW per register file that the limits
+state, and the top's the partitions' whole figures. The top's own logic is
+that of revision B. The measured duties of the engine's gated clocks in the power check
+are 2.54% (write) and 3.28% (read), as expected.
+
+5. Gated paths
+==============
+
+``make revc-paths`` reports each register file clock pin's arrival against
+the flops' mean arrival and the slack of every register file path and gate
+enable, in the router's timing of both revisions at SS and FF in both
+modes (``runs/revc_paths.rst``, run G2). The register file clock pins move
+from 9 ps early to 2 ps late against the flops' mean to 21 to 40 ps late.
+The write and read inputs gain that much setup and lose hold at FF (engine
+write ports from 13.4 to 21.0 ps down to 6.3 to 7.1 ps, repaired), and the
+paths from the read data lose it at SS (merge run buffer 3 from 99.6 to
+74.6 ps). The merge's read inputs lose up to 359 ps of setup at SS, since
+their enables now come from the lane logic (worst 63.8 ps, and 19.8 ps at
+the gate enable of run buffer 3). Every gate enable meets setup and hold at
+SS and FF in both modes. The test enables are held by case analysis in
+both modes (scan_en at 0 in func and 1 in shift), so no path is timed to
+them.
+
+6. Not covered
+==============
+
+The register file clock pins are late against the flops by the gate's
+delay, up to 40 ps at SS, because the gate stands behind the pin's clock
+buffer. A gate fed from the buffer's input net, in the buffer's place,
+would bring them back, but that removes a clock tree cell and was not
+tried. The engine's hold margin at FF is 1.2 ps at sign-off. The register
+files have a typical view only, so their paths, power and drop are
+estimates, as in revisions A and B. The top's frozen check and its moved
+cells goal are not judged by the sign-off command (tool rows above). The
+block's timing models of revision C were checked against their own netlist
+and sign-off by the acceptance run, but not compared arc by arc with
+revision B's. No whole ``make signoff`` has run with revision C yet: one
+started from commit 1e32637 was stopped after its partitions' sign-off
+began, once its targets were seen to fail as above.
