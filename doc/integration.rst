@@ -291,10 +291,17 @@ hold with more margin. The block's views of revision C are written by
 ``make views`` into ``build/views/revc`` as for the other revisions. Its
 timing models are written again from revision C's layout, and the
 acceptance run holds them to their own netlist timing and to the top's
-sign-off within the windows of section 7 (run A11). They were not compared
-arc by arc with revision B's. Inside the partitions the register files are
-clocked 21 to 40 ps after the flops at SS, which no port of the block
-sees.
+sign-off within the windows of section 7 (run A11). ``make views-compare``
+compares them with revision B's arc by arc, at every index point, and at
+the points that both tables hold where one scan output's indices differ at
+SS. Only three kinds of arc move. The scan outputs' clock to
+output arcs are up to 17.6 ps faster at SS and 7.9 ps at FF, from the
+engine's repair, and the scan inputs' hold arcs move by up to 2.1 ps. The
+maximum clock tree path grows by 27.4 ps at SS and 8.0 ps at FF, since the
+register files inside the partitions are clocked 21 to 40 ps after the
+flops. Of the other ports, only ``core_clk``'s minimum period and pulse
+width checks move (by 0.3 ps at SS and 1.7 ps at FF), and no other arc
+changes.
 
 9. Open items
 =============

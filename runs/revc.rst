@@ -176,8 +176,8 @@ tried. The engine's hold margin at FF is 1.2 ps at sign-off. The register
 files have a typical view only, so their paths, power and drop are
 estimates, as in revisions A and B. The top's frozen check and its moved
 cells goal are not judged by the sign-off command (tool rows above). The
-block's timing models of revision C were checked against their own netlist
-and sign-off by the acceptance run, but not compared arc by arc with
-revision B's. No whole ``make signoff`` has run with revision C yet: one
+block's timing models of revision C differ from revision B's only in the
+scan ports' arcs (up to 17.6 ps) and the maximum clock tree path (27.4 ps
+at SS), by ``make views-compare`` on the views of run A11. No whole ``make signoff`` has run with revision C yet: one
 started from commit 1e32637 was stopped after its partitions' sign-off
 began, once its targets were seen to fail as above.

@@ -70,3 +70,14 @@ acceptance-cases:
 	  fi; \
 	done; \
 	exit $$wrong
+
+# ----------------------------------------------------------------------------
+# Model changes between revisions
+# ----------------------------------------------------------------------------
+COMPARE_BEFORE ?= revb
+COMPARE_AFTER  ?= revc
+
+.PHONY: views-compare
+views-compare:
+	python3 flow/views/compare_models.py --before $(VIEWS_DIR)/$(COMPARE_BEFORE) --after $(VIEWS_DIR)/$(COMPARE_AFTER) \
+	  $(foreach mode,func shift,$(foreach corner,SS TT FF,--model sbt_top_$(if $(filter shift,$(mode)),shift_)$(corner).lib))
