@@ -170,8 +170,13 @@ them.
 
 The register file clock pins are late against the flops by the gate's
 delay, up to 40 ps at SS, because the gate stands behind the pin's clock
-buffer. A gate fed from the buffer's input net, in the buffer's place,
-would bring them back, but that removes a clock tree cell and was not
+buffer. The gate sizes on offer were RVT and LVT ones up to ICGx5. A
+scratch session of the edit on the merge after these runs, with the SLVT
+and double-drive gates added to the choice, picked ICGx8DC_ASAP7_75t_SL at
+every pin and brought the pins to 1 to 18 ps after their revision B times
+in the placement estimate (against 21 to 38 ps). It was not routed or
+signed off, and is the next attempt. A gate fed from the buffer's input
+net, in the buffer's place, would remove a clock tree cell and was not
 tried. The engine's hold margin at FF is 1.2 ps at sign-off. The register
 files have a typical view only, so their paths, power and drop are
 estimates, as in revisions A and B. The top's frozen check and its moved
