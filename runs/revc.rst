@@ -77,8 +77,14 @@ the command refuses to judge:
 
 Both stand in ``tb/pending`` as tool rows, and ``make revc-changes`` stands
 in for them: no cell of the top added, removed, resized or moved, and its
-pins and outline unchanged. The top's verdict is therefore open, not
-signed off.
+pins and outline unchanged. The top's run again at commit 069ea4d, with
+those rows and the recorded figures, gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN top_revc (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The top of revision C is therefore open, not signed off.
 
 The own checks of revision C passed on the layouts of run G2: the scan
 flush of all 24 chains, the four-state reset simulation of the patched RTL
