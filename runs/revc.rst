@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. revc.rst : runs G1 and G2, the revision C ECO
+.. revc.rst : runs G1 to G4, the revision C ECO
 .. ===========================================================================
 
-==========================================
-Runs G1 and G2: the revision C ECO
-==========================================
+==================================
+Runs G1 to G4: the revision C ECO
+==================================
 
 1. Starting point
 =================
@@ -86,6 +86,27 @@ those rows and the recorded figures, gave:
 
 The top of revision C is therefore open, not signed off.
 
+Run G3 (commit 6ca3d46) adds the LVT and SLVT double-drive gates
+(ICGx4DC to ICGx8DC) and the SLVT gates ICGx2 to ICGx5 to the sizes on
+offer, since the gate's own delay was what kept the pins late. Every pin
+takes ICGx8DC_ASAP7_75t_SL behind BUFx12f_ASAP7_75t_L, and the pins arrive
+1 to 20 ps after the flops' mean at SS in the router's timing, against 21 to
+40 ps in run G2 (``runs/revc_paths.rst``):
+
+.. code-block:: text
+
+   u_run_table.u_bank0.u_macro/wclk: BUFx12f_ASAP7_75t_L and ICGx8DC_ASAP7_75t_SL, arrival 259.1 ps against 241.5 ps before
+   g_buffer\[3\].u_buffer.u_macro/wclk: BUFx12f_ASAP7_75t_L and ICGx8DC_ASAP7_75t_SL, arrival 229.3 ps against 225.4 ps before
+
+The engine's write ports then keep 6.4 to 10.5 ps of hold at FF after
+repair, and its worst hold end at sign-off is a scan path between two
+flops of the run reader (+1.5 ps), not a register file. The engine's repair
+adds 126 cells, resizes 359 and moves 314 (1.24%), against 244, 402 and
+377 in run G2, and the merge's adds 62 (with the 7 removed), resizes 24 and
+moves 3. Both partitions passed every check of the sign-off command but
+record, whose figures were still those of run G2. The release run (G4)
+rebuilt revision C from the same commit and recorded them.
+
 The own checks of revision C passed on the layouts of run G2: the scan
 flush of all 24 chains, the four-state reset simulation of the patched RTL
 and of the routed netlists, flat timing (+26.9 ps setup at SS, +1.1 ps hold
@@ -105,53 +126,58 @@ netlists came out equal byte for byte.
 3. Results
 ==========
 
-The sign-off figures of revision B (run E5) and revision C (run G2) are
-compared in the following table. Setup is at SS and hold at FF, in ps.
+The sign-off figures of revision B and revision C in the release run of
+release 1.1 (runs E6 and G4) are compared in the following table. Setup is
+at SS and hold at FF, in ps. Run G2's figures are given in section 2.
 
 ==========================  ===============  ===============  ===============
 Figure                      Engine B, C      Merge B, C       Top B, C
 ==========================  ===============  ===============  ===============
-Setup WNS                   +8.5, +10.2      +12.1, +11.2     +105.0, +104.7
-Hold WNS                    +4.7, +1.2       +5.1, +3.4       +8.1, +8.1
+Setup WNS                   +8.5, +10.1      +12.1, +11.4     +105.0, +104.9
+Hold WNS                    +4.7, +1.5       +5.1, +3.4       +8.1, +8.1
 IR drop                     0.20%, 0.13%     0.29%, 0.21%     1.42%, 0.72%
-Cells added (C)             244              60               0
+Cells added (C)             126              62               0
 Cells removed (C)           0                7                0
-Cells resized (C)           402              22               0
-Cells moved (C)             1.50%            0.01%            0.00%
-Hold buffers, cell area     2.43%, 2.79%     2.12%, 2.13%     5.92%, 5.92%
+Cells resized (C)           359              24               0
+Cells moved (C)             1.25%            0.01%            0.00%
+Hold buffers, cell area     2.43%, 2.61%     2.12%, 2.13%     5.92%, 5.92%
 ==========================  ===============  ===============  ===============
 
 The change lists are in ``runs/revc_changes_*.csv``, written by
-``make revc-changes`` against revision B's DEF. The merge's removed cells
-are the buffers and the gate of the shared read enable.
+``make revc-changes`` against revision B's DEF in the release run. The
+merge's removed cells are the buffers and the gate of the shared read
+enable. The sign-off command's frozen check counts the engine's moved
+cells as 1.24% of its final cells, and the change list as 1.25% of
+revision B's.
 
 4. Power
 ========
 
 The power of each level at TT, with the activity of the sustained workload,
-is given in the following table as the sign-off command splits it, in mW.
-A partition's figure is that of its own run, and the top counts each
-partition with it.
+is given in the following table as the sign-off command splits it, in mW
+(runs E6 and G4). A partition's figure is that of its own run, and the top
+counts each partition with it.
 
 =============  ========  ========  =======  =======  ======  =====
 Component      Engine B  Engine C  Merge B  Merge C  Top B   Top C
 =============  ========  ========  =======  =======  ======  =====
-Internal       23.18     2.31      30.87    9.27     4.57    4.57
-Switching      0.94      0.85      1.66     1.58     1.57    1.57
+Internal       23.18     2.31      30.87    9.28     4.57    4.57
+Switching      0.94      0.87      1.66     1.60     1.57    1.57
 Leakage        0.55      0.55      0.68     0.68     0.04    0.04
-Clock          1.29      1.20      1.60     1.53     1.86    1.86
-Sequential     1.22      1.24      3.42     3.42     3.82    3.82
-Combinational  0.13      0.12      0.62     0.64     0.50    0.50
-Macros         34.04     13.15     38.57    16.94    190.88  85.39
-Total          36.67     15.72     44.21    22.53    197.06  91.56
+Clock          1.29      1.22      1.60     1.56     1.86    1.86
+Sequential     1.22      1.23      3.42     3.42     3.82    3.82
+Combinational  0.12      0.12      0.62     0.64     0.50    0.50
+Macros         34.04     13.15     38.57    16.94    190.88  85.46
+Total          36.67     15.73     44.21    22.56    197.06  91.64
 Goal           \-        17        \-       30       \-      105
 Expected       \-        15.8      \-       22.6     \-      91.9
 =============  ========  ========  =======  =======  ======  =====
 
 The macro rows include the 3 mW and 2 mW per register file that the limits
 state, and the top's the partitions' whole figures. The top's own logic is
-that of revision B. The measured duties of the engine's gated clocks in the power check
-are 2.54% (write) and 3.28% (read), as expected.
+that of revision B. The measured duties of the engine's gated clocks in the
+power check are 2.54% (write) and 3.28% (read), as expected. The SLVT gates
+of run G3 cost 0.01 mW an engine and 0.03 mW in the merge against run G2.
 
 5. Gated paths
 ==============
@@ -159,36 +185,32 @@ are 2.54% (write) and 3.28% (read), as expected.
 ``make revc-paths`` reports each register file clock pin's arrival against
 the flops' mean arrival and the slack of every register file path and gate
 enable, in the router's timing of both revisions at SS and FF in both
-modes (``runs/revc_paths.rst``, run G2). The register file clock pins move
-from 9 ps early to 2 ps late against the flops' mean to 21 to 40 ps late.
-The write and read inputs gain that much setup and lose hold at FF (engine
-write ports from 13.4 to 21.0 ps down to 6.3 to 7.1 ps, repaired), and the
-paths from the read data lose it at SS (merge run buffer 3 from 99.6 to
-74.6 ps). The merge's read inputs lose up to 359 ps of setup at SS, since
-their enables now come from the lane logic (worst 63.8 ps, and 19.8 ps at
-the gate enable of run buffer 3). Every gate enable meets setup and hold at
-SS and FF in both modes. The test enables are held by case analysis in
-both modes (scan_en at 0 in func and 1 in shift), so no path is timed to
-them.
+modes (``runs/revc_paths.rst``, run G4). The register file clock pins move
+from 9 ps early to 2 ps late against the flops' mean to 1 to 20 ps late
+(21 to 40 ps in run G2). The write and read inputs gain that much setup
+and lose hold at FF (engine write ports from 13.4 to 21.0 ps down to 6.4 to
+10.5 ps, repaired), and the paths from the read data lose it at SS (merge
+run buffer 3 from 99.6 to 94.2 ps). The merge's read inputs lose up to
+385 ps of setup at SS, since their enables now come from the lane logic
+(worst 55.1 ps, and 13.5 ps at the gate enable of run buffer 0). Every gate
+enable meets setup and hold at SS and FF in both modes. The test enables
+are held by case analysis in both modes (scan_en at 0 in func and 1 in
+shift), so no path is timed to them.
 
 6. Not covered
 ==============
 
-The register file clock pins are late against the flops by the gate's
-delay, up to 40 ps at SS, because the gate stands behind the pin's clock
-buffer. The gate sizes on offer were RVT and LVT ones up to ICGx5. A
-scratch session of the edit on the merge after these runs, with the SLVT
-and double-drive gates added to the choice, picked ICGx8DC_ASAP7_75t_SL at
-every pin and brought the pins to 1 to 18 ps after their revision B times
-in the placement estimate (against 21 to 38 ps). It was not routed or
-signed off, and is the next attempt. A gate fed from the buffer's input
-net, in the buffer's place, would remove a clock tree cell and was not
-tried. The engine's hold margin at FF is 1.2 ps at sign-off. The register
-files have a typical view only, so their paths, power and drop are
-estimates, as in revisions A and B. The top's frozen check and its moved
-cells goal are not judged by the sign-off command (tool rows above). The
-block's timing models of revision C differ from revision B's only in the
-scan ports' arcs (up to 17.6 ps) and the maximum clock tree path (27.4 ps
-at SS), by ``make views-compare`` on the views of run A11. No whole ``make signoff`` has run with revision C yet: one
-started from commit 1e32637 was stopped after its partitions' sign-off
-began, once its targets were seen to fail as above.
+The register file clock pins are still up to 20 ps late against the flops
+at SS, because the gate stands behind the pin's clock buffer. A gate fed
+from the buffer's input net, in the buffer's place, would remove a clock
+tree cell, and so change the clock tree that revision C keeps, and was
+not tried. The engine's hold margin at FF is
+1.5 ps at sign-off, on a scan path between two flops of the run reader,
+against 4.7 ps in revision B. The register files have a typical view
+only, so their paths, power and drop are estimates, as in revisions A and
+B. The top's frozen check and its moved cells goal are not judged by the
+sign-off command (tool rows above), and revision C's top is therefore not
+signed off. The block's timing models of revision C differ from revision
+B's only in the scan ports' arcs and the maximum clock tree path, by
+``make views-compare`` on the views of run A14 (integration notes,
+section 8).

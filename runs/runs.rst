@@ -96,6 +96,20 @@ G1   (o)      merge   sign-off    +11.2      0.0       +3.4       0         0   
 G2   (o)      engine  sign-off    +10.2      0.0       +1.2       0         0    4739
 G2   (o)      top     sign-off    +104.7     0.0       +8.1       0         0    3609
 A11  0ce28e9  top     views (n)   \-         \-        \-         \-        \-   \-
+G3   6ca3d46  engine  sign-off    +10.1      0.0       +1.5       0         0    4732
+G3   6ca3d46  merge   sign-off    +11.4      0.0       +3.4       0         0    3995
+R16  6ca3d46  engine  sign-off    +11.6      0.0       +9.7       0         0    4693
+R16  6ca3d46  merge   sign-off    +11.5      0.0       +9.4 (a)   0         0    3973
+T11  6ca3d46  top     sign-off    +105.0     0.0       +12.6      0         0    3592
+E6   6ca3d46  engine  sign-off    +8.5       0.0       +4.7       0         0    4719
+E6   6ca3d46  merge   sign-off    +12.1      0.0       +5.1 (a)   0         0    3984
+E6   6ca3d46  top     sign-off    +105.0     0.0       +8.1       0         0    3609
+G4   6ca3d46  engine  sign-off    +10.1      0.0       +1.5       0         0    4732
+G4   6ca3d46  merge   sign-off    +11.4      0.0       +3.4       0         0    3995
+G4   6ca3d46  top     sign-off    +104.9     0.0       +8.1       0         0    3609
+A12  6ca3d46  top     views (n)   \-         \-        \-         \-        \-   \-
+A13  6ca3d46  top     views (n)   \-         \-        \-         \-        \-   \-
+A14  6ca3d46  top     views (n)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -134,7 +148,12 @@ committed its flow. Commit 8a4874f rebuilds both partitions' DEF and
 netlists byte for byte.
 Run G2's merge is run G1's, and its top is revision B's routed top with
 revision C's partitions, whose sign-off leaves its frozen check and moved
-cells goal open (tool rows of tb/pending).
+cells goal open (tool rows of tb/pending). Run G3's partitions failed only
+the record check, whose figures were run G2's. Runs R16, T11, E6, G4 and
+A12 to A14 are the whole release run of commit 6ca3d46 (release 1.1), whose
+revision A and B figures equal those of release 1.0 and whose revision C
+partitions equal run G3's byte for byte. Run G4's top is again open on the
+two tool rows.
 
 2. Records
 ==========
@@ -194,6 +213,14 @@ A8     release.rst
 A9     acceptance.rst
 A10    acceptance.rst
 G1     revc.rst
-G2     revc.rst, revc_paths.rst
+G2     revc.rst
 A11    acceptance.rst
+G3     revc.rst
+R16    release_1_1.rst
+T11    release_1_1.rst
+E6     release_1_1.rst
+G4     release_1_1.rst, revc.rst, revc_paths.rst
+A12    release_1_1.rst
+A13    release_1_1.rst
+A14    release_1_1.rst
 =====  ================================================================

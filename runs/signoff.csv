@@ -36,19 +36,19 @@ engine_revc,bench_capture_rate,4
 engine_revc,bench_first_id_latency,14
 engine_revc,bench_open_batch_rate,4
 engine_revc,bench_raster_rate,4
-engine_revc,cell_area_um2,4738.5
+engine_revc,cell_area_um2,4731.98
 engine_revc,core_area_um2,9836.02
 engine_revc,die_area_um2,10291.8
 engine_revc,excepted_endpoints,0
 engine_revc,exceptions,4
-engine_revc,hold_slack_ns,0.001171
-engine_revc,moved_cells_pct,1.48151
+engine_revc,hold_slack_ns,0.001489
+engine_revc,moved_cells_pct,1.23969
 engine_revc,period_ns,1
-engine_revc,power_mw,15.7146
-engine_revc,setup_slack_ns,0.010223
+engine_revc,power_mw,15.7252
+engine_revc,setup_slack_ns,0.010092
 engine_revc,synth_cells,19463
 engine_revc,timed_endpoints,33784
-engine_revc,wire_length_um,179586
+engine_revc,wire_length_um,179391
 merge,bench_capture_rate,4
 merge,bench_first_id_latency,14
 merge,bench_open_batch_rate,4
@@ -86,19 +86,19 @@ merge_revc,bench_capture_rate,4
 merge_revc,bench_first_id_latency,14
 merge_revc,bench_open_batch_rate,4
 merge_revc,bench_raster_rate,4
-merge_revc,cell_area_um2,3990.93
+merge_revc,cell_area_um2,3994.86
 merge_revc,core_area_um2,8852.74
 merge_revc,die_area_um2,9454.26
 merge_revc,excepted_endpoints,0
 merge_revc,exceptions,4
-merge_revc,hold_slack_ns,0.003375
-merge_revc,moved_cells_pct,0.0147243
+merge_revc,hold_slack_ns,0.003386
+merge_revc,moved_cells_pct,0.0110424
 merge_revc,period_ns,1
-merge_revc,power_mw,22.527
-merge_revc,setup_slack_ns,0.011241
+merge_revc,power_mw,22.5608
+merge_revc,setup_slack_ns,0.011419
 merge_revc,synth_cells,19870
 merge_revc,timed_endpoints,22260
-merge_revc,wire_length_um,266125
+merge_revc,wire_length_um,266168
 top,bench_capture_rate,4
 top,bench_first_id_latency,14
 top,bench_open_batch_rate,4
@@ -146,8 +146,8 @@ top_revc,exceptions,12
 top_revc,hold_slack_ns,0.008131
 top_revc,max_delays_ns,1
 top_revc,period_ns,1
-top_revc,power_mw,91.5648
-top_revc,setup_slack_ns,0.104721
+top_revc,power_mw,91.6409
+top_revc,setup_slack_ns,0.104931
 top_revc,synth_cells,10466
 top_revc,timed_endpoints,22653
 top_revc,wire_length_um,426492
