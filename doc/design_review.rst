@@ -239,20 +239,22 @@ equivalence of the gates with their enables.
        checked against the gates' clock, which arrives before the macro pins.
      - high
      - Kept, with the path measured: the gate enables meet setup at SS by
-       19.8 ps or more in the router's timing, and the merge passes
-       sign-off at +11.2 ps. An enable built from registers alone would read
+       13.5 ps or more in the router's timing, and the merge passes
+       sign-off at +11.4 ps. An enable built from registers alone would read
        on stalled beats too.
-     - ``runs/revc_paths.rst`` section 3; merge sign-off of run G2
+     - ``runs/revc_paths.rst`` section 3; merge sign-off of run G4
    * - C2
      - Every register file input sees its clock later by the gate's delay,
        so hold at the macro pins at FF falls by about 15 to 25 ps, with no
        budget in the plan.
      - medium
-     - The gate and its driver are sized to the pin's revision B arrival,
-       which leaves the pins 21 to 40 ps late at SS, and hold is repaired with
-       buffers. The engine's repair margin at FF is 6 ps, after run G1
-       missed by 2.3 ps at 0 ps.
-     - engine and merge sign-off of run G2; hold buffers 2.8% and 2.1% of
+     - The gate and its driver are sized to the pin's revision B arrival
+       from RVT, LVT and SLVT gates up to the double-drive ICGx8DC, which
+       leaves the pins 1 to 20 ps late at SS (21 to 40 ps with RVT and LVT
+       gates up to x5 in run G2), and hold is repaired with buffers. The
+       engine's repair margin at FF is 6 ps, after run G1 missed by 2.3 ps
+       at 0 ps.
+     - engine and merge sign-off of run G4; hold buffers 2.6% and 2.1% of
        cell area
    * - C3
      - The duties of section 10.3 disagree: engine writes give 0.40 runs a
@@ -261,7 +263,7 @@ equivalence of the gates with their enables.
      - The duties are stated as those of the power check's workload, in
        which an engine's power is its first instance's. The measured power
        is within 0.1 mW of the expected figure at both partitions.
-     - power check of run G2
+     - power check of runs G2 and G4
    * - C4
      - The testbench and the equivalence with the patched RTL do not show
        that the narrowed reads serve every lane for patterns that the

@@ -272,18 +272,19 @@ routed databases. The block's ports, pins, pin order, outline, partitions'
 outlines and pins, supplies and scan chains are those of revisions A and B,
 so nothing changes at the block's pins for chip integration. Revision B's
 limits and constraints hold unchanged. Its figures that differ from revision
-B's are given in the following table, from run G2.
+B's are given in the following table, from the release 1.1 run (runs E6
+and G4).
 
 ==========================  ====================  ====================
 Figure                      Revision B            Revision C
 ==========================  ====================  ====================
 Power at TT, top            197.1 mW              91.6 mW
 Power at TT, engine         36.7 mW               15.7 mW
-Power at TT, merge          44.2 mW               22.5 mW
-Static drop, top            1.26% VDD, 1.42% VSS  0.64% VDD, 0.72% VSS
-Top setup, hold             +105.0, +8.1 ps       +104.7, +8.1 ps
-Flat setup, hold            +39.0, +4.7 ps        +26.9, +1.1 ps
-Cells, all levels, routed   158,328               159,357
+Power at TT, merge          44.2 mW               22.6 mW
+Static drop, top            1.26% VDD, 1.42% VSS  0.65% VDD, 0.72% VSS
+Top setup, hold             +105.0, +8.1 ps       +104.9, +8.1 ps
+Flat setup, hold            +39.0, +4.7 ps        +25.8, +1.4 ps
+Cells, all levels, routed   158,328               158,887
 ==========================  ====================  ====================
 
 The supply current falls with the power, so the drop shares of section 4
@@ -291,25 +292,28 @@ hold with more margin. The block's views of revision C are written by
 ``make views`` into ``build/views/revc`` as for the other revisions. Its
 timing models are written again from revision C's layout, and the
 acceptance run holds them to their own netlist timing and to the top's
-sign-off within the windows of section 7 (run A11). ``make views-compare``
+sign-off within the windows of section 7 (run A14). ``make views-compare``
 compares them with revision B's arc by arc, at every index point, and at
 the points that both tables hold where one scan output's indices differ at
-SS. Only three kinds of arc move. The scan outputs' clock to
-output arcs are up to 17.6 ps faster at SS and 7.9 ps at FF, from the
-engine's repair, and the scan inputs' hold arcs move by up to 2.1 ps. The
-maximum clock tree path grows by 27.4 ps at SS and 8.0 ps at FF, since the
-register files inside the partitions are clocked 21 to 40 ps after the
-flops. Of the other ports, only ``core_clk``'s minimum period and pulse
-width checks move (by 0.3 ps at SS and 1.7 ps at FF), and no other arc
-changes.
+SS. Only four kinds of arc move by more than 0.05 ps. The scan outputs'
+clock to output arcs are up to 13.9 ps faster at SS and 6.5 ps at FF, from
+the engine's repair, and the scan inputs' hold arcs move by up to 2.3 ps.
+The maximum clock tree path grows by 9.6 ps at SS, and not at FF, since the
+register files inside the partitions are clocked up to 20 ps after the
+flops. ``core_clk``'s pulse width check moves by 1.8 ps at FF and its
+minimum period by under 0.1 ps at SS.
 
 9. Open items
 =============
 
-Both revisions are signed off, and the acceptance run passes on the views
-of both (runs A9 and A10). Their models of both modes give every port's
-slack within its window of section 7 of the views' netlist timing and of
-its top's sign-off at SS, TT and FF. Four or five AHB inputs a corner are
-held only to a range, because sign-off's figure for them is that of
-another endpoint, as the acceptance run record, section 6, gives. The
-open items of release 1.0 are listed in the release note, section 5.
+Revisions A and B are signed off, and so are revision C's partitions.
+Revision C's top passes every check of the sign-off command but its frozen
+check and moved cells goal, which the command refuses (the release note,
+section 1.5), so it is not signed off. The acceptance run passes on the
+views of all three revisions (runs A12 to A14). Their models of both modes
+give every port's slack within its window of section 7 of the views'
+netlist timing and of its top's sign-off at SS, TT and FF. Four or five AHB
+inputs a corner are held only to a range, because sign-off's figure for
+them is that of another endpoint, as the acceptance run record, section 6,
+gives. The open items of release 1.1 are listed in the release note,
+section 1.5.

@@ -1,13 +1,188 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of the tracker block
+.. release.rst : releases 1.0 and 1.1 of the tracker block
 .. ===========================================================================
 
-==========================
-Partington-SBT release 1.0
-==========================
+===========================
+Partington-SBT releases
+===========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 hands three revisions of the tracker block to chip
+integration: revisions A and B exactly as in release 1.0, and revision C,
+the functional ECO on revision B's routed databases that gates each
+register file port's clock with its enable and narrows the merge's run
+buffer reads (the specification, section 10). The views of every revision
+now hold a shift-mode timing model, the north edge's pin order, and
+acceptance windows derived from the views alone (the integration notes,
+section 7). The release is commit 6ca3d46.
+
+One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record RUN=G4`` on a fresh
+clone of that commit, with an empty build folder, made the results below.
+It started at 23:49 on 23 December, ended at 02:36 on 24 December
+(167 minutes) and exited with status 0. It rebuilt every level from
+synthesis to GDS, made revisions B and C by their scripted ECOs, ran the
+sign-off command on all nine configurations, ran the project's own checks
+on the three revisions, and built and accepted the views of each. The runs
+are listed in the following table, and their report lines are in the
+release 1.1 record of ``runs/``.
+
+===  ========  ===================================  =============
+Run  Revision  Configurations and scripts           Verdict
+===  ========  ===================================  =============
+R16  A         ``engine``, ``merge``                SIGNOFF PASS
+T11  A         ``top``                              SIGNOFF PASS
+E6   B         ``engine_revb``, ``merge_revb``,     SIGNOFF PASS
+               ``top_revb``
+G4   C         ``engine_revc``, ``merge_revc``      SIGNOFF PASS
+G4   C         ``top_revc``                         SIGNOFF OPEN
+F5   A         flat timing, scan flush, four-state  pass
+               reset simulation on RTL and routed
+               netlists, targets
+F6   B         flat timing, scan flush, four-state  pass
+               reset simulation, targets, changes
+F7   C         bench and read check on the patched  pass
+               RTL, read enable proof, flat
+               timing, scan flush, four-state
+               reset simulation, targets, changes,
+               gated paths
+A12  A         views and acceptance                 pass
+A13  B         views and acceptance                 pass
+A14  C         views and acceptance                 pass
+===  ========  ===================================  =============
+
+Revision C's top is not signed off. It passes 28 checks, and the frozen
+check and the moved cells goal are open as tool rows (section 1.5). Every
+figure that the sign-off command recorded for revisions A and B equals
+that of release 1.0.
+
+1.2 Results
+-----------
+
+The sign-off command's figures of each configuration are given in the
+following table. Setup is the worst at SS and hold the worst at any corner,
+both modes, with 5% OCV and each revision's uncertainties.
+
+===========  ==========  =========  =====  ========  ======  =======
+Config       Setup (ps)  Hold (ps)  Drop   Power     Cells   Verdict
+===========  ==========  =========  =====  ========  ======  =======
+engine       +11.6       +9.7       0.20%  36.7 mW   24,861  PASS
+merge        +11.5       +9.4       0.29%  44.2 mW   26,955  PASS
+top          +105.0      +12.6      1.42%  197.0 mW  30,171  PASS
+engine_revb  +8.5        +4.7       0.20%  36.7 mW   25,203  PASS
+merge_revb   +12.1       +5.1       0.29%  44.2 mW   27,113  PASS
+top_revb     +105.0      +8.1       1.42%  197.1 mW  30,403  PASS
+engine_revc  +10.1       +1.5       0.13%  15.7 mW   25,329  PASS
+merge_revc   +11.4       +3.4       0.21%  22.6 mW   27,168  PASS
+top_revc     +104.9      +8.1       0.72%  91.6 mW   30,403  OPEN
+===========  ==========  =========  =====  ========  ======  =======
+
+Drop is the worst static IR drop of either rail, as a share of 0.7 V.
+Power is at TT with the testbench's workload, and revision C's goals are
+17, 30 and 105 mW. Cells are the placed standard cells of one instance,
+without fillers, taps and decaps.
+
+The project's own checks on the three revisions gave the results in the
+following table.
+
+========================  ==============  ==============  ==============
+Check                     Revision A      Revision B      Revision C
+========================  ==============  ==============  ==============
+Flat setup at SS          +39.1 ps        +39.0 ps        +25.8 ps
+Flat hold at FF           +5.5 ps         +4.7 ps         +1.4 ps
+Scan flush                24 chains       24 chains       24 chains
+Reset simulation, RTL     pass            not run (A's)   pass (patched)
+Reset simulation, routed  pass            pass            pass
+Targets                   26 met          29 met          29 met
+Changes                   \-              pass            pass
+Bench and read check      \-              \-              pass
+Read enable proof         \-              \-              pass
+Gated paths               \-              \-              0 misses
+Acceptance of the views   pass (A12)      pass (A13)      pass (A14)
+========================  ==============  ==============  ==============
+
+1.3 Revision C changes
+----------------------
+
+The ECO changed each level as the following table shows, against revision
+B's final DEF (``runs/revc_changes_*.csv``, written by
+``make revc-changes``). The engine and merge add the 18 clock gates and the
+merge's read enable logic, and repair by sizing and added buffers. The
+merge's seven removed cells drove only the shared read enable. Ports, pins,
+pin order and outline are as in revision B, which the frozen check
+confirmed at the engine and merge.
+
+======  =====  =======  =======  =====  =======  =============
+Level   Added  Removed  Resized  Moved  Moved %  Hold buffers
+======  =====  =======  =======  =====  =======  =============
+engine  126    0        359      314    1.25     2.43 to 2.61%
+merge   62     7        24       3      0.01     2.12 to 2.13%
+top     0      0        0        0      0.00     5.92 to 5.92%
+======  =====  =======  =======  =====  =======  =============
+
+1.4 Hand-off views
+------------------
+
+The views of each revision are in ``build/views/reva``, ``build/views/revb``
+and ``build/views/revc`` after the run (36 files each, listed in their
+``MANIFEST``), as the integration notes, section 6, describe. Against
+release 1.0 each now holds the block's timing model in shift mode at SS, TT
+and FF, and the pin order file holds the north edge as well as the south.
+The acceptance run read each revision's views alone and passed every check
+in both modes (runs A12 to A14), with windows derived from the views alone.
+
+1.5 Open items
+--------------
+
+``signoff/pending`` is removed, and ``tb/pending`` lists the open items.
+It holds two rows, both faults of the sign-off command:
+
+- ``top_revc:frozen``. The command refuses the check with
+  "frozen.start is the final layout itself", because revision C's top is
+  revision B's routed top byte for byte: with revision C's partition views
+  no repair round changed a cell. ``make revc-changes`` stands in and finds
+  no cell added, removed, resized or moved, and the pins and outline
+  unchanged.
+- ``top_revc:goals:moved_cells_pct``. The figure comes from the frozen
+  check, which the command refuses. The stand-in gives 0.00% (at most 3%).
+
+Revision C's top is therefore not signed off. The following items stand
+open without failing a check.
+
+- The register files have a typical view only. Every path through them,
+  and the power and drop figures, are estimates.
+- Revision C's register file clock pins arrive up to 20 ps after the
+  flops' mean at SS, because each gate stands behind the pin's clock
+  buffer, and the engine's hold at FF is +1.5 ps against +4.7 ps in
+  revision B.
+- Revision C's block models differ from revision B's in the scan outputs'
+  clock to output arcs (up to 13.9 ps at SS), the scan inputs' hold arcs
+  (up to 2.3 ps), the maximum clock tree path (+9.6 ps at SS) and
+  ``core_clk``'s pulse width check (1.8 ps at FF), by ``make views-compare``
+  after the run.
+- Four or five AHB inputs a corner are held by the acceptance run only to
+  a range, because the sign-off figure for them is that of another
+  endpoint (the acceptance record).
+- The router reads the partitions' port hold about 9 ps worse than
+  sign-off, so revisions B and C pad run and request outputs that sign-off
+  finds met.
+- The top's VSS drop of revision A lies 0.18% under its 1.6% share.
+- Mutant survivors of the testbench change timing only within the
+  interface's bounds and are answered in the mutants record.
+- The Murphi model's four-event run with every property exceeds five
+  minutes, so only its safety run is kept.
+- The hold cells that revision A placed (HB1xp67 to HB4xp67) stay in
+  revisions B and C.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands both revisions of the tracker block to chip integration.
 Revision A is the design signed off at the specification's limits.
@@ -49,8 +224,8 @@ started by a second make in the background, which rewrote the same content
 keys as the first and stopped. Commit 94e3e27 puts both tops in one make,
 and the run above is the first whole run of that target.
 
-2. Results
-==========
+2.2 Results
+-----------
 
 The sign-off command's figures of each configuration are given in the
 following table. Setup is the worst at SS and hold the worst at any corner,
@@ -86,8 +261,8 @@ Changes of revision B     \-                       pass
 Acceptance of the views   pass (A7)                pass (A8)
 ========================  =======================  =======================
 
-3. Revision B changes
-=====================
+2.3 Revision B changes
+----------------------
 
 The ECO changed each level as the following table shows, against revision
 A's final DEF. The lists are ``runs/revb_changes_engine.csv``,
@@ -105,8 +280,8 @@ merge   158    160      13     0.05     2.11 to 2.12%
 top     232    0        2      0.01     5.48 to 5.92%
 ======  =====  =======  =====  =======  =============
 
-4. Hand-off views
-=================
+2.4 Hand-off views
+------------------
 
 The views of each revision are in ``build/views/reva`` and
 ``build/views/revb`` after the run, as the integration notes, section 6,
@@ -116,10 +291,10 @@ netlists, SPEF per corner, the SDC of each mode and corner and the south
 pin order. The acceptance run read each revision's views alone and passed
 every check (runs A7 and A8).
 
-5. Open items
-=============
+2.5 Open items
+--------------
 
-``signoff/pending`` is empty. The following items stand open without
+``signoff/pending`` was empty. The following items stood open without
 failing a check.
 
 - The register files have a typical view only. Every path through them,
@@ -141,28 +316,3 @@ failing a check.
   minutes, so only its safety run is kept.
 - The hold cells that revision A placed (HB1xp67 to HB4xp67) stay in
   revision B, with their loads buffered to meet 110 ps.
-
-
-6. Toward release 1.1
-=====================
-
-Release 1.1 is to add revision C, the register file clock gates of the
-specification, section 10, and the three view items that release 1.0
-leaves open above. It is not made yet. The state at commit 0ce28e9 is as
-follows.
-
-- Revision C's engine and merge give SIGNOFF PASS (run G2), with power at
-  TT of 15.7 and 22.5 mW against goals of 17 and 30 mW.
-- Revision C's top is revision B's routed top with revision C's partitions,
-  91.6 mW against a goal of 105 mW. The sign-off command refuses its frozen
-  check, since the start equals the final layout, and so also its moved
-  cells goal. Both stand in ``tb/pending`` as tool rows, and the change
-  lists of ``make revc-changes`` stand in. ``signoff/pending`` is removed,
-  since ``tb/pending`` is now the list of open items.
-- The own checks, the proof of the merge's read enables and the views of
-  revision C with their acceptance run (A11) pass.
-- The views of all revisions now hold a shift-mode timing model and the
-  north pin order, and the acceptance windows are derived from the views
-  alone (integration notes, section 7; runs A9 and A10).
-- No whole ``make signoff`` has built the three revisions from a clean
-  clone yet.
