@@ -389,8 +389,9 @@ workload each bank is then read in 34% of the cycles.
 The expected figures follow from the duty cycles of the sustained workload
 and the clock pin energy, with the rest of each level as in revision B. A
 macro's clock power is 2.69 mW times the sum of its two ports' duty cycles,
-and the gates' own power is under 2 uW each. The following table gives the
-figures at TT.
+and the gates' own power is taken as under 2 uW each. The power check
+of run G4 gives 1.3 to 7.4 uW a gate, 0.05 mW in all for the merge. The
+following table gives the figures at TT.
 
 ==============  ==========  ========  ======  =========  ========  ========
 Level           Revision B  Clock     Write   Read       Expected  Goal

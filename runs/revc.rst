@@ -178,6 +178,11 @@ state, and the top's the partitions' whole figures. The top's own logic is
 that of revision B. The measured duties of the engine's gated clocks in the
 power check are 2.54% (write) and 3.28% (read), as expected. The SLVT gates
 of run G3 cost 0.01 mW an engine and 0.03 mW in the merge against run G2.
+The power check gives each engine gate 1.5 to 1.7 uW (12.8 uW in all) and
+the merge's gates 1.3 uW (order queue), 3.7 to 4.0 uW (run buffer writes)
+and 7.1 to 7.4 uW (run buffer reads, which drive their pins in 34% of
+cycles), 46.9 uW in all, against the 2 uW a gate that the expected figures
+take.
 
 5. Gated paths
 ==============
