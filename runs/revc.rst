@@ -84,7 +84,15 @@ those rows and the recorded figures, gave:
 
    SIGNOFF OPEN top_revc (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
 
-The top of revision C is therefore open, not signed off.
+The top of revision C is therefore open, not signed off. The frozen check
+alone was run again on 24 December at commit a5e4a28, on the layouts of the
+release run G4, with the same version of the command (1.6d). It refused the
+same way, and the row in ``tb/pending`` keeps the item open:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 10 s
+           error run: frozen.start is the final layout itself
 
 Run G3 (commit 6ca3d46) adds the LVT and SLVT double-drive gates
 (ICGx4DC to ICGx8DC) and the SLVT gates ICGx2 to ICGx5 to the sizes on
