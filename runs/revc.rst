@@ -85,12 +85,12 @@ those rows and the recorded figures, gave:
    SIGNOFF OPEN top_revc (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
 
 The top of revision C is therefore open, not signed off. The frozen check
-alone was run again thirty-six times on 24 and 25 December, at commits a5e4a28, c7507bc,
+alone was run again thirty-seven times on 24 and 25 December, at commits a5e4a28, c7507bc,
 9c7102e, b77d09c, 39c0086, 159c091, 2a21f1d, c280e91, f40dcb6, 51dec4e, 8c73331,
 e454961, 9eace13, 0faaeea, f0772eb, 9857ab5, 3fa4ec9, ac68bb1, b121d99, 5c0639f,
-dd91a74, c0b2466, 0424b2e, 6ac6849, 55bb038, 49bbc65, ff569e9, 9869ac0, 9fd1852, 299cddd, fe78619, ee66cee, 088d782, 7a7cf2d, 6763dc4 and 512eb45, on the layouts of the release run G4 (whose revision C top DEF still equals revision B's byte for
+dd91a74, c0b2466, 0424b2e, 6ac6849, 55bb038, 49bbc65, ff569e9, 9869ac0, 9fd1852, 299cddd, fe78619, ee66cee, 088d782, 7a7cf2d, 6763dc4, 512eb45 and 90145de, on the layouts of the release run G4 (whose revision C top DEF still equals revision B's byte for
 byte, as two separate files), with the same version of the command (1.6d).
-All thirty-six runs refused the same way, the last thirty-five in 6 to 14 s, and the row in
+All thirty-seven runs refused the same way, the last thirty-six in 6 to 14 s, and the row in
 ``tb/pending`` keeps the item open:
 
 .. code-block:: text
