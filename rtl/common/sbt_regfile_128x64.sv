@@ -3,6 +3,7 @@
 // ============================================================================
 module sbt_regfile_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
@@ -11,13 +12,36 @@ module sbt_regfile_128x64 (
   output logic [63:0] read_data
 );
 
+  // Port clocks
+  // Each port's clock runs only in cycles that use the port, because the
+  // macro draws its clock-pin energy on every edge, enabled or not. The gates
+  // pass the clock in scan shift.
+  logic write_clk;
+  logic read_clk;
+
+  sbt_clock_gate u_write_gate (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (write_enable),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  sbt_clock_gate u_read_gate (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

@@ -26,6 +26,7 @@ module sbt_engine_run_table
   // --------------------------------------------------------------------------
   sbt_regfile_128x64 u_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
@@ -36,6 +37,7 @@ module sbt_engine_run_table
 
   sbt_regfile_128x64 u_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (write_data[1]),
@@ -46,6 +48,7 @@ module sbt_engine_run_table
 
   sbt_regfile_128x64 u_bank2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (write_data[2]),
@@ -56,6 +59,7 @@ module sbt_engine_run_table
 
   sbt_regfile_128x64 u_bank3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (write_data[3]),

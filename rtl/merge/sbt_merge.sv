@@ -76,6 +76,7 @@ module sbt_merge
   sbt_merge_order_queue u_order (
     .core_clk    (core_clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .ord_valid   (ord_valid),
     .ord_engine  (ord_engine),
     .ord_tag     (ord_tag),
@@ -199,17 +200,18 @@ module sbt_merge
   // Prefetch buffers
   // ==========================================================================
 
-  logic                            read_enable;
+  logic [PREFETCH_BANKS-1:0]       read_enable;
   logic [PREFETCH_BANKS*6-1:0]     read_address;
   logic [PREFETCH_BANKS*RUN_W-1:0] read_data;
 
   for (genvar b = 0; b < PREFETCH_BANKS; b++) begin : g_buffer
     sbt_regfile_64x64 u_buffer (
       .clk           (core_clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[b]),
       .write_address (write_address[b*6 +: 6]),
       .write_data    (write_data[b*RUN_W +: RUN_W]),
-      .read_enable   (read_enable),
+      .read_enable   (read_enable[b]),
       .read_address  (read_address[b*6 +: 6]),
       .read_data     (read_data[b*RUN_W +: RUN_W])
     );

@@ -6,6 +6,7 @@ module sbt_merge_order_queue
 (
   input  logic                core_clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                ord_valid,
   input  logic [1:0]          ord_engine,
@@ -93,6 +94,7 @@ module sbt_merge_order_queue
 
   sbt_regfile_128x64 u_queue (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (write_word),
     .write_address (word_write),
     .write_data    ({44'd0, in_header, pending_header}),

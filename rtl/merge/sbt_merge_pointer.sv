@@ -21,7 +21,7 @@ module sbt_merge_pointer
   input  logic [LANES*4-1:0]              arriving_length,
   input  logic [LANES-1:0]                arriving_last,
 
-  output logic                            read_enable,
+  output logic [PREFETCH_BANKS-1:0]       read_enable,
   output logic [PREFETCH_BANKS*6-1:0]     read_address,
 
   output logic                            lane_valid,
@@ -428,7 +428,17 @@ module sbt_merge_pointer
     assign next_lane_pos[l] = id_position[lane_id[l]];
   end
 
-  assign read_enable = align_valid && (align_count != 3'd0);
+  // A bank is read only for a beat that fires with an ID in it: the read
+  // data is used in the next cycle, by the lanes that lane_bank points at.
+  for (genvar b = 0; b < PREFETCH_BANKS; b++) begin : g_read
+    logic [LANES-1:0] lane_hit;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign lane_hit[l] = align_mask[l] && (next_bank[l] == 2'(b));
+    end
+
+    assign read_enable[b] = rst_n && fire && (|lane_hit);
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
