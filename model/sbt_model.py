@@ -217,9 +217,9 @@ def follow_headers(engines, headers):
     for position, (engine_index, tag) in enumerate(headers):
         engine = engines[engine_index]
 
-        # A header for the batch delivered last has no batch. It is dropped
-        # at once, also while its engine has no batch to compare it with.
-        if completed[engine_index] == tag:
+        # A header not newer than the last tag taken for its engine is dropped
+        # at once, also while the engine has no batch, since none can match it.
+        if completed[engine_index] is not None and not tag_newer(tag, completed[engine_index]):
             header_drops += 1
             error |= 1 << ERROR_HEADER_DROP_BIT
             continue

@@ -96,15 +96,36 @@ class HeaderTests(unittest.TestCase):
         self.assertEqual(result["header_drops"], 1)
         self.assertEqual(result["drops"], [0, 0, 0, 0])
 
-    def test_header_of_earlier_batch_waits(self):
-        # Only the batch delivered last counts. An older tag on an empty
-        # engine waits for the engine's next batch.
+    def test_header_of_earlier_batch_dropped(self):
         result = self.follow(
             {"0": [{"tag": 7, "mask": 1, "last": True, "lanes": [[1, 1, 70]]},
                    {"tag": 8, "mask": 1, "last": True, "lanes": [[1, 1, 80]]}]},
             [[0, 7], [0, 8], [0, 7]])
-        self.assertEqual(result["waiting_header"], 2)
-        self.assertEqual(result["header_drops"], 0)
+        self.assertIsNone(result["waiting_header"])
+        self.assertEqual(result["delivered"], [[0, 7], [0, 8]])
+        self.assertEqual(result["header_drops"], 1)
+
+    def test_older_header_on_empty_engine(self):
+        # Engine 0 holds no batch after tag 0, so the older headers (255 and
+        # 200) would wait forever if they were compared with its next batch.
+        result = self.follow(
+            {"0": [{"tag": 0, "mask": 1, "last": True, "lanes": [[1, 1, 70]]}],
+             "3": [{"tag": 0, "mask": 1, "last": True, "lanes": [[2, 2, 30]]}]},
+            [[0, 0], [0, 255], [0, 200], [3, 0]])
+        self.assertIsNone(result["waiting_header"])
+        self.assertEqual(result["delivered"], [[0, 0], [3, 0]])
+        self.assertEqual(result["header_drops"], 2)
+        self.assertEqual(result["error"], 1 << sbt_model.ERROR_HEADER_DROP_BIT)
+
+    def test_stale_window(self):
+        # Against last delivered tag 10: 137 is newer and waits for its batch,
+        # 138 is at the distance of 128 and 139 is older, so both are dropped.
+        batch = {"0": [{"tag": 10, "mask": 1, "last": True, "lanes": [[1, 1, 70]]}]}
+        for tag, dropped in ((137, False), (138, True), (139, True), (9, True), (11, False)):
+            with self.subTest(tag=tag):
+                result = self.follow(batch, [[0, 10], [0, tag]])
+                self.assertEqual(result["header_drops"], int(dropped))
+                self.assertEqual(result["waiting_header"], None if dropped else 1)
 
 
 class CaseTests(unittest.TestCase):

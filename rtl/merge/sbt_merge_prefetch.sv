@@ -100,11 +100,18 @@ module sbt_merge_prefetch
   logic start_batch;
   logic drop_header;
   logic skip_notice;
+  logic header_stale;
+
+  // A header that is not newer than the last one started on its engine can
+  // never meet a batch, since the engine has passed its tag. It is dropped
+  // here, because a request for it would wait for the engine's next batch
+  // and hold up every later header.
+  assign header_stale = delivered_valid[header_engine] && !newer(header_tag, delivered_tag[header_engine]);
 
   assign check_go    = header_valid && !stale[header_engine];
-  assign start_batch = check_go && batch_accept && (!head_notice_valid || notice_equal);
+  assign start_batch = check_go && batch_accept && (!head_notice_valid && !header_stale || notice_equal);
   assign skip_notice = check_go && notice_older;
-  assign drop_header = check_go && notice_newer && !beat_header_drop;
+  assign drop_header = check_go && (notice_newer || header_stale) && !beat_header_drop;
   assign header_pop  = start_batch || drop_header;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_notice_pop
