@@ -23,10 +23,13 @@ module sbt_engine
   input  logic                  req_valid,
   input  logic [TAG_W-1:0]      req_tag,
   input  logic [GRANT_W-1:0]    req_grant,
+  input  logic [1:0]            req_phase,
+  input  logic                  req_follow,
   input  logic                  req_credit,
 
   output logic                  run_valid,
   output logic [2:0]            run_count,
+  output logic [1:0]            run_phase,
   output logic [255:0]          run_data,
   output logic [PRIM_W-1:0]     run_base,
   output logic                  run_first,
@@ -61,6 +64,8 @@ module sbt_engine
   logic                    req_valid_q;
   logic [TAG_W-1:0]        req_tag_q;
   logic [GRANT_W-1:0]      req_grant_q;
+  logic [1:0]              req_phase_q;
+  logic                    req_follow_q;
   logic                    req_credit_q;
   logic [LIMIT_W-1:0]      cfg_limit_q;
   logic                    cap_clk;
@@ -86,6 +91,8 @@ module sbt_engine
       req_valid_q  <= 1'b0;
       req_tag_q    <= '0;
       req_grant_q  <= '0;
+      req_phase_q  <= '0;
+      req_follow_q <= 1'b0;
       req_credit_q <= 1'b0;
       cfg_limit_q  <= '0;
     end else begin
@@ -93,6 +100,8 @@ module sbt_engine
       req_valid_q  <= req_valid;
       req_tag_q    <= req_tag;
       req_grant_q  <= req_grant;
+      req_phase_q  <= req_phase;
+      req_follow_q <= req_follow;
       req_credit_q <= req_credit;
       cfg_limit_q  <= cfg_limit;
     end
@@ -348,6 +357,8 @@ module sbt_engine
     .req_valid    (req_valid_q),
     .req_tag      (req_tag_q),
     .req_grant    (req_grant_q),
+    .req_phase    (req_phase_q),
+    .req_follow   (req_follow_q),
     .head_valid   (batch_valid),
     .head_index   (batch_index),
     .head_tag     (batch_tag),
@@ -366,6 +377,7 @@ module sbt_engine
     .flush_batch  (flush_batch),
     .run_valid    (run_valid),
     .run_count    (run_count),
+    .run_phase    (run_phase),
     .run_data     (run_slots),
     .run_base     (run_base),
     .run_first    (run_first),

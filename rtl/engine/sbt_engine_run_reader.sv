@@ -14,6 +14,8 @@ module sbt_engine_run_reader
   input  logic                             req_valid,
   input  logic [TAG_W-1:0]                 req_tag,
   input  logic [GRANT_W-1:0]               req_grant,
+  input  logic [1:0]                       req_phase,
+  input  logic                             req_follow,
 
   // Oldest batch
   input  logic                             head_valid,
@@ -40,6 +42,7 @@ module sbt_engine_run_reader
   // Response port registers
   output logic                             run_valid,
   output logic [2:0]                       run_count,
+  output logic [1:0]                       run_phase,
   output logic [RUN_BANKS-1:0][RUN_W-1:0]  run_data,
   output logic [PRIM_W-1:0]                run_base,
   output logic                             run_first,
@@ -54,14 +57,19 @@ module sbt_engine_run_reader
   logic                 queued_valid;
   logic [TAG_W-1:0]     queued_tag;
   logic [GRANT_W-1:0]   queued_grant;
+  logic [1:0]           queued_phase;
+  logic                 queued_follow;
   logic                 queue_push;
   logic                 queue_pop;
   logic                 pending_valid;
   logic [TAG_W-1:0]     pending_tag;
   logic [GRANT_W-1:0]   pending_grant;
+  logic [1:0]           pending_phase;
+  logic                 pending_follow;
   logic                 active;
   logic [TAG_W-1:0]     active_tag;
   logic [GRANT_W-1:0]   grant_left;
+  logic [1:0]           phase;
   logic                 dropping;
   logic                 first_pending;
   logic [8:0]           read_ptr;
@@ -72,6 +80,8 @@ module sbt_engine_run_reader
   logic                 request_valid;
   logic [TAG_W-1:0]     request_tag;
   logic [GRANT_W-1:0]   request_grant;
+  logic [1:0]           beat_phase;
+  logic [2:0]           phase_cap;
   logic [TAG_W-1:0]     tag_distance;
   logic                 match;
   logic                 head_older;
@@ -104,6 +114,7 @@ module sbt_engine_run_reader
   logic                 read_valid;
   logic [2:0]           read_count;
   logic [1:0]           read_rotate;
+  logic [1:0]           read_phase;
   logic                 read_first;
   logic                 read_last;
   logic                 read_end;
@@ -112,6 +123,7 @@ module sbt_engine_run_reader
   logic                 data_valid;
   logic [2:0]           data_count;
   logic [1:0]           data_rotate;
+  logic [1:0]           data_phase;
   logic                 data_first;
   logic                 data_last;
   logic                 data_end;
@@ -128,20 +140,22 @@ module sbt_engine_run_reader
   assign pending_valid = queued_valid | req_valid;
   assign pending_tag   = queued_valid ? queued_tag : req_tag;
   assign pending_grant = queued_valid ? queued_grant : req_grant;
+  assign pending_phase = queued_valid ? queued_phase : req_phase;
+  assign pending_follow = queued_valid ? queued_follow : req_follow;
   assign queue_pop     = ~active & queued_valid;
   assign queue_push    = req_valid & (active | queued_valid);
 
   sbt_engine_request_fifo #(
-    .WIDTH (TAG_W + GRANT_W),
+    .WIDTH (TAG_W + GRANT_W + 3),
     .DEPTH (MAX_REQUESTS)
   ) u_requests (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (queue_push),
-    .push_data  ({req_tag, req_grant}),
+    .push_data  ({req_tag, req_grant, req_phase, req_follow}),
     .pop        (queue_pop),
     .head_valid (queued_valid),
-    .head_data  ({queued_tag, queued_grant})
+    .head_data  ({queued_tag, queued_grant, queued_phase, queued_follow})
   );
 
   // --------------------------------------------------------------------------
@@ -149,7 +163,15 @@ module sbt_engine_run_reader
   // --------------------------------------------------------------------------
   assign request_valid = active | pending_valid;
   assign request_tag   = active ? active_tag : pending_tag;
-  assign request_grant = active ? grant_left : pending_grant;
+  // Merge buffer rows
+  // A beat never crosses the end of a merge buffer row, so the merge can
+  // write two engines' beats into one row in the same cycle. A request
+  // starts at the phase it names, or where the engine's last beat stopped.
+  // A request that follows is an open batch's grant, and it is cut short by
+  // that phase so that it also ends at a row end.
+  assign beat_phase    = (active || pending_follow) ? phase : pending_phase;
+  assign phase_cap     = 3'd4 - 3'(beat_phase);
+  assign request_grant = active ? grant_left : pending_grant - GRANT_W'(pending_follow ? phase : 2'd0);
 
   assign tag_distance = request_tag - head_tag;
   assign match        = request_valid & head_valid & (request_tag == head_tag);
@@ -194,14 +216,17 @@ module sbt_engine_run_reader
     runs = '0;
     if (match) begin
       runs = (available_cap < grant_cap) ? available_cap : grant_cap;
+      if (phase_cap < runs) begin
+        runs = phase_cap;
+      end
     end
   end
 
   // The ends of the batch and of the grant are found beside runs, not from
   // it, to keep them off the pointer path
-  assign closed_fits = closed_within & (closed_cap <= grant_cap);
+  assign closed_fits = closed_within & (closed_cap <= grant_cap) & (closed_cap <= phase_cap);
   assign grant_fits  = (request_grant != '0) & (request_grant <= GRANT_W'(4)) &
-                       (request_grant[2:0] <= available_cap);
+                       (request_grant[2:0] <= available_cap) & (request_grant[2:0] <= phase_cap);
 
   assign beat        = (runs != '0);
   assign batch_done  = match & head_closed & closed_fits;
@@ -236,6 +261,7 @@ module sbt_engine_run_reader
       active        <= 1'b0;
       active_tag    <= '0;
       grant_left    <= '0;
+      phase         <= '0;
       dropping      <= 1'b0;
       first_pending <= 1'b1;
       done_valid    <= 1'b0;
@@ -250,6 +276,9 @@ module sbt_engine_run_reader
       active      <= request_valid & ~request_end & ~drop_beat & ~empty_beat;
       active_tag  <= request_tag;
       grant_left  <= request_grant - GRANT_W'(runs);
+      if (request_valid) begin
+        phase <= beat_phase + 2'(runs);
+      end
       dropping    <= discard & ~head_closed;
       read_ptr    <= read_ptr_next;
       flush_valid <= flush;
@@ -285,6 +314,7 @@ module sbt_engine_run_reader
       read_valid  <= 1'b0;
       read_count  <= '0;
       read_rotate <= '0;
+      read_phase  <= '0;
       read_first  <= 1'b0;
       read_last   <= 1'b0;
       read_end    <= 1'b0;
@@ -293,6 +323,7 @@ module sbt_engine_run_reader
       data_valid  <= 1'b0;
       data_count  <= '0;
       data_rotate <= '0;
+      data_phase  <= '0;
       data_first  <= 1'b0;
       data_last   <= 1'b0;
       data_end    <= 1'b0;
@@ -301,7 +332,8 @@ module sbt_engine_run_reader
     end else begin
       read_valid  <= beat | drop_beat | empty_beat;
       read_count  <= runs;
-      read_rotate <= read_ptr[1:0];
+      read_rotate <= read_ptr[1:0] - beat_phase;
+      read_phase  <= beat_phase;
       read_first  <= beat & first_pending;
       read_last   <= batch_done;
       read_end    <= request_end | drop_beat | empty_beat;
@@ -310,6 +342,7 @@ module sbt_engine_run_reader
       data_valid  <= read_valid;
       data_count  <= read_count;
       data_rotate <= read_rotate;
+      data_phase  <= read_phase;
       data_first  <= read_first;
       data_last   <= read_last;
       data_end    <= read_end;
@@ -339,6 +372,7 @@ module sbt_engine_run_reader
     if (!rst_n) begin
       run_valid <= 1'b0;
       run_count <= '0;
+      run_phase <= '0;
       run_base  <= '0;
       run_first <= 1'b0;
       run_last  <= 1'b0;
@@ -347,6 +381,7 @@ module sbt_engine_run_reader
     end else begin
       run_valid <= data_valid;
       run_count <= data_count;
+      run_phase <= data_phase;
       run_base  <= data_base;
       run_first <= data_first;
       run_last  <= data_last;

@@ -31,10 +31,13 @@ module sbt_merge
   output logic [ENGINES-1:0]                  req_valid,
   output logic [ENGINES*TAG_W-1:0]            req_tag,
   output logic [ENGINES*GRANT_W-1:0]          req_grant,
+  output logic [ENGINES*2-1:0]                req_phase,
+  output logic [ENGINES-1:0]                  req_follow,
   output logic [ENGINES-1:0]                  req_credit,
 
   input  logic [ENGINES-1:0]                  run_valid,
   input  logic [ENGINES*3-1:0]                run_count,
+  input  logic [ENGINES*2-1:0]                run_phase,
   input  logic [ENGINES*LANES*RUN_W-1:0]      run_data,
   input  logic [ENGINES*PRIM_W-1:0]           run_base,
   input  logic [ENGINES-1:0]                  run_first,
@@ -116,12 +119,11 @@ module sbt_merge
   // Prefetcher and tag check (M2, M3)
   // ==========================================================================
 
-  logic       beat_valid;
-  logic [1:0] beat_engine;
-  logic [2:0] beat_count;
-  logic       beat_last;
-  logic       beat_end;
-  logic       beat_drop;
+  logic [ENGINES-1:0]   beat_valid;
+  logic [ENGINES*3-1:0] beat_count;
+  logic [ENGINES-1:0]   beat_last;
+  logic [ENGINES-1:0]   beat_end;
+  logic [ENGINES-1:0]   beat_drop;
   logic [2:0] runs_freed;
   logic [2:0] batches_freed;
 
@@ -137,7 +139,6 @@ module sbt_merge
     .notice_count    (notice_count),
     .notice_pop      (notice_pop),
     .beat_valid      (beat_valid),
-    .beat_engine     (beat_engine),
     .beat_count      (beat_count),
     .beat_last       (beat_last),
     .beat_end        (beat_end),
@@ -147,6 +148,8 @@ module sbt_merge
     .req_valid       (req_valid),
     .req_tag         (req_tag),
     .req_grant       (req_grant),
+    .req_phase       (req_phase),
+    .req_follow      (req_follow),
     .sts_header_drop (sts_header_drop)
   );
 
@@ -157,9 +160,11 @@ module sbt_merge
   logic [PREFETCH_BANKS-1:0]       write_enable;
   logic [PREFETCH_BANKS*6-1:0]     write_address;
   logic [PREFETCH_BANKS*RUN_W-1:0] write_data;
-  logic [PREFETCH_BANKS*4-1:0]     write_length;
-  logic [PREFETCH_BANKS-1:0]       write_last;
-  logic [2:0]                      write_count;
+  logic [PREFETCH_BANKS-1:0]       landed_enable;
+  logic [PREFETCH_BANKS*6-1:0]     landed_address;
+  logic [PREFETCH_BANKS*4-1:0]     landed_length;
+  logic [PREFETCH_BANKS-1:0]       landed_last;
+  logic [2:0]                      landed_count;
   logic [LANES*4-1:0]              arriving_length;
   logic [LANES-1:0]                arriving_last;
   logic                            base_push;
@@ -171,6 +176,7 @@ module sbt_merge
     .rst_n           (reset_n),
     .run_valid       (run_valid),
     .run_count       (run_count),
+    .run_phase       (run_phase),
     .run_data        (run_data),
     .run_base        (run_base),
     .run_first       (run_first),
@@ -178,7 +184,6 @@ module sbt_merge
     .run_end         (run_end),
     .run_drop        (run_drop),
     .beat_valid      (beat_valid),
-    .beat_engine     (beat_engine),
     .beat_count      (beat_count),
     .beat_last       (beat_last),
     .beat_end        (beat_end),
@@ -186,9 +191,11 @@ module sbt_merge
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
-    .write_length    (write_length),
-    .write_last      (write_last),
-    .write_count     (write_count),
+    .landed_enable   (landed_enable),
+    .landed_address  (landed_address),
+    .landed_length   (landed_length),
+    .landed_last     (landed_last),
+    .landed_count    (landed_count),
     .arriving_length (arriving_length),
     .arriving_last   (arriving_last),
     .base_push       (base_push),
@@ -251,11 +258,11 @@ module sbt_merge
     .align_mask      (align_mask),
     .align_count     (align_count),
     .align_pop       (align_pop),
-    .write_enable    (write_enable),
-    .write_address   (write_address),
-    .write_length    (write_length),
-    .write_last      (write_last),
-    .write_count     (write_count),
+    .write_enable    (landed_enable),
+    .write_address   (landed_address),
+    .write_length    (landed_length),
+    .write_last      (landed_last),
+    .write_count     (landed_count),
     .arriving_length (arriving_length),
     .arriving_last   (arriving_last),
     .read_enable     (read_enable),

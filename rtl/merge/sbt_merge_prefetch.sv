@@ -17,12 +17,11 @@ module sbt_merge_prefetch
   input  logic [ENGINES*RUN_COUNT_W-1:0]  notice_count,
   output logic [ENGINES-1:0]              notice_pop,
 
-  input  logic                            beat_valid,
-  input  logic [1:0]                      beat_engine,
-  input  logic [2:0]                      beat_count,
-  input  logic                            beat_last,
-  input  logic                            beat_end,
-  input  logic                            beat_drop,
+  input  logic [ENGINES-1:0]              beat_valid,
+  input  logic [ENGINES*3-1:0]            beat_count,
+  input  logic [ENGINES-1:0]              beat_last,
+  input  logic [ENGINES-1:0]              beat_end,
+  input  logic [ENGINES-1:0]              beat_drop,
 
   input  logic [2:0]                      runs_freed,
   input  logic [2:0]                      batches_freed,
@@ -30,6 +29,8 @@ module sbt_merge_prefetch
   output logic [ENGINES-1:0]              req_valid,
   output logic [ENGINES*TAG_W-1:0]        req_tag,
   output logic [ENGINES*GRANT_W-1:0]      req_grant,
+  output logic [ENGINES*2-1:0]            req_phase,
+  output logic [ENGINES-1:0]              req_follow,
   output logic                            sts_header_drop
 );
 
@@ -38,6 +39,7 @@ module sbt_merge_prefetch
   localparam int LANDING_DELAY = ENGINE_RESPONSE_CYCLES + 1;
   localparam int SPACE_W       = 9;
   localparam int SLOT_W        = 6;
+  localparam int BOOK_W        = 7;
   localparam int REQUEST_W     = $clog2(MAX_REQUESTS + 2);
   localparam int POINTER_W     = $clog2(MAX_REQUESTS);
 
@@ -157,12 +159,17 @@ module sbt_merge_prefetch
   logic [OPEN_W-1:0]      batch_grants;
   logic [RUN_COUNT_W-1:0] batch_remaining;
   logic [SLOT_W-1:0]      batch_want;
+  logic [3:0]             batch_fits;
+  logic                   batch_settled;
 
   // Outstanding requests per engine, and how many of them have unknown timing
   logic [REQUEST_W-1:0]   outstanding [ENGINES];
   logic [REQUEST_W-1:0]   untimed     [ENGINES];
-  logic [SLOT_W-1:0]      reserved;
+  logic [BOOK_W-1:0]      reserved;
   logic [1:0]             last_engine;
+  logic                   last_shared;
+  logic                   last_first;
+  logic [1:0]             book_phase;
   logic [SPACE_W-1:0]     space;
   logic [SPACE_W-1:0]     space_kept;
   logic [SPACE_W-1:0]     space_granted;
@@ -174,64 +181,88 @@ module sbt_merge_prefetch
     grant_for = (runs > RUN_COUNT_W'(MAX_GRANT)) ? SLOT_W'(MAX_GRANT) : SLOT_W'(runs);
   endfunction
 
+  // Bit p is set when the runs fit in one grant that starts at row phase p
+  function automatic logic [3:0] fits_for(input logic [RUN_COUNT_W-1:0] runs);
+    for (int p = 0; p < 4; p++) begin
+      fits_for[p] = runs <= RUN_COUNT_W'(MAX_GRANT - p);
+    end
+  endfunction
+
   // A request stops counting in the cycle its end beat is in the run input
   // register, one cycle before the counters show it.
-  logic [REQUEST_W-1:0]   current      [ENGINES];
-  logic [REQUEST_W-1:0]   current_open [ENGINES];
+  logic [REQUEST_W-1:0]   current [ENGINES];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_current
-    logic ending;
-    assign ending          = beat_valid && beat_end && beat_engine == 2'(e);
-    assign current[e]      = outstanding[e] - REQUEST_W'(ending);
-    assign current_open[e] = untimed[e] - REQUEST_W'(ending && outstanding[e] == untimed[e]);
+    assign current[e] = outstanding[e] - REQUEST_W'(beat_end[e]);
   end
 
   // Issue conditions
   logic                   engine_free;
+  logic                   unsettled;
+  logic                   follow;
   logic                   timed;
   logic                   others_idle;
-  logic                   others_timed;
+  logic                   share;
   logic                   slot_free;
   logic                   issue;
   logic                   batch_done;
   logic [RUN_COUNT_W-1:0] left_after;
 
-  assign engine_free = current[batch_engine] != REQUEST_W'(MAX_REQUESTS);
-  assign timed       = batch_timed && (current_open[batch_engine] == '0);
-
+  // The row phase of the next run is known while every outstanding request
+  // is timed. A request behind an untimed one on the same engine follows
+  // the engine's own phase.
   always_comb begin
-    others_idle  = 1'b1;
-    others_timed = 1'b1;
+    others_idle = 1'b1;
+    unsettled   = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
+      unsettled = unsettled || (untimed[e] != '0);
       if (2'(e) != batch_engine) begin
-        others_idle  = others_idle && (current[e] == '0);
-        others_timed = others_timed && (current_open[e] == '0);
+        others_idle = others_idle && (current[e] == '0);
       end
     end
   end
 
+  assign engine_free = current[batch_engine] != REQUEST_W'(MAX_REQUESTS);
+  assign follow      = untimed[batch_engine] != '0;
+  assign timed       = batch_timed && !unsettled;
+
   // A timed request lands after every beat already booked, either because
   // those end in time or because they belong to the same engine, which
-  // serves its requests in order. Any other request needs the landing alone.
-  assign slot_free = timed ? (others_timed && (reserved <= SLOT_W'(LANDING_DELAY) || last_engine == batch_engine))
-                           : others_idle;
+  // serves its requests in order. Its first beat can also share the row of
+  // the last booked beat, when that beat is another engine's, ends inside
+  // the row, is alone in its cycle and starts no batch. Any other request
+  // needs the landing alone.
+  assign share     = (reserved == BOOK_W'(LANDING_DELAY + 1)) && (last_engine != batch_engine)
+                     && (book_phase != 2'd0) && !last_shared && !last_first;
+  assign slot_free = timed ? (reserved <= BOOK_W'(LANDING_DELAY) || share || last_engine == batch_engine)
+                           : others_idle && (batch_open && follow || !unsettled);
 
   assign space_kept    = space + SPACE_W'(space_returned);
-  assign space_granted = space_kept - SPACE_W'(batch_want);
 
-  assign issue = batch_active && !batch_probe && engine_free && slot_free
+  assign issue = batch_active && batch_settled && !batch_probe && engine_free && slot_free
                  && (!batch_open || batch_grants != OPEN_W'(OPEN_REQUESTS))
                  && (space >= SPACE_W'(batch_want))
                  && (!batch_first || base_space != 5'd0);
 
-  // A grant is either MAX_GRANT or all that is left of the batch
-  logic              more_left;
-  logic [SLOT_W-1:0] next_want;
+  // A grant ends at a row end unless it takes the rest of a closed batch, so
+  // the next grant starts a full row. An open batch's grant that follows
+  // asks for MAX_GRANT, and its engine cuts it at the row end. Only timed
+  // requests are booked, and they are all for closed batches.
+  logic              fits;
+  logic [SLOT_W-1:0] row_want;
+  logic [SLOT_W-1:0] closed_want;
+  logic [SLOT_W-1:0] want;
+  logic [5:0]        beats;
 
-  assign more_left  = batch_remaining > RUN_COUNT_W'(MAX_GRANT);
-  assign left_after = batch_remaining - RUN_COUNT_W'(MAX_GRANT);
-  assign next_want  = grant_for(left_after);
-  assign batch_done = issue && !batch_open && !more_left;
+  assign fits        = batch_fits[book_phase];
+  assign row_want    = SLOT_W'(MAX_GRANT) - SLOT_W'(book_phase);
+  assign closed_want = fits ? batch_want : row_want;
+  assign want        = batch_open ? (follow ? batch_want : row_want) : closed_want;
+  assign left_after  = batch_remaining - RUN_COUNT_W'(closed_want);
+  assign batch_done  = issue && !batch_open && fits;
+  assign beats       = (6'(closed_want) + 6'(book_phase) + 6'd3) >> 2;
+
+  assign space_granted = space_kept - SPACE_W'(want);
 
   // Beats of an open batch follow the end beats still due from earlier
   // requests to its engine
@@ -240,14 +271,13 @@ module sbt_merge_prefetch
   logic probe_empty;
   logic batch_stop;
 
-  assign own_beat    = batch_active && batch_open && beat_valid
-                       && (beat_engine == batch_engine) && (batch_older == '0);
-  assign own_end     = own_beat && beat_end;
-  assign batch_stop  = own_end && (beat_last || beat_drop || batch_probe);
+  assign own_beat    = batch_active && batch_open && beat_valid[batch_engine] && (batch_older == '0);
+  assign own_end     = own_beat && beat_end[batch_engine];
+  assign batch_stop  = own_end && (beat_last[batch_engine] || beat_drop[batch_engine] || batch_probe);
 
   // No beat carries a whole grant, so a first beat that ends its request
   // without the batch's last run is empty. Its header has no batch.
-  assign probe_empty = own_end && batch_probe && !beat_last && !beat_drop;
+  assign probe_empty = own_end && batch_probe && !beat_last[batch_engine] && !beat_drop[batch_engine];
 
   assign batch_accept = !batch_active || batch_done || batch_stop;
 
@@ -276,6 +306,18 @@ module sbt_merge_prefetch
     end
   end
 
+  // After a grant that leaves part of a closed batch, the next grant's size
+  // is found from the registered remainder in the following cycle. The long
+  // batch's later grants are booked behind eight beats, so the wait costs
+  // no landing cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      batch_settled <= 1'b1;
+    end else begin
+      batch_settled <= start_batch || !(issue && !batch_open);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (start_batch) begin
       batch_engine    <= header_engine;
@@ -285,11 +327,16 @@ module sbt_merge_prefetch
       batch_first     <= 1'b1;
       batch_remaining <= head_notice_count;
       batch_want      <= head_notice_valid ? grant_for(head_notice_count) : SLOT_W'(MAX_GRANT);
-    end else if (issue) begin
-      batch_first <= 1'b0;
-      if (!batch_open) begin
+      batch_fits      <= fits_for(head_notice_count);
+    end else begin
+      if (issue) begin
+        batch_first <= 1'b0;
+      end
+      if (issue && !batch_open) begin
         batch_remaining <= left_after;
-        batch_want      <= next_want;
+      end else if (!batch_open) begin
+        batch_want <= grant_for(batch_remaining);
+        batch_fits <= fits_for(batch_remaining);
       end
     end
   end
@@ -299,7 +346,7 @@ module sbt_merge_prefetch
   always_ff @(posedge core_clk) begin
     if (start_batch) begin
       batch_older <= current[header_engine] + REQUEST_W'(issue && batch_engine == header_engine);
-    end else if (beat_valid && beat_end && beat_engine == batch_engine && batch_older != '0) begin
+    end else if (beat_end[batch_engine] && batch_older != '0) begin
       batch_older <= batch_older - REQUEST_W'(1);
     end
   end
@@ -325,7 +372,9 @@ module sbt_merge_prefetch
     for (int e = 0; e < ENGINES; e++) begin
       if (issue && batch_engine == 2'(e)) begin
         req_tag[e*TAG_W +: TAG_W]       <= batch_tag;
-        req_grant[e*GRANT_W +: GRANT_W] <= GRANT_W'(batch_want);
+        req_grant[e*GRANT_W +: GRANT_W] <= GRANT_W'(want);
+        req_phase[e*2 +: 2]             <= book_phase;
+        req_follow[e]                   <= follow;
       end
     end
   end
@@ -335,17 +384,38 @@ module sbt_merge_prefetch
   // ==========================================================================
 
   // Grants of each engine's outstanding requests, oldest first
-  logic [SLOT_W-1:0] grant_queue [ENGINES][MAX_REQUESTS];
+  logic [SLOT_W-1:0]    grant_queue [ENGINES][MAX_REQUESTS];
   logic [POINTER_W-1:0] grant_read  [ENGINES];
   logic [POINTER_W-1:0] grant_write [ENGINES];
-  logic [SLOT_W-1:0] received;
-  logic [SLOT_W-1:0] beat_total;
-  logic [SLOT_W-1:0] unused_grant;
-  logic              end_beat;
 
-  assign end_beat     = beat_valid && beat_end;
-  assign beat_total   = received + SLOT_W'(beat_count);
-  assign unused_grant = end_beat ? grant_queue[beat_engine][grant_read[beat_engine]] - beat_total : '0;
+  // Beats of untimed requests have the landing alone, so at most one engine
+  // sends one in a cycle. Only they can leave part of a grant unused.
+  logic [ENGINES-1:0] untimed_beat;
+  logic [SLOT_W-1:0]  received;
+  logic [SLOT_W-1:0]  untimed_total;
+  logic               untimed_end;
+  logic [SLOT_W-1:0]  unused_grant;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_untimed
+    assign untimed_beat[e] = beat_valid[e] && (outstanding[e] == untimed[e]);
+  end
+
+  always_comb begin
+    untimed_total = received;
+    untimed_end   = 1'b0;
+    unused_grant  = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (untimed_beat[e]) begin
+        untimed_total = received + SLOT_W'(beat_count[e*3 +: 3]);
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (untimed_beat[e] && beat_end[e]) begin
+        untimed_end  = 1'b1;
+        unused_grant = grant_queue[e][grant_read[e]] - untimed_total;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -357,23 +427,21 @@ module sbt_merge_prefetch
         grant_write[e] <= '0;
       end
     end else begin
-      if (beat_valid) begin
-        received <= beat_end ? '0 : beat_total;
+      if (|untimed_beat) begin
+        received <= untimed_end ? '0 : untimed_total;
       end
       for (int e = 0; e < ENGINES; e++) begin
         // Timed requests precede untimed ones, so the oldest is untimed only
         // when all of them are
         logic issued;
-        logic ended;
         issued = issue && batch_engine == 2'(e);
-        ended  = end_beat && beat_engine == 2'(e);
-        outstanding[e] <= outstanding[e] + REQUEST_W'(issued) - REQUEST_W'(ended);
+        outstanding[e] <= outstanding[e] + REQUEST_W'(issued) - REQUEST_W'(beat_end[e]);
         untimed[e]     <= untimed[e] + REQUEST_W'(issued && !timed)
-                          - REQUEST_W'(ended && outstanding[e] == untimed[e]);
+                          - REQUEST_W'(beat_end[e] && untimed_beat[e]);
         if (issued) begin
           grant_write[e] <= grant_write[e] + POINTER_W'(1);
         end
-        if (ended) begin
+        if (beat_end[e]) begin
           grant_read[e] <= grant_read[e] + POINTER_W'(1);
         end
       end
@@ -382,7 +450,7 @@ module sbt_merge_prefetch
 
   always_ff @(posedge core_clk) begin
     if (issue) begin
-      grant_queue[batch_engine][grant_write[batch_engine]] <= batch_want;
+      grant_queue[batch_engine][grant_write[batch_engine]] <= want;
     end
   end
 
@@ -390,21 +458,41 @@ module sbt_merge_prefetch
   // Landing reservation
   // ==========================================================================
 
-  logic [SLOT_W-1:0] booked_from;
-  logic [SLOT_W-1:0] beats;
+  // reserved is the first landing cycle, counted from this one, that no
+  // booked beat holds. book_phase is the row phase after every booked run,
+  // moved on by an untimed request's runs once it ends.
+  logic [BOOK_W-1:0] booked_from;
 
-  assign booked_from = (reserved > SLOT_W'(LANDING_DELAY)) ? reserved : SLOT_W'(LANDING_DELAY);
-  assign beats       = (batch_want + SLOT_W'(3)) >> 2;
+  always_comb begin
+    if (share || reserved <= BOOK_W'(LANDING_DELAY)) begin
+      booked_from = BOOK_W'(LANDING_DELAY);
+    end else begin
+      booked_from = reserved;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reserved    <= '0;
       last_engine <= '0;
-    end else if (issue && timed) begin
-      reserved    <= booked_from + beats - SLOT_W'(1);
-      last_engine <= batch_engine;
-    end else if (reserved != '0) begin
-      reserved <= reserved - SLOT_W'(1);
+      last_shared <= 1'b0;
+      last_first  <= 1'b0;
+      book_phase  <= '0;
+    end else begin
+      if (issue && timed) begin
+        reserved    <= booked_from + BOOK_W'(beats) - BOOK_W'(1);
+        last_engine <= batch_engine;
+        last_shared <= share && beats == 6'd1;
+        last_first  <= batch_first && beats == 6'd1;
+        book_phase  <= book_phase + want[1:0];
+      end else begin
+        if (reserved != '0) begin
+          reserved <= reserved - BOOK_W'(1);
+        end
+        if (untimed_end) begin
+          book_phase <= book_phase + untimed_total[1:0];
+        end
+      end
     end
   end
 
@@ -425,7 +513,7 @@ module sbt_merge_prefetch
     end else begin
       grant_returned <= unused_grant;
       space_returned <= grant_returned + SLOT_W'(runs_freed);
-      bases_returned <= batches_freed + 3'((beat_valid && beat_drop) || probe_empty);
+      bases_returned <= batches_freed + 3'((|beat_drop) || probe_empty);
       space          <= issue ? space_granted : space_kept;
       base_space     <= base_space + 5'(bases_returned) - 5'(issue && batch_first);
     end
@@ -442,7 +530,7 @@ module sbt_merge_prefetch
       beat_header_drop <= 1'b0;
       sts_header_drop  <= 1'b0;
     end else begin
-      beat_header_drop <= (beat_valid && beat_drop) || probe_empty;
+      beat_header_drop <= (|beat_drop) || probe_empty;
       sts_header_drop  <= drop_header || beat_header_drop;
     end
   end

@@ -110,9 +110,12 @@ module sbt_top
   logic [ENGINES-1:0]                  req_valid;
   logic [ENGINES*TAG_W-1:0]            req_tag;
   logic [ENGINES*GRANT_W-1:0]          req_grant;
+  logic [ENGINES*2-1:0]                req_phase;
+  logic [ENGINES-1:0]                  req_follow;
   logic [ENGINES-1:0]                  req_credit;
   logic [ENGINES-1:0]                  run_valid;
   logic [ENGINES*3-1:0]                run_count;
+  logic [ENGINES*2-1:0]                run_phase;
   logic [ENGINES*LANES*RUN_W-1:0]      run_data;
   logic [ENGINES*PRIM_W-1:0]           run_base;
   logic [ENGINES-1:0]                  run_first;
@@ -332,9 +335,12 @@ module sbt_top
     .req_valid      (req_valid[0]),
     .req_tag        (req_tag[0*TAG_W +: TAG_W]),
     .req_grant      (req_grant[0*GRANT_W +: GRANT_W]),
+    .req_phase      (req_phase[0*2 +: 2]),
+    .req_follow     (req_follow[0]),
     .req_credit     (req_credit[0]),
     .run_valid      (run_valid[0]),
     .run_count      (run_count[0*3 +: 3]),
+    .run_phase      (run_phase[0*2 +: 2]),
     .run_data       (run_data[0*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[0*PRIM_W +: PRIM_W]),
     .run_first      (run_first[0]),
@@ -370,9 +376,12 @@ module sbt_top
     .req_valid      (req_valid[1]),
     .req_tag        (req_tag[1*TAG_W +: TAG_W]),
     .req_grant      (req_grant[1*GRANT_W +: GRANT_W]),
+    .req_phase      (req_phase[1*2 +: 2]),
+    .req_follow     (req_follow[1]),
     .req_credit     (req_credit[1]),
     .run_valid      (run_valid[1]),
     .run_count      (run_count[1*3 +: 3]),
+    .run_phase      (run_phase[1*2 +: 2]),
     .run_data       (run_data[1*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[1*PRIM_W +: PRIM_W]),
     .run_first      (run_first[1]),
@@ -408,9 +417,12 @@ module sbt_top
     .req_valid      (req_valid[2]),
     .req_tag        (req_tag[2*TAG_W +: TAG_W]),
     .req_grant      (req_grant[2*GRANT_W +: GRANT_W]),
+    .req_phase      (req_phase[2*2 +: 2]),
+    .req_follow     (req_follow[2]),
     .req_credit     (req_credit[2]),
     .run_valid      (run_valid[2]),
     .run_count      (run_count[2*3 +: 3]),
+    .run_phase      (run_phase[2*2 +: 2]),
     .run_data       (run_data[2*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[2*PRIM_W +: PRIM_W]),
     .run_first      (run_first[2]),
@@ -446,9 +458,12 @@ module sbt_top
     .req_valid      (req_valid[3]),
     .req_tag        (req_tag[3*TAG_W +: TAG_W]),
     .req_grant      (req_grant[3*GRANT_W +: GRANT_W]),
+    .req_phase      (req_phase[3*2 +: 2]),
+    .req_follow     (req_follow[3]),
     .req_credit     (req_credit[3]),
     .run_valid      (run_valid[3]),
     .run_count      (run_count[3*3 +: 3]),
+    .run_phase      (run_phase[3*2 +: 2]),
     .run_data       (run_data[3*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[3*PRIM_W +: PRIM_W]),
     .run_first      (run_first[3]),
@@ -492,9 +507,12 @@ module sbt_top
     .req_valid       (req_valid),
     .req_tag         (req_tag),
     .req_grant       (req_grant),
+    .req_phase       (req_phase),
+    .req_follow      (req_follow),
     .req_credit      (req_credit),
     .run_valid       (run_valid),
     .run_count       (run_count),
+    .run_phase       (run_phase),
     .run_data        (run_data),
     .run_base        (run_base),
     .run_first       (run_first),
