@@ -6,9 +6,9 @@
 # Clock quality and limits
 # ----------------------------------------------------------------------------
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold  5  [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
 
-set_max_transition 160 [current_design]
+set_max_transition 110 [current_design]
 set_max_transition 80  -clock_path [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# Shift mode selects the scan path of every flop and bypasses the reset synchronizer
+# Shift mode selects the scan path of every flop. test_mode is held as at
+# the top, although nothing in the partition reads it.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
-# Scan is off in functional mode, so the scan enable and the reset bypass are held low
+# Scan is off in functional mode, so the scan enable is held low. test_mode
+# is held as at the top, although nothing in the partition reads it.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -28,9 +28,12 @@ source [file join [file dirname [info script]] top.sdc]
 # ----------------------------------------------------------------------------
 # Core reset
 # ----------------------------------------------------------------------------
-# core_rst_n is asserted asynchronously and reaches only the two-stage
-# synchronizer in this mode. The zero input delay anchors the port for the
-# timer, the path is bounded to one core cycle, and hold is not checked.
+# core_rst_n may change in any phase of core_clk. The two-stage synchronizer
+# samples it as data and the reset acts at the third core_clk edge after the
+# fall, so the pin must stay low for at least four rising core_clk edges with
+# core_clk running. In this mode the pin reaches only the synchronizer's
+# first stage. The zero input delay anchors the port for the timer, the path
+# is bounded to one core cycle, and hold is not checked.
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

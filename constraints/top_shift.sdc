@@ -28,7 +28,8 @@ source [file join [file dirname [info script]] top.sdc]
 # ----------------------------------------------------------------------------
 # Core reset
 # ----------------------------------------------------------------------------
-# test_mode bypasses the synchronizer, so the tester drives the core reset
-# as a synchronous input of every core_clk register
+# test_mode selects the synchronizer bypass, but every flop takes its scan
+# input in this mode, so core_rst_n reaches no timed endpoint here. The delay
+# keeps the port synchronous, and the capture mode times the bypass.
 set_input_delay {*}$core_edge -max 5000 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0    [get_ports core_rst_n]

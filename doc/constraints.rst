@@ -9,40 +9,63 @@ Partington-SBT timing constraints
 1. Clocks and modes
 ===================
 
-The tracker is timed in two modes at every level. The functional mode
-(``func``) is the main mode and is used by the flow. The scan shift mode
-(``shift``) is used only at sign-off. Each level has one file per mode in
-``constraints/``, and both mode files of a level source a shared file, as
-the following table shows.
+The top is timed in three modes and each partition in two. The functional
+mode (``func``) is the main mode and the one that the flow reads. The scan
+shift mode (``shift``) and the scan capture mode (``capture``) are read at
+sign-off. Each level has one file per mode in ``constraints/``, and every
+mode file of a level sources the level's shared file, as the following
+table shows.
 
-=======  ================  =================  ================
-Level    func              shift              Shared
-=======  ================  =================  ================
-top      top_func.sdc      top_shift.sdc      top.sdc
-engine   engine_func.sdc   engine_shift.sdc   engine.sdc
-merge    merge_func.sdc    merge_shift.sdc    merge.sdc
-=======  ================  =================  ================
+=======  ================  =================  ==================  ============
+Level    func              shift              capture             Shared
+=======  ================  =================  ==================  ============
+top      top_func.sdc      top_shift.sdc      top_capture.sdc     top.sdc
+engine   engine_func.sdc   engine_shift.sdc   (none)              engine.sdc
+merge    merge_func.sdc    merge_shift.sdc    (none)              merge.sdc
+=======  ================  =================  ==================  ============
 
 The clocks are listed in the following table. The two clocks are
-asynchronous to each other in both modes. The partitions have
-``core_clk`` only.
+asynchronous to each other in every mode. The partitions have ``core_clk``
+only.
 
-=========  =======  ========  ==================================================
-Clock      func     shift     Domain
-=========  =======  ========  ==================================================
-core_clk   1000 ps  10000 ps  engines, merge, top datapath, core side of crossings
-hclk       2500 ps  10000 ps  AHB-Lite slave, register file, hclk side of crossings
-=========  =======  ========  ==================================================
+=========  =======  ========  =======  ====================================================
+Clock      func     shift     capture  Domain
+=========  =======  ========  =======  ====================================================
+core_clk   1000 ps  10000 ps  1000 ps  engines, merge, top datapath, core side of crossings
+hclk       2500 ps  10000 ps  2500 ps  AHB-Lite slave, register file, hclk side of crossings
+=========  =======  ========  =======  ====================================================
 
 The mode is set by case analysis on two ports, as the following table
 shows. Both ports are held at every level.
 
-==========  ====  =====  ========================================================
-Port        func  shift  Effect
-==========  ====  =====  ========================================================
-scan_en     0     1      Selects the scan input of every flop and clock gate
-test_mode   0     1      Bypasses the core reset synchronizer
-==========  ====  =====  ========================================================
+==========  ====  =====  =======  ==================================================
+Port        func  shift  capture  Effect
+==========  ====  =====  =======  ==================================================
+scan_en     0     1      0        Selects the scan input of every flop and opens
+                                  every clock gate
+test_mode   0     1      1        Selects the core reset synchronizer bypass
+                                  (top only)
+==========  ====  =====  =======  ==================================================
+
+Each mode times the paths listed in the following table.
+
+=======  ==========================================================================
+Mode     Paths timed
+=======  ==========================================================================
+func     Every functional path at the functional clocks. The crossings are bounded
+         and ``core_rst_n`` reaches only the synchronizer's first stage (section 5).
+shift    The scan chains from ``scan_in`` through every scan input to ``scan_out``,
+         at 100 MHz. No functional flop input is checked, so ``core_rst_n``
+         reaches no timed endpoint.
+capture  The paths of func, and ``core_rst_n`` through the bypass to the reset
+         pipeline registers of ``u_reset`` (``core_reset_n``, ``engine_rst_n``,
+         ``merge_rst_n`` and ``enable_pipe``) and to the synchronizer's first
+         stage, for setup and hold.
+=======  ==========================================================================
+
+The partitions have no capture mode. Nothing inside a partition reads
+``test_mode``, and its ``rst_n`` comes from a top register in every mode, so
+with ``scan_en`` low a partition is timed exactly as in func.
 
 2. Timing environment
 =====================
@@ -54,8 +77,8 @@ following table. Units are those of the kit (ps and fF).
 Item                            Value
 ==============================  ===================================================
 Setup uncertainty               30 ps
-Hold uncertainty                5 ps
-Maximum transition, data        160 ps
+Hold uncertainty                10 ps
+Maximum transition, data        110 ps
 Maximum transition, clock       80 ps (``-clock_path``)
 Derate, cells and nets          0.95 early, 1.05 late
 Derate, register-file macros    0.90 early, 1.10 late (cell delay)
@@ -63,6 +86,10 @@ Input driver                    BUFx2_ASAP7_75t_R on every input, clocks include
 Output load                     5 fF on every output
 Minimum port delay              0 on every port
 ==============================  ===================================================
+
+The specification's limits allow 5 ps of hold uncertainty and 160 ps of
+data transition. Each sign-off configuration tightens the first with a
+clock entry of 10 ps, and sign-off reads the 110 ps from the SDC.
 
 The register files (fakeregfile_128x64 and fakeregfile_64x64) have a
 typical view only, so their cell delays take twice the derate of the
@@ -80,9 +107,9 @@ because a delay with a reference pin cannot be replaced in the timer.
 3. Top-level port budgets
 =========================
 
-The top-level budgets are the requirement's and are not derived here. They
-are listed in the following table, as the delay outside the tracker. The
-minimum delay is 0 on every port.
+The top-level budgets are the specification's and are not derived here.
+They are listed in the following table, as the delay outside the tracker.
+The minimum delay is 0 on every port.
 
 ================  ===================================================  ========  ========  ========
 Group             Ports                                                Clock     Input     Output
@@ -93,16 +120,27 @@ Order             ord_valid, ord_engine, ord_tag, ord_ready            core_clk 
 Alignment         aln_valid, aln_mask, aln_ready                       core_clk  500 ps    550 ps
 Raster            ras_valid, ras_mask, ras_draw, ras_inst, ras_prim    core_clk            550 ps
 AHB-Lite          ahb_resetn and every ahb_* port                      hclk      1100 ps   1100 ps
-Scan, func        scan_in[22:0], scan_out[22:0]                        core_clk  400 ps    550 ps
-Scan, func        scan_in[23], scan_out[23]                            hclk      400 ps    550 ps
+Scan              scan_in[22:0], scan_out[22:0]                        core_clk  400 ps    550 ps
+Scan              scan_in[23], scan_out[23]                            hclk      400 ps    550 ps
+Core reset,       core_rst_n                                           core_clk  400 ps
+capture
 Every port,       all of the above, and core_rst_n                     as above  5000 ps   5000 ps
 shift
 ================  ===================================================  ========  ========  ========
 
+Func and capture share every budget except that of ``core_rst_n``. The
+specification's limits give budgets for func and shift only, so the top's
+sign-off configuration holds capture to the func figures, with the 400 ps
+of the other north inputs for ``core_rst_n``.
+
+``core_rst_n`` is synchronized at the top and may change in any phase of
+``core_clk``. It must stay low for at least four rising ``core_clk`` edges
+with ``core_clk`` running, because the two-stage synchronizer samples it as
+data and the reset acts at the third edge after the fall. In capture the
+tester drives it as a synchronous input through the bypass.
+
 ``ahb_resetn`` is released on an ``hclk`` edge and is used as a synchronous
-reset, so it is timed as an AHB input and is not a crossing. ``core_rst_n``
-is asynchronous in func (section 5) and is timed as a synchronous input in
-shift, where ``test_mode`` takes it past the synchronizer.
+reset, so it is timed as an AHB input and is not a crossing.
 
 4. Partition port budgets
 =========================
@@ -136,6 +174,10 @@ its outputs for 30 ps after the mean clock arrival (an output delay of
 input delay. With a minimum input delay of 0, the capturing side of the
 first routed engine missed hold by 34.6 ps on its 16 request registers,
 and the 130 ps that it then had left no room for the buffers (run R2).
+Of each 30 ps window, the 10 ps hold uncertainty and about 5 ps of early
+derate on the port's own path leave 15 ps for the distance of a port
+register from the mean clock arrival. The clock tree targets of the
+floorplan document, section 7.1, are set for that.
 
 Shift applies the same rule to 10000 - 30 = 9970 ps, with at least 6500 ps
 for the top. A port wired to a top register gets 6500 ps. The buses between
@@ -193,52 +235,64 @@ Every exception stands in the top files. The partitions have one clock and
 no exception besides case analysis. The exceptions are listed in the
 following table. A bound is a set_max_delay with ``-ignore_clock_latency``.
 
-==================================  =======  ====================================================
-Exception                           Modes    Reason
-==================================  =======  ====================================================
-Bound of 1000 ps, hclk to core_clk  both     The configuration set crosses as a request and
-                                             acknowledge handshake of held registers. One core
-                                             cycle is well inside the synchronizer latency.
-No hold check, hclk to core_clk     both     The held data is stable when it is sampled.
-Bound of 1000 ps, core_clk to hclk  both     Snapshots and acknowledges return the same way.
-No hold check, core_clk to hclk     both     The snapshot is stable when it is copied.
-Bound of 1000 ps from core_rst_n    func     The reset is asserted asynchronously and reaches
-                                             only the two-stage synchronizer.
-No hold check from core_rst_n       func     The synchronizer resolves the release.
-Case analysis on scan_en and        both     They set the mode (section 1).
+==================================  =============  ==============================================
+Exception                           Modes          Reason
+==================================  =============  ==============================================
+Bound of 1000 ps, hclk to core_clk  all            The configuration set crosses as a request and
+                                                   acknowledge handshake of held registers. One
+                                                   core cycle is well inside the synchronizer
+                                                   latency.
+No hold check, hclk to core_clk     all            The held data is stable when it is sampled.
+Bound of 1000 ps, core_clk to hclk  all            Snapshots and acknowledges return the same
+                                                   way.
+No hold check, core_clk to hclk     all            The snapshot is stable when it is copied.
+Bound of 1000 ps from core_rst_n    func           The pin changes in any phase and reaches only
+                                                   the synchronizer's first stage.
+No hold check from core_rst_n       func           The synchronizer resolves a change in any
+                                                   phase.
+Case analysis on scan_en and        all            They set the mode (section 1).
 test_mode
-No setup check from scan_in and     func     With scan_en held low every scan flop takes D, so
-to scan_out                                  scan_in is never captured and scan_out is not
-                                             observed. Hold stays checked, and shift times the
-                                             same paths.
-==================================  =======  ====================================================
+No setup check from scan_in and     func, capture  With scan_en held low every scan flop takes D,
+to scan_out                                        so scan_in is never captured and scan_out is
+                                                   not observed until the next shift. Hold stays
+                                                   checked, and shift times the same paths.
+==================================  =============  ==============================================
 
 The bound of 1000 ps is the longest that the top's limits allow. The only
-paths inside one clock that are excepted are the scan port paths in func.
-That scan_in reaches no register there is proved by the equivalence checks,
-which compare the scan-stitched netlists with the RTL with scan_en held at
-0. No other path inside one clock is false or multicycle, and no clock
-group is declared.
+paths inside one clock that are excepted are the scan port paths in func
+and capture. That scan_in reaches no register there is proved by the
+equivalence checks, which compare the scan-stitched netlists with the RTL
+with scan_en held at 0. No other path inside one clock is false or
+multicycle, and no clock group is declared.
+
 ``core_rst_n`` also has an input delay of 0 in func, which only anchors the
 port for the timer, so that the synchronizer's first stage is not reported
-as an unconstrained endpoint.
+as an unconstrained endpoint. Capture has no exception of its own. There
+``core_rst_n`` takes the input delays of section 3 in place of the func
+bound and hold exception, so the bypass path and the synchronizer's first
+stage are timed for setup and hold. Both paths are real in capture, so the
+flow must meet hold on them (section 7).
 
 The crossings are registered with sign-off as listed in the following
 table. The register names are those of the flattened netlist.
 
-=============  ===================================================  =======
+=============  ===================================================  =============
 Scheme         Source registers or ports                            Modes
-=============  ===================================================  =======
+=============  ===================================================  =============
 reset          core_rst_n                                           func
-other          core_rst_n, driven by the tester through the bypass  shift
-synchroniser   u_config_send.config_request                         both
-synchroniser   u_snapshot_copy.snapshot_request                     both
-synchroniser   u_config_take.config_ack                             both
-synchroniser   u_snapshot_take.snapshot_ack                         both
-synchroniser   u_reset.enable_pipe[3]                               both
-qualified      u_config_send.config_data                            both
-qualified      u_snapshot_take.snapshot                             both
-=============  ===================================================  =======
+other          core_rst_n, driven by the tester through the bypass  capture
+other          scan_in, to the partitions' scan inputs              func, capture
+synchroniser   u_config_send.config_request                         all
+synchroniser   u_snapshot_copy.snapshot_request                     all
+synchroniser   u_config_take.config_ack                             all
+synchroniser   u_snapshot_take.snapshot_ack                         all
+synchroniser   u_reset.enable_pipe[3]                               all
+qualified      u_config_send.config_data                            all
+qualified      u_snapshot_take.snapshot                             all
+=============  ===================================================  =============
+
+No entry covers ``core_rst_n`` in shift, where it reaches no functional
+input of a flop.
 
 6. Scan chains
 ==============
@@ -258,67 +312,56 @@ budget procedures from there. The partition views are written from copies of
 the files without ``set_driving_cell``, so that the clock port's driver is
 not counted into every arc of the views.
 
-The shift files are read only at sign-off. Scan ports are added to the
-netlist at stitching, so the scan budgets match paths only after that
-step.
+The shift and capture files are read only at sign-off. Scan ports are added
+to the netlist at stitching, so the scan budgets match paths only after
+that step. Hold from ``core_rst_n`` to the reset pipeline registers and to
+the synchronizer's first stage is checked in capture alone, so the top's
+hold repair must also see the capture file, or a func file with
+``test_mode`` left free.
 
-8. Revision B
-=============
+8. Sign-off configurations
+==========================
 
-Revision B is an ECO on the routed databases of revision A. Its constraint
-files (``constraints/revb/LEVEL_MODE.sdc``) read revision A's file of the
-same level and mode and then change the items in the following table. Port
-budgets, exceptions, case analysis and derates are unchanged.
+The sign-off configurations name the mode files of section 1 and add the
+items in the following table to the specification's limits.
 
-==============================  ==============  ==============
-Item                            Revision A      Revision B
-==============================  ==============  ==============
-Hold uncertainty                5 ps            10 ps
-Setup uncertainty               30 ps           30 ps
-Maximum transition, data        160 ps          110 ps
-Maximum transition, clock       80 ps           80 ps
-==============================  ==============  ==============
+=================  ====================  ======================  ==============
+Configuration      Modes                 Hold uncertainty entry  Power goal
+=================  ====================  ======================  ==============
+engine.toml        func, shift           core_clk, 10 ps         17.0 mW
+merge.toml         func, shift           core_clk, 10 ps         30.0 mW
+top.toml           func, shift, capture  core_clk, hclk, 10 ps   105.0 mW
+=================  ====================  ======================  ==============
 
-The hold windows of the links between partitions (section 4.1) stay at
-30 ps on each side. Of each window, the 10 ps uncertainty and about 5 ps
-of early derate on the port's own path leave 15 ps for the distance of a
-port register from the mean clock arrival, which the clock tree targets
-of the floorplan document, section 7.1, were set for.
-
-The sign-off configurations of revision B (``signoff/LEVEL_revb.toml``)
-hold the same locked limits as revision A's and state the 10 ps hold
-uncertainty as a named clock entry. The 110 ps limit is read from the
-SDC. Each has a frozen table that starts from revision A's routed DEF and
-keeps logic, ports, pins, pin order, outline and clock tree, and a goal
-that at most 3% of the placed cells move.
+The power goals follow from the register file clock gates, as the
+specification derives in section 10.3. The top's configuration also holds
+the capture budgets of section 3 and the crossings of section 5.
 
 9. Checks
 =========
 
 The constraints of every level were run through the sign-off command's
-early checks (sdc, constrained, exceptions) on netlists synthesized from
-the RTL with the func files. The partitions were not placed and the scan
-chains were not stitched, so the scan budgets and the reference pins were
-not judged. The results are listed in the following table.
+early checks (sdc, constrained, exceptions) in every mode, on netlists
+synthesized from the RTL with the func files. The netlists were not placed
+and the scan chains were not stitched, so the scan budgets, the reference
+pins and whether the scan port exceptions match a path were not judged. The
+results are listed in the following table.
 
 =======  ==========================  ======  ===========  ==========  ================
 Level    Netlist                     sdc     constrained  exceptions  Timed endpoints
 =======  ==========================  ======  ===========  ==========  ================
-engine   18,490 cells                pass    pass         pass        16,952
-merge    18,617 cells                pass    pass         pass        11,504
-top      9,448 cells, partitions     fail    pass         pass        11,819
-         from their placed views
+engine   19,998 cells                pass    pass         pass        17,696
+merge    19,553 cells                pass    pass         pass        11,860
+top      10,510 cells, partitions    pass    pass         pass        not reported
+         without views
 =======  ==========================  ======  ===========  ==========  ================
 
-The partitions' views have no typical corner yet, so the top was run with
-the slow view standing in for it. The sdc failure at the top comes from
-that stand-in alone, because a view that is equal at the slow and typical
-corners is taken for a typical-only view and asks for the 10% derate. The
-run with the configuration as committed stops on the missing typical view.
+The partitions had no timing views when the top was checked, so paths into
+and out of them were not judged there. Timed with ideal clocks in capture,
+the top's netlist has eleven endpoints from ``core_rst_n`` at SS and FF,
+which are the ten reset pipeline registers and the synchronizer's first
+stage. Before any repair the first stage misses hold, which section 7
+provides for.
 
-Timing of the partition netlists without wires gives every partition port
-path at least 45 ps of slack against the budgets of section 4. The least is
-run_valid into the merge, which enables the landing registers.
-
-The crossings check and the reference pins are judged only by a full
-sign-off run on a routed layout, which has not been made yet.
+Slack, the crossings check and the reference pins are judged only by a
+full sign-off run on a routed layout, which has not been made yet.

@@ -12,6 +12,8 @@ gds   = "build/engine/final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# Scan capture needs no mode of its own. The partition does not read
+# test_mode, and with scan_en low it is timed exactly as in func.
 [[mode]]
 name = "func"
 sdc  = ["constraints/engine_func.sdc"]
@@ -19,6 +21,21 @@ sdc  = ["constraints/engine_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/engine_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock quality and power
+# ----------------------------------------------------------------------------
+# Hold uncertainty is 10 ps in both modes, tighter than the 5 ps of the
+# specification's limits. The 110 ps data transition limit stands in the SDC.
+[[timing.clock]]
+name           = "core_clk"
+uncertainty_ns = [0.010, 0.030]   # hold, setup
+
+# The register file clock gates stop the macros' clock pins in cycles without
+# a write or read (expected power in the specification, section 10.3)
+[[goal]]
+figure = "power_mw"
+max    = 17.0
 
 # ----------------------------------------------------------------------------
 # Port budgets, derived in the constraints document

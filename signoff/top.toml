@@ -22,6 +22,72 @@ sdc  = ["constraints/top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/top_shift.sdc"]
 
+# Scan capture: functional clocks, scan_en low and the reset bypass selected
+[[mode]]
+name = "capture"
+sdc  = ["constraints/top_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock quality and power
+# ----------------------------------------------------------------------------
+# Hold uncertainty is 10 ps in every mode, tighter than the 5 ps of the
+# specification's limits. The 110 ps data transition limit stands in the SDC.
+[[timing.clock]]
+name           = "core_clk"
+uncertainty_ns = [0.010, 0.030]   # hold, setup
+
+[[timing.clock]]
+name           = "hclk"
+uncertainty_ns = [0.010, 0.030]   # hold, setup
+
+# The register file clock gates stop the macros' clock pins in cycles without
+# a write or read (expected power in the specification, section 10.3)
+[[goal]]
+figure = "power_mw"
+max    = 105.0
+
+# ----------------------------------------------------------------------------
+# Port budgets, scan capture
+# ----------------------------------------------------------------------------
+# The specification's limits give budgets for func and shift only. Capture
+# runs the functional clocks, so it takes the functional budgets.
+[[timing.port]]
+name      = ["cap*"]
+modes     = ["capture"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["ord*"]
+modes     = ["capture"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["aln*"]
+modes     = ["capture"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["ras*"]
+modes     = ["capture"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 # ----------------------------------------------------------------------------
 # Hardened partitions, by their routed views
 # ----------------------------------------------------------------------------
@@ -55,7 +121,13 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-reason = "asserted asynchronously at the pin and released through the two-stage core reset synchronizer"
+reason = "sampled as data in any phase by the two-stage core reset synchronizer and acting at the third core_clk edge after the fall, so the pin must stay low for at least four rising core_clk edges with core_clk running"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["core_rst_n"]
+reason = "test_mode selects the synchronizer bypass in capture, and the tester drives core_rst_n as a synchronous input of the reset pipeline registers, which the capture mode times for setup and hold against core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,10 +154,10 @@ reason = "status snapshot, written only on a request and copied by hclk through 
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "other"
-modes  = ["func"]
+modes  = ["func", "capture"]
 from   = ["scan_in"]
 to     = ["u_engine*.scan_in", "u_merge.scan_in"]
-reason = "scan_en is held low in func mode, so the partitions' scan inputs are never captured there; the shift mode times them with the 5 ns budget"
+reason = "scan_en is held low in func and capture modes, so the partitions' scan inputs are never captured there; the shift mode times them with the 5 ns budget"
 
 [[inserted]]
 hold   = { scan_en = 0 }
