@@ -62,9 +62,10 @@ hclk        400 MHz, asynchronous to   197.4 ps             8.4 ps
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's tree must deliver each clock pin early by that insertion delay
-for the budgets of section 3 to hold. ``core_rst_n`` is asserted
-asynchronously and released through the block's own synchronizer. It must
-be asserted together with the distributor's and the raster's resets.
+for the budgets of section 3 to hold. ``core_rst_n`` is synchronized inside
+the block and can change at any phase of ``core_clk``. It must stay low for
+at least four rising ``core_clk`` edges while ``core_clk`` runs, and be
+asserted together with the distributor's and the raster's resets.
 ``ahb_resetn`` must be released on an ``hclk`` edge, since it is used as a
 synchronous reset. The effect of each reset alone is given in the interface
 document, section 5.

@@ -32,7 +32,7 @@ Port            Dir    Width  Description
 ==============  =====  =====  ===================================================
 core_clk        in     1      Core clock, 1.0 GHz (func), 100 MHz (shift)
 hclk            in     1      AHB-Lite fabric clock, 400 MHz, asynchronous to core_clk
-core_rst_n      in     1      Core reset, active low, asynchronous assertion
+core_rst_n      in     1      Core reset, active low, synchronized at the top
 ahb_resetn      in     1      AHB reset, active low, released on an hclk edge
 scan_en         in     1      Scan shift enable
 test_mode       in     1      Scan test mode, bypasses the core reset synchronizer
@@ -129,12 +129,15 @@ A batch is the sequence of beats up to and including the beat with
 distributor issues the tags of each engine in sequence, modulo 256. The first
 primitive of a batch gives its base. A batch spans at most 65,536 primitive
 IDs from its base. A primitive ID outside that window sets the engine's
-``WINDOW`` error bit, and its IDs then keep only their low 16 bits (section
-3.4).
+``WINDOW`` error bit, and section 3.4 gives the IDs that the raster then
+receives.
 
-``cap{e}_ready`` is low while the core is in reset, while the engine holds
-as many batches as the in-flight limit allows and has no room for the next,
-and while the engine's run table is full.
+The engine takes no beat from its capture FIFO while more than 507 of its
+run table's 512 entries are written or reserved, and no first beat of a
+batch while it holds as many batches as the in-flight limit allows. In
+either case it still accepts beats into the capture FIFO, at most 12, and
+holds them there. ``cap{e}_ready`` is low while the capture FIFO has no room
+for the beats in flight, and while the core is in reset.
 
 3.2 Order
 ---------
@@ -142,8 +145,10 @@ and while the engine's run table is full.
 A header (``ord_engine``, ``ord_tag``) names the next batch in the
 distributor's order. The header of a batch reaches the order input no later
 than its first beat reaches the capture input, both counted as transfers,
-so a beat may be offered before its header while ``cap{e}_ready`` is low. The order queue holds 256
-headers, so the distributor can send headers well ahead of their batches.
+so a beat may be offered before its header while ``cap{e}_ready`` is low.
+While the header at the head waits for its batch, the order input takes
+at least 251 headers, that header included, before ``ord_ready`` falls. The
+distributor can therefore send headers well ahead of their batches.
 
 3.3 Alignment and raster
 ------------------------
@@ -165,38 +170,46 @@ carry IDs from several batches.
 
 Tags are compared in each engine's sequence: tag ``a`` is newer than tag
 ``b`` when ``(a - b) mod 256`` lies between 1 and 127. At a distance of
-exactly 128 the header counts as the older, and it is dropped. When the next header
-names engine ``e`` with tag ``t``, and the oldest batch not yet delivered in
-engine ``e`` has tag ``o``, the outcome is as follows.
+exactly 128 the header counts as the older, and it is dropped.
 
-==============  ======================================================================
-Case            Outcome
-==============  ======================================================================
-o equals t      The batch is delivered.
-o older than t  The batch has no header. It is dropped, the engine's ``DROPS`` counter
-                counts it, and its ``BATCH_DROP`` error bit is set. The header is then
-                compared with the engine's next batch.
-o newer than t  The header has no batch. It is dropped, ``HEADER_DROPS`` counts it, and
-                the ``HEADER_DROP`` error bit is set.
-no batch yet    The tracker waits for engine ``e``'s next batch. Later headers wait too.
-==============  ======================================================================
+For each engine, the merge keeps the tag ``l`` of the last header that it
+took for a batch, whether that header took its batch or waited for it. After
+a core reset it keeps none, and the table's first row does not apply. When the
+next header names engine ``e`` with tag ``t``, and the oldest batch not yet
+delivered in engine ``e`` has tag ``o``, the first row that applies in the
+following table gives the outcome.
 
-A header whose tag equals that of the batch delivered last from engine
-``e`` since the last core reset has no batch either. It is dropped at once,
-also while engine ``e`` has no batch yet, where any other header would wait.
-Every further copy of that header is dropped in the same way.
+==================  ==================================================================
+Case                Outcome
+==================  ==================================================================
+t not newer than l  The header can never meet its batch. It is dropped at once,
+                    ``HEADER_DROPS`` counts it, and the ``HEADER_DROP`` error bit is
+                    set. Later headers do not wait for it.
+o equals t          The batch is delivered.
+o older than t      The batch has no header. It is dropped, the engine's ``DROPS``
+                    counter counts it, and its ``BATCH_DROP`` error bit is set. The
+                    header is then compared with the engine's next batch.
+o newer than t      The header has no batch. It is dropped, ``HEADER_DROPS`` counts it,
+                    and the ``HEADER_DROP`` error bit is set.
+no batch yet        A header whose tag is newer than ``l`` waits for engine ``e``'s next
+                    batch. Later headers wait too, but a later header that the merge
+                    already knows has no batch (its engine holds a newer closed batch,
+                    or the first row applies) may be dropped and counted meanwhile.
+==================  ==================================================================
 
 These outcomes hold while the tags of engine ``e`` in flight lie within 127
-of each other, counting the headers queued, the batches held and the batch
-delivered last. Outside that range an outcome can depend on timing.
+of each other, counting ``l``, the batch delivered last, the headers queued
+and the batches held. Outside that range an outcome can depend on timing.
 
 Each error bit that is set raises its interrupt status bit. Traffic
 continues in every case.
 
-A primitive ID ``p`` outside its batch's window (``(p - base) mod 2^32`` of
-65,536 or more) is kept as ``base + ((p - base) mod 65536)`` at the start of
-its run. The raster then receives the correct low 16 bits of each ID of that
-run, and the upper bits are undefined.
+When a run starts at a primitive ID ``p`` outside its batch's window
+(``(p - base) mod 2^32`` of 65,536 or more), ``p`` is kept as
+``base + ((p - base) mod 65536)``. The raster receives the correct low 16
+bits of each ID of that run, at most 16 IDs, and their upper bits are
+undefined. Every other ID is exact, also in a run that continues across the
+window's edge.
 
 3.5 Latency and throughput
 --------------------------
@@ -208,7 +221,9 @@ engine accepts four primitives per cycle, and the raster receives four IDs
 per cycle, for batches of four or more primitives and runs of any length.
 The raster rate holds also for a batch that is still being captured while
 the merge reads it (an open batch), as long as its engine receives four
-primitives per cycle.
+primitives per cycle. The captured IDs of an open batch reach the raster
+pins at most 20 cycles later than the raster could take them, also while
+the batch's capture pauses.
 
 4. Register map
 ===============
@@ -261,12 +276,28 @@ Offset   Name          Access  Side   Reset        Description
 
 ``IRQ_STATUS`` bit ``b`` is set when ``ERROR`` bit ``b`` is seen to rise
 from one sample to the next. After a core reset, the first sample is
-compared with zero. Writing 1 clears a bit. ``ahb_irq`` is high
-while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+compared with zero. Writing 1 clears a bit. ``ahb_irq`` is registered. It
+is high one ``hclk`` cycle after any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``, and low one cycle after no such bit remains.
 
 Counters are 32 bits and wrap. They count while ``CONTROL.COUNT_EN`` is 1
-and are held at zero while ``CONTROL.COUNT_CLEAR`` is 1. ``RUNS`` counts run
-entries written to the run table. Because the flush of section 7.2 depends
+and are held at zero while ``CONTROL.COUNT_CLEAR`` is 1. Each counter counts
+at the point given in the following table.
+
+============  ======================================================================
+Counter       Counts
+============  ======================================================================
+PRIMS         The primitives of a beat, when the engine takes the beat from its
+              capture FIFO
+RUNS          Run entries, as they are written to the run table
+BATCHES       A batch, together with the runs of its last beat
+DROPS         A batch, when the engine starts to drop it
+RASTER_IDS    IDs, as the merge sends them to the raster
+HEADER_DROPS  A header, when it is dropped
+============  ======================================================================
+
+A beat held in the capture FIFO is therefore not yet counted in ``PRIMS``,
+and its runs not in ``RUNS``. Because the flush of section 7.2 depends
 on timing, ``RUNS`` lies between the count that the other closing rules give
 and ``PRIMS``. Where no flush can occur, because the merge is not waiting
 for the batch, ``RUNS`` equals the count that the other rules give.
@@ -280,9 +311,11 @@ opens and capture stops at the next batch boundary.
 ``CONTROL`` and ``LIMIT`` form the configuration set. It is held in the hclk
 domain and sent to the core by a request and acknowledge handshake after
 each write that changes it. ``STATUS.CONFIG_BUSY`` is 1 from such a write
-until the core has taken the set, at most 20 hclk cycles later. The held data
-is loaded only while request and acknowledge are both low, and it is not
-cleared by the AHB reset, so the core never samples it while it changes.
+until the core has taken the set, at most 20 hclk cycles later or, for a
+write that meets a core reset, at most 20 hclk cycles after the release.
+The held data is loaded only while request and acknowledge are both low,
+and it is not cleared by the AHB reset, so the core never samples it while
+it changes.
 
 The set that is sent again after either reset does not set
 ``STATUS.CONFIG_BUSY``.
@@ -370,8 +403,12 @@ and the copy is replaced before ``STATUS.CORE_READY`` rises again.
 =========
 
 Both resets are active low. Registers use synchronous reset. ``core_rst_n``
-passes a two-stage synchronizer at the top, which ``test_mode`` bypasses.
-``ahb_resetn`` is used directly as the hclk domain's synchronous reset.
+passes a two-stage synchronizer at the top, which ``test_mode`` bypasses, so
+it can fall and rise at any phase of ``core_clk``. It must stay low for at
+least four rising ``core_clk`` edges while ``core_clk`` runs. A shorter
+pulse can leave the ready outputs high while the partitions are reset, and
+the transfers taken then are lost. ``ahb_resetn`` is used directly as the
+hclk domain's synchronous reset.
 
 The following table gives the effect of each reset alone.
 
@@ -385,12 +422,14 @@ core_rst_n     Clears the engines, the merge, the counters and ``ERROR``, and ab
                and ``ras_valid`` is low. hclk-side registers keep their values and are sent
                to the core again after the release. ``STATUS.CORE_READY`` is 0 from the
                reset until the first snapshot after the release, and core-side accesses get
-               ERROR meanwhile.
+               ERROR meanwhile. It rises at most 20 hclk cycles after the later release of
+               the two resets.
 ahb_resetn     Restores the hclk-side registers to their reset values and sends the
                configuration set to the core once, after any transfer in progress has
                finished, so both copies agree. Traffic keeps flowing, and counters keep
                counting. ``STATUS.CORE_READY`` is 0 until the first snapshot after the
-               release. Errors already set in ``ERROR`` then raise no interrupt.
+               release, and rises at most 20 hclk cycles after the later release of the two
+               resets. Errors already set in ``ERROR`` then raise no interrupt.
 =============  ==============================================================================
 
 The core reset passes the synchronizer and one pipeline register, so
@@ -443,9 +482,12 @@ cap_prim            in     128    As at the top
 req_valid           in     1      Request from the merge
 req_tag             in     8      Tag of the batch asked for
 req_grant           in     6      Runs granted, 1 to 32
+req_phase           in     2      Row phase of the request's first run
+req_follow          in     1      Start where the previous beat ended, and end at a row end
 req_credit          in     1      The merge freed one closed-batch notice slot
 run_valid           out    1      Run beat valid
-run_count           out    3      Runs in the beat, in slots 0 to count-1 (0 on a drop or empty beat)
+run_count           out    3      Runs in the beat, in slots phase to phase+count-1 (0 on a drop or empty beat)
+run_phase           out    2      Slot of the beat's first run, its row phase
 run_data            out    256    Slot i in bits [64i+63:64i]: {draw, instance, offset, length}
 run_base            out    32     Base primitive ID of the batch served
 run_first           out    1      The beat holds the batch's first run
@@ -524,8 +566,10 @@ four cycles after it lowers the matching ready.
 7.1 Requests
 ------------
 
-The merge asks an engine for runs with a request: a tag and a grant of 1 to
-32 runs. A grant of 0 is not allowed. Requests carry no ready. The merge
+The merge asks an engine for runs with a request: a tag, a grant of 1 to
+32 runs and a row phase (``req_phase``, 0 to 3), or the follow flag
+(``req_follow``) in place of the phase. A grant of 0 is not allowed.
+Requests carry no ready. The merge
 keeps at most eight requests outstanding per engine, counting a request
 from its issue until its end beat (``run_end``) reaches the merge. Several
 of them can carry the same tag. The engine serves its requests in order.
@@ -543,7 +587,7 @@ beat keeps it, so every request for that tag gets an empty beat. Otherwise
 the engine looks at its oldest batch not yet delivered, with tag ``o``.
 
 - If ``o`` equals ``t``, it sends that batch's runs from the next unsent one,
-  up to four a beat and up to the grant in all. The request ends with the
+  up to the grant in all, as described below. The request ends with the
   beat that uses the grant or that holds the batch's last run
   (``run_last``), and the batch is then freed.
 - If ``o`` is older than ``t``, the batch is dropped: its runs are read and
@@ -552,6 +596,16 @@ the engine looks at its oldest batch not yet delivered, with tag ``o``.
 - If ``o`` is newer than ``t``, the engine sends one drop beat, with
   ``run_drop`` and ``run_end`` set and ``run_count`` of 0.
 - With no batch, the request waits.
+
+The runs of a beat fill part of one row of the merge's four prefetch
+buffers. A beat that starts at phase ``p`` carries at most ``4 - p`` runs,
+at ``run_data`` positions ``p`` to ``p + run_count - 1``, and ``run_phase``
+gives ``p``. A request's first beat starts at ``req_phase``, or, with
+``req_follow`` set, at the phase where the engine's previous beat ended,
+and each further beat starts where the one before it ended. A request with
+``req_follow`` set has its grant cut by that starting phase, so that it ends
+at a row end. The merge sets ``req_follow`` only on requests of open
+batches.
 
 Run beats carry no tag. The merge matches every beat with its request by
 order alone, because the engine serves its requests in order and reports the
@@ -588,9 +642,10 @@ engine's port in cycle ``n``, and the engine's earlier requests end by cycle
 ``n + 3``, its first beat is at the engine's port in cycle ``n + 4``.
 Otherwise its first beat follows the earlier request's end beat in the next
 cycle, and its further beats follow one a cycle. Every beat of such a
-request carries four runs, except the last. The merge uses this timing
-to let one engine write the prefetch buffers at a time, so the request for
-the next batch is issued before the current batch's runs have arrived.
+request fills its row to the end, except the last. The merge uses this
+timing to issue the request for the next batch before the current batch's
+runs have arrived, and to let the first beat of one engine share a cycle
+and a buffer row with the last beat of another.
 A request whose timing is not known in advance (an open batch, a drop, or a
 batch without a notice) is issued only when no other engine has a request
 outstanding. The next request to another engine waits for its end beat and
@@ -602,10 +657,9 @@ batch outstanding, so that the engine streams the batch without a gap. The
 batch ends at the beat with ``run_last``, and the requests for it still
 outstanding are then answered with empty beats. The merge returns the
 buffer space reserved for an empty beat's grant. An empty beat is neither a
-batch drop nor a header drop. If the first request of a header is answered
-by an empty beat, the header's batch was already delivered, and the header
-is dropped as section 3.4 states. A header without a batch is therefore
-answered by at most one drop beat or empty beat.
+batch drop nor a header drop. A header whose tag is not newer than the last
+tag taken for its engine gets no request (section 3.4), and any other
+header without a batch is answered by at most one drop beat.
 
 8. Meeting requests
 ===================
@@ -628,7 +682,7 @@ Core reset during a snapshot                    The hclk domain keeps its last c
 AHB read of a counter while it counts           The read returns the last snapshot.
 Write of 1 to an IRQ_STATUS bit in the cycle    The bit stays set (the new event wins).
 it is set again
-Capture into a full table or at the limit       ``cap{e}_ready`` falls, and beats in flight are held.
+Capture into a full table or at the limit       Section 3.1.
 Header before its batch                         The header waits in the order queue, and the
                                                 tracker waits for the batch.
 Tag mismatch                                    Section 3.4.

@@ -45,7 +45,7 @@ run count.
 The merge partition reads the distributor's batch headers from its order
 queue, and for each header asks the named engine for the batch's runs. The
 runs are written in header order into four prefetch buffers, run ``s`` to
-buffer ``s mod 4``. The expander takes as many IDs as the raster's
+buffer ``s mod 4`` in row ``s div 4``. The expander takes as many IDs as the raster's
 alignment mask has set lanes, rebuilds each primitive ID as base plus
 offset plus position, and places the IDs in the mask's lanes.
 
@@ -80,7 +80,8 @@ E6     run reader       Serves the merge's requests in order, up to four runs a 
 
 A run closes when its IDs stop being consecutive, at the end of its batch,
 at the end of its batch's first beat, at 16 primitives, and when the merge
-waits for it. The first two rules follow the data. The end of the first
+waits for it. Primitive IDs are consecutive modulo 2^32, so 0 follows
+0xFFFFFFFF. The first two rules follow the data. The end of the first
 beat and the 16-primitive limit bound the latency of a batch's first IDs and
 keep long batches streaming. The last rule closes a run that the merge is
 waiting for, once every earlier run of its batch has been sent, so that no
@@ -106,8 +107,9 @@ M1     order queue      fakeregfile_128x64 as a FIFO of 10-bit headers, two to a
                         headers), with a bypass when empty.
 M2     prefetcher       Walks the headers ahead of the expander and issues requests with a
                         tag and a grant of at most 32 runs against free buffer space.
-M3     tag check        Drops a header or a batch that has no partner, with the notice
-                        queues and the engine's drop or empty beat.
+M3     tag check        Drops a header or a batch that has no partner, with the last tag
+                        taken for each engine, the notice queues and the engine's drop or
+                        empty beat.
 M4     expander         Takes popcount(aln_mask) IDs from the run pointer, which advances
                         over at most four runs in one cycle.
 M5     rebuild          Primitive ID = base + offset + position.
@@ -117,10 +119,22 @@ M6     align            Places the IDs in the mask's lanes, lowest lane first.
 Every closed batch is announced to the merge by a notice with its tag and run
 count. A request for a notified batch has a known response time, so the
 merge issues the next batch's request to arrive just after the current
-batch's last runs, and exactly one engine writes the buffers in any cycle.
+batch's last runs.
+
+The engines fill the buffers by rows. Each request names the row phase of
+its first run (its sequence number modulo 4), and no beat crosses the end of
+a row, so the last beat of one batch and the first beat of the next, from
+another engine, are written into one row in the same cycle. The prefetcher
+lets two beats share a cycle only when the first of them is alone in its
+row and starts no batch, so at most one batch enters the base queue in a
+cycle. A closed batch's grant ends at a row end unless it takes the rest of
+the batch, so a long batch's next grant starts a full row.
+
 A request for an open batch has an unknown length. It is issued only while
 no other engine has a request outstanding, and the next request to another
-engine waits for its end beat.
+engine waits for its end beat, after which the row phase is known again.
+Further requests for an open batch follow the phase where the engine's
+previous beat ended, and the engine cuts their grant at a row end.
 
 An open batch starts with a single request, which either finds the batch or
 gets a drop beat. After its first beat has arrived, the prefetcher keeps two
@@ -130,9 +144,7 @@ and a grant of 32 runs of one lasts eight cycles at the engine, so the
 second request is always queued at the engine before the first ends. More
 requests would only hold buffer space that the next batches could fill.
 When the batch's last run arrives, a request still outstanding for it
-returns an empty beat, which frees its reserved space. An empty beat in answer to the
-first request means that the header's batch was already delivered, and the
-header is dropped.
+returns an empty beat, which frees its reserved space.
 
 The prefetcher tells the beats of the open batch from those of earlier
 requests to the same engine by counting the end beats still due when the
@@ -161,17 +173,20 @@ registers.
 Two clocks enter on the north edge. They are asynchronous to each other, as
 the following table shows.
 
-=========  =======  ========  =================================================
-Clock      func     shift     Domain
-=========  =======  ========  =================================================
-core_clk   1.0 ns   10 ns     engines, merge, top datapath
-hclk       2.5 ns   10 ns     AHB-Lite slave and register file
-=========  =======  ========  =================================================
+=========  =======  ========  =======  ========================================
+Clock      func     shift     capture  Domain
+=========  =======  ========  =======  ========================================
+core_clk   1.0 ns   10 ns     1.0 ns   engines, merge, top datapath
+hclk       2.5 ns   10 ns     2.5 ns   AHB-Lite slave and register file
+=========  =======  ========  =======  ========================================
 
-Capture uses the functional clocks with ``scan_en`` low, so it is timed in
-func. Setup uncertainty is 30 ps and hold uncertainty 5 ps in both modes,
-with 5% OCV, at SS and FF. Transition limits are 160 ps on data and 80 ps
-on clock nets.
+Capture uses the functional clocks with ``scan_en`` low and ``test_mode``
+high, so ``core_rst_n`` reaches the reset pipeline through the
+synchronizer's bypass. The capture mode times the top as func does, and
+that path as well. Setup uncertainty is 30 ps and hold uncertainty 10 ps
+in every mode, with 5% OCV, at SS and FF. Transition limits are 110 ps on
+data and 80 ps on clock nets. The modes and their exceptions are given in
+the constraints document.
 
 Registers use synchronous reset, because the kit's scan flops have none.
 ``core_rst_n`` passes a two-stage synchronizer at the top and is pipelined to
@@ -180,7 +195,7 @@ the partitions, and ``test_mode`` bypasses the synchronizer for scan.
 is used directly as the ``hclk`` domain's synchronous reset and timed as an
 AHB input. Every clock gate of registers has its domain's reset in its
 enable, so gated registers take their reset value. The register file gates
-of revision C have none (section 10.1). The effect of each reset alone is given in
+have none (section 10.1). The effect of each reset alone is given in
 section 5 of the interface document.
 
 5. Latency budget
@@ -224,7 +239,13 @@ four runs a cycle. Runs of any length, one included, give four IDs a cycle
 at the raster, since the four buffers are read in parallel. The merge
 advances at most one batch a cycle, so batches of four or more primitives
 sustain four IDs a cycle. Closed-batch notices let the merge issue a request
-each cycle, so short closed batches sustain that rate too. Two requests
+each cycle, and a batch's last beat shares its buffer row with the next
+batch's first beat, so the buffers take four runs a cycle and short closed
+batches in runs of one sustain four IDs a cycle too, as long as consecutive
+batches come from different engines. Two consecutive batches from one engine
+leave the rest of the first one's last row empty (a batch of five runs of
+one then takes two cycles), but that engine's capture takes two beats for
+such a batch as well. Two requests
 outstanding for an open batch keep its engine streaming, so a batch still
 being captured also gives four IDs a cycle.
 
@@ -250,8 +271,8 @@ DESCRIPTORS  Cells   Flops   Clock gates
 
 Every value lies below the plan's estimate of 24,000 cells, so DESCRIPTORS
 is set to 36, the value that comes nearest. The in-flight limit is then 36
-batches per engine and 144 in all, which the order queue's 256 headers
-cover.
+batches per engine and 144 in all, fewer than the 251 headers that the
+order input takes (interface, section 3.2).
 
 8. Scan and clock gating
 ========================
@@ -283,8 +304,8 @@ whether or not the engine forgets the tag after a drop beat, so the
 testbench cannot check that rule. Its decisions and
 the cases that it passes to the testbench are listed in
 model/protocol/README.rst. Like the interface (section 3.4), the reference
-model drops a header that repeats the tag of its engine's last delivered
-batch at once, also while that engine has no batch.
+model drops a header at once when its tag is not newer than the last tag
+taken for its engine, also while that engine has no batch.
 
 The RTL was frozen at commit 90de79d. After the freeze, an RTL change needs
 a reason from a report, a review or a failing test. One change followed:
@@ -301,11 +322,15 @@ runs_of_one       One engine streaming runs of one primitive, closed batches and
                   long open batch
 stalled_raster    One-beat batches of runs of one against a stalled raster
 random_stalls     Random masks and valid gaps on every interface
-short_batches     Closed batches of 16 and of 4 primitives at the full raster rate
+short_batches     Closed batches of 16 and of 4 primitives at the full raster rate,
+                  and closed batches of 4 to 9, 16, 17 and 33 primitives in runs of
+                  one, round robin over the engines, each at 3.95 IDs a cycle or more
 long_grant        A 400-run batch against a stalled raster, RUNS exact behind full
                   prefetch buffers, grants that fill an engine's request queue,
                   and an open batch behind them
-tag_mismatch      A batch without a header and a header without a batch
+tag_mismatch      A batch without a header and a header without a batch, and
+                  headers not newer than their engine's last taken tag, each after
+                  a core reset
 window_error      Primitive IDs outside the batch window
 core_reset        Core reset alone in mid-traffic, first access after it, and a
                   release at each clock phase with a batch drop before the first
@@ -330,15 +355,13 @@ open_batch_rate    IDs delivered per cycle while one engine still captures a   >
                    2,048-primitive batch of runs of one, runs_of_one run
 =================  ==========================================================  ========
 
-10. Revision C: register file clock gates
-=========================================
+10. Register file clock gates
+=============================
 
 The register files' Liberty charges 1.345 pJ on every edge of ``rclk`` and
 of ``wclk``, whatever the enables, so each clock pin draws 2.69 mW at
-1.0 GHz and each macro 5.38 mW. Revision C gates each port's clock with the
-port's own enable, inside the register file wrappers. The change is made
-on revision B's routed databases as described in the integration notes
-(section 8), and revisions A and B stay as released.
+1.0 GHz and each macro 5.38 mW. Each port's clock is therefore gated with
+the port's own enable, inside the register file wrappers.
 
 10.1 Gates
 ----------
@@ -356,8 +379,7 @@ The gates behave in the test modes as follows.
 Mode                     ``scan_en``  Register file clocks
 =======================  ===========  ==============================================
 Functional               0            Each port clocked only when its enable is high
-Scan shift               1            Every port clocked in every shift cycle, as in
-                                      revision B
+Scan shift               1            Every port clocked in every shift cycle
 Scan capture             0            Each port clocked when its enable, loaded from
                                       the chains, is high
 =======================  ===========  ==============================================
@@ -365,7 +387,7 @@ Scan capture             0            Each port clocked when its enable, loaded 
 10.2 Run buffer reads
 ---------------------
 
-In revision B the four run buffers are read together in every cycle with a
+Read together, the four run buffers would be read in every cycle with a
 valid alignment beat of at least one ID (92.9% of the sustained workload's
 cycles). The read data is used in the next cycle alone, by the lanes of a
 beat that fired, each from the bank that its ``lane_bank`` names. A read is
@@ -377,24 +399,24 @@ lane set in ``align_mask`` whose next bank is ``b``:
    read_enable[b] = rst_n & fire & OR over lanes l of (align_mask[l] & next_bank[l] == b)
 
 A bank that is not read keeps its last read data, which no lane reads in
-the next cycle. Nothing changes at the partition's ports. The testbench on
-the patched RTL, with a bound check that every lane's bank was read in the
-cycle before and that no bank is read unused, and the equivalence of the
-routed netlist with the patched RTL are the proof. In the sustained
+the next cycle. The testbench's bound check that every lane's bank was read
+in the cycle before and that no bank is read unused, and a k-induction
+proof of the same property on the pointer, cover the rule. In the sustained
 workload each bank is then read in 34% of the cycles.
 
 10.3 Expected power
 -------------------
 
 The expected figures follow from the duty cycles of the sustained workload
-and the clock pin energy, with the rest of each level as in revision B. A
-macro's clock power is 2.69 mW times the sum of its two ports' duty cycles,
-and the gates' own power is taken as under 2 uW each. The power check
-of run G4 gives 1.3 to 7.4 uW a gate, 0.05 mW in all for the merge. The
-following table gives the figures at TT.
+and the clock pin energy, with the rest of each level as without the gates
+(run E6 of the run records). A macro's clock power is 2.69 mW times the sum
+of its two ports' duty cycles, and the gates' own power is taken as under
+2 uW each. The power check of run G4 gives 1.3 to 7.4 uW a gate, 0.05 mW in
+all for the merge. The following table gives the figures at TT, and the
+goals are those of the sign-off configurations.
 
 ==============  ==========  ========  ======  =========  ========  ========
-Level           Revision B  Clock     Write   Read       Expected  Goal
+Level           Ungated     Clock     Write   Read       Expected  Goal
                 (mW)        pins      duty    duty       (mW)      (mW)
 ==============  ==========  ========  ======  =========  ========  ========
 Engine          36.7        8         2.5%    3.3%       15.8      17
