@@ -25,11 +25,12 @@ module sbt_engine
   input  logic [GRANT_W-1:0]    req_grant,
   input  logic [1:0]            req_phase,
   input  logic                  req_follow,
+  input  logic [1:0]            req_room,
   input  logic                  req_credit,
 
   output logic                  run_valid,
   output logic [2:0]            run_count,
-  output logic [1:0]            run_phase,
+  output logic [3:0]            run_slots,
   output logic [255:0]          run_data,
   output logic [PRIM_W-1:0]     run_base,
   output logic                  run_first,
@@ -66,6 +67,7 @@ module sbt_engine
   logic [GRANT_W-1:0]      req_grant_q;
   logic [1:0]              req_phase_q;
   logic                    req_follow_q;
+  logic [1:0]              req_room_q;
   logic                    req_credit_q;
   logic [LIMIT_W-1:0]      cfg_limit_q;
   logic                    cap_clk;
@@ -93,6 +95,7 @@ module sbt_engine
       req_grant_q  <= '0;
       req_phase_q  <= '0;
       req_follow_q <= 1'b0;
+      req_room_q   <= '0;
       req_credit_q <= 1'b0;
       cfg_limit_q  <= '0;
     end else begin
@@ -102,6 +105,7 @@ module sbt_engine
       req_grant_q  <= req_grant;
       req_phase_q  <= req_phase;
       req_follow_q <= req_follow;
+      req_room_q   <= req_room;
       req_credit_q <= req_credit;
       cfg_limit_q  <= cfg_limit;
     end
@@ -348,7 +352,7 @@ module sbt_engine
   // --------------------------------------------------------------------------
   // E6 run reader
   // --------------------------------------------------------------------------
-  logic [RUN_BANKS-1:0][RUN_W-1:0]    run_slots;
+  logic [RUN_BANKS-1:0][RUN_W-1:0]    run_entries;
 
   sbt_engine_run_reader u_run_reader (
     .clk          (core_clk),
@@ -359,6 +363,7 @@ module sbt_engine
     .req_grant    (req_grant_q),
     .req_phase    (req_phase_q),
     .req_follow   (req_follow_q),
+    .req_room     (req_room_q),
     .head_valid   (batch_valid),
     .head_index   (batch_index),
     .head_tag     (batch_tag),
@@ -377,8 +382,8 @@ module sbt_engine
     .flush_batch  (flush_batch),
     .run_valid    (run_valid),
     .run_count    (run_count),
-    .run_phase    (run_phase),
-    .run_data     (run_slots),
+    .run_slots    (run_slots),
+    .run_data     (run_entries),
     .run_base     (run_base),
     .run_first    (run_first),
     .run_last     (run_last),
@@ -387,7 +392,7 @@ module sbt_engine
     .sts_drop     (sts_drop)
   );
 
-  assign run_data = run_slots;
+  assign run_data = run_entries;
 
   // --------------------------------------------------------------------------
   // Scan

@@ -16,6 +16,7 @@ module sbt_engine_run_reader
   input  logic [GRANT_W-1:0]               req_grant,
   input  logic [1:0]                       req_phase,
   input  logic                             req_follow,
+  input  logic [1:0]                       req_room,
 
   // Oldest batch
   input  logic                             head_valid,
@@ -42,7 +43,7 @@ module sbt_engine_run_reader
   // Response port registers
   output logic                             run_valid,
   output logic [2:0]                       run_count,
-  output logic [1:0]                       run_phase,
+  output logic [3:0]                       run_slots,
   output logic [RUN_BANKS-1:0][RUN_W-1:0]  run_data,
   output logic [PRIM_W-1:0]                run_base,
   output logic                             run_first,
@@ -59,6 +60,7 @@ module sbt_engine_run_reader
   logic [GRANT_W-1:0]   queued_grant;
   logic [1:0]           queued_phase;
   logic                 queued_follow;
+  logic [1:0]           queued_room;
   logic                 queue_push;
   logic                 queue_pop;
   logic                 pending_valid;
@@ -66,6 +68,7 @@ module sbt_engine_run_reader
   logic [GRANT_W-1:0]   pending_grant;
   logic [1:0]           pending_phase;
   logic                 pending_follow;
+  logic [1:0]           pending_room;
   logic                 active;
   logic [TAG_W-1:0]     active_tag;
   logic [GRANT_W-1:0]   grant_left;
@@ -81,7 +84,8 @@ module sbt_engine_run_reader
   logic [TAG_W-1:0]     request_tag;
   logic [GRANT_W-1:0]   request_grant;
   logic [1:0]           beat_phase;
-  logic [2:0]           phase_cap;
+  logic [2:0]           room_cap;
+  logic [3:0]           slots;
   logic [TAG_W-1:0]     tag_distance;
   logic                 match;
   logic                 head_older;
@@ -114,7 +118,7 @@ module sbt_engine_run_reader
   logic                 read_valid;
   logic [2:0]           read_count;
   logic [1:0]           read_rotate;
-  logic [1:0]           read_phase;
+  logic [3:0]           read_slots;
   logic                 read_first;
   logic                 read_last;
   logic                 read_end;
@@ -123,7 +127,7 @@ module sbt_engine_run_reader
   logic                 data_valid;
   logic [2:0]           data_count;
   logic [1:0]           data_rotate;
-  logic [1:0]           data_phase;
+  logic [3:0]           data_slots;
   logic                 data_first;
   logic                 data_last;
   logic                 data_end;
@@ -140,22 +144,23 @@ module sbt_engine_run_reader
   assign pending_valid = queued_valid | req_valid;
   assign pending_tag   = queued_valid ? queued_tag : req_tag;
   assign pending_grant = queued_valid ? queued_grant : req_grant;
-  assign pending_phase = queued_valid ? queued_phase : req_phase;
+  assign pending_phase  = queued_valid ? queued_phase : req_phase;
   assign pending_follow = queued_valid ? queued_follow : req_follow;
+  assign pending_room   = queued_valid ? queued_room : req_room;
   assign queue_pop     = ~active & queued_valid;
   assign queue_push    = req_valid & (active | queued_valid);
 
   sbt_engine_request_fifo #(
-    .WIDTH (TAG_W + GRANT_W + 3),
+    .WIDTH (TAG_W + GRANT_W + 5),
     .DEPTH (MAX_REQUESTS)
   ) u_requests (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (queue_push),
-    .push_data  ({req_tag, req_grant, req_phase, req_follow}),
+    .push_data  ({req_tag, req_grant, req_phase, req_follow, req_room}),
     .pop        (queue_pop),
     .head_valid (queued_valid),
-    .head_data  ({queued_tag, queued_grant, queued_phase, queued_follow})
+    .head_data  ({queued_tag, queued_grant, queued_phase, queued_follow, queued_room})
   );
 
   // --------------------------------------------------------------------------
@@ -163,15 +168,16 @@ module sbt_engine_run_reader
   // --------------------------------------------------------------------------
   assign request_valid = active | pending_valid;
   assign request_tag   = active ? active_tag : pending_tag;
-  // Merge buffer rows
-  // A beat never crosses the end of a merge buffer row, so the merge can
-  // write two engines' beats into one row in the same cycle. A request
-  // starts at the phase it names, or where the engine's last beat stopped.
-  // A request that follows is an open batch's grant, and it is cut short by
-  // that phase so that it also ends at a row end.
-  assign beat_phase    = (active || pending_follow) ? phase : pending_phase;
-  assign phase_cap     = 3'd4 - 3'(beat_phase);
-  assign request_grant = active ? grant_left : pending_grant - GRANT_W'(pending_follow ? phase : 2'd0);
+  assign request_grant = active ? grant_left : pending_grant;
+
+  // Merge buffer positions
+  // Run s of the merge's order goes to buffer s mod 4, and a beat carries
+  // its runs at those positions. A request starts at the position it names,
+  // or where the engine's last beat stopped. Its first beat carries at most
+  // req_room + 1 runs, so that it can share a merge cycle with the last
+  // beat of another engine.
+  assign beat_phase = (active || pending_follow) ? phase : pending_phase;
+  assign room_cap   = (active || pending_follow) ? 3'd4 : 3'(pending_room) + 3'd1;
 
   assign tag_distance = request_tag - head_tag;
   assign match        = request_valid & head_valid & (request_tag == head_tag);
@@ -216,17 +222,17 @@ module sbt_engine_run_reader
     runs = '0;
     if (match) begin
       runs = (available_cap < grant_cap) ? available_cap : grant_cap;
-      if (phase_cap < runs) begin
-        runs = phase_cap;
+      if (room_cap < runs) begin
+        runs = room_cap;
       end
     end
   end
 
   // The ends of the batch and of the grant are found beside runs, not from
   // it, to keep them off the pointer path
-  assign closed_fits = closed_within & (closed_cap <= grant_cap) & (closed_cap <= phase_cap);
+  assign closed_fits = closed_within & (closed_cap <= grant_cap) & (closed_cap <= room_cap);
   assign grant_fits  = (request_grant != '0) & (request_grant <= GRANT_W'(4)) &
-                       (request_grant[2:0] <= available_cap) & (request_grant[2:0] <= phase_cap);
+                       (request_grant[2:0] <= available_cap) & (request_grant[2:0] <= room_cap);
 
   assign beat        = (runs != '0);
   assign batch_done  = match & head_closed & closed_fits;
@@ -252,6 +258,13 @@ module sbt_engine_run_reader
 
   assign read_ptr_next     = discard ? limit_ptr : step_ptr[runs];
   assign read_address_next = discard ? limit_address : step_address[runs];
+
+  // Positions of this beat's runs
+  always_comb begin
+    for (int position = 0; position < RUN_BANKS; position++) begin
+      slots[position] = {1'b0, 2'(2'(position) - beat_phase)} < runs;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Reader state
@@ -314,7 +327,7 @@ module sbt_engine_run_reader
       read_valid  <= 1'b0;
       read_count  <= '0;
       read_rotate <= '0;
-      read_phase  <= '0;
+      read_slots  <= '0;
       read_first  <= 1'b0;
       read_last   <= 1'b0;
       read_end    <= 1'b0;
@@ -323,7 +336,7 @@ module sbt_engine_run_reader
       data_valid  <= 1'b0;
       data_count  <= '0;
       data_rotate <= '0;
-      data_phase  <= '0;
+      data_slots  <= '0;
       data_first  <= 1'b0;
       data_last   <= 1'b0;
       data_end    <= 1'b0;
@@ -333,7 +346,7 @@ module sbt_engine_run_reader
       read_valid  <= beat | drop_beat | empty_beat;
       read_count  <= runs;
       read_rotate <= read_ptr[1:0] - beat_phase;
-      read_phase  <= beat_phase;
+      read_slots  <= slots;
       read_first  <= beat & first_pending;
       read_last   <= batch_done;
       read_end    <= request_end | drop_beat | empty_beat;
@@ -342,7 +355,7 @@ module sbt_engine_run_reader
       data_valid  <= read_valid;
       data_count  <= read_count;
       data_rotate <= read_rotate;
-      data_phase  <= read_phase;
+      data_slots  <= read_slots;
       data_first  <= read_first;
       data_last   <= read_last;
       data_end    <= read_end;
@@ -372,7 +385,7 @@ module sbt_engine_run_reader
     if (!rst_n) begin
       run_valid <= 1'b0;
       run_count <= '0;
-      run_phase <= '0;
+      run_slots <= '0;
       run_base  <= '0;
       run_first <= 1'b0;
       run_last  <= 1'b0;
@@ -381,7 +394,7 @@ module sbt_engine_run_reader
     end else begin
       run_valid <= data_valid;
       run_count <= data_count;
-      run_phase <= data_phase;
+      run_slots <= data_slots;
       run_base  <= data_base;
       run_first <= data_first;
       run_last  <= data_last;

@@ -33,11 +33,12 @@ module sbt_merge
   output logic [ENGINES*GRANT_W-1:0]          req_grant,
   output logic [ENGINES*2-1:0]                req_phase,
   output logic [ENGINES-1:0]                  req_follow,
+  output logic [ENGINES*2-1:0]                req_room,
   output logic [ENGINES-1:0]                  req_credit,
 
   input  logic [ENGINES-1:0]                  run_valid,
   input  logic [ENGINES*3-1:0]                run_count,
-  input  logic [ENGINES*2-1:0]                run_phase,
+  input  logic [ENGINES*4-1:0]                run_slots,
   input  logic [ENGINES*LANES*RUN_W-1:0]      run_data,
   input  logic [ENGINES*PRIM_W-1:0]           run_base,
   input  logic [ENGINES-1:0]                  run_first,
@@ -150,6 +151,7 @@ module sbt_merge
     .req_grant       (req_grant),
     .req_phase       (req_phase),
     .req_follow      (req_follow),
+    .req_room        (req_room),
     .sts_header_drop (sts_header_drop)
   );
 
@@ -160,11 +162,9 @@ module sbt_merge
   logic [PREFETCH_BANKS-1:0]       write_enable;
   logic [PREFETCH_BANKS*6-1:0]     write_address;
   logic [PREFETCH_BANKS*RUN_W-1:0] write_data;
-  logic [PREFETCH_BANKS-1:0]       landed_enable;
-  logic [PREFETCH_BANKS*6-1:0]     landed_address;
-  logic [PREFETCH_BANKS*4-1:0]     landed_length;
-  logic [PREFETCH_BANKS-1:0]       landed_last;
-  logic [2:0]                      landed_count;
+  logic [PREFETCH_BANKS*4-1:0]     write_length;
+  logic [PREFETCH_BANKS-1:0]       write_last;
+  logic [2:0]                      write_count;
   logic [LANES*4-1:0]              arriving_length;
   logic [LANES-1:0]                arriving_last;
   logic                            base_push;
@@ -176,7 +176,7 @@ module sbt_merge
     .rst_n           (reset_n),
     .run_valid       (run_valid),
     .run_count       (run_count),
-    .run_phase       (run_phase),
+    .run_slots       (run_slots),
     .run_data        (run_data),
     .run_base        (run_base),
     .run_first       (run_first),
@@ -191,11 +191,9 @@ module sbt_merge
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
-    .landed_enable   (landed_enable),
-    .landed_address  (landed_address),
-    .landed_length   (landed_length),
-    .landed_last     (landed_last),
-    .landed_count    (landed_count),
+    .write_length    (write_length),
+    .write_last      (write_last),
+    .write_count     (write_count),
     .arriving_length (arriving_length),
     .arriving_last   (arriving_last),
     .base_push       (base_push),
@@ -258,11 +256,11 @@ module sbt_merge
     .align_mask      (align_mask),
     .align_count     (align_count),
     .align_pop       (align_pop),
-    .write_enable    (landed_enable),
-    .write_address   (landed_address),
-    .write_length    (landed_length),
-    .write_last      (landed_last),
-    .write_count     (landed_count),
+    .write_enable    (write_enable),
+    .write_address   (write_address),
+    .write_length    (write_length),
+    .write_last      (write_last),
+    .write_count     (write_count),
     .arriving_length (arriving_length),
     .arriving_last   (arriving_last),
     .read_enable     (read_enable),

@@ -9,7 +9,7 @@ module sbt_merge_landing
 
   input  logic [ENGINES-1:0]                  run_valid,
   input  logic [ENGINES*3-1:0]                run_count,
-  input  logic [ENGINES*2-1:0]                run_phase,
+  input  logic [ENGINES*4-1:0]                run_slots,
   input  logic [ENGINES*LANES*RUN_W-1:0]      run_data,
   input  logic [ENGINES*PRIM_W-1:0]           run_base,
   input  logic [ENGINES-1:0]                  run_first,
@@ -26,12 +26,9 @@ module sbt_merge_landing
   output logic [PREFETCH_BANKS-1:0]           write_enable,
   output logic [PREFETCH_BANKS*6-1:0]         write_address,
   output logic [PREFETCH_BANKS*RUN_W-1:0]     write_data,
-
-  output logic [PREFETCH_BANKS-1:0]           landed_enable,
-  output logic [PREFETCH_BANKS*6-1:0]         landed_address,
-  output logic [PREFETCH_BANKS*4-1:0]         landed_length,
-  output logic [PREFETCH_BANKS-1:0]           landed_last,
-  output logic [2:0]                          landed_count,
+  output logic [PREFETCH_BANKS*4-1:0]         write_length,
+  output logic [PREFETCH_BANKS-1:0]           write_last,
+  output logic [2:0]                          write_count,
   output logic [LANES*4-1:0]                  arriving_length,
   output logic [LANES-1:0]                    arriving_last,
 
@@ -56,19 +53,27 @@ module sbt_merge_landing
     end
   end
 
-  // Each engine places its runs at their buffer positions in one row. The
-  // prefetcher books the landing so that the beats of one cycle cover
-  // disjoint positions of the same row and at most one of them starts a
-  // batch, so each position is taken from the engine that covers it.
+  // Each engine places its runs at their buffer positions. The prefetcher
+  // books the landing so that the beats of one cycle are contiguous from
+  // the write pointer, at most two of them, and at most one starts a batch.
+  // Two beats share a cycle only when together they fill all four buffers.
   logic [PREFETCH_BANKS-1:0] covers  [ENGINES];
   logic [PREFETCH_BANKS-1:0] closing [ENGINES];
   logic [LANES*RUN_W-1:0]    engine_data [ENGINES];
   logic [PRIM_W-1:0]         engine_base [ENGINES];
   logic [ENGINES-1:0]        engine_first;
+  logic [2:0]                engine_count [ENGINES];
+
+  logic [SEQ_W-1:0]          write_pointer;
+  logic [1:0]                write_end;
+
+  // The last position of a beat of four runs is the one before the write
+  // pointer, since such a beat is alone in its cycle
+  assign write_end = write_pointer[1:0] - 2'd1;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic [2:0]             count_q;
-    logic [1:0]             phase_q;
+    logic [3:0]             slots_q;
     logic [LANES*RUN_W-1:0] data_q;
     logic [PRIM_W-1:0]      base_q;
     logic                   first_q;
@@ -81,7 +86,7 @@ module sbt_merge_landing
     // edge, which the partition input budget does not leave.
     always_ff @(posedge core_clk) begin
       count_q <= run_count[e*3 +: 3];
-      phase_q <= run_phase[e*2 +: 2];
+      slots_q <= run_slots[e*4 +: 4];
       data_q  <= run_data[e*LANES*RUN_W +: LANES*RUN_W];
       base_q  <= run_base[e*PRIM_W +: PRIM_W];
       first_q <= run_first[e];
@@ -90,17 +95,19 @@ module sbt_merge_landing
       drop_q  <= run_drop[e];
     end
 
-    // Positions from phase to phase+count-1
     for (genvar b = 0; b < PREFETCH_BANKS; b++) begin : g_position
-      assign covers[e][b] = valid_q[e] && (2'(b) >= phase_q) && ({1'b0, 2'(b)} < {1'b0, phase_q} + count_q);
-      assign closing[e][b] = valid_q[e] && last_q && ({1'b0, 2'(b)} == {1'b0, phase_q} + count_q - 3'd1);
+      logic after;
+      assign after         = (slots_q == 4'b1111) ? (2'(b) == write_end) : !slots_q[(b + 1) % PREFETCH_BANKS];
+      assign covers[e][b]  = valid_q[e] && slots_q[b];
+      assign closing[e][b] = valid_q[e] && last_q && slots_q[b] && after;
     end
 
     assign engine_data[e]  = data_q;
     assign engine_base[e]  = (valid_q[e] && first_q) ? base_q : '0;
     assign engine_first[e] = valid_q[e] && first_q;
+    assign engine_count[e] = valid_q[e] ? count_q : 3'd0;
 
-    assign beat_count[e*3 +: 3] = valid_q[e] ? count_q : 3'd0;
+    assign beat_count[e*3 +: 3] = engine_count[e];
     assign beat_last[e]         = valid_q[e] && last_q;
     assign beat_end[e]          = valid_q[e] && end_q;
     assign beat_drop[e]         = valid_q[e] && drop_q;
@@ -112,30 +119,39 @@ module sbt_merge_landing
   // Buffer writes
   // ==========================================================================
 
-  logic [SEQ_W-1:0]          write_pointer;
   logic [3:0]                base_write;
   logic [3:0]                current_index;
   logic                      first;
+  logic                      shared;
+  logic [2:0]                single_count;
   logic [RUN_W-1:0]          entry   [PREFETCH_BANKS];
   logic [PREFETCH_BANKS-1:0] opening;
-  logic [PREFETCH_BANKS*4-1:0] write_length;
-  logic [PREFETCH_BANKS-1:0] write_last;
-  logic [2:0]                write_count;
 
   assign first = |engine_first;
 
+  // Two beats in a cycle fill the row, so the count needs no adder
   always_comb begin
-    write_count = 3'd0;
-    base_value  = '0;
+    shared       = 1'b0;
+    single_count = 3'd0;
     for (int e = 0; e < ENGINES; e++) begin
-      write_count = write_count + beat_count[e*3 +: 3];
-      base_value  = base_value | engine_base[e];
+      for (int other = e + 1; other < ENGINES; other++) begin
+        shared = shared | (valid_q[e] & valid_q[other]);
+      end
+      single_count = single_count | engine_count[e];
+    end
+  end
+
+  assign write_count = shared ? 3'd4 : single_count;
+
+  always_comb begin
+    base_value = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      base_value = base_value | engine_base[e];
     end
   end
 
   // Runs are numbered in the merge's own order, so run s goes to buffer
-  // s mod 4 at row s div 4, and this cycle's runs all lie in the row of
-  // write_pointer.
+  // s mod 4 at row s div 4, from the write pointer on
   for (genvar b = 0; b < PREFETCH_BANKS; b++) begin : g_bank
     logic       enable;
     logic       last;
@@ -160,48 +176,19 @@ module sbt_merge_landing
     // length field carry the base queue index of its batch instead.
     assign index                        = opening[b] ? base_write : current_index;
     assign write_enable[b]              = enable;
-    assign write_address[b*6 +: 6]      = write_pointer[SEQ_W-1:2];
+    assign write_address[b*6 +: 6]      = write_pointer[SEQ_W-1:2] + 6'(b < int'(write_pointer[1:0]));
     assign write_length[b*4 +: 4]       = entry[b][3:0] - 4'd1;
     assign write_last[b]                = last;
     assign write_data[b*RUN_W +: RUN_W] = {entry[b][RUN_W-1:LENGTH_W], 12'd0, index};
   end
 
-  // ==========================================================================
-  // Landed runs for the pointer
-  // ==========================================================================
-
-  // The pointer learns of the runs one cycle after their write, because the
-  // count of runs from up to two engines is a sum that the pointer's own
-  // cycle has no room for. The runs are in the buffers by then.
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      landed_enable <= '0;
-      landed_count  <= '0;
-    end else begin
-      landed_enable <= write_enable;
-      landed_count  <= write_count;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    landed_address <= write_address;
-    landed_length  <= write_length;
-    landed_last    <= write_last;
-  end
-
-  // Lengths and last-run flags in run order from the first landed run, for
-  // the pointer's window
-  logic [1:0] landed_phase;
-
-  always_ff @(posedge core_clk) begin
-    landed_phase <= write_pointer[1:0];
-  end
-
+  // Lengths and last-run flags in run order from the write pointer, for the
+  // pointer's window
   for (genvar i = 0; i < LANES; i++) begin : g_slot
     logic [1:0] bank;
-    assign bank                      = landed_phase + 2'(i);
-    assign arriving_length[i*4 +: 4] = landed_length[bank*4 +: 4];
-    assign arriving_last[i]          = landed_last[bank];
+    assign bank                      = write_pointer[1:0] + 2'(i);
+    assign arriving_length[i*4 +: 4] = write_length[bank*4 +: 4];
+    assign arriving_last[i]          = write_last[bank];
   end
 
   always_ff @(posedge core_clk) begin

@@ -31,6 +31,7 @@ module sbt_merge_prefetch
   output logic [ENGINES*GRANT_W-1:0]      req_grant,
   output logic [ENGINES*2-1:0]            req_phase,
   output logic [ENGINES-1:0]              req_follow,
+  output logic [ENGINES*2-1:0]            req_room,
   output logic                            sts_header_drop
 );
 
@@ -159,7 +160,8 @@ module sbt_merge_prefetch
   logic [OPEN_W-1:0]      batch_grants;
   logic [RUN_COUNT_W-1:0] batch_remaining;
   logic [SLOT_W-1:0]      batch_want;
-  logic [3:0]             batch_fits;
+  logic                   batch_small;
+  logic [3:1]             batch_under;
   logic                   batch_settled;
 
   // Outstanding requests per engine, and how many of them have unknown timing
@@ -169,6 +171,7 @@ module sbt_merge_prefetch
   logic [1:0]             last_engine;
   logic                   last_shared;
   logic                   last_first;
+  logic [2:0]             last_tail;
   logic [1:0]             book_phase;
   logic [SPACE_W-1:0]     space;
   logic [SPACE_W-1:0]     space_kept;
@@ -181,10 +184,15 @@ module sbt_merge_prefetch
     grant_for = (runs > RUN_COUNT_W'(MAX_GRANT)) ? SLOT_W'(MAX_GRANT) : SLOT_W'(runs);
   endfunction
 
-  // Bit p is set when the runs fit in one grant that starts at row phase p
-  function automatic logic [3:0] fits_for(input logic [RUN_COUNT_W-1:0] runs);
-    for (int p = 0; p < 4; p++) begin
-      fits_for[p] = runs <= RUN_COUNT_W'(MAX_GRANT - p);
+  // A closed batch of at most MAX_GRANT runs is granted whole, and bit k
+  // of under is set when it has fewer than k runs
+  function automatic logic small_for(input logic [RUN_COUNT_W-1:0] runs);
+    small_for = runs <= RUN_COUNT_W'(MAX_GRANT);
+  endfunction
+
+  function automatic logic [3:1] under_for(input logic [RUN_COUNT_W-1:0] runs);
+    for (int k = 1; k < 4; k++) begin
+      under_for[k] = runs < RUN_COUNT_W'(k);
     end
   endfunction
 
@@ -203,14 +211,16 @@ module sbt_merge_prefetch
   logic                   timed;
   logic                   others_idle;
   logic                   share;
+  logic [2:0]             share_room;
+  logic [2:0]             room;
   logic                   slot_free;
   logic                   issue;
   logic                   batch_done;
   logic [RUN_COUNT_W-1:0] left_after;
 
-  // The row phase of the next run is known while every outstanding request
-  // is timed. A request behind an untimed one on the same engine follows
-  // the engine's own phase.
+  // The buffer position of the next run is known while every outstanding
+  // request is timed. A request behind an untimed one on the same engine
+  // follows the engine's own position.
   always_comb begin
     others_idle = 1'b1;
     unsettled   = 1'b0;
@@ -228,14 +238,18 @@ module sbt_merge_prefetch
 
   // A timed request lands after every beat already booked, either because
   // those end in time or because they belong to the same engine, which
-  // serves its requests in order. Its first beat can also share the row of
-  // the last booked beat, when that beat is another engine's, ends inside
-  // the row, is alone in its cycle and starts no batch. Any other request
-  // needs the landing alone.
-  assign share     = (reserved == BOOK_W'(LANDING_DELAY + 1)) && (last_engine != batch_engine)
-                     && (book_phase != 2'd0) && !last_shared && !last_first;
-  assign slot_free = timed ? (reserved <= BOOK_W'(LANDING_DELAY) || share || last_engine == batch_engine)
-                           : others_idle && (batch_open && follow || !unsettled);
+  // serves its requests in order. Its first beat can also share the cycle
+  // of the last booked beat and fill the buffers' four positions, when that
+  // beat is another engine's, holds fewer than four runs, is alone in its
+  // cycle and starts no batch, and the new request has the runs to fill
+  // the room. Any other request needs the landing alone.
+  assign share_room = 3'd4 - last_tail;
+  assign share      = (reserved == BOOK_W'(LANDING_DELAY + 1)) && (last_engine != batch_engine)
+                      && (last_tail != 3'd4) && !last_shared && !last_first
+                      && !(batch_small && batch_under[share_room[1:0]]);
+  assign room       = (timed && share) ? share_room : 3'd4;
+  assign slot_free  = timed ? (reserved <= BOOK_W'(LANDING_DELAY) || share || last_engine == batch_engine)
+                            : others_idle && (follow || !unsettled);
 
   assign space_kept    = space + SPACE_W'(space_returned);
 
@@ -244,23 +258,25 @@ module sbt_merge_prefetch
                  && (space >= SPACE_W'(batch_want))
                  && (!batch_first || base_space != 5'd0);
 
-  // A grant ends at a row end unless it takes the rest of a closed batch, so
-  // the next grant starts a full row. An open batch's grant that follows
-  // asks for MAX_GRANT, and its engine cuts it at the row end. Only timed
-  // requests are booked, and they are all for closed batches.
-  logic              fits;
-  logic [SLOT_W-1:0] row_want;
+  // A closed batch's grant that leaves part of the batch ends with a full
+  // beat (MAX_GRANT - 4 runs and the first beat's room), so the same
+  // engine's next grant wastes no buffer position. Only timed requests are
+  // booked, and they are all for closed batches.
   logic [SLOT_W-1:0] closed_want;
   logic [SLOT_W-1:0] want;
+  logic [SLOT_W-1:0] beyond;
   logic [5:0]        beats;
+  logic [2:0]        tail;
 
-  assign fits        = batch_fits[book_phase];
-  assign row_want    = SLOT_W'(MAX_GRANT) - SLOT_W'(book_phase);
-  assign closed_want = fits ? batch_want : row_want;
-  assign want        = batch_open ? (follow ? batch_want : row_want) : closed_want;
+  assign closed_want = batch_small ? batch_want : SLOT_W'(MAX_GRANT - 4) + SLOT_W'(room);
+  assign want        = batch_open ? batch_want : closed_want;
   assign left_after  = batch_remaining - RUN_COUNT_W'(closed_want);
-  assign batch_done  = issue && !batch_open && fits;
-  assign beats       = (6'(closed_want) + 6'(book_phase) + 6'd3) >> 2;
+  assign batch_done  = issue && !batch_open && batch_small;
+
+  // Beats of the grant, and runs in its last one
+  assign beyond = closed_want - SLOT_W'(room);
+  assign beats  = (closed_want <= SLOT_W'(room)) ? 6'd1 : 6'd1 + 6'((beyond + SLOT_W'(3)) >> 2);
+  assign tail   = (closed_want <= SLOT_W'(room)) ? closed_want[2:0] : 3'({1'b0, 2'(beyond - SLOT_W'(1))} + 3'd1);
 
   assign space_granted = space_kept - SPACE_W'(want);
 
@@ -327,7 +343,8 @@ module sbt_merge_prefetch
       batch_first     <= 1'b1;
       batch_remaining <= head_notice_count;
       batch_want      <= head_notice_valid ? grant_for(head_notice_count) : SLOT_W'(MAX_GRANT);
-      batch_fits      <= fits_for(head_notice_count);
+      batch_small     <= small_for(head_notice_count);
+      batch_under     <= under_for(head_notice_count);
     end else begin
       if (issue) begin
         batch_first <= 1'b0;
@@ -335,8 +352,9 @@ module sbt_merge_prefetch
       if (issue && !batch_open) begin
         batch_remaining <= left_after;
       end else if (!batch_open) begin
-        batch_want <= grant_for(batch_remaining);
-        batch_fits <= fits_for(batch_remaining);
+        batch_want  <= grant_for(batch_remaining);
+        batch_small <= small_for(batch_remaining);
+        batch_under <= under_for(batch_remaining);
       end
     end
   end
@@ -375,6 +393,7 @@ module sbt_merge_prefetch
         req_grant[e*GRANT_W +: GRANT_W] <= GRANT_W'(want);
         req_phase[e*2 +: 2]             <= book_phase;
         req_follow[e]                   <= follow;
+        req_room[e*2 +: 2]              <= 2'(room - 3'd1);
       end
     end
   end
@@ -459,8 +478,9 @@ module sbt_merge_prefetch
   // ==========================================================================
 
   // reserved is the first landing cycle, counted from this one, that no
-  // booked beat holds. book_phase is the row phase after every booked run,
-  // moved on by an untimed request's runs once it ends.
+  // booked beat holds, and last_tail the runs of the last booked beat.
+  // book_phase is the buffer position after every booked run, moved on by
+  // an untimed request's runs once it ends.
   logic [BOOK_W-1:0] booked_from;
 
   always_comb begin
@@ -477,6 +497,7 @@ module sbt_merge_prefetch
       last_engine <= '0;
       last_shared <= 1'b0;
       last_first  <= 1'b0;
+      last_tail   <= 3'd4;
       book_phase  <= '0;
     end else begin
       if (issue && timed) begin
@@ -484,6 +505,7 @@ module sbt_merge_prefetch
         last_engine <= batch_engine;
         last_shared <= share && beats == 6'd1;
         last_first  <= batch_first && beats == 6'd1;
+        last_tail   <= tail;
         book_phase  <= book_phase + want[1:0];
       end else begin
         if (reserved != '0) begin

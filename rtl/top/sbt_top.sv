@@ -112,10 +112,11 @@ module sbt_top
   logic [ENGINES*GRANT_W-1:0]          req_grant;
   logic [ENGINES*2-1:0]                req_phase;
   logic [ENGINES-1:0]                  req_follow;
+  logic [ENGINES*2-1:0]                req_room;
   logic [ENGINES-1:0]                  req_credit;
   logic [ENGINES-1:0]                  run_valid;
   logic [ENGINES*3-1:0]                run_count;
-  logic [ENGINES*2-1:0]                run_phase;
+  logic [ENGINES*4-1:0]                run_slots;
   logic [ENGINES*LANES*RUN_W-1:0]      run_data;
   logic [ENGINES*PRIM_W-1:0]           run_base;
   logic [ENGINES-1:0]                  run_first;
@@ -337,10 +338,11 @@ module sbt_top
     .req_grant      (req_grant[0*GRANT_W +: GRANT_W]),
     .req_phase      (req_phase[0*2 +: 2]),
     .req_follow     (req_follow[0]),
+    .req_room       (req_room[0*2 +: 2]),
     .req_credit     (req_credit[0]),
     .run_valid      (run_valid[0]),
     .run_count      (run_count[0*3 +: 3]),
-    .run_phase      (run_phase[0*2 +: 2]),
+    .run_slots      (run_slots[0*4 +: 4]),
     .run_data       (run_data[0*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[0*PRIM_W +: PRIM_W]),
     .run_first      (run_first[0]),
@@ -378,10 +380,11 @@ module sbt_top
     .req_grant      (req_grant[1*GRANT_W +: GRANT_W]),
     .req_phase      (req_phase[1*2 +: 2]),
     .req_follow     (req_follow[1]),
+    .req_room       (req_room[1*2 +: 2]),
     .req_credit     (req_credit[1]),
     .run_valid      (run_valid[1]),
     .run_count      (run_count[1*3 +: 3]),
-    .run_phase      (run_phase[1*2 +: 2]),
+    .run_slots      (run_slots[1*4 +: 4]),
     .run_data       (run_data[1*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[1*PRIM_W +: PRIM_W]),
     .run_first      (run_first[1]),
@@ -419,10 +422,11 @@ module sbt_top
     .req_grant      (req_grant[2*GRANT_W +: GRANT_W]),
     .req_phase      (req_phase[2*2 +: 2]),
     .req_follow     (req_follow[2]),
+    .req_room       (req_room[2*2 +: 2]),
     .req_credit     (req_credit[2]),
     .run_valid      (run_valid[2]),
     .run_count      (run_count[2*3 +: 3]),
-    .run_phase      (run_phase[2*2 +: 2]),
+    .run_slots      (run_slots[2*4 +: 4]),
     .run_data       (run_data[2*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[2*PRIM_W +: PRIM_W]),
     .run_first      (run_first[2]),
@@ -460,10 +464,11 @@ module sbt_top
     .req_grant      (req_grant[3*GRANT_W +: GRANT_W]),
     .req_phase      (req_phase[3*2 +: 2]),
     .req_follow     (req_follow[3]),
+    .req_room       (req_room[3*2 +: 2]),
     .req_credit     (req_credit[3]),
     .run_valid      (run_valid[3]),
     .run_count      (run_count[3*3 +: 3]),
-    .run_phase      (run_phase[3*2 +: 2]),
+    .run_slots      (run_slots[3*4 +: 4]),
     .run_data       (run_data[3*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[3*PRIM_W +: PRIM_W]),
     .run_first      (run_first[3]),
@@ -509,10 +514,11 @@ module sbt_top
     .req_grant       (req_grant),
     .req_phase       (req_phase),
     .req_follow      (req_follow),
+    .req_room        (req_room),
     .req_credit      (req_credit),
     .run_valid       (run_valid),
     .run_count       (run_count),
-    .run_phase       (run_phase),
+    .run_slots       (run_slots),
     .run_data        (run_data),
     .run_base        (run_base),
     .run_first       (run_first),
