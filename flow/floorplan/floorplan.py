@@ -23,7 +23,11 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # -----------------------------------------------------------------------------
 UTILIZATION = {"engine": 0.54, "merge": 0.52}
 UTILIZATION_BAND = (-0.01, 0.06)     # allowed at placement, around the target
-DIE_RATIO_TARGET = 1.6
+
+# Partition cores fixed at RTL freeze, from the utilizations above, so that a
+# later RTL change moves the utilization and not the outlines (engine core
+# width and height, merge core width; the merge's height follows its macros)
+FROZEN_CORE = {"engine": (71.712, 137.7), "merge": (239.328, None)}
 DIE_RATIO_MAX = 2.5
 CHANNEL = 12.0                       # south, mid and north channels of the top
 ENGINE_GAP = 10.0                    # vertical channels, and the die sides
@@ -223,21 +227,6 @@ def merge_core_height(sizes):
     return snap_up(tallest + MACRO_HALO + MERGE_ROWS_BELOW, ROW_HEIGHT)
 
 
-def engine_outline(needed_area, sizes):
-    """Width from the die ratio: four engines in a row under the merge."""
-    merge_die_height = merge_core_height(sizes) + 2 * MARGIN
-    fixed_width = 5 * ENGINE_GAP + 4 * 2 * MARGIN
-    fixed_height = 3 * CHANNEL + merge_die_height + 2 * MARGIN
-    # 4 w + fixed_width = ratio * (fixed_height + area / w)
-    a = 4.0
-    b = fixed_width - DIE_RATIO_TARGET * fixed_height
-    c = -DIE_RATIO_TARGET * needed_area
-    width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap_up(width, SITE_WIDTH * 8)
-    core_height = snap_up(needed_area / core_width, ROW_HEIGHT * 2)
-    return core_width, core_height
-
-
 def engine_plan(summary, sizes):
     macro = sizes["fakeregfile_128x64"]
     count = summary["macros"].get("fakeregfile_128x64", 0)
@@ -245,7 +234,7 @@ def engine_plan(summary, sizes):
         fail(f"engine netlist has {count} fakeregfile_128x64, expected 4")
     macro_area = count * macro[0] * macro[1]
     needed = (summary["cell_area"] + macro_area) / UTILIZATION["engine"]
-    core_width, core_height = engine_outline(needed, sizes)
+    core_width, core_height = FROZEN_CORE["engine"]
     block_height = 2 * macro[1]
     if core_height < block_height + ENGINE_NORTH_BAND + 4 * MACRO_HALO:
         core_height = snap_up(block_height + ENGINE_NORTH_BAND + 4 * MACRO_HALO, ROW_HEIGHT * 2)
@@ -376,7 +365,7 @@ def merge_plan(summary, sizes, engine_data):
     macro_area = big[0] * big[1] + 4 * small[0] * small[1]
     needed = (summary["cell_area"] + macro_area) / UTILIZATION["merge"]
     core_height = merge_core_height(sizes)
-    core_width = snap_up(needed / core_height, SITE_WIDTH * 8)
+    core_width = FROZEN_CORE["merge"][0]
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
 
