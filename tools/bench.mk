@@ -2,19 +2,20 @@
 # bench.mk : Poppy and Verilator runs of the top-level testbench
 # ============================================================================
 
-BENCH_DIR    ?= build/bench
-BENCH_JOBS   ?= 8
+BENCH_DIR    ?= $(BUILD)/bench
+BENCH_JOBS   ?= $(THREADS)
 BENCH_PERIOD ?= 1
 BENCH_TESTS  ?= workload runs_of_one stalled_raster random_stalls short_batches long_grant \
                 tag_mismatch window_error core_reset ahb_reset latency order_fill
 
 # Package first, then every other RTL file, the macro models and the bench.
-# The capture FIFO and engine response checks bind into the RTL, so the
-# sign-off bench, which also runs on netlists, leaves them out.
+# The capture FIFO, engine response and run buffer read checks bind into the
+# RTL, so the sign-off bench, which also runs on netlists, leaves them out.
 BENCH_RTL   := rtl/common/sbt_pkg.sv \
                $(filter-out rtl/common/sbt_pkg.sv,$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard rtl/models/*.v))
-BENCH_TB    := tb/sbt_tb_pkg.sv tb/sbt_tb.sv tb/sbt_tb_capture_check.sv tb/sbt_tb_response_check.sv
+BENCH_TB    := tb/sbt_tb_pkg.sv tb/sbt_tb.sv tb/sbt_tb_capture_check.sv tb/sbt_tb_response_check.sv \
+               tb/sbt_merge_read_check.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_TB)
 
 # Kit cells that the RTL instantiates, taken from the platform where it lies

@@ -9,9 +9,6 @@ FLAT_JOBS        ?= $(THREADS)
 # --allow-estimates or --stage LEVEL=STAGE for a run on flow databases
 FLAT_ARGS        ?=
 
-# Folder of each level's func and shift SDC
-FLAT_CONSTRAINTS ?= constraints
-
 FLAT_ROUTER      := $(ROUTER) -no_init -no_splash -exit
 
 TARGETS_CASES    := $(patsubst tests/cases/%/expect,%,$(wildcard tests/cases/targets_*/expect))
@@ -23,7 +20,7 @@ TARGETS_CASES    := $(patsubst tests/cases/%/expect,%,$(wildcard tests/cases/tar
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	python3 flow/checks/flat_timing.py --router "$(FLAT_ROUTER)" --platform $(PLATFORM) \
-	  --build $(BUILD) --constraints $(FLAT_CONSTRAINTS) --out $(FLAT_DIR) --jobs $(FLAT_JOBS) $(FLAT_ARGS)
+	  --build $(BUILD) --constraints constraints --out $(FLAT_DIR) --jobs $(FLAT_JOBS) $(FLAT_ARGS)
 
 # ----------------------------------------------------------------------------
 # Level targets
@@ -34,15 +31,11 @@ latest_def    = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/def
 TARGETS_GUIDE = $(wildcard $(BUILD)/top/orfs/results/asap7/$(TOP_top)/base/route.guide)
 TARGETS_LEFS  = $(foreach part,$(PARTITIONS),$(firstword $(wildcard $(BUILD)/$(part)/views/$(TOP_$(part)).lef $(BUILD)/$(part)/abstract/$(TOP_$(part)).lef)))
 
-# Build folder of the layouts that an ECO started from, for the moved cells
-TARGETS_START ?=
-
 .PHONY: targets
 targets:
 	python3 flow/checks/targets.py \
 	  $(foreach level,$(LEVELS),--def $(level)=$(call latest_def,$(level)) --clock $(level)=$(FLAT_DIR)/$(level)_func_SS.clock) \
-	  $(foreach lef,$(TARGETS_LEFS),--lef $(lef)) $(if $(TARGETS_GUIDE),--guide $(TARGETS_GUIDE)) \
-	  $(if $(TARGETS_START),$(foreach level,$(LEVELS),--start $(level)=$(TARGETS_START)/$(level)/final.def))
+	  $(foreach lef,$(TARGETS_LEFS),--lef $(lef)) $(if $(TARGETS_GUIDE),--guide $(TARGETS_GUIDE))
 
 # Each case must fail, with its expected line in the output
 .PHONY: targets-cases
@@ -55,7 +48,6 @@ targets-cases:
 	  for file in $$folder/*.def; do arguments="$$arguments --def $$(basename $$file .def)=$$file"; done; \
 	  for file in $$(ls $$folder/*.clock 2>/dev/null); do arguments="$$arguments --clock $$(basename $$file .clock)=$$file"; done; \
 	  for file in $$(ls $$folder/*.lef 2>/dev/null); do arguments="$$arguments --lef $$file"; done; \
-	  for file in $$(ls $$folder/*.start 2>/dev/null); do arguments="$$arguments --start $$(basename $$file .start)=$$file"; done; \
 	  status=0; python3 flow/checks/targets.py $$arguments > $(TARGETS_DIR)/$$case.log 2>&1 || status=$$?; \
 	  expect=$$(head -n 1 $$folder/expect); \
 	  if [ $$status -ne 0 ] && grep -qF "$$expect" $(TARGETS_DIR)/$$case.log; then \

@@ -62,11 +62,13 @@ ORFS_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 # $(1) level, $(2) design name
 orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/asap7/$(2)/base
 
-# The netlist and SDC come from synthesis, so the flow must not remake them
+# The netlist and SDC come from synthesis, so the flow must not remake them.
+# LEVEL_OUT points the level's settings at the build folder in use.
 define orfs
 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+  LEVEL_OUT=$(abspath $(BUILD)/$(1)) \
   OPENROAD_EXE=$(ROUTER) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(ORFS_DONT_USE)" \
@@ -102,6 +104,23 @@ endef
 
 # Taps carry no function
 EQ_IGNORED := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+
+# Black boxes as one pattern
+eq_boxes = $(subst $(space),|,$(strip $(1)))
+
+# The checker skips every synthesis stage that instantiates a module defined
+# nowhere, so each stage that names a black box gets the reference's box
+# ports. Without the stages the engine's check ran out of its budget after
+# 17 minutes, and with them it passed in 8 s.
+# $(1) stages folder, $(2) reference, $(3) copy, $(4) black boxes
+define equivalence_stages
+rm -rf $(3) && cp -r $(1) $(3) && \
+  for stage in $(3)/*.v; do \
+    if grep -q -w -E '$(call eq_boxes,$(4))' $$stage && ! grep -q -E '^module ($(call eq_boxes,$(4)))\b' $$stage; then \
+      cat $(2).boxes >> $$stage; \
+    fi; \
+  done
+endef
 
 empty :=
 space := $(empty) $(empty)

@@ -3,7 +3,6 @@
 # ============================================================================
 SCAN_DIR      := $(BUILD)/scansim
 SCAN_STAGE    ?= 6_final
-SCAN_DONE     ?= eco
 SCAN_CELLS    := $(SCAN_DIR)/cells/cells.v
 SCAN_SCRIPT   := flow/checks/scan_flush.py
 RESET_SCRIPT  := flow/checks/reset_x.py
@@ -50,7 +49,7 @@ endef
 define scan_level_rules
 
 # Netlist of one stage, written again on every run since the stage can change
-$(SCAN_DIR)/$(1)/netlist.v: $(BUILD)/$(1)/$(SCAN_DONE).done flow/reports/write_netlist.tcl FORCE
+$(SCAN_DIR)/$(1)/netlist.v: $(BUILD)/$(1)/eco.done flow/reports/write_netlist.tcl FORCE
 	@mkdir -p $$(dir $$@)
 	@env RESULTS_DIR=$(call orfs_results,$(1),$(TOP_$(1))) STAGE=$(SCAN_STAGE) REMOVE_PORTS= NETLIST_OUT=$$(abspath $$@) \
 	  $(ROUTER) -no_init -no_splash -exit flow/reports/write_netlist.tcl > $(SCAN_DIR)/$(1)/netlist.log 2>&1 \

@@ -1,6 +1,8 @@
 // ============================================================================
 // sbt_merge_read_check.sv : run buffer reads against their use
 // ============================================================================
+// The sign-off bench must not reach inside the design, so this file is
+// compiled only by the project's own RTL runs (tools/bench.mk).
 module sbt_merge_read_check
   import sbt_pkg::*;
 (
