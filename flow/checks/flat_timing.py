@@ -2,7 +2,7 @@
 # =============================================================================
 # flat_timing.py : whole tracker timed flat, against each level alone
 # =============================================================================
-"""Time the tracker flat at SS and FF in func and shift, and each level alone."""
+"""Time the tracker flat at SS and FF in every mode, and each level alone."""
 
 import argparse
 import concurrent.futures
@@ -21,7 +21,11 @@ REPO = HERE.parent.parent
 
 LEVELS = {"top": "sbt_top", "engine": "sbt_engine", "merge": "sbt_merge"}
 PARTITIONS = ("engine", "merge")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
+
+# Capture differs from func only in test_mode, which no partition reads, so
+# a partition is timed alone in func for it
+PARTITION_MODES = {"capture": "func"}
 CORNERS = {"SS": "slow", "FF": "fast"}
 CLOCK_PORTS = ("core_clk", "hclk")
 TYPICAL_ONLY = ("fakeregfile_128x64", "fakeregfile_64x64")
@@ -209,6 +213,10 @@ def views(build, part, levels, corner):
 # -----------------------------------------------------------------------------
 # Timing sessions
 # -----------------------------------------------------------------------------
+def level_mode(level, mode):
+    return mode if level == "top" else PARTITION_MODES.get(mode, mode)
+
+
 def sessions(args, levels, instances, libraries, out):
     jobs = []
     top_ideal = " ".join(CLOCK_PORTS) if not levels["top"]["tree"] else ""
@@ -241,7 +249,7 @@ def sessions(args, levels, instances, libraries, out):
                     "FLAT_TOP": LEVELS[level],
                     "FLAT_SPEF": str(levels[level]["spef"][corner]),
                     "FLAT_INSTANCES": "",
-                    "FLAT_SDC": str(args.constraints / f"{level}_{mode}.sdc"),
+                    "FLAT_SDC": str(args.constraints / f"{level}_{level_mode(level, mode)}.sdc"),
                     "FLAT_TREE": "1" if levels[level]["tree"] else "0",
                     "FLAT_IDEAL_PORTS": top_ideal if level == "top" else "",
                     "FLAT_PROPAGATE": "",
@@ -349,7 +357,7 @@ def report(results, levels, instances, out, unannotated_limit, shown):
         lines.append(f"  {level:<7} {data['source']:<9} parasitics {data['parasitics']:<13} "
                      f"clock tree {'built' if data['tree'] else 'not built'}")
     lines.append("")
-    header = (f"{'mode':<6} {'corner':<6} {'level':<7} {'setup alone':>12} {'setup flat':>11} "
+    header = (f"{'mode':<8} {'corner':<6} {'level':<7} {'setup alone':>12} {'setup flat':>11} "
               f"{'TNS alone':>10} {'TNS flat':>10} {'hold alone':>11} {'hold flat':>10} "
               f"{'TNS alone':>10} {'TNS flat':>10}")
     lines.append("Worst slack in ps, each level alone and its endpoints in the flat run")
@@ -366,11 +374,11 @@ def report(results, levels, instances, out, unannotated_limit, shown):
                     problems.append(f"{mode} {corner}: no endpoint of {level} in the flat run")
                 flat_setup = setup.get(level, (float("nan"), 0.0))
                 flat_hold = hold.get(level, (float("nan"), 0.0))
-                lines.append(f"{mode:<6} {corner:<6} {level:<7} {alone['setup_wns']:>12.1f} {flat_setup[0]:>11.1f} "
+                lines.append(f"{mode:<8} {corner:<6} {level:<7} {alone['setup_wns']:>12.1f} {flat_setup[0]:>11.1f} "
                              f"{alone['setup_tns']:>10.1f} {flat_setup[1]:>10.1f} {alone['hold_wns']:>11.1f} "
                              f"{flat_hold[0]:>10.1f} {alone['hold_tns']:>10.1f} {flat_hold[1]:>10.1f}")
             figures = flat["figures"]
-            lines.append(f"{mode:<6} {corner:<6} {'flat':<7} {'':>12} {figures['setup_wns']:>11.1f} "
+            lines.append(f"{mode:<8} {corner:<6} {'flat':<7} {'':>12} {figures['setup_wns']:>11.1f} "
                          f"{'':>10} {figures['setup_tns']:>10.1f} {'':>11} {figures['hold_wns']:>10.1f} "
                          f"{'':>10} {figures['hold_tns']:>10.1f}")
             for side in ("setup", "hold"):
@@ -411,7 +419,7 @@ def main():
     parser.add_argument("--build", type=Path, default=REPO / "build")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--constraints", type=Path, default=REPO / "constraints",
-                        help="folder of the LEVEL_MODE.sdc files, such as constraints/revb")
+                        help="folder of the LEVEL_MODE.sdc files")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--paths", type=int, default=8, help="crossing paths listed per mode, corner and side")
     parser.add_argument("--unannotated", type=int, default=10, help="loaded nets without parasitics allowed")

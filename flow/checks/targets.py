@@ -23,7 +23,6 @@ SLVT_MAX = 0.35
 SKEW_MAX = 30.0
 LATENCY_MAX = 400.0
 HOLD_SHARE_MAX = 0.08
-MOVED_SHARE_MAX = 0.03
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
@@ -191,47 +190,6 @@ def check_hold_buffers(report, level, design, masters, directions):
         print(f"{'':6}{'':8}{'':21}{number:>5} to {name}")
 
 
-def cell_kind(name, masters):
-    """Block, tap, fill or cell, by the master's LEF class."""
-    kind = masters.get(name, {}).get("class", "")
-    if kind.startswith("BLOCK"):
-        return "block"
-    if "WELLTAP" in kind or name.startswith("TAPCELL"):
-        return "tap"
-    if "SPACER" in kind or name.startswith(("FILLER", "DECAP")):
-        return "fill"
-    return "cell"
-
-
-def placement(component):
-    return component["x"], component["y"], component["orient"]
-
-
-def moved_cells(start, components, masters):
-    """Start cells that moved, and the count of start cells judged.
-
-    Fill is laid again after the change, and taps and blocks may not move at
-    all, so the share counts standard cells only.
-    """
-    counted = [name for name, component in start.items() if cell_kind(component["master"], masters) == "cell"]
-    moved = [name for name in counted
-             if name in components and placement(components[name]) != placement(start[name])]
-    return moved, len(counted)
-
-
-def check_moved(report, level, start_path, design, masters):
-    if not Path(start_path).exists():
-        report.line(level, "moved cells", False, f"missing start {start_path}")
-        return
-    moved, counted = moved_cells(read_def(start_path)["components"], design["components"], masters)
-    if not counted:
-        report.line(level, "moved cells", False, f"no standard cells in {start_path}")
-        return
-    share = len(moved) / counted
-    report.line(level, "moved cells", share <= MOVED_SHARE_MAX,
-                f"{100 * share:.2f}% of {counted} start cells, {len(moved)} moved (at most {100 * MOVED_SHARE_MAX:.0f}%)")
-
-
 def check_slvt(report, level, design, masters):
     cells = [component["master"] for component in design["components"].values()
              if not masters.get(component["master"], {}).get("class", "").startswith("BLOCK")
@@ -343,11 +301,8 @@ def main():
                         help="register clock arrivals after the tree")
     parser.add_argument("--lef", action="append", default=[], help="partition abstracts, for the top")
     parser.add_argument("--guide", help="global route guide of the top")
-    parser.add_argument("--start", action="append", default=[], metavar="LEVEL=PATH",
-                        help="DEF that an ECO started from, for the moved cells")
     args = parser.parse_args()
     defs, clocks = pairs(args.defs, "--def"), pairs(args.clock, "--clock")
-    starts = pairs(args.start, "--start")
     if not defs:
         sys.exit("targets: no DEF given")
 
@@ -370,8 +325,6 @@ def main():
         check_slvt(report, level, design, masters)
         check_hold_buffers(report, level, design, masters, directions)
         check_clocks(report, level, clocks.get(level))
-        if level in starts:
-            check_moved(report, level, starts[level], design, masters)
     if report.failed:
         print(f"targets: FAIL, {report.failed} of {report.total} missed")
         sys.exit(1)

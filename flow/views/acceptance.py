@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # =============================================================================
-# acceptance.py : hand-off views of one revision, read cold
+# acceptance.py : hand-off views read cold
 # =============================================================================
-"""Check a revision's hand-off folder as chip integration would read it."""
+"""Check the hand-off folder as chip integration would read it."""
 
 import argparse
 import gzip
@@ -1008,7 +1008,7 @@ CHECKS = ("timing", "layout", "pin_order", "netlist")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off folder of the top")
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--router", required=True)
     parser.add_argument("--timer", type=Path, required=True, help="timer setting sourced by every router session")

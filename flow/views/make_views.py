@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # =============================================================================
-# make_views.py : hand-off views of one revision
+# make_views.py : hand-off views of the routed tracker
 # =============================================================================
-"""Gather the routed layouts of one revision into its hand-off folder."""
+"""Gather the routed layouts of every level into the hand-off folder."""
 
 import argparse
 import hashlib
@@ -41,9 +41,9 @@ def model_name(mode, corner):
 
 
 # -----------------------------------------------------------------------------
-# Inputs of a revision
+# Inputs
 # -----------------------------------------------------------------------------
-def revision_inputs(base, done, signoff):
+def view_inputs(base, done, signoff):
     """Every file the views are made from, by role."""
     inputs = {"done": [], "level": {}}
     for level, design in LEVELS.items():
@@ -209,7 +209,7 @@ def read_clocks(path, pins):
 # -----------------------------------------------------------------------------
 # Self-contained SDC
 # -----------------------------------------------------------------------------
-def write_sdcs(inputs, scratch, out, revision):
+def write_sdcs(inputs, scratch, out):
     """Sign-off's constraints of each mode and corner, in ps, with a banner."""
     written = []
     for mode in MODES:
@@ -217,7 +217,7 @@ def write_sdcs(inputs, scratch, out, revision):
             source = inputs["signoff"][f"sdc_{mode}_{corner}"]
             target = out / "sdc" / f"sbt_top_{mode}_{corner}.sdc"
             banner = ["# " + "=" * 76,
-                      f"# {target.name} : tracker top, {mode} mode at {corner}, revision {revision[-1].upper()}",
+                      f"# {target.name} : tracker top, {mode} mode at {corner}",
                       "# " + "=" * 76,
                       f"# Constraints as sign-off read them ({shown(source)}), in ps and fF"]
             body = [line for line in (scratch / f"{mode}_{corner}.sdc").read_text().splitlines()
@@ -282,12 +282,11 @@ def copy(source, target, entries, note=""):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--revision", required=True, help="revision name, such as reva")
-    parser.add_argument("--base", type=Path, required=True, help="build folder of the revision's levels")
+    parser.add_argument("--base", type=Path, required=True, help="build folder of the levels")
     parser.add_argument("--done", required=True, help="marker of each level's last stage")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scratch", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True, help="the revision's sign-off folder of the top")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off folder of the top")
     parser.add_argument("--timer", type=Path, required=True, help="timer setting sourced by every router session")
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--router", required=True)
@@ -295,9 +294,7 @@ def main():
     args.router = args.router.split()
 
     try:
-        if not re.fullmatch(r"rev[a-z]", args.revision):
-            raise Failure(f"revision {args.revision}: not of the form reva, revb and so on")
-        inputs = revision_inputs(args.base, args.done, args.signoff)
+        inputs = view_inputs(args.base, args.done, args.signoff)
         require(inputs)
         for line in check_merged_gds(inputs):
             print(f"views: {line}")
@@ -331,7 +328,7 @@ def main():
             for corner, _ in CORNERS:
                 copy(inputs["level"][part][f"lib_{corner}"], args.out / "lib" / f"{design}_{corner}.lib", entries)
                 copy(inputs["level"][part][f"spef_{corner}"], args.out / "spef" / f"{design}_{corner}.spef", entries)
-        for target, source in write_sdcs(inputs, args.scratch, args.out, args.revision):
+        for target, source in write_sdcs(inputs, args.scratch, args.out):
             entries.append((target, f"{shown(source)} converted to ps"))
         count = write_pin_order(inputs["pin_order"], args.out / "pin_order.csv")
         entries.append((args.out / "pin_order.csv", f"{count} pins, south from {shown(inputs['pin_order']['S'])}, "
@@ -348,7 +345,7 @@ def main():
 
         manifest = args.out / "MANIFEST"
         width = max(len(str(path.relative_to(args.out))) for path, _ in entries)
-        lines = [f"# Hand-off views of revision {args.revision[-1].upper()}: file, SHA-256, source",
+        lines = ["# Hand-off views of the tracker top: file, SHA-256, source",
                  f"# Timing rests on the top's sign-off in {shown(args.signoff)}: its parasitics, "
                  "its constraints as read and its reference pins", ""]
         for path, source in sorted(entries):
