@@ -82,7 +82,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-reason = "asserted asynchronously at the pin and released through the two-stage core reset synchronizer"
+reason = "sampled as data in any phase by the two-stage core reset synchronizer and acting at the third core_clk edge after the fall, so the pin must stay low for at least four rising core_clk edges with core_clk running"
 
 [[crossing]]
 scheme = "synchroniser"
