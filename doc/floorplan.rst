@@ -9,16 +9,20 @@ Partington-SBT floorplan
 1. Outlines
 ===========
 
-Every outline is derived from the level's synthesized netlist by
-``flow/floorplan/floorplan.py``. Cell area counts every flop at the size of
+Every outline is drawn by ``flow/floorplan/floorplan.py`` from the level's
+synthesized netlist. Cell area counts every flop at the size of
 its scan twin (SDFHx1), because all flops are swapped after the floorplan.
 Utilization is the cell area plus the macro area over the core area, which is
 also how it is measured at placement. The core sits 1.08 um (four rows) inside
 the die on every level.
 
-The engine's width is chosen so that the die, with four engines in a row and
-the merge above them, comes out at 1.6:1. The merge is one macro row high
-(33.6 um plus a halo and eight rows), and its width follows from its area.
+The partitions' cores are fixed at RTL freeze, and the sign-off goals on
+die area hold them there. The engine's core,
+71.712 x 137.7 um, gives a die of 1.6:1 with four engines in a row and the
+merge above them, at 54 % utilization. The merge is one macro row high
+(33.6 um plus a halo and eight rows) and 239.328 um wide, at 52 %. A new
+netlist moves the utilization, which the placement check holds within its
+band, and not the outline.
 The top is built around the partitions: 12 um channels south, between the
 rows and north, and 10 um between the engines and at the die's sides.
 

@@ -482,13 +482,14 @@ cap_prim            in     128    As at the top
 req_valid           in     1      Request from the merge
 req_tag             in     8      Tag of the batch asked for
 req_grant           in     6      Runs granted, 1 to 32
-req_phase           in     2      Row phase of the request's first run
-req_follow          in     1      Start where the previous beat ended, and end at a row end
+req_phase           in     2      Buffer position of the request's first run
+req_follow          in     1      Start where the previous beat ended, in place of req_phase and req_room
+req_room            in     2      The first beat holds at most req_room + 1 runs
 req_credit          in     1      The merge freed one closed-batch notice slot
 run_valid           out    1      Run beat valid
-run_count           out    3      Runs in the beat, in slots phase to phase+count-1 (0 on a drop or empty beat)
-run_phase           out    2      Slot of the beat's first run, its row phase
-run_data            out    256    Slot i in bits [64i+63:64i]: {draw, instance, offset, length}
+run_count           out    3      Runs in the beat (0 on a drop or empty beat)
+run_slots           out    4      Buffer positions that the beat's runs fill
+run_data            out    256    Run of position i in bits [64i+63:64i]: {draw, instance, offset, length}
 run_base            out    32     Base primitive ID of the batch served
 run_first           out    1      The beat holds the batch's first run
 run_last            out    1      The beat holds the batch's last run
@@ -540,9 +541,13 @@ ras_prim            out    128    As at the top
 req_valid           out    4      Per engine
 req_tag             out    32     Per engine, 8 bits each
 req_grant           out    24     Per engine, 6 bits each
+req_phase           out    8      Per engine, 2 bits each
+req_follow          out    4      Per engine
+req_room            out    8      Per engine, 2 bits each
 req_credit          out    4      Per engine
 run_valid           in     4      Per engine
 run_count           in     12     Per engine, 3 bits each
+run_slots           in     16     Per engine, 4 bits each
 run_data            in     1024   Per engine, 256 bits each
 run_base            in     128    Per engine
 run_first           in     4      Per engine
@@ -567,8 +572,9 @@ four cycles after it lowers the matching ready.
 ------------
 
 The merge asks an engine for runs with a request: a tag, a grant of 1 to
-32 runs and a row phase (``req_phase``, 0 to 3), or the follow flag
-(``req_follow``) in place of the phase. A grant of 0 is not allowed.
+32 runs, the buffer position of its first run (``req_phase``, 0 to 3) and
+the room of its first beat (``req_room``), or the follow flag
+(``req_follow``) in place of both. A grant of 0 is not allowed.
 Requests carry no ready. The merge
 keeps at most eight requests outstanding per engine, counting a request
 from its issue until its end beat (``run_end``) reaches the merge. Several
@@ -597,15 +603,15 @@ the engine looks at its oldest batch not yet delivered, with tag ``o``.
   ``run_drop`` and ``run_end`` set and ``run_count`` of 0.
 - With no batch, the request waits.
 
-The runs of a beat fill part of one row of the merge's four prefetch
-buffers. A beat that starts at phase ``p`` carries at most ``4 - p`` runs,
-at ``run_data`` positions ``p`` to ``p + run_count - 1``, and ``run_phase``
-gives ``p``. A request's first beat starts at ``req_phase``, or, with
-``req_follow`` set, at the phase where the engine's previous beat ended,
-and each further beat starts where the one before it ended. A request with
-``req_follow`` set has its grant cut by that starting phase, so that it ends
-at a row end. The merge sets ``req_follow`` only on requests of open
-batches.
+The runs of a beat go to consecutive positions of the merge's four
+prefetch buffers, modulo 4: a beat that starts at position ``p`` with ``n``
+runs (1 to 4) fills positions ``p`` to ``p + n - 1`` modulo 4, carries the
+run of position ``i`` in ``run_data`` slot ``i`` and sets bit ``i`` of
+``run_slots``. A request's first beat starts at ``req_phase`` and holds at
+most ``req_room + 1`` runs, or, with ``req_follow`` set, starts at the
+position where the engine's previous beat ended and holds at most four.
+Each further beat starts where the one before it ended and holds at most
+four runs. The merge sets ``req_follow`` only on requests of open batches.
 
 Run beats carry no tag. The merge matches every beat with its request by
 order alone, because the engine serves its requests in order and reports the

@@ -121,20 +121,23 @@ count. A request for a notified batch has a known response time, so the
 merge issues the next batch's request to arrive just after the current
 batch's last runs.
 
-The engines fill the buffers by rows. Each request names the row phase of
-its first run (its sequence number modulo 4), and no beat crosses the end of
-a row, so the last beat of one batch and the first beat of the next, from
-another engine, are written into one row in the same cycle. The prefetcher
-lets two beats share a cycle only when the first of them is alone in its
-row and starts no batch, so at most one batch enters the base queue in a
-cycle. A closed batch's grant ends at a row end unless it takes the rest of
-the batch, so a long batch's next grant starts a full row.
+Run ``s`` of the merge's order goes to buffer ``s`` mod 4, at row ``s``
+div 4. Each request names the buffer of its first run (its sequence number
+modulo 4), and an engine's beat carries its runs at their buffer positions,
+wrapping from buffer 3 to buffer 0. Two beats from different engines are
+written in one cycle when together they fill the four buffers: the last
+beat of one batch, alone in its cycle, starting no batch and holding fewer
+than four runs, and the first beat of the next batch, which its request
+caps at the buffers left. So at most one batch enters the base queue in a
+cycle. A closed batch's grant that leaves part of the batch ends with a
+beat of four runs, so that the same engine's next grant leaves no buffer
+empty.
 
 A request for an open batch has an unknown length. It is issued only while
 no other engine has a request outstanding, and the next request to another
-engine waits for its end beat, after which the row phase is known again.
-Further requests for an open batch follow the phase where the engine's
-previous beat ended, and the engine cuts their grant at a row end.
+engine waits for its end beat, after which the buffer position is known
+again. Further requests for an open batch start where the engine's previous
+beat ended.
 
 An open batch starts with a single request, which either finds the batch or
 gets a drop beat. After its first beat has arrived, the prefetcher keeps two
@@ -239,13 +242,14 @@ four runs a cycle. Runs of any length, one included, give four IDs a cycle
 at the raster, since the four buffers are read in parallel. The merge
 advances at most one batch a cycle, so batches of four or more primitives
 sustain four IDs a cycle. Closed-batch notices let the merge issue a request
-each cycle, and a batch's last beat shares its buffer row with the next
-batch's first beat, so the buffers take four runs a cycle and short closed
-batches in runs of one sustain four IDs a cycle too, as long as consecutive
-batches come from different engines. Two consecutive batches from one engine
-leave the rest of the first one's last row empty (a batch of five runs of
-one then takes two cycles), but that engine's capture takes two beats for
-such a batch as well. Two requests
+each cycle, and a batch's last beat shares its cycle with the next batch's
+first beat from another engine, which fills the rest of the four buffers,
+so the buffers take four runs a cycle and short closed batches in runs of
+one sustain four IDs a cycle too, as long as consecutive batches come from
+different engines. Consecutive batches from one engine share no cycle, so a
+batch of ``r`` runs takes ``ceil(r / 4)`` cycles (a batch of five runs of
+one takes two), but that engine's capture takes as many beats for it as
+well. Two requests
 outstanding for an open batch keep its engine streaming, so a batch still
 being captured also gives four IDs a cycle.
 
@@ -308,9 +312,13 @@ model drops a header at once when its tag is not newer than the last tag
 taken for its engine, also while that engine has no batch.
 
 The RTL was frozen at commit 90de79d. After the freeze, an RTL change needs
-a reason from a report, a review or a failing test. One change followed:
+a reason from a report, a review or a failing test. Four changes followed:
 the capture retiming stage of section 5 (commit 65da9ae), for the setup
-misses of the top's run T1. The self-checking top-level testbench is
+misses of the top's run T1, the register file clock gates of section 10
+(commit f46e106), for power, the drop of a header older than its engine's
+last taken tag (commit 0636af5), which hung the tracker, and the buffer
+positions of section 3.2 (commit 0fc921d), for the raster rate of short
+closed batches in runs of one. The self-checking top-level testbench is
 written from the specification. Its twelve runs are listed in the following
 table.
 
