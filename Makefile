@@ -66,7 +66,8 @@ FORCE:
 # Per-level stages
 # ----------------------------------------------------------------------------
 FLOORPLAN_SCRIPTS := flow/hooks/post_floorplan.tcl flow/scan/swap.tcl
-PLACE_SCRIPTS     := flow/hooks/post_global_place.tcl flow/scan/stitch.tcl flow/reports/write_def.tcl flow/hooks/pin_registers.tcl
+PLACE_SCRIPTS     := flow/hooks/post_global_place.tcl flow/scan/stitch.tcl flow/reports/write_def.tcl flow/hooks/pin_registers.tcl \
+                     flow/hooks/pin_register_procs.tcl flow/hooks/port_registers.tcl
 REPORT_SCRIPTS    := flow/reports/placed.tcl flow/reports/checks.tcl flow/reports/summary.py
 
 define level_rules

@@ -49,7 +49,16 @@ export PLACE_DENSITY      ?= 0.65
 export SCAN_DIR            = $(PROJECT)/flow/scan
 export SCAN_CHAINS         = core_clk 4
 export SCAN_NOT_LAST       = *stage1*
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hooks/post_global_place.tcl
+# The registers of the run control inputs and of the requests stand beside
+# their pins, within the band of rows nearest the pins' edge (um), reached
+# through at most one gate (their synchronous reset or enable). The run data
+# and base registers, 1,152 of them, are left to placement: held beside
+# their pins too, they overflowed global routing by 5,951 edges.
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/hooks/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hooks/port_registers.tcl
+export PORT_REGISTER_PORTS   = run_valid* run_count* run_slots* run_first* run_last* run_end* run_drop* run_done_* req_*
+export PORT_REGISTER_BAND    = 40
+export PORT_REGISTER_GATES   = 1
 
 # Placement buffers the scan enable, and the checks hold its leaves to this
 export SCAN_ENABLE_FANOUT  = 64
