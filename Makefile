@@ -276,39 +276,78 @@ gds-$(1): $(BUILD)/$(1)/gds.done
 endef
 
 $(foreach level,$(PARTITIONS) top,$(eval $(call route_rules,$(level))))
-
 # ----------------------------------------------------------------------------
-# Threshold swaps on the routed database
+# Repair and threshold swaps on the routed database
 # ----------------------------------------------------------------------------
 
-# The last setup misses of a routed level are mended by swapping cells on
-# their paths to SLVT twins of the same outline, so no wire moves. The stage
-# always starts from the routed database that the final stage saved, and
-# rewrites the final database, netlist, DEF and GDS.
-ECO_SCRIPTS      := flow/eco/vt_swap.tcl flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
+# The flow times func alone, and at the top capture also times core_rst_n
+# through the synchronizer bypass to the reset pipeline registers, a path
+# across the die that the flow left to slew buffers (187 ps short at SS in
+# run H1). The top's routed database is therefore repaired in capture with
+# flow/eco/revb.tcl, in sessions of one mode and corner each: hold at FF,
+# setup and limits at SS, then setup and limits in func at SS with the fill
+# laid again. The last setup misses of every level are then mended by
+# swapping cells on their paths to SLVT twins of the same outline, so no
+# wire moves. The stage always starts from the routed
+# database that the final stage saved, and rewrites the final database,
+# netlist, DEF and GDS.
+ECO_SCRIPTS      := flow/eco/revb.tcl tools/hooks/revb_repair.tcl flow/eco/vt_swap.tcl \
+                    flow/reports/routed.tcl flow/reports/figures.tcl flow/reports/summary.py
+ECO_ROUNDS       := 4
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN  := 5
+ECO_REPAIR_HOLD_MARGIN := 8
 
 # Data transition limit of the constraints, in ps
 ECO_SLEW_LIMIT   := 110
 ECO_SLEW_MARGIN  := 5
 
+# Repair sessions, step:mode:corner, the last one laying the fill again
+ECO_SESSIONS_top := hold:capture:fast limits:capture:slow limits:func:slow
+
+eco_results  = $(call orfs_results,$(1),$(TOP_$(1)))
+eco_settings = REVB_REPAIR_TCL=$(abspath tools/hooks/revb_repair.tcl) REVB_ROUNDS=$(ECO_ROUNDS) \
+               REVB_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) REVB_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+
+# $(1) level, $(2) log stem, $(3) input stage, $(4) output stage, $(5) settings
+define eco_repair
+$(call router_script,$(1),$(TOP_$(1)),flow/eco/revb.tcl,$(2),DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) \
+  $(call eco_settings,$(1)) ECO_INPUT=$(call eco_results,$(1))/$(3).odb ECO_OUTPUT=$(call eco_results,$(1))/$(4).odb $(5))
+endef
+
 define eco_rules
 $(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/gds.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS),$(1) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS) $$(call sdc_files,$(1)),$(1) $(ECO_ROUNDS) $(ECO_REPAIR_HOLD_MARGIN) $(ECO_SESSIONS_$(1)) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key
-	@echo "threshold swaps: $(1)"
-	@test -f $(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb \
-	  || cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.odb $(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb
-	@$(call router_script,$(1),$(TOP_$(1)),flow/eco/vt_swap.tcl,eco,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS="slow fast" REPORT_DIR=$(abspath $(BUILD)/$(1)) ECO_INPUT=$(call orfs_results,$(1),$(TOP_$(1)))/6_final_routed.odb ECO_REPORT=$(abspath $(BUILD)/$(1)/eco_swaps.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+	@echo "repair and threshold swaps: $(1)"
+	@test -f $(call eco_results,$(1))/6_final_routed.odb \
+	  || cp $(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/6_final_routed.odb
+	@cp $(call eco_results,$(1))/6_final_routed.odb $(call eco_results,$(1))/6_eco_start.odb
+	@stage=6_final_routed; spef=6_final; \
+	if [ -n "$(ECO_SESSIONS_$(1))" ]; then \
+	  input=6_eco_start; count=0; last=$(words $(ECO_SESSIONS_$(1))); \
+	  for session in $(ECO_SESSIONS_$(1)); do \
+	    count=$$$$((count + 1)); step=$$$${session%%:*}; corner=$$$${session##*:}; mode=$$$${session#*:}; mode=$$$${mode%:*}; \
+	    fill=0; output=6_eco_$$$$count; \
+	    if [ $$$$count -eq $$$$last ]; then fill=1; output=6_eco_repaired; fi; \
+	    $(call eco_repair,$(1),eco_$$$${count}_$$$${step}_$$$$mode,$$$$input,$$$$output,CORNERS=$$$$corner REVB_STEP=$$$$step REVB_FILL=$$$$fill LEVEL_SDC=$(abspath constraints)/$(1)_$$$$mode.sdc); \
+	    input=$$$$output; \
+	  done; \
+	  grep -H -E 'FLW-015[1-4]' $(BUILD)/$(1)/eco_[0-9]*.log | sed 's/^.*\/eco_/  eco_/' | cut -c1-160; \
+	  for corner in slow fast; do \
+	    $(call router_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,report_repaired_$$$$corner,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS=$$$$corner STAGE=6_eco_repaired REPORT_DIR=$(abspath $(BUILD)/$(1))); \
+	  done; \
+	  stage=6_eco_repaired; spef=6_eco_repaired; \
+	fi; \
+	$(call router_script,$(1),$(TOP_$(1)),flow/eco/vt_swap.tcl,eco,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS="slow fast" REPORT_DIR=$(abspath $(BUILD)/$(1)) ECO_INPUT=$(call eco_results,$(1))/$$$$stage.odb ECO_SPEF_STAGE=$$$$spef ECO_REPORT=$(abspath $(BUILD)/$(1)/eco_swaps.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 	@grep -E 'FLW-014[1-5]' $(BUILD)/$(1)/eco.log | sed 's/^/  /'
 	@$$(call orfs_route,$(1),$(TOP_$(1)),do-gds,$(ROUTE_THREADS)) > $(BUILD)/$(1)/eco_gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/eco_gds.log; exit 1; }
 	@for corner in slow fast; do \
 	  $(call router_script,$(1),$(TOP_$(1)),flow/reports/routed.tcl,report_final_$$$$corner,DESIGN_CONFIG=$(abspath flow/$(1)/route.mk) CORNERS=$$$$corner STAGE=6_final REPORT_DIR=$(abspath $(BUILD)/$(1))); \
 	done
-	@for ext in def gds v; do cp $(call orfs_results,$(1),$(TOP_$(1)))/6_final.$$$$ext $(BUILD)/$(1)/final.$$$$ext; done
+	@for ext in def gds v; do cp $(call eco_results,$(1))/6_final.$$$$ext $(BUILD)/$(1)/final.$$$$ext; done
 	@cp $(BUILD)/$(1)/6_final_slow.spef $(BUILD)/$(1)/final_slow.spef
 	@python3 flow/reports/summary.py $(1) $(BUILD)/$(1) route | tee $(BUILD)/$(1)/route_summary.txt
 	@cp $$< $$@

@@ -312,12 +312,16 @@ budget procedures from there. The partition views are written from copies of
 the files without ``set_driving_cell``, so that the clock port's driver is
 not counted into every arc of the views.
 
-The shift and capture files are read only at sign-off. Scan ports are added
-to the netlist at stitching, so the scan budgets match paths only after
-that step. Hold from ``core_rst_n`` to the reset pipeline registers and to
-the synchronizer's first stage is checked in capture alone, so the top's
-hold repair must also see the capture file, or a func file with
-``test_mode`` left free.
+The shift and capture files are read only at sign-off and, at the top, by
+the repair on the routed database. Scan ports are added to the netlist at
+stitching, so the scan budgets match paths only after that step. The flow's
+repair after the clock tree lifts the hold exception on ``core_rst_n``, so
+hold into the synchronizer's first stage is repaired there. The path from
+``core_rst_n`` through the bypass to the reset pipeline registers is timed
+in capture alone, and it runs across the die to the partitions' reset
+registers. The routed top is therefore repaired with the capture file, in
+one session of one corner each: hold at FF, then setup and the limits at
+SS. The func file follows in a last session at SS.
 
 8. Sign-off configurations
 ==========================

@@ -21,8 +21,8 @@ set block [ord::get_db_block]
 # Fixed objects
 # ----------------------------------------------------------------------------
 
-# The clock tree stays as revision A built it: its nets, their drivers and
-# the clock gates are kept from sizing and buffering
+# The clock tree stays as routed: its nets, their drivers and the clock
+# gates are kept from sizing and buffering
 set clock_nets 0
 set clock_cells 0
 foreach net [$block getNets] {
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     incr clock_cells
   }
 }
-utl::info FLW 151 "revision B: $clock_nets clock nets and $clock_cells clock cells held"
+utl::info FLW 151 "repair: $clock_nets clock nets and $clock_cells clock cells held"
 
 # The register files and, at the top, the partitions keep their places
 foreach inst [$block getInsts] {
@@ -60,10 +60,10 @@ foreach inst [$block getInsts] {
 # Filler cells leave the rows for the repair and are laid again after it
 remove_fillers
 
-# Revision A's hold cells drive up to 129 ps edges at SS, over the 110 ps
-# limit. Resized to buffers they would lose the delay that holds their
-# paths, so they stay, and repair buffers their loads instead. The kit's
-# delay cells are barred again for new hold cells.
+# Hold cells already placed can drive slow edges at SS. Resized to buffers
+# they would lose the delay that holds their paths, so they stay, and
+# repair buffers their loads instead. The kit's delay cells are barred again
+# for new hold cells.
 set hold_cells 0
 foreach inst [$block getInsts] {
   if {[string match HB* [[$inst getMaster] getName]]} {
@@ -71,20 +71,20 @@ foreach inst [$block getInsts] {
     incr hold_cells
   }
 }
-utl::info FLW 154 "revision B: $hold_cells delay cells kept"
+utl::info FLW 154 "repair: $hold_cells delay cells kept"
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 
 report_worst_slack -max
 report_worst_slack -min
 with_output_to_variable before {report_check_types -max_slew -max_capacitance -violators}
-utl::info FLW 152 "revision B, $step at $corner: [regexp -all {VIOLATED} $before] limit violations before repair"
+utl::info FLW 152 "repair, $step at $corner: [regexp -all {VIOLATED} $before] limit violations before repair"
 
 source $::env(REVB_REPAIR_TCL)
 
 report_worst_slack -max
 report_worst_slack -min
 with_output_to_variable after {report_check_types -max_slew -max_capacitance -violators}
-utl::info FLW 153 "revision B, $step at $corner: [regexp -all {VIOLATED} $after] limit violations after repair"
+utl::info FLW 153 "repair, $step at $corner: [regexp -all {VIOLATED} $after] limit violations after repair"
 
 # ----------------------------------------------------------------------------
 # Fillers and results

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(REPORT_DIR)/6_final_$corner.spef
+  read_spef -corner $corner $::env(REPORT_DIR)/$::env(ECO_SPEF_STAGE)_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
