@@ -218,6 +218,18 @@ Note that an input register this close to its pin has almost no wire before
 it, so the hold check of a south input rests on its port buffer and on the
 clock tree's balance against the port budget.
 
+The merge holds its run control and request registers beside their pins in
+the same way, with ``flow/hooks/port_registers.tcl``: the registers behind
+``run_valid``, ``run_count``, ``run_slots``, ``run_first``, ``run_last``,
+``run_end``, ``run_drop``, the closed-batch notices and the request outputs,
+reached through at most one gate, 328 cells beside 236 ports. The link
+budget leaves about 90 ps between a pin and its register once the late
+reference and the early capture clock are taken, and placement had pulled
+the slot registers toward the buffers whose write enables they drive, up to
+145 um from their pins. The 1,152 run data and base registers are left to
+placement, because holding them as well overflowed global routing by 5,951
+edges.
+
 6. Power grid
 =============
 
