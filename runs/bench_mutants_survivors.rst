@@ -235,3 +235,119 @@ merge   29/30       18/20       9, 93 and 108
 Every run passed in both simulators through ``make bench`` and its
 four-state counterpart, with capture_rate, raster_rate and open_batch_rate
 at 4.000 and first_id_latency at 14.
+
+Survivors after the buffer position change
+==========================================
+
+The mutant draws after the register file clock gates (commit f46e106), the
+drop of stale headers (commit 0636af5) and the buffer positions of the
+wrapping beats (commit 0fc921d) left five survivors in the merge and one in
+the engine that the record above does not answer. Engine survivors 4, 11,
+24, 91 and 98 and top survivors 7 and 24 are those of run B3. Engine
+control survivors 95 and 103 are the finish gates of descriptor entries 24
+and 22, drawn in run B3 as 95 and 102. None of the files of these survivors
+has changed since run B3. The report gives the new survivors as follows,
+for instance::
+
+  survivor 3 (all): rtl/merge/sbt_merge_landing.sv:100: bit 1 of a constant inverted in '2'(b) == write_end', ...
+  survivor 27 (all): rtl/engine/sbt_engine_run_reader.sv:326: u_capture_fifo.g_entry[0].u_gate.rst_n stuck at 1 ...
+
+Each new survivor was written into a scratch copy of the RTL and run
+through ``make bench``, and so were engine 95 and 103 and top 7 and 24.
+Those that no check of the top's outputs caught were run again with every
+top output recorded in every cycle of the twelve runs, in both simulators,
+and compared with the unchanged RTL. The results are listed in the
+following table.
+
+==============  ==============================================  ==========  ============================================
+Survivor        Mutant                                          Outputs     Answer
+==============  ==============================================  ==========  ============================================
+merge 2         Prefetcher: bit 3 of ``untimed[e]`` stuck at 0  changed     Caught by stalled_raster, see below
+                in the check of untimed requests
+merge 3         Landing: an engine 2 beat of four runs marks    changed     Caught by short_batches, see below
+                its last run at position 0 in place of 2
+merge 9         Order queue: the macro's ``wen_in`` stuck at 1  identical   Outside scan shift the macro's write clock
+                                                                            runs only in cycles in which its gate's
+                                                                            enable, ``write_enable``, is high, and
+                                                                            ``wen_in`` is read only then.
+merge 12        Expander: bank 1 read for every beat that       idle data   Extra reads only. The raster data differed
+                fires                                                       only while ``ras_valid`` was low, after
+                                                                            core resets. The project's read check
+                                                                            fails 11 of the 12 runs.
+merge 95        Order queue: ``words == 8'd0`` inverted in the  timing      See below.
+                bypass
+engine 27       Run reader: ``data_slots`` loses its reset      identical   In reset it takes ``read_slots``, which
+                                                                            is cleared in the first reset cycle. It
+                                                                            reaches only ``run_slots``, which the
+                                                                            merge reads only beside ``run_valid``.
+engine 95, 103  Descriptor entries 24 and 22: the finish gate   identical   As engine 95 and 102 of run B3.
+                does not open in reset
+top 7           Engine 0, descriptor entry 6: the tag gate      identical   As in run B3.
+                does not open in reset
+top 24          Configuration send: ``alive_previous``          timing      As in run B3. The records differed in
+                inverted                                                    random_stalls, core_reset and ahb_reset,
+                                                                            and in the four-state simulator in
+                                                                            random_stalls and ahb_reset.
+==============  ==============================================  ==========  ============================================
+
+Merge 2 reads eight untimed requests on one engine as none. The prefetcher
+then books the engine's next request as timed behind untimed ones. Its
+count of untimed runs assumes that timed requests come first, so from there
+the count goes wrong. In the earlier stalled_raster run the mutant made 42
+such requests to engine 0, but for batches of eight runs, which leave the
+buffer position where it was, so the outputs did not change. The run now
+also sends 40 batches of nine runs of one, all but one to engine 0 and that
+one to engine 1, and holds capture back until the first eight headers have
+gone in. Engine 0's untimed requests then fill its request queue, and
+engine 1's batch must wait until they have all ended. With the mutant the
+IDs of engine 0's batch with tag 172 came out wrong::
+
+  BENCH FAIL cycle 1305: raster beat 447 lane 0 (stream ID 1784, engine 0 tag 172): draw e3d5 inst 1f9f prim fdd57df1, expected 43d5 1e16 b9d45deb
+
+Merge 3 drops the last-run flag of an engine 2 beat of four runs that holds
+a batch's last run and ends at position 2, and adds one at position 2 to
+such a beat that ends at position 0. These flags free the base queue
+entries, one for each of the 16 batches that the prefetch buffers hold, so
+each lost flag keeps an entry taken. The earlier runs had such beats in
+both ways (19 ending at position 2 and 22 at position 0 in tag_mismatch)
+and never ran out of entries. The short_batches run now ends with four
+rounds of 80 batches of four runs of one, round robin over the engines,
+each round behind a batch of one run that moves the end position on by one.
+Every engine then ends 20 batches at each position. With the mutant the
+prefetcher ran out of base queue entries and the run stopped::
+
+  BENCH FAIL cycle 17199: traffic did not drain in 3000 cycles: beats left 22 22 22 25, headers 9, IDs 1044, ...
+
+Both new checks use the top's ports only. Each fails its mutant in both
+simulators, also with the testbench files alone as the sign-off bench
+compiles them (checked in the two-state simulator), and both mutants had
+passed all twelve runs of the earlier testbench.
+
+Merge 95 lets the bypass act only while words are stored. A stored word
+with an empty output queue and no read pending does not arise, because a
+word is stored only while the pending half cannot go to the output queue,
+and a read starts as soon as the output queue has room for two headers. A
+scratch check of that case, in every cycle of the twelve runs in the
+two-state simulator, never fired. The mutant therefore only loses the empty
+bypass, like merge 93 of run B3. In the latency run first_id_latency stayed
+at 14, and the later IDs of a batch came two cycles later. A scratch count
+over every ID of the run's twelve latency batches, from its beat at the
+pins less two cycles as first_id_latency counts, gave at most 15 cycles on
+the RTL and 17 with the mutant, within the 20 cycles of section 3.5 of the
+interface document, so it stays a survivor.
+
+The following table gives the bench before and after the two checks.
+
+==============================  ==========  ==========
+Figure                          Before      After
+==============================  ==========  ==========
+Core cycles of the twelve runs  67,177      67,725
+capture_rate                    4.000       4.000
+raster_rate                     4.000       4.000
+open_batch_rate                 4.000       4.000
+first_id_latency                14          14
+==============================  ==========  ==========
+
+Every run passed in both simulators through ``make bench`` and its
+four-state counterpart. The sign-off command was not run again on the
+changed testbench, so the new mutant scores are not yet measured.
