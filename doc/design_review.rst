@@ -272,10 +272,77 @@ equivalence of the gates with their enables.
      - A k-induction proof on the patched pointer: each bank is read exactly
        when a lane of the next cycle takes it. A lane left out and an
        enable read on every valid beat each fail it.
-     - ``make revc-proof`` and ``make revc-proof-cases``
+     - ``make read-enable-proof`` and ``make read-enable-proof-cases``
    * - C5
      - Section 4 gives every clock gate a reset term, which the register file
        gates lack, and a sentence of section 10.3 was garbled.
      - low
      - Both corrected.
      - the specification, sections 4 and 10.3
+
+5. Faults found in release 1.1
+==============================
+
+The following faults were found in release 1.1 (commit e2cbc94) by inputs
+written from the interface document and by reading the constraints against
+the sign-off configurations. The second row was found by a reader who had
+no part in the first fix of the first row after it. Each fix is a change
+after the freeze, laid out in a new run from RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Closed batches of 5 to 33 primitives in runs of one, round robin over
+       the engines, reach the raster at n / ceil(n / 4) IDs a cycle (2.500
+       for n = 5), since a beat carries the runs of one request and the
+       merge writes one engine's beat a cycle.
+     - high
+     - Run ``s`` goes to buffer ``s`` mod 4 and a beat wraps across the row
+       end, and two engines' beats share a cycle when they fill the four
+       buffers (specification, section 3.2).
+     - bench run short_batches, which fails below 3.95 IDs a cycle and
+       gives 4.000 for every size
+   * - D2
+     - The first fix of D1 cut every beat at a row end, so two consecutive
+       batches from one engine left the rest of a row empty: a single
+       engine's stream of batches of seven runs of one fell from 3.50 to
+       about 3.2 IDs a cycle, and its landing register raised the first-ID
+       latency from 14 to 15 cycles.
+     - medium
+     - Beats wrap freely, and the landing register is gone.
+     - first_id_latency of bench run latency (14); the single-engine rates
+       (3.505 for seven runs, 3.664 for eleven) were measured by a separate
+       testbench, and the project's testbench has no single-engine rate run
+   * - D3
+     - A header older than the batch that its engine delivered last waits
+       at the head of the order queue for a batch that never comes, and
+       every later header waits behind it until a core reset.
+     - high
+     - The prefetcher drops a header not newer than the last tag started on
+       its engine in the cycle it reaches the head (interface, section 3.4).
+     - bench run tag_mismatch, four cases, three of which hang on release
+       1.1's RTL
+   * - D4
+     - The path from ``core_rst_n`` through the test_mode bypass to the
+       reset pipeline registers, which scan capture uses, is timed in no
+       mode: func holds test_mode at 0, and shift checks no functional flop
+       input.
+     - medium
+     - A capture mode at the top (constraints document, section 1), and a
+       repair of the routed top in it.
+     - top sign-off slack check in capture at SS and FF
+   * - D5
+     - The documents and the sign-off reasons call the core reset's
+       assertion asynchronous, while the block samples it as data.
+     - low
+     - The reasons state the four rising core_clk edges that the pin must
+       stay low.
+     - the interface document, sections 2.1 and 5
+
