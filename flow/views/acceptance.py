@@ -20,7 +20,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "checks"))
 import flat_timing  # noqa: E402
 CORNERS = ("SS", "TT", "FF")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 PARTITIONS = ("sbt_engine", "sbt_merge")
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
 ORDERED_EDGES = ("S", "N")

@@ -22,7 +22,7 @@ import flat_timing  # noqa: E402
 LEVELS = {"engine": "sbt_engine", "merge": "sbt_merge", "top": "sbt_top"}
 PARTITIONS = ("engine", "merge")
 INSTANCES = {"engine": 4, "merge": 1}
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 
 # Corner of the hand-off, the flow's name for it, and the kit's file tag
 CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
@@ -308,7 +308,7 @@ def main():
 
         entries = []
         clocks, seconds = timing_sessions(args, inputs, args.out, args.scratch)
-        print(f"views: top models of both modes, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
+        print(f"views: top models of every mode, parasitics and clocks at SS, TT, FF in {seconds:.0f} s")
         for corner, name in CORNERS:
             for mode in MODES:
                 entries.append((args.out / "lib" / f"{model_name(mode, corner)}.lib",
