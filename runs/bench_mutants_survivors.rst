@@ -304,6 +304,14 @@ IDs of engine 0's batch with tag 172 came out wrong::
 
   BENCH FAIL cycle 1305: raster beat 447 lane 0 (stream ID 1784, engine 0 tag 172): draw e3d5 inst 1f9f prim fdd57df1, expected 43d5 1e16 b9d45deb
 
+The sign-off command draws the mutant in one engine's term of the check,
+and its run on the testbench above (run H5) still listed merge 2 as a
+survivor. The run now repeats the 40 batches for each engine in turn, the
+lone batch going to the next engine. With the mutant in each engine's term
+alone, the run failed for every engine, for engine 3 with::
+
+  BENCH FAIL cycle 1866: raster beat 717 lane 0 (stream ID 2864, engine 3 tag 73): draw ffff inst cf6f prim fdf7f804, expected e9e7 4f0b fd63f6dc
+
 Merge 3 drops the last-run flag of an engine 2 beat of four runs that holds
 a batch's last run and ends at position 2, and adds one at position 2 to
 such a beat that ends at position 0. These flags free the base queue
@@ -336,12 +344,13 @@ pins less two cycles as first_id_latency counts, gave at most 15 cycles on
 the RTL and 17 with the mutant, within the 20 cycles of section 3.5 of the
 interface document, so it stays a survivor.
 
-The following table gives the bench before and after the two checks.
+The following table gives the bench before and after the two checks, the
+cycles as the sum of the cycle counts that the runs print.
 
 ==============================  ==========  ==========
 Figure                          Before      After
 ==============================  ==========  ==========
-Core cycles of the twelve runs  67,177      67,725
+Core cycles of the twelve runs  69,087      70,198
 capture_rate                    4.000       4.000
 raster_rate                     4.000       4.000
 open_batch_rate                 4.000       4.000
