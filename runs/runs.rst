@@ -110,6 +110,16 @@ G4   6ca3d46  top     sign-off    +104.9     0.0       +8.1       0         0   
 A12  6ca3d46  top     views (n)   \-         \-        \-         \-        \-   \-
 A13  6ca3d46  top     views (n)   \-         \-        \-         \-        \-   \-
 A14  6ca3d46  top     views (n)   \-         \-        \-         \-        \-   \-
+H1   a8977d3  engine  sign-off    +28.3      0.0       +6.4       0         0    5021
+H1   a8977d3  merge   sign-off    -9.1       -14.5     +11.3      0         0    4262
+H1   a8977d3  top     slack (p)   -187.0     -439.8    \-         0         \-   \-
+H2   (q)      merge   sign-off    +4.7       0.0       +7.9       0         0    4301
+H3   (r)      top     slack (p)   +112.9     0.0       +1.8       0         \-   \-
+H4   d6797e0  engine  sign-off    +28.3      0.0       +6.4       0         0    5021
+H4   d6797e0  merge   sign-off    +4.7       0.0       +7.9       0         0    4301
+H4   d6797e0  top     sign-off    +19.9      0.0       +9.1       0         0    3542
+H5   cd2c3e5  top     views (s)   \-         \-        \-         \-        \-   \-
+H6   fb9645c  all     bench (s)   \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -153,7 +163,16 @@ the record check, whose figures were run G2's. Runs R16, T11, E6, G4 and
 A12 to A14 are the whole release run of commit 6ca3d46 (release 1.1), whose
 revision A and B figures equal those of release 1.0 and whose revision C
 partitions equal run G3's byte for byte. Run G4's top is again open on the
-two tool rows.
+two tool rows. (p) The slack check alone, from the sign-off run's timing
+reports: run H1 was stopped in the top's DRC, and run H3 after its slack
+check. Run H1's top setup is in capture mode. (q) The working tree before
+commit 89865b5, the engine and merge built again and the merge's sign-off
+run, which failed only the record check. (r) Run H1's routed top through
+the repair stage of the working tree before commit 02befa6. Run H4 is the
+release run of release 1.2. (s) On run H4's build folder after the views
+and the testbench changed: the views and their acceptance (H5), and the
+sign-off command's bench, gate-level, coverage and mutant checks alone at
+every level (H6).
 
 2. Records
 ==========
@@ -201,7 +220,7 @@ E1     revb.rst
 E2     revb.rst
 E3     revb.rst, revb_checks.rst (own checks of its layouts)
 R14    revb.rst and the release note (release run)
-T9     the release note, section 1 (after the release run)
+T9     the release note, section 3 (after the release run)
 E4     revb.rst, revb_checks.rst, revb_paths.rst
 A5     acceptance.rst
 A6     acceptance.rst
@@ -223,4 +242,10 @@ G4     release_1_1.rst, revc.rst, revc_paths.rst
 A12    release_1_1.rst
 A13    release_1_1.rst
 A14    release_1_1.rst
+H1     release_1_2.rst
+H2     release_1_2.rst
+H3     release_1_2.rst
+H4     release_1_2.rst and the release note, section 1
+H5     release_1_2.rst
+H6     release_1_2.rst
 =====  ================================================================
