@@ -26,23 +26,23 @@ band, and not the outline.
 The top is built around the partitions: 12 um channels south, between the
 rows and north, and 10 um between the engines and at the die's sides.
 
-The outlines of the netlists of runs R13 and T8 are given in the following
-table, as the floorplan generator reported them. The top's row counts its
-own cells only.
+The outlines of the netlists of run H4 are given in the following table, as
+the floorplan generator reported them. The top's row counts its own cells
+only.
 
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 Level    Cells    Flops    Cell area    Macro area   Utilization  Core (um)         Die (um)
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
-engine   19,509   8,077    4,186 um2    1,124 um2    54.0 %       71.712 x 137.16   73.872 x 139.320
-merge    19,903   5,237    3,386 um2    1,217 um2    52.0 %       239.328 x 36.99   241.488 x 39.150
-top      10,466   4,357    2,009 um2    partitions   n/a          343.440 x 211.95  345.600 x 214.110
+engine   20,219   8,136    4,260 um2    1,124 um2    54.5 %       71.712 x 137.7    73.872 x 139.860
+merge    19,765   5,286    3,389 um2    1,217 um2    52.0 %       239.328 x 36.99   241.488 x 39.150
+top      10,517   4,357    2,011 um2    partitions   n/a          343.440 x 212.49  345.600 x 214.650
 =======  =======  =======  ===========  ===========  ===========  ================  ===========
 
 The die is 1.61:1 with its long side south, within the 2.5:1 limit. The
 engine has fewer cells than the 24,000 estimated in the Partington-SBT
-specification, section 1, but more flops. Its outline therefore comes out a
-little larger than the 70 x 131 um that the estimate gives at 0.16 um2 a
-cell and 54% utilization.
+specification, section 1, but more flops. Its outline is therefore a little
+larger than the 70 x 131 um that the estimate gives at 0.16 um2 a cell and
+54% utilization.
 
 2. Channels
 ===========
@@ -429,7 +429,7 @@ scan chains            4, stitched after global placement      4, stitched after
 routing layers         M6                                      M6
 =====================  ======================================  ==============================
 
-The routed partitions of run R11 are shown in the two figures below, drawn by
+The routed partitions of run H4 are shown in the two figures below, drawn by
 ``make pictures`` from their routed DEFs. Colour gives the standard-cell
 density in 4 um squares, without fillers and taps, and the register files
 count as full. The halos and pin-side strips of the register files show as
@@ -438,14 +438,15 @@ sparse columns beside them. The routed top is shown in the README.
 .. figure:: images/engine_routed.png
    :width: 300
 
-   The routed engine, run R13 (commit 39453b0), 73.872 x 139.320 um, with
+   The routed engine, run H4 (commit d6797e0), 73.872 x 139.860 um, with
    its four run tables in a 2 x 2 block below the north edge.
 
 .. figure:: images/merge_routed.png
    :width: 640
 
-   The routed merge, run R13 (commit 39453b0), 241.488 x 39.150 um, with its
-   five register files along the north edge.
+   The routed merge, run H4 (commit d6797e0), 241.488 x 39.150 um, with its
+   five register files along the north edge and its run control registers
+   along the south edge.
 
 9.2 Top
 -------

@@ -1,15 +1,144 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 and 1.1 of the tracker block
+.. release.rst : releases 1.0 to 1.2 of the tracker block
 .. ===========================================================================
 
 ===========================
 Partington-SBT releases
 ===========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 hands one layout of the tracker block to chip integration,
+built again from RTL at revision B's limits: 10 ps of hold uncertainty in
+every mode, 110 ps on data transitions and 80 ps on clock transitions. It
+carries revision C's register file clock gates in the RTL, and mends the
+faults of release 1.1 that the design review lists in section 5. A header
+older than its engine's last delivered batch is dropped at once, and the
+run beats of the engines wrap over the merge's four run buffers, so that
+short closed batches in runs of one reach the raster at four IDs a cycle.
+The top is signed off in a third mode, capture, which times ``core_rst_n``
+through the bypass of its synchronizer, and its routed database is
+repaired in that mode. The partitions' outlines are those of release 1.1,
+fixed at RTL freeze. The release is commit fb9645c, and later commits
+change documents and run records only.
+
+One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone
+of commit d6797e0, with an empty build folder, made the layouts and the
+results below (run H4). It started at 10:36 and ended at 11:46 on
+25 December (70 minutes). It rebuilt every level from synthesis to GDS,
+ran the sign-off command on the engine, the merge and the top, and ran the
+project's own checks, the views and their acceptance. Make exited with
+status 2, because the targets script failed on the merge's routed
+utilization (section 1.4). Three later commits change what the sign-off
+command reads without changing a layout: two testbench changes that catch
+mutants (commits 4dad299 and fb9645c) and the capture models of the views
+(commit cd2c3e5). On run H4's build folder the views and their acceptance
+were made again at commit cd2c3e5 (run H5), and the sign-off command's
+bench, gate-level, coverage and mutant checks were run at commit fb9645c
+(run H6). The runs are listed in the following table, and their report
+lines are in the release 1.2 record of ``runs/``.
+
+===  =========================================  ==============================
+Run  Configurations and scripts                 Verdict
+===  =========================================  ==============================
+H4   ``engine``, ``merge``, ``top``             SIGNOFF PASS at each
+H4   bench and read checks, read enable proof,  pass
+     four-state reset simulation on RTL and
+     routed netlists, scan flush, flat timing,
+     cell counts
+H4   targets                                    25 of 26 met, merge
+                                                utilization missed
+H5   views and acceptance                       pass
+H6   bench, gate-level simulation, coverage     pass, 26, 28 and 28 of 30
+                                                mutants caught
+     and mutants of the three levels
+===  =========================================  ==============================
+
+1.2 Results
+-----------
+
+The sign-off command's figures of each level are given in the following
+table. Setup is the worst at SS and hold the worst at any corner, every
+mode, with 5% OCV and 10 ps of hold uncertainty.
+
+======  ==========  =========  =====  ========  ======  =======
+Level   Setup (ps)  Hold (ps)  Drop   Power     Cells   Verdict
+======  ==========  =========  =====  ========  ======  =======
+engine  +28.3       +6.4       0.13%  15.8 mW   28,915  PASS
+merge   +4.7        +7.9       0.15%  22.7 mW   31,025  PASS
+top     +19.9       +9.1       0.72%  92.3 mW   28,328  PASS
+======  ==========  =========  =====  ========  ======  =======
+
+Drop is the worst static IR drop of either rail, as a share of 0.7 V.
+Power is at TT with the testbench's workload, against goals of 17, 30 and
+105 mW. Cells are the placed standard cells of one instance, without
+fillers, taps and decaps. The top's worst setup is in capture, and in func
+it is +123.0 ps.
+
+The project's own checks gave the results in the following table.
+
+==========================  ===================================================
+Check                       Result
+==========================  ===================================================
+Bench and its bound checks  12 runs pass, every rate 4.000, latency 14 cycles
+Read enable proof           proved by k-induction
+Flat setup at SS            +41.4 ps func, +15.7 ps capture
+Flat hold at FF             +6.5 ps
+Scan flush                  24 chains
+Reset simulation            pass on RTL and on the routed netlists
+Targets                     25 of 26 met, merge utilization 62.9% (band 51
+                            to 62%)
+Acceptance of the views     pass, func, shift and capture at SS, TT and FF
+==========================  ===================================================
+
+1.3 Changes since release 1.1
+-----------------------------
+
+The RTL changes after release 1.1 are the register file clock gates of
+revision C (commit f46e106), the drop of a stale header (commit 0636af5)
+and the wrapping run beats (commit 0fc921d). The partitions' pins gain
+``req_room`` and ``run_slots`` in place of the row phase of run beats, so
+the engine's and merge's abstracts change, while the block's own pins, pin
+order and outline change only in the die height, which follows the
+engines' cores fixed at RTL freeze (345.6 x 214.65 um). The flow holds the
+merge's run control and request registers beside their pins, and repairs
+the routed top in capture and func before the threshold swaps. The views
+hold the top's models of capture mode too.
+
+1.4 Open items
+--------------
+
+The following items stay open.
+
+- The targets script draws a band of -1 to +10 points around each
+  partition's starting utilization, and the merge ends at 62.9% against
+  62%. Its start is 52.0% as specified, and its hold and repair buffers
+  (1,836 and 9,628 cells) fill the outline that is fixed at RTL freeze. A
+  smaller hold, slew or setup margin left it at 62.3% at best, and a
+  denser placement failed global routing.
+- The top's clock skew and insertion delay are 29.9 ps and 398.6 ps,
+  within 0.1 ps and 1.4 ps of their own targets.
+- The register files have a typical view only. Every path through them,
+  and the power and drop figures, are estimates.
+- No testbench run measures a stream of short batches from one engine
+  alone. Such a stream takes a cycle per beat of its own runs, and the
+  rates measured by a separate testbench were those of release 1.1 (design
+  review, section 5, case D2).
+- ``tb/pending`` keeps its two tool rows for release 1.1's revision C top.
+  This release runs no ``top_revc`` configuration.
+- Mutant survivors of the testbench change timing only within the
+  interface's bounds, or no output, and are answered in the mutants record.
+- The Murphi model's four-event run with every property exceeds five
+  minutes, so only its safety run is kept.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 hands three revisions of the tracker block to chip
@@ -56,11 +185,11 @@ A14  C         views and acceptance                 pass
 ===  ========  ===================================  =============
 
 Revision C's top is not signed off. It passes 28 checks, and the frozen
-check and the moved cells goal are open as tool rows (section 1.5). Every
+check and the moved cells goal are open as tool rows (section 2.5). Every
 figure that the sign-off command recorded for revisions A and B equals
 that of release 1.0.
 
-1.2 Results
+2.2 Results
 -----------
 
 The sign-off command's figures of each configuration are given in the
@@ -105,7 +234,7 @@ Gated paths               \-              \-              0 misses
 Acceptance of the views   pass (A12)      pass (A13)      pass (A14)
 ========================  ==============  ==============  ==============
 
-1.3 Revision C changes
+2.3 Revision C changes
 ----------------------
 
 The ECO changed each level as the following table shows, against revision
@@ -124,7 +253,7 @@ merge   62     7        24       3      0.01     2.12 to 2.13%
 top     0      0        0        0      0.00     5.92 to 5.92%
 ======  =====  =======  =======  =====  =======  =============
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 The views of each revision are in ``build/views/reva``, ``build/views/revb``
@@ -135,7 +264,7 @@ and FF, and the pin order file holds the north edge as well as the south.
 The acceptance run read each revision's views alone and passed every check
 in both modes (runs A12 to A14), with windows derived from the views alone.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 ``signoff/pending`` is removed, and ``tb/pending`` lists the open items.
@@ -178,10 +307,10 @@ open without failing a check.
 - The hold cells that revision A placed (HB1xp67 to HB4xp67) stay in
   revisions B and C.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands both revisions of the tracker block to chip integration.
@@ -224,7 +353,7 @@ started by a second make in the background, which rewrote the same content
 keys as the first and stopped. Commit 94e3e27 puts both tops in one make,
 and the run above is the first whole run of that target.
 
-2.2 Results
+3.2 Results
 -----------
 
 The sign-off command's figures of each configuration are given in the
@@ -261,7 +390,7 @@ Changes of revision B     \-                       pass
 Acceptance of the views   pass (A7)                pass (A8)
 ========================  =======================  =======================
 
-2.3 Revision B changes
+3.3 Revision B changes
 ----------------------
 
 The ECO changed each level as the following table shows, against revision
@@ -280,7 +409,7 @@ merge   158    160      13     0.05     2.11 to 2.12%
 top     232    0        2      0.01     5.48 to 5.92%
 ======  =====  =======  =====  =======  =============
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 The views of each revision are in ``build/views/reva`` and
@@ -291,7 +420,7 @@ netlists, SPEF per corner, the SDC of each mode and corner and the south
 pin order. The acceptance run read each revision's views alone and passed
 every check (runs A7 and A8).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 ``signoff/pending`` was empty. The following items stood open without
