@@ -54,8 +54,7 @@ H4   targets                                    25 of 26 met, merge
                                                 utilization missed
 H5   views and acceptance                       pass
 H6   bench, gate-level simulation, coverage     pass, 26, 28 and 28 of 30
-                                                mutants caught
-     and mutants of the three levels
+     and mutants of the three levels            mutants caught
 ===  =========================================  ==============================
 
 1.2 Results
