@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release_1_2.rst : runs H1 to H6, the layout of release 1.2
+.. release_1_2.rst : runs H1 to H13, the layout of release 1.2
 .. ===========================================================================
 
-=========================================================
-Runs H1 to H6: the layout from RTL at revision B's limits
-=========================================================
+==========================================================
+Runs H1 to H13: the layout from RTL at revision B's limits
+==========================================================
 
 1. Runs H1 to H3: the first layout and its two misses
 =====================================================
@@ -172,3 +172,83 @@ four checks passed. The bench and gate-level columns give the items
 passed. Merge survivors 2 and 3 are caught now, and every survivor left is
 answered in the mutants record. The bench figures stayed
 at 4.000 for every rate and 14 cycles of first-ID latency.
+
+
+4. Runs H7 to H13: the merge's utilization
+==========================================
+
+4.1 Where the area goes
+-----------------------
+
+Each timing and slew repair buffer of run H4's merge was followed back
+through the buffers ahead of it to the gate, register or port that drives
+its tree. The shares are given in the following table, from run H4's DEF.
+Together they are 611 um2, 6.9 points of the merge's core.
+
+====================================  ==========  =====
+Tree driven by                        Area (um2)  Cells
+====================================  ==========  =====
+Logic gates                           224.4       2,962
+Run data registers (``data_q``)       161.8       2,122
+Other registers                       145.0       1,985
+Scan enable port                      73.3        744
+Other ports                           6.5         76
+====================================  ==========  =====
+
+The run data registers of each engine's landing stage feed the write ports
+of all four prefetch buffers, which stand in one row along the merge's
+north edge, 239 um wide, so their nets are long whatever their placement.
+The scan enable had been buffered by the placer's repair as a tree up to
+15 buffers deep, with about ten scan pins on each leaf net, although a
+tree of two levels meets its transition limit.
+
+4.2 Trials
+----------
+
+Runs H7 and H8 started from run H4's merge build and runs H9 to H13 from
+run H7's, in copies of the working tree at commit 7f03bd9, each with the
+change given in the following table. Each ran the merge's flow from the
+stage that the change touched through routing and the threshold swaps
+(``make eco-merge``). Utilization is the
+targets script's figure on the routed DEF, and setup and hold are the
+flow's routed report, which read run H4 at +3.9 ps setup at SS and -6.2 ps
+hold at FF where the sign-off command read +4.7 ps and +7.9 ps.
+
+=====  =========================================  ===========  =========  =========  ================
+Run    Change from run H4                         Utilization  Setup SS   Hold FF    Result
+=====  =========================================  ===========  =========  =========  ================
+H7     Scan enable tree built by script after     62.5%        +1.1       -2.0       routed
+       global placement, the net held untouched
+       until then: 179 BUFx4 leaves of at most
+       32 scan pins in 10 um strips, 8 BUFx8
+       trunk buffers
+H8     H7, setup margin 5 ps in place of 10 ps    62.4%        -0.1       -1.0       routed
+H9     H7, and placement and setup repair give    62.4%        +5.6       -8.1       routed
+       slack beyond the margin back for area
+H10    H7, and power recovery after the repair    62.5%        +1.4       -2.0       routed
+       that follows the clock tree
+H11    H7, and BUFx2 RVT port buffers in place    \-           \-         \-         global routing
+       of BUFx3 SLVT                                                                 overflowed
+H12    H11, and leaves of at most 64 scan pins    \-           \-         \-         global routing
+                                                                                     overflowed
+H13    H12, and setup margin 5 ps                 \-           \-         \-         global routing
+                                                                                     overflowed
+=====  =========================================  ===========  =========  =========  ================
+
+The scan enable tree of run H7 took 20.3 um2 in place of 73.3 um2, and it
+eased global routing, whose fullest cell went from 135% to 123% of what
+detailed routing can fill. The rest of the repair area moved by a few um2
+from run to run, so the merge ended at 62.5%, 0.4 points short of the
+band. Slack given back for area (run H9) saved 11 um2 more and left hold
+at FF 6 ps worse. Power recovery after the tree's repair (run H10) was
+undone by the repairs on global and detailed routes. The smaller port
+buffers (runs H11 to H13) left global routing with 3,672 to 4,157
+overflowed edges, the fullest cell at 140 to 142% near (75.2, 6.8) um,
+where the run data of engines 0 and 1 enter under prefetch buffers 1 and
+2.
+
+Together with run H4's own four trials (section 2.1), eleven merge runs
+reached 62.3% at best. None of the changes reaches the band, so none was
+committed, and release 1.2 keeps run H4's layouts. The miss stands in
+``tb/pending`` under the key ``targets`` with its figure and cause.
+

@@ -120,6 +120,13 @@ H4   d6797e0  merge   sign-off    +4.7       0.0       +7.9       0         0   
 H4   d6797e0  top     sign-off    +19.9      0.0       +9.1       0         0    3542
 H5   cd2c3e5  top     views (s)   \-         \-        \-         \-        \-   \-
 H6   fb9645c  all     bench (s)   \-         \-        \-         \-        \-   \-
+H7   (t)      merge   routed (t)  +1.1       0.0       -2.0       0         \-   4261
+H8   (t)      merge   routed (t)  -0.1       -0.1      -1.0       0         \-   4253
+H9   (t)      merge   routed (t)  +5.6       0.0       -8.1       0         \-   4250
+H10  (t)      merge   routed (t)  +1.4       0.0       -2.0       0         \-   4261
+H11  (t)      merge   global rt   \-         \-        \-         142%      \-   \-
+H12  (t)      merge   global rt   \-         \-        \-         141%      \-   \-
+H13  (t)      merge   global rt   \-         \-        \-         140%      \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -172,7 +179,12 @@ the repair stage of the working tree before commit 02befa6. Run H4 is the
 release run of release 1.2. (s) On run H4's build folder after the views
 and the testbench changed: the views and their acceptance (H5), and the
 sign-off command's bench, gate-level, coverage and mutant checks alone at
-every level (H6).
+every level (H6). (t) The merge's flow from run H4's build (H7, H8) or run
+H7's (H9 to H13), in copies of the working tree at commit 7f03bd9 with one
+or two settings changed, through
+routing and the threshold swaps. The figures are the flow's routed report
+(setup at SS, hold at FF), which read run H4 at +3.9 and -6.2 ps. Runs H11
+to H13 stopped in global routing.
 
 2. Records
 ==========
@@ -248,4 +260,11 @@ H3     release_1_2.rst
 H4     release_1_2.rst and the release note, section 1
 H5     release_1_2.rst
 H6     release_1_2.rst
+H7     release_1_2.rst
+H8     release_1_2.rst
+H9     release_1_2.rst
+H10    release_1_2.rst
+H11    release_1_2.rst
+H12    release_1_2.rst
+H13    release_1_2.rst
 =====  ================================================================
