@@ -274,7 +274,8 @@ testbench, the proof of the run buffer read enables, the four-state reset
 simulation on RTL and on the routed netlists, the scan flush of all 24
 chains and the flat timing run pass in the same run. The project's targets
 script misses one of its 26 targets, the merge's utilization of 62.9%
-against its band of 51 to 62%, so run H4 does not sign the design off.
+against its band of 51 to 62%, so run H4 does not sign the design off. The
+miss is listed in ``tb/pending``.
 
 The acceptance run passes every check on the views of run H4's layouts,
 written again at commit cd2c3e5 with the capture models (run H5). The

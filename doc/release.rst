@@ -116,9 +116,12 @@ The following items stay open.
 - The targets script draws a band of -1 to +10 points around each
   partition's starting utilization, and the merge ends at 62.9% against
   62%. Its start is 52.0% as specified, and its hold and repair buffers
-  (1,836 and 9,628 cells) fill the outline that is fixed at RTL freeze. A
-  smaller hold, slew or setup margin left it at 62.3% at best, and a
-  denser placement failed global routing.
+  (1,836 and 9,628 cells) fill the outline that is fixed at RTL freeze.
+  Eleven merge runs with changed settings (runs H7 to H13 and run H4's own
+  four) left it at 62.3% at best, and the miss is listed in
+  ``tb/pending`` under ``targets``. A scan enable tree built by script
+  takes 53 um2 less than the placer's, but run H7 with it ended at 62.5%,
+  short of the band, so it is not in this release.
 - The top's clock skew and insertion delay are 29.9 ps and 398.6 ps,
   within 0.1 ps and 1.4 ps of their own targets.
 - The register files have a typical view only. Every path through them,
