@@ -131,7 +131,8 @@ The following items stay open.
   rates measured by a separate testbench were those of release 1.1 (design
   review, section 5, case D2).
 - ``tb/pending`` keeps its two tool rows for release 1.1's revision C top.
-  This release runs no ``top_revc`` configuration.
+  This release runs no ``top_revc`` configuration. At commit 6ca3d46 the
+  sign-off command 1.6d refused revision C's frozen check again (run H14).
 - Mutant survivors of the testbench change timing only within the
   interface's bounds, or no output, and are answered in the mutants record.
 - The Murphi model's four-event run with every property exceeds five

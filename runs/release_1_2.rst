@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_2.rst : runs H1 to H13, the layout of release 1.2
+.. release_1_2.rst : runs H1 to H14, the layout of release 1.2
 .. ===========================================================================
 
 ==========================================================
-Runs H1 to H13: the layout from RTL at revision B's limits
+Runs H1 to H14: the layout from RTL at revision B's limits
 ==========================================================
 
 1. Runs H1 to H3: the first layout and its two misses
@@ -251,4 +251,23 @@ Together with run H4's own four trials (section 2.1), eleven merge runs
 reached 62.3% at best. None of the changes reaches the band, so none was
 committed, and release 1.2 keeps run H4's layouts. The miss stands in
 ``tb/pending`` under the key ``targets`` with its figure and cause.
+
+
+5. Run H14: revision C's frozen check again
+===========================================
+
+The two tool rows of ``tb/pending`` name release 1.1's ``top_revc``
+configuration. To try them again, a fresh clone of commit 6ca3d46 built the
+partitions, their views and revision C's top (``make eco-engine eco-merge``,
+``make views-engine views-merge`` and ``make -j2 revc-top``), and the
+sign-off command 1.6d ran the frozen check alone on it. Revision C's top
+DEF again equals revision B's byte for byte, and the command refused the
+check as before.
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 7 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
+Both rows therefore stay.
 

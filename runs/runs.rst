@@ -127,6 +127,7 @@ H10  (t)      merge   routed (t)  +1.4       0.0       -2.0       0         \-  
 H11  (t)      merge   global rt   \-         \-        \-         142%      \-   \-
 H12  (t)      merge   global rt   \-         \-        \-         141%      \-   \-
 H13  (t)      merge   global rt   \-         \-        \-         140%      \-   \-
+H14  6ca3d46  top     frozen (u)  \-         \-        \-         \-        \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -184,7 +185,9 @@ H7's (H9 to H13), in copies of the working tree at commit 7f03bd9 with one
 or two settings changed, through
 routing and the threshold swaps. The figures are the flow's routed report
 (setup at SS, hold at FF), which read run H4 at +3.9 and -6.2 ps. Runs H11
-to H13 stopped in global routing.
+to H13 stopped in global routing. (u) Revision C's top of a fresh
+clone, the frozen check alone of ``top_revc``, refused again by the
+sign-off command.
 
 2. Records
 ==========
@@ -267,4 +270,5 @@ H10    release_1_2.rst
 H11    release_1_2.rst
 H12    release_1_2.rst
 H13    release_1_2.rst
+H14    release_1_2.rst
 =====  ================================================================
