@@ -124,6 +124,9 @@ The following items stay open.
   short of the band, so it is not in this release.
 - The top's clock skew and insertion delay are 29.9 ps and 398.6 ps,
   within 0.1 ps and 1.4 ps of their own targets.
+- The plan bounds the density of every placement bin of the engine and
+  the merge at 70%. Only the placer's target density of 0.65 holds it, and
+  no script measures it on the placed or routed layouts.
 - The register files have a typical view only. Every path through them,
   and the power and drop figures, are estimates.
 - No testbench run measures a stream of short batches from one engine
