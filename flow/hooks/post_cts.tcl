@@ -180,20 +180,21 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  # The port keeps its net, whose name the netlist writes as the port's, and
+  # the cells inside move to the new net
   set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$index"]
-  set port_net [odb::dbNet_create $block "port_buffer_net_$index"]
+  set inner_net [odb::dbNet_create $block "port_buffer_net_$index"]
   set input [$buffer findITerm A]
   set output [$buffer findITerm Y]
+  foreach iterm [$net getITerms] {
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm connect $port_net
-    }
     $input connect $net
-    $output connect $port_net
+    $output connect $inner_net
   } else {
-    $bterm connect $port_net
-    $input connect $net
-    $output connect $port_net
+    $input connect $inner_net
+    $output connect $net
   }
   set pin_box [$bterm getBBox]
   set core [$block getCoreArea]
