@@ -43,11 +43,6 @@ export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/hooks/post_floorplan.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-# No port gets a buffer from placement. The link registers stand beside
-# their pins, and the clock tree hook gives a buffer to any port that
-# reaches logic. Port buffers took 82 um2, 0.9 points of the core, in run H4.
-export DONT_BUFFER_PORTS   = 1
-
 # Bins stay under 70% so that the revision B hold buffers still fit
 export PLACE_DENSITY      ?= 0.65
 
@@ -65,11 +60,5 @@ export PORT_REGISTER_PORTS   = run_valid* run_count* run_slots* run_first* run_l
 export PORT_REGISTER_BAND    = 40
 export PORT_REGISTER_GATES   = 1
 
-# The scan enable tree is built by location after global placement: leaf
-# and trunk buffers, scan pins on each leaf, strip width (um) and strips on
-# each trunk buffer. The checks hold its leaves to SCAN_ENABLE_FANOUT.
-export SCAN_ENABLE_CELLS        = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
-export SCAN_ENABLE_LEAF         = 32
-export SCAN_ENABLE_STRIP        = 10
-export SCAN_ENABLE_TRUNK_STRIPS = 3
-export SCAN_ENABLE_FANOUT       = 64
+# Placement buffers the scan enable, and the checks hold its leaves to this
+export SCAN_ENABLE_FANOUT  = 64

@@ -16,10 +16,8 @@ export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/hooks/post_cts.tcl
 export REGFILE_CLOCK_CELLS    = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
-# Flat timing reads hold inside a partition a few ps worse than alone. A
-# margin of 15 ps cost the merge 25 um2 more hold buffers than 10 ps (runs
-# H15 and H17) in a core without room for them.
-export HOLD_SLACK_MARGIN      = 10
+# Flat timing reads hold inside a partition a few ps worse than alone
+export HOLD_SLACK_MARGIN      = 15
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 10
 
