@@ -23,8 +23,10 @@ short closed batches in runs of one reach the raster at four IDs a cycle.
 The top is signed off in a third mode, capture, which times ``core_rst_n``
 through the bypass of its synchronizer, and its routed database is
 repaired in that mode. The partitions' outlines are those of release 1.1,
-fixed at RTL freeze. The release is commit fb9645c, and later commits
-change documents and run records only.
+fixed at RTL freeze. The release is commit fb9645c. Later commits change
+documents, run records and ``tb/pending``, and mend the clock tree hook's
+buffering of output ports (commit e25c861), which run H4's layouts do not
+use: its logs show no port buffer from that hook at any level.
 
 One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone
 of commit d6797e0, with an empty build folder, made the layouts and the
@@ -118,12 +120,18 @@ The following items stay open.
   62%. Its start is 52.0% as specified, and its hold and repair buffers
   (1,836 and 9,628 cells) fill the outline that is fixed at RTL freeze.
   Eleven merge runs with changed settings (runs H7 to H13 and run H4's own
-  four) left it at 62.3% at best, and the miss is listed in
-  ``tb/pending`` under ``targets``. A scan enable tree built by script
-  takes 53 um2 less than the placer's, but run H7 with it ended at 62.5%,
-  short of the band, so it is not in this release.
+  four) left it at 62.3% at best. A scan enable tree built by script, no
+  port buffers from placement and a 10 ps hold margin took the merge to
+  61.8% with SIGNOFF PASS (runs H20 and H21), but the top built around it
+  missed the 80 ps clock transition limit on two tree hops, and with the
+  hops held, the 8% bound on hold buffers (runs H22 to H28). That flow is
+  not in this release, and the miss is listed in ``tb/pending`` under
+  ``targets``.
 - The top's clock skew and insertion delay are 29.9 ps and 398.6 ps,
-  within 0.1 ps and 1.4 ps of their own targets.
+  within 0.1 ps and 1.4 ps of their own targets. The top's tree takes long
+  hops where placement leaves its cells: around the merge of run H21 two
+  of them reached 89.7 and 83.3 ps against the 80 ps clock limit, which
+  the repair sessions leave alone, since they hold the clock tree.
 - The plan bounds the density of every placement bin of the engine and
   the merge at 70%. Only the placer's target density of 0.65 holds it, and
   no script measures it on the placed or routed layouts.

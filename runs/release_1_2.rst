@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_2.rst : runs H1 to H14, the layout of release 1.2
+.. release_1_2.rst : runs H1 to H28, the layout of release 1.2
 .. ===========================================================================
 
 ==========================================================
-Runs H1 to H14: the layout from RTL at revision B's limits
+Runs H1 to H28: the layout from RTL at revision B's limits
 ==========================================================
 
 1. Runs H1 to H3: the first layout and its two misses
@@ -174,8 +174,8 @@ answered in the mutants record. The bench figures stayed
 at 4.000 for every rate and 14 cycles of first-ID latency.
 
 
-4. Runs H7 to H13: the merge's utilization
-==========================================
+4. Runs H7 to H13 and H15 to H20: the merge's utilization
+=========================================================
 
 4.1 Where the area goes
 -----------------------
@@ -205,17 +205,19 @@ tree of two levels meets its transition limit.
 4.2 Trials
 ----------
 
-Runs H7 and H8 started from run H4's merge build and runs H9 to H13 from
-run H7's, in copies of the working tree at commit 7f03bd9, each with the
-change given in the following table. Each ran the merge's flow from the
-stage that the change touched through routing and the threshold swaps
-(``make eco-merge``). Utilization is the
-targets script's figure on the routed DEF, and setup and hold are the
-flow's routed report, which read run H4 at +3.9 ps setup at SS and -6.2 ps
-hold at FF where the sign-off command read +4.7 ps and +7.9 ps.
+Each run started from an earlier run's merge build (H7, H8 and H16 from
+run H4's, H9 to H13 and H15 from run H7's, H17 to H19 from run H15's and
+H20 from run H19's), in copies of the working tree with the change given
+in the following table. The flow and RTL of those trees are those of
+commit 7f03bd9. Each ran the merge's flow from the stage that the change
+touched through routing and the threshold swaps (``make eco-merge``).
+Utilization is the targets script's figure on the routed DEF, and setup
+and hold are the flow's routed report, which read run H4 at +3.9 ps setup
+at SS and -6.2 ps hold at FF where the sign-off command read +4.7 ps and
++7.9 ps.
 
 =====  =========================================  ===========  =========  =========  ================
-Run    Change from run H4                         Utilization  Setup SS   Hold FF    Result
+Run    Change                                     Utilization  Setup SS   Hold FF    Result
 =====  =========================================  ===========  =========  =========  ================
 H7     Scan enable tree built by script after     62.5%        +1.1       -2.0       routed
        global placement, the net held untouched
@@ -233,6 +235,15 @@ H12    H11, and leaves of at most 64 scan pins    \-           \-         \-    
                                                                                      overflowed
 H13    H12, and setup margin 5 ps                 \-           \-         \-         global routing
                                                                                      overflowed
+H15    H7, and no port buffers from placement     62.2%        +0.1       -0.9       routed
+H16    H4, and no port buffers from placement     \-           \-         \-         90 shorts after
+                                                                                     detailed routing
+H17    H15, and hold margin 10 ps in place of     62.0%        +2.0       -4.4       routed
+       15 ps
+H18    H17, and setup margin 5 ps                 62.2%        -0.2       -2.1       routed
+H19    H17 at six threads in place of four        62.0%        +2.0       -4.4       routed
+H20    H19, with the clock tree hook's port       61.8%        +3.8       -4.4       routed
+       buffers mended
 =====  =========================================  ===========  =========  =========  ================
 
 The scan enable tree of run H7 took 20.3 um2 in place of 73.3 um2, and it
@@ -247,10 +258,37 @@ overflowed edges, the fullest cell at 140 to 142% near (75.2, 6.8) um,
 where the run data of engines 0 and 1 enter under prefetch buffers 1 and
 2.
 
-Together with run H4's own four trials (section 2.1), eleven merge runs
-reached 62.3% at best. None of the changes reaches the band, so none was
-committed, and release 1.2 keeps run H4's layouts. The miss stands in
-``tb/pending`` under the key ``targets`` with its figure and cause.
+Together with run H4's own four trials (section 2.1), these eleven merge
+runs reached 62.3% at best.
+
+Without placement's port buffers (runs H15 to H20), the hook after the
+clock tree buffers only the ports that reach logic, 84 of them. That
+removed 82 um2 of port buffers and added 32 um2 of hold buffers, since the
+run inputs lost the buffer's delay. Without the scan enable tree the same
+change routed with 90 shorts (run H16). A hold margin of 10 ps in place
+of 15 ps then saved 25 um2 of hold buffers (run H17), and a smaller setup
+margin as well gave nothing (run H18). Runs H17 and H19 gave the same
+layout at four and six threads.
+
+The sign-off command on run H19's merge failed the structure, equivalence
+and RTL checks and the workload on the netlist: 48 outputs such as
+``req_follow`` and ``req_grant`` formed loops with fighting drivers. The
+hook had moved each output port to the new net and left its register and
+inner loads on the net that bears the port's name, so the written netlist
+joined the two. With the inner cells moved instead (commit e25c861), run
+H20 passed every check of the sign-off command but coverage, mutants and
+record, which were not run.
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4202.7 ... power_mw=22.861 ... setup_slack_ns=0.003036 hold_slack_ns=0.007889
+   SIGNOFF PARTIAL merge (not signed off): 26 passed; not applicable: frozen, antenna, rebuilt, levels, faults; not run: coverage, mutants, record
+
+The scan enable tree, the merge without placement's port buffers and the
+10 ps hold margin were committed (commit bacedbe, with the hook mended in
+commit e25c861), and the whole layout was built again from RTL (run H21,
+section 6). The top built around the new merge missed two limits, so
+commit 1c16dcd reverted the merge's flow to run H4's.
 
 
 5. Run H14: revision C's frozen check again
@@ -270,4 +308,85 @@ check as before.
            error run: frozen.start is the final layout itself [open: tool: ...]
 
 Both rows therefore stay.
+
+
+6. Runs H21 to H28: the top around the new merge
+================================================
+
+6.1 Run H21
+-----------
+
+Run H21 is one ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a
+fresh clone of commit e25c861 with an empty build folder. The engine and
+the merge gave SIGNOFF PASS, the engine with run H4's figures and the merge
+at 61.8% of its core.
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   merge figures: cell_area_um2=4202.7 power_mw=22.861 setup_slack_ns=0.003036 hold_slack_ns=0.007889
+
+The top's routed clock tree had five pins over the 80 ps clock transition
+limit at SS in the flow's routed report.
+
+.. code-block:: text
+
+   clkbuf_leaf_42_core_clk/A              80.00   89.70   -9.70 (VIOLATED)
+   clkbuf_2_2_0_core_clk/A                80.00   83.29   -3.29 (VIOLATED)
+   clkbuf_leaf_41_core_clk/A              80.00   81.14   -1.14 (VIOLATED)
+   clkbuf_leaf_39_core_clk/A              80.00   80.36   -0.36 (VIOLATED)
+   clkbuf_leaf_40_core_clk/A              80.00   80.14   -0.14 (VIOLATED)
+
+A BUFx4f at x = 221.4 um drove four leaf buffers spread from x = 144.8 to
+235.3 um in the mid channel, and a BUFx12f at (174.7, 154.2) um drove a
+buffer in the south channel 150 um below it. The repair sessions of the ECO
+stage hold the clock tree, and the threshold swap stage, which gives the
+driver of each pin over a limit its SLVT twin, stopped on the held clock
+buffer (ODB-0368). The top was therefore not finished and its sign-off did
+not run. The SLVT twins of both drivers, swapped by hand on the repaired
+top, left 80.35 and 80.16 ps. Run H4's top had no clock pin over the limit.
+Its tree follows where placement puts the top's cells around the
+partitions' views, and the new merge's views moved them enough to lengthen
+those two hops.
+
+6.2 Runs H22 to H28
+-------------------
+
+Runs H22 to H28 built the top again from its clock tree, with run H21's
+partitions, in copies of the working tree at commit e25c861 with the
+changes given in the following table. Each was judged by the flow's routed
+report, the sign-off command's parasitics, slack, clocks, electrical and
+corners checks alone (setup at SS and hold at FF, every mode), the flat
+timing run and the targets script. Every run had no clock pin over 80 ps
+and passed flat timing.
+
+=====  ========================================  ============  =====  =========  =====  =====
+Run    Change                                    Hold buffers  Skew   Insertion  Setup  Hold
+                                                                      (mean)
+=====  ========================================  ============  =====  =========  =====  =====
+H22    Longest hop between tree cells 60 um      8.6%          15.5   379.4      +34.4  +10.2
+H23    The same at 70 um                         8.6%          15.5   379.4      \-     \-
+H24    The same at 90 um                         8.6%          15.5   379.4      \-     \-
+H25    The same at 120 um                        8.6%          15.5   379.4      \-     \-
+H26    H23, hold margin 5 ps in place of 10 ps   8.2%          18.2   381.3      +25.4  +9.9
+H27    H24, hold margin 7 ps                     8.6%          15.7   378.4      +27.1  +8.6
+H28    H23, repair on global routes after the    8.6%          15.9   378.9      +26.3  +8.9
+       port budgets are read again on them
+=====  ========================================  ============  =====  =========  =====  =====
+
+Skew and insertion are in ps, setup and hold in ps from the sign-off
+command. Runs H23 to H25 built the same tree as run H22, with the same
+3,918 hold buffers, so their sign-off checks were not repeated.
+
+The hop limit cleared the clock edges and brought the top's skew and
+insertion well within their targets (29.9 and 398.6 ps in run H4), but
+the top's hold buffers rose from 3,296 to 3,918 cells, 8.6% of its cell
+area against the requirement's 8%. Of these, 3,184 pad the paths from the
+south inputs to their pin registers, and the repair on global routes added
+1,672 after the 2,246 of the clock tree stage. A smaller hold margin and
+budgets read again on global routes did not bring the share under 8%.
+Commit 1c16dcd therefore took the merge's flow back to run H4's, and
+release 1.2 keeps run H4's layouts. The clock edges of the top's long hops
+are listed as a weakness in the release note.
 

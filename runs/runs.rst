@@ -128,6 +128,22 @@ H11  (t)      merge   global rt   \-         \-        \-         142%      \-  
 H12  (t)      merge   global rt   \-         \-        \-         141%      \-   \-
 H13  (t)      merge   global rt   \-         \-        \-         140%      \-   \-
 H14  6ca3d46  top     frozen (u)  \-         \-        \-         \-        \-   \-
+H15  (t)      merge   routed (t)  +0.1       0.0       -0.9       0         \-   4237
+H16  (t)      merge   routed (t)  \-         \-        \-         0         90   \-
+H17  (t)      merge   routed (t)  +2.0       0.0       -4.4       0         \-   4217
+H18  (t)      merge   routed (t)  -0.2       -1.3      -2.1       0         \-   4238
+H19  (t)      merge   routed (t)  +2.0       0.0       -4.4       0         \-   4217
+H20  (t)      merge   sign-off    +3.0       0.0       +7.9       0         0    4203
+H21  e25c861  engine  sign-off    +28.3      0.0       +6.4       0         0    5021
+H21  e25c861  merge   sign-off    +3.0       0.0       +7.9       0         0    4203
+H21  e25c861  top     routed (v)  +53.8      0.0       +8.7       0         \-   3522
+H22  (w)      top     slack (w)   +34.4      0.0       +10.2      0         \-   3626
+H23  (w)      top     routed (v)  +94.9      0.0       +11.4      0         \-   3626
+H24  (w)      top     routed (v)  +94.9      0.0       +11.4      0         \-   3626
+H25  (w)      top     routed (v)  +94.9      0.0       +11.4      0         \-   3626
+H26  (w)      top     slack (w)   +25.4      0.0       +9.9       0         \-   3620
+H27  (w)      top     slack (w)   +27.1      0.0       +8.6       0         \-   3628
+H28  (w)      top     slack (w)   +26.3      0.0       +8.9       0         \-   3627
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -180,14 +196,22 @@ the repair stage of the working tree before commit 02befa6. Run H4 is the
 release run of release 1.2. (s) On run H4's build folder after the views
 and the testbench changed: the views and their acceptance (H5), and the
 sign-off command's bench, gate-level, coverage and mutant checks alone at
-every level (H6). (t) The merge's flow from run H4's build (H7, H8) or run
-H7's (H9 to H13), in copies of the working tree at commit 7f03bd9 with one
-or two settings changed, through
-routing and the threshold swaps. The figures are the flow's routed report
-(setup at SS, hold at FF), which read run H4 at +3.9 and -6.2 ps. Runs H11
-to H13 stopped in global routing. (u) Revision C's top of a fresh
+every level (H6). (t) The merge's flow from an earlier run's build, in a copy
+of the working tree at commit 7f03bd9 with one or two settings changed,
+through routing and the threshold swaps (release 1.2 record, section 4.2).
+The figures are the flow's routed report (setup at SS, hold at FF), which
+read run H4 at +3.9 and -6.2 ps. Runs H11 to H13 stopped in global
+routing. (u) Revision C's top of a fresh
 clone, the frozen check alone of ``top_revc``, refused again by the
-sign-off command.
+sign-off command. Run H16 routed with 90 shorts, which stopped the
+extraction. Run H20's figures come from the sign-off command without
+coverage, mutants and record. (v) The flow's routed report at SS and FF:
+run H21's top stopped in the threshold swap stage with five clock pins
+over the 80 ps limit, and runs H23 to H25 built run H22's tree again. (w)
+Run H21's partitions and the top from its clock tree, in copies of the
+working tree at commit e25c861 with the top's settings changed (release
+1.2 record, section 6.2); the sign-off command's parasitics, slack, clocks,
+electrical and corners checks alone.
 
 2. Records
 ==========
@@ -271,4 +295,18 @@ H11    release_1_2.rst
 H12    release_1_2.rst
 H13    release_1_2.rst
 H14    release_1_2.rst
+H15    release_1_2.rst
+H16    release_1_2.rst
+H17    release_1_2.rst
+H18    release_1_2.rst
+H19    release_1_2.rst
+H20    release_1_2.rst
+H21    release_1_2.rst
+H22    release_1_2.rst
+H23    release_1_2.rst
+H24    release_1_2.rst
+H25    release_1_2.rst
+H26    release_1_2.rst
+H27    release_1_2.rst
+H28    release_1_2.rst
 =====  ================================================================
