@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_2.rst : runs H1 to H28, the layout of release 1.2
+.. release_1_2.rst : runs H1 to H29, the layout of release 1.2
 .. ===========================================================================
 
 ==========================================================
-Runs H1 to H28: the layout from RTL at revision B's limits
+Runs H1 to H29: the layout from RTL at revision B's limits
 ==========================================================
 
 1. Runs H1 to H3: the first layout and its two misses
@@ -389,4 +389,36 @@ budgets read again on global routes did not bring the share under 8%.
 Commit 1c16dcd therefore took the merge's flow back to run H4's, and
 release 1.2 keeps run H4's layouts. The clock edges of the top's long hops
 are listed as a weakness in the release note.
+
+
+7. Run H29: run H4 repeated at the final flow
+=============================================
+
+Run H29 is one ``make -j3 signoff THREADS=6`` on a fresh clone of commit
+369113f, with an empty build folder and without ``--record``, so that the
+sign-off command's record check compares each level's figures with run
+H4's in ``runs/signoff.csv``. It started at 16:09 and ended at 17:08 on
+25 December (59 minutes), and make exited with status 2 on the targets
+script, as in run H4.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN FLUSH PASS: 24 chains
+   flat_timing: PASS
+   FAIL  merge   utilization          62.9% (start 52%, band 51 to 62%)
+   PASS  top     skew core_clk        29.9 ps over 3703 registers (at most 30)
+   PASS  top     insertion core_clk   398.6 ps mean, 382.5 to 412.4 (at most 400)
+   targets: FAIL, 1 of 26 missed
+   acceptance: PASS
+
+Every level's figures equal run H4's to the six digits that the record
+keeps, and the proof, the reset
+simulations, the scan flush, flat timing, the cell counts, the views and
+their acceptance pass again. The flow at commit 369113f therefore rebuilds
+release 1.2's layouts, with the mended clock tree hook of commit e25c861.
 

@@ -144,6 +144,9 @@ H25  (w)      top     routed (v)  +94.9      0.0       +11.4      0         \-  
 H26  (w)      top     slack (w)   +25.4      0.0       +9.9       0         \-   3620
 H27  (w)      top     slack (w)   +27.1      0.0       +8.6       0         \-   3628
 H28  (w)      top     slack (w)   +26.3      0.0       +8.9       0         \-   3627
+H29  369113f  engine  sign-off    +28.3      0.0       +6.4       0         0    5021
+H29  369113f  merge   sign-off    +4.7       0.0       +7.9       0         0    4301
+H29  369113f  top     sign-off    +19.9      0.0       +9.1       0         0    3542
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -211,7 +214,9 @@ over the 80 ps limit, and runs H23 to H25 built run H22's tree again. (w)
 Run H21's partitions and the top from its clock tree, in copies of the
 working tree at commit e25c861 with the top's settings changed (release
 1.2 record, section 6.2); the sign-off command's parasitics, slack, clocks,
-electrical and corners checks alone.
+electrical and corners checks alone. Run H29 repeats run H4 at the final
+flow, and its record check found every figure equal to run H4's, to the six digits
+that the record keeps.
 
 2. Records
 ==========
@@ -309,4 +314,5 @@ H25    release_1_2.rst
 H26    release_1_2.rst
 H27    release_1_2.rst
 H28    release_1_2.rst
+H29    release_1_2.rst
 =====  ================================================================
