@@ -332,9 +332,11 @@ stalled_raster    One-beat batches of runs of one against a stalled raster, and
                   untimed requests that fill each engine's request queue in turn
 random_stalls     Random masks and valid gaps on every interface
 short_batches     Closed batches of 16 and of 4 primitives at the full raster rate,
-                  and closed batches of 4 to 9, 16, 17 and 33 primitives in runs of
-                  one, round robin over the engines, each at 3.95 IDs a cycle or more,
-                  and batches of four runs that end at every buffer position
+                  closed batches of 4 to 9, 16, 17 and 33 primitives in runs of one,
+                  round robin over the engines, and of 5, 6, 7, 9 and 33 two at a
+                  time per engine, and one engine's full backlog of batches of 5,
+                  each at 3.95 IDs a cycle or more, and batches of four runs that
+                  end at every buffer position
 long_grant        A 400-run batch against a stalled raster, RUNS exact behind full
                   prefetch buffers, grants that fill an engine's request queue,
                   and an open batch behind them
