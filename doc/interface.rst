@@ -485,6 +485,7 @@ req_grant           in     6      Runs granted, 1 to 32
 req_phase           in     2      Buffer position of the request's first run
 req_follow          in     1      Start where the previous beat ended, in place of req_phase and req_room
 req_room            in     2      The first beat holds at most req_room + 1 runs
+req_join            in     1      The first runs join the previous request's last beat
 req_credit          in     1      The merge freed one closed-batch notice slot
 run_valid           out    1      Run beat valid
 run_count           out    3      Runs in the beat (0 on a drop or empty beat)
@@ -492,6 +493,7 @@ run_slots           out    4      Buffer positions that the beat's runs fill
 run_data            out    256    Run of position i in bits [64i+63:64i]: {draw, instance, offset, length}
 run_base            out    32     Base primitive ID of the batch served
 run_first           out    1      The beat holds the batch's first run
+run_next            out    4      Positions of the next request's runs in a joined beat, else 0
 run_last            out    1      The beat holds the batch's last run
 run_end             out    1      Last beat of this request, or an empty beat
 run_drop            out    1      The request's tag is older than the engine's oldest batch
@@ -544,6 +546,7 @@ req_grant           out    24     Per engine, 6 bits each
 req_phase           out    8      Per engine, 2 bits each
 req_follow          out    4      Per engine
 req_room            out    8      Per engine, 2 bits each
+req_join            out    4      Per engine
 req_credit          out    4      Per engine
 run_valid           in     4      Per engine
 run_count           in     12     Per engine, 3 bits each
@@ -551,6 +554,7 @@ run_slots           in     16     Per engine, 4 bits each
 run_data            in     1024   Per engine, 256 bits each
 run_base            in     128    Per engine
 run_first           in     4      Per engine
+run_next            in     16     Per engine, 4 bits each
 run_last            in     4      Per engine
 run_end             in     4      Per engine
 run_drop            in     4      Per engine
@@ -574,7 +578,8 @@ four cycles after it lowers the matching ready.
 The merge asks an engine for runs with a request: a tag, a grant of 1 to
 32 runs, the buffer position of its first run (``req_phase``, 0 to 3) and
 the room of its first beat (``req_room``), or the follow flag
-(``req_follow``) in place of both. A grant of 0 is not allowed.
+(``req_follow``) in place of both, and the join flag (``req_join``). A
+grant of 0 is not allowed.
 Requests carry no ready. The merge
 keeps at most eight requests outstanding per engine, counting a request
 from its issue until its end beat (``run_end``) reaches the merge. Several
@@ -612,6 +617,20 @@ most ``req_room + 1`` runs, or, with ``req_follow`` set, starts at the
 position where the engine's previous beat ended and holds at most four.
 Each further beat starts where the one before it ended and holds at most
 four runs. The merge sets ``req_follow`` only on requests of open batches.
+
+A request with ``req_join`` set joins the last beat of the request before
+it. When that beat holds fewer than four runs and not its batch's first
+run, the engine fills it to four runs with the first runs of the joined
+request, read from the batch that follows in the engine's order. A joined
+beat carries ``run_last`` and ``run_end`` of the earlier request,
+``run_first`` and ``run_base`` of the later one, and sets bit ``i`` of
+``run_next`` for each position ``i`` that holds a run of the later request.
+Every other beat has ``run_next`` of 0, and otherwise ``req_join`` has no
+effect. The merge sets ``req_join`` only on a request with known timing
+(section 7.4) whose batch directly follows, on the same engine, the batch
+of the request before it, and which has more runs than the beat's room, so
+a joined beat ends exactly one request. The engine relies on this and does
+not compare the joined request's tag.
 
 Run beats carry no tag. The merge matches every beat with its request by
 order alone, because the engine serves its requests in order and reports the
@@ -651,7 +670,10 @@ cycle, and its further beats follow one a cycle. Every beat of such a
 request fills its row to the end, except the last. The merge uses this
 timing to issue the request for the next batch before the current batch's
 runs have arrived, and to let the first beat of one engine share a cycle
-and a buffer row with the last beat of another.
+and a buffer row with the last beat of another. A joined request whose
+``req_valid`` is at the port in cycle ``n`` while the engine's previous
+request sends its last beat in cycle ``n + 4`` has its first runs in that
+beat.
 A request whose timing is not known in advance (an open batch, a drop, or a
 batch without a notice) is issued only when no other engine has a request
 outstanding. The next request to another engine waits for its end beat and

@@ -128,10 +128,14 @@ wrapping from buffer 3 to buffer 0. Two beats from different engines are
 written in one cycle when together they fill the four buffers: the last
 beat of one batch, alone in its cycle, starting no batch and holding fewer
 than four runs, and the first beat of the next batch, which its request
-caps at the buffers left. So at most one batch enters the base queue in a
-cycle. A closed batch's grant that leaves part of the batch ends with a
-beat of four runs, so that the same engine's next grant leaves no buffer
-empty.
+caps at the buffers left. A request to the engine of that last beat joins
+it instead, and the engine fills the beat to four runs with the request's
+first runs (interface, section 7.2). This needs a beat that is not its
+request's first and a batch with more runs than the room, and the
+prefetcher holds such a request back until it lands with the beat. So at
+most one batch enters the base queue in a cycle. A closed batch's grant
+that leaves part of the batch ends with a beat of four runs, so that the
+same engine's next grant leaves no buffer empty.
 
 A request for an open batch has an unknown length. It is issued only while
 no other engine has a request outstanding, and the next request to another
@@ -242,14 +246,11 @@ four runs a cycle. Runs of any length, one included, give four IDs a cycle
 at the raster, since the four buffers are read in parallel. The merge
 advances at most one batch a cycle, so batches of four or more primitives
 sustain four IDs a cycle. Closed-batch notices let the merge issue a request
-each cycle, and a batch's last beat shares its cycle with the next batch's
-first beat from another engine, which fills the rest of the four buffers,
-so the buffers take four runs a cycle and short closed batches in runs of
-one sustain four IDs a cycle too, as long as consecutive batches come from
-different engines. Consecutive batches from one engine share no cycle, so a
-batch of ``r`` runs takes ``ceil(r / 4)`` cycles (a batch of five runs of
-one takes two), but that engine's capture takes as many beats for it as
-well. Two requests
+each cycle, and the next batch's first runs fill the rest of a batch's
+last beat, in a beat of their own when they come from another engine and in
+the same beat when they come from the same engine (section 3.2). So the
+buffers take four runs a cycle, and short closed batches in runs of one
+sustain four IDs a cycle too, whichever engines they come from. Two requests
 outstanding for an open batch keep its engine streaming, so a batch still
 being captured also gives four IDs a cycle.
 

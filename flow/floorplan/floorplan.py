@@ -92,9 +92,9 @@ BUMP_EDGE = 8.0                      # pad fully inside the die
 # both sides of the mid channel.
 RUN_GROUP = [
     ("req_valid", 1), ("req_tag", 8), ("req_grant", 6), ("req_phase", 2),
-    ("req_follow", 1), ("req_room", 2), ("req_credit", 1),
+    ("req_follow", 1), ("req_room", 2), ("req_join", 1), ("req_credit", 1),
     ("run_valid", 1), ("run_count", 3), ("run_slots", 4), ("run_data", 256),
-    ("run_base", 32), ("run_first", 1), ("run_last", 1), ("run_end", 1),
+    ("run_base", 32), ("run_first", 1), ("run_next", 4), ("run_last", 1), ("run_end", 1),
     ("run_drop", 1), ("run_done_valid", 1), ("run_done_tag", 8),
     ("run_done_count", 17),
 ]

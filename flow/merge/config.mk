@@ -56,7 +56,7 @@ export SCAN_NOT_LAST       = *stage1*
 # their pins too, they overflowed global routing by 5,951 edges.
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/hooks/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hooks/port_registers.tcl
-export PORT_REGISTER_PORTS   = run_valid* run_count* run_slots* run_first* run_last* run_end* run_drop* run_done_* req_*
+export PORT_REGISTER_PORTS   = run_valid* run_count* run_slots* run_first* run_next* run_last* run_end* run_drop* run_done_* req_*
 export PORT_REGISTER_BAND    = 40
 export PORT_REGISTER_GATES   = 1
 

@@ -26,6 +26,7 @@ module sbt_engine
   input  logic [1:0]            req_phase,
   input  logic                  req_follow,
   input  logic [1:0]            req_room,
+  input  logic                  req_join,
   input  logic                  req_credit,
 
   output logic                  run_valid,
@@ -34,6 +35,7 @@ module sbt_engine
   output logic [255:0]          run_data,
   output logic [PRIM_W-1:0]     run_base,
   output logic                  run_first,
+  output logic [3:0]            run_next,
   output logic                  run_last,
   output logic                  run_end,
   output logic                  run_drop,
@@ -68,6 +70,7 @@ module sbt_engine
   logic [1:0]              req_phase_q;
   logic                    req_follow_q;
   logic [1:0]              req_room_q;
+  logic                    req_join_q;
   logic                    req_credit_q;
   logic [LIMIT_W-1:0]      cfg_limit_q;
   logic                    cap_clk;
@@ -96,6 +99,7 @@ module sbt_engine
       req_phase_q  <= '0;
       req_follow_q <= 1'b0;
       req_room_q   <= '0;
+      req_join_q   <= 1'b0;
       req_credit_q <= 1'b0;
       cfg_limit_q  <= '0;
     end else begin
@@ -106,6 +110,7 @@ module sbt_engine
       req_phase_q  <= req_phase;
       req_follow_q <= req_follow;
       req_room_q   <= req_room;
+      req_join_q   <= req_join;
       req_credit_q <= req_credit;
       cfg_limit_q  <= cfg_limit;
     end
@@ -311,6 +316,7 @@ module sbt_engine
   logic                    head_free;
   logic                    batch_valid;
   logic [INDEX_W-1:0]      batch_index;
+  logic [INDEX_W-1:0]      batch_next;
   logic [TAG_W-1:0]        batch_tag;
   logic [INDEX_W-1:0]      lookup_index;
   logic [PRIM_W-1:0]       lookup_base;
@@ -338,6 +344,7 @@ module sbt_engine
     .head_free      (head_free),
     .head_valid     (batch_valid),
     .head_index     (batch_index),
+    .next_index     (batch_next),
     .head_tag       (batch_tag),
     .lookup_index   (lookup_index),
     .lookup_base    (lookup_base),
@@ -364,8 +371,10 @@ module sbt_engine
     .req_phase    (req_phase_q),
     .req_follow   (req_follow_q),
     .req_room     (req_room_q),
+    .req_join     (req_join_q),
     .head_valid   (batch_valid),
     .head_index   (batch_index),
+    .next_index   (batch_next),
     .head_tag     (batch_tag),
     .head_closed  (batch_closed),
     .head_end     (batch_end),
@@ -386,6 +395,7 @@ module sbt_engine
     .run_data     (run_entries),
     .run_base     (run_base),
     .run_first    (run_first),
+    .run_next     (run_next),
     .run_last     (run_last),
     .run_end      (run_end),
     .run_drop     (run_drop),

@@ -33,6 +33,7 @@ module sbt_engine_descriptors
   input  logic                      head_free,
   output logic                      head_valid,
   output logic [INDEX_W-1:0]        head_index,
+  output logic [INDEX_W-1:0]        next_index,
   output logic [TAG_W-1:0]          head_tag,
   input  logic [INDEX_W-1:0]        lookup_index,
   output logic [PRIM_W-1:0]         lookup_base,
@@ -194,6 +195,7 @@ module sbt_engine_descriptors
   // not wait for the entry select. Both the current and the following entry
   // are looked up with this cycle's writes applied, and the free picks one.
   assign following_index = advance(head_index);
+  assign next_index      = following_index;
 
   assign tag_current  = (alloc_valid && tail_index == head_index) ? alloc_tag : tag_array[head_index];
   assign tag_next     = (alloc_valid && tail_index == following_index) ? alloc_tag : tag_array[following_index];

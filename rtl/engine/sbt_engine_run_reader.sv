@@ -17,10 +17,12 @@ module sbt_engine_run_reader
   input  logic [1:0]                       req_phase,
   input  logic                             req_follow,
   input  logic [1:0]                       req_room,
+  input  logic                             req_join,
 
   // Oldest batch
   input  logic                             head_valid,
   input  logic [INDEX_W-1:0]               head_index,
+  input  logic [INDEX_W-1:0]               next_index,
   input  logic [TAG_W-1:0]                 head_tag,
   input  logic                             head_closed,
   input  logic [8:0]                       head_end,
@@ -47,6 +49,7 @@ module sbt_engine_run_reader
   output logic [RUN_BANKS-1:0][RUN_W-1:0]  run_data,
   output logic [PRIM_W-1:0]                run_base,
   output logic                             run_first,
+  output logic [3:0]                       run_next,
   output logic                             run_last,
   output logic                             run_end,
   output logic                             run_drop,
@@ -61,6 +64,7 @@ module sbt_engine_run_reader
   logic [1:0]           queued_phase;
   logic                 queued_follow;
   logic [1:0]           queued_room;
+  logic                 queued_join;
   logic                 queue_push;
   logic                 queue_pop;
   logic                 pending_valid;
@@ -69,6 +73,7 @@ module sbt_engine_run_reader
   logic [1:0]           pending_phase;
   logic                 pending_follow;
   logic [1:0]           pending_room;
+  logic                 pending_join;
   logic                 active;
   logic [TAG_W-1:0]     active_tag;
   logic [GRANT_W-1:0]   grant_left;
@@ -104,6 +109,9 @@ module sbt_engine_run_reader
   logic                 beat;
   logic                 batch_done;
   logic                 request_end;
+  logic                 join_beat;
+  logic [2:0]           join_runs;
+  logic [3:0]           next_slots;
   logic                 drop_beat;
   logic                 empty_beat;
   logic                 discard;
@@ -124,11 +132,13 @@ module sbt_engine_run_reader
   logic                 read_end;
   logic                 read_drop;
   logic [INDEX_W-1:0]   read_batch;
+  logic [3:0]           read_next;
   logic                 data_valid;
   logic [2:0]           data_count;
   logic [1:0]           data_rotate;
   logic [3:0]           data_slots;
   logic                 data_first;
+  logic [3:0]           data_next;
   logic                 data_last;
   logic                 data_end;
   logic                 data_drop;
@@ -147,20 +157,21 @@ module sbt_engine_run_reader
   assign pending_phase  = queued_valid ? queued_phase : req_phase;
   assign pending_follow = queued_valid ? queued_follow : req_follow;
   assign pending_room   = queued_valid ? queued_room : req_room;
-  assign queue_pop     = ~active & queued_valid;
-  assign queue_push    = req_valid & (active | queued_valid);
+  assign pending_join   = queued_valid ? queued_join : req_join;
+  assign queue_pop     = (~active | join_beat) & queued_valid;
+  assign queue_push    = req_valid & (active | queued_valid) & ~(join_beat & ~queued_valid);
 
   sbt_engine_request_fifo #(
-    .WIDTH (TAG_W + GRANT_W + 5),
+    .WIDTH (TAG_W + GRANT_W + 6),
     .DEPTH (MAX_REQUESTS)
   ) u_requests (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (queue_push),
-    .push_data  ({req_tag, req_grant, req_phase, req_follow, req_room}),
+    .push_data  ({req_tag, req_grant, req_phase, req_follow, req_room, req_join}),
     .pop        (queue_pop),
     .head_valid (queued_valid),
-    .head_data  ({queued_tag, queued_grant, queued_phase, queued_follow, queued_room})
+    .head_data  ({queued_tag, queued_grant, queued_phase, queued_follow, queued_room, queued_join})
   );
 
   // --------------------------------------------------------------------------
@@ -241,6 +252,23 @@ module sbt_engine_run_reader
   assign discard     = head_older & ~empty_beat;
   assign head_free   = batch_done | (discard & head_closed);
 
+  // Joined beat
+  // A request with req_join is for the batch after the one that the request
+  // being served completes. When that request's last beat holds fewer than
+  // four runs and not its batch's first, the joined request's first runs
+  // fill the rest of the beat, read on from the same table pointer. The
+  // merge sets req_join only when the next batch is closed and has more
+  // runs than the beat's room, so the beat ends just the earlier request.
+  assign join_beat  = active & batch_done & (closed_cap != 3'd4) & ~first_pending
+                      & pending_valid & pending_join;
+  assign join_runs  = 3'd4 - closed_cap;
+
+  always_comb begin
+    for (int position = 0; position < RUN_BANKS; position++) begin
+      next_slots[position] = {1'b0, 2'(2'(position) - beat_phase)} >= closed_cap;
+    end
+  end
+
   // Every written run of an open batch has gone out, so its open run is closed
   assign flush = match & ~head_closed & written_within & (written_cap == runs) & ~request_end;
 
@@ -256,8 +284,8 @@ module sbt_engine_run_reader
     end
   end
 
-  assign read_ptr_next     = discard ? limit_ptr : step_ptr[runs];
-  assign read_address_next = discard ? limit_address : step_address[runs];
+  assign read_ptr_next     = discard ? limit_ptr : join_beat ? step_ptr[LANES] : step_ptr[runs];
+  assign read_address_next = discard ? limit_address : join_beat ? step_address[LANES] : step_address[runs];
 
   // Positions of this beat's runs
   always_comb begin
@@ -286,20 +314,20 @@ module sbt_engine_run_reader
       freed         <= '0;
       sts_drop      <= 1'b0;
     end else begin
-      active      <= request_valid & ~request_end & ~drop_beat & ~empty_beat;
-      active_tag  <= request_tag;
-      grant_left  <= request_grant - GRANT_W'(runs);
-      if (request_valid) begin
+      active      <= join_beat | (request_valid & ~request_end & ~drop_beat & ~empty_beat);
+      active_tag  <= join_beat ? pending_tag : request_tag;
+      grant_left  <= join_beat ? pending_grant - GRANT_W'(join_runs) : request_grant - GRANT_W'(runs);
+      if (request_valid & ~join_beat) begin
         phase <= beat_phase + 2'(runs);
       end
       dropping    <= discard & ~head_closed;
       read_ptr    <= read_ptr_next;
       flush_valid <= flush;
       flush_batch <= head_index;
-      freed       <= discard ? 10'(available) : 10'(runs);
+      freed       <= discard ? 10'(available) : join_beat ? 10'(LANES) : 10'(runs);
       sts_drop    <= discard & ~dropping;
       if (head_free) begin
-        first_pending <= 1'b1;
+        first_pending <= ~join_beat;
       end else if (beat) begin
         first_pending <= 1'b0;
       end
@@ -333,30 +361,34 @@ module sbt_engine_run_reader
       read_end    <= 1'b0;
       read_drop   <= 1'b0;
       read_batch  <= '0;
+      read_next   <= '0;
       data_valid  <= 1'b0;
       data_count  <= '0;
       data_rotate <= '0;
       data_slots  <= '0;
       data_first  <= 1'b0;
+      data_next   <= '0;
       data_last   <= 1'b0;
       data_end    <= 1'b0;
       data_drop   <= 1'b0;
       data_base   <= '0;
     end else begin
       read_valid  <= beat | drop_beat | empty_beat;
-      read_count  <= runs;
+      read_count  <= join_beat ? 3'd4 : runs;
       read_rotate <= read_ptr[1:0] - beat_phase;
-      read_slots  <= slots;
-      read_first  <= beat & first_pending;
+      read_slots  <= join_beat ? 4'b1111 : slots;
+      read_first  <= (beat & first_pending) | join_beat;
+      read_next   <= join_beat ? next_slots : 4'b0000;
       read_last   <= batch_done;
       read_end    <= request_end | drop_beat | empty_beat;
       read_drop   <= drop_beat;
-      read_batch  <= head_index;
+      read_batch  <= join_beat ? next_index : head_index;
       data_valid  <= read_valid;
       data_count  <= read_count;
       data_rotate <= read_rotate;
       data_slots  <= read_slots;
       data_first  <= read_first;
+      data_next   <= read_next;
       data_last   <= read_last;
       data_end    <= read_end;
       data_drop   <= read_drop;
@@ -388,6 +420,7 @@ module sbt_engine_run_reader
       run_slots <= '0;
       run_base  <= '0;
       run_first <= 1'b0;
+      run_next  <= '0;
       run_last  <= 1'b0;
       run_end   <= 1'b0;
       run_drop  <= 1'b0;
@@ -397,6 +430,7 @@ module sbt_engine_run_reader
       run_slots <= data_slots;
       run_base  <= data_base;
       run_first <= data_first;
+      run_next  <= data_next;
       run_last  <= data_last;
       run_end   <= data_end;
       run_drop  <= data_drop;

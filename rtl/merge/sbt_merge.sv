@@ -34,6 +34,7 @@ module sbt_merge
   output logic [ENGINES*2-1:0]                req_phase,
   output logic [ENGINES-1:0]                  req_follow,
   output logic [ENGINES*2-1:0]                req_room,
+  output logic [ENGINES-1:0]                  req_join,
   output logic [ENGINES-1:0]                  req_credit,
 
   input  logic [ENGINES-1:0]                  run_valid,
@@ -42,6 +43,7 @@ module sbt_merge
   input  logic [ENGINES*LANES*RUN_W-1:0]      run_data,
   input  logic [ENGINES*PRIM_W-1:0]           run_base,
   input  logic [ENGINES-1:0]                  run_first,
+  input  logic [ENGINES*4-1:0]                run_next,
   input  logic [ENGINES-1:0]                  run_last,
   input  logic [ENGINES-1:0]                  run_end,
   input  logic [ENGINES-1:0]                  run_drop,
@@ -152,6 +154,7 @@ module sbt_merge
     .req_phase       (req_phase),
     .req_follow      (req_follow),
     .req_room        (req_room),
+    .req_join        (req_join),
     .sts_header_drop (sts_header_drop)
   );
 
@@ -180,6 +183,7 @@ module sbt_merge
     .run_data        (run_data),
     .run_base        (run_base),
     .run_first       (run_first),
+    .run_next        (run_next),
     .run_last        (run_last),
     .run_end         (run_end),
     .run_drop        (run_drop),

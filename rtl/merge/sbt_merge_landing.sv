@@ -13,6 +13,7 @@ module sbt_merge_landing
   input  logic [ENGINES*LANES*RUN_W-1:0]      run_data,
   input  logic [ENGINES*PRIM_W-1:0]           run_base,
   input  logic [ENGINES-1:0]                  run_first,
+  input  logic [ENGINES*4-1:0]                run_next,
   input  logic [ENGINES-1:0]                  run_last,
   input  logic [ENGINES-1:0]                  run_end,
   input  logic [ENGINES-1:0]                  run_drop,
@@ -57,8 +58,11 @@ module sbt_merge_landing
   // books the landing so that the beats of one cycle are contiguous from
   // the write pointer, at most two of them, and at most one starts a batch.
   // Two beats share a cycle only when together they fill all four buffers.
+  // A joined beat ends one request and starts the next, and run_next marks
+  // the positions of the next request's runs.
   logic [PREFETCH_BANKS-1:0] covers  [ENGINES];
   logic [PREFETCH_BANKS-1:0] closing [ENGINES];
+  logic [PREFETCH_BANKS-1:0] fresh   [ENGINES];
   logic [LANES*RUN_W-1:0]    engine_data [ENGINES];
   logic [PRIM_W-1:0]         engine_base [ENGINES];
   logic [ENGINES-1:0]        engine_first;
@@ -77,6 +81,7 @@ module sbt_merge_landing
     logic [LANES*RUN_W-1:0] data_q;
     logic [PRIM_W-1:0]      base_q;
     logic                   first_q;
+    logic [3:0]             next_q;
     logic                   last_q;
     logic                   end_q;
     logic                   drop_q;
@@ -90,6 +95,7 @@ module sbt_merge_landing
       data_q  <= run_data[e*LANES*RUN_W +: LANES*RUN_W];
       base_q  <= run_base[e*PRIM_W +: PRIM_W];
       first_q <= run_first[e];
+      next_q  <= run_next[e*4 +: 4];
       last_q  <= run_last[e];
       end_q   <= run_end[e];
       drop_q  <= run_drop[e];
@@ -97,9 +103,18 @@ module sbt_merge_landing
 
     for (genvar b = 0; b < PREFETCH_BANKS; b++) begin : g_position
       logic after;
-      assign after         = (slots_q == 4'b1111) ? (2'(b) == write_end) : !slots_q[(b + 1) % PREFETCH_BANKS];
+      always_comb begin
+        if (next_q != 4'b0000) begin
+          after = !next_q[b] && next_q[(b + 1) % PREFETCH_BANKS];
+        end else if (slots_q == 4'b1111) begin
+          after = 2'(b) == write_end;
+        end else begin
+          after = !slots_q[(b + 1) % PREFETCH_BANKS];
+        end
+      end
       assign covers[e][b]  = valid_q[e] && slots_q[b];
       assign closing[e][b] = valid_q[e] && last_q && slots_q[b] && after;
+      assign fresh[e][b]   = (next_q == 4'b0000) || next_q[b];
     end
 
     assign engine_data[e]  = data_q;
@@ -168,7 +183,7 @@ module sbt_merge_landing
         end
         enable     = enable | covers[e][b];
         last       = last | closing[e][b];
-        opening[b] = opening[b] | (covers[e][b] && engine_first[e]);
+        opening[b] = opening[b] | (covers[e][b] && engine_first[e] && fresh[e][b]);
       end
     end
 

@@ -32,6 +32,7 @@ module sbt_merge_prefetch
   output logic [ENGINES*2-1:0]            req_phase,
   output logic [ENGINES-1:0]              req_follow,
   output logic [ENGINES*2-1:0]            req_room,
+  output logic [ENGINES-1:0]              req_join,
   output logic                            sts_header_drop
 );
 
@@ -161,7 +162,7 @@ module sbt_merge_prefetch
   logic [RUN_COUNT_W-1:0] batch_remaining;
   logic [SLOT_W-1:0]      batch_want;
   logic                   batch_small;
-  logic [3:1]             batch_under;
+  logic [4:1]             batch_under;
   logic                   batch_settled;
 
   // Outstanding requests per engine, and how many of them have unknown timing
@@ -171,6 +172,7 @@ module sbt_merge_prefetch
   logic [1:0]             last_engine;
   logic                   last_shared;
   logic                   last_first;
+  logic                   last_multi;
   logic [2:0]             last_tail;
   logic [1:0]             book_phase;
   logic [SPACE_W-1:0]     space;
@@ -190,8 +192,8 @@ module sbt_merge_prefetch
     small_for = runs <= RUN_COUNT_W'(MAX_GRANT);
   endfunction
 
-  function automatic logic [3:1] under_for(input logic [RUN_COUNT_W-1:0] runs);
-    for (int k = 1; k < 4; k++) begin
+  function automatic logic [4:1] under_for(input logic [RUN_COUNT_W-1:0] runs);
+    for (int k = 1; k <= 4; k++) begin
       under_for[k] = runs < RUN_COUNT_W'(k);
     end
   endfunction
@@ -210,7 +212,9 @@ module sbt_merge_prefetch
   logic                   follow;
   logic                   timed;
   logic                   others_idle;
+  logic                   share_fits;
   logic                   share;
+  logic                   join_request;
   logic [2:0]             share_room;
   logic [2:0]             room;
   logic                   slot_free;
@@ -240,15 +244,22 @@ module sbt_merge_prefetch
   // those end in time or because they belong to the same engine, which
   // serves its requests in order. Its first beat can also share the cycle
   // of the last booked beat and fill the buffers' four positions, when that
-  // beat is another engine's, holds fewer than four runs, is alone in its
-  // cycle and starts no batch, and the new request has the runs to fill
-  // the room. Any other request needs the landing alone.
+  // beat holds fewer than four runs, is alone in its cycle and starts no
+  // batch, and the new request has the runs to fill the room. Another
+  // engine's beat shares the cycle. On the same engine the new request
+  // joins that beat, which must not be its request's first, and must have
+  // runs beyond the room, so that the joined beat ends one request only.
+  // A request that can join waits for the cycle in which it lands with
+  // that beat. Any other request needs the landing alone.
   assign share_room = 3'd4 - last_tail;
-  assign share      = (reserved == BOOK_W'(LANDING_DELAY + 1)) && (last_engine != batch_engine)
-                      && (last_tail != 3'd4) && !last_shared && !last_first
-                      && !(batch_small && batch_under[share_room[1:0]]);
+  assign share_fits = (last_tail != 3'd4) && !last_shared && !last_first
+                      && ((last_engine != batch_engine) ? !(batch_small && batch_under[share_room])
+                                                        : last_multi && !(batch_small && batch_under[share_room + 3'd1]));
+  assign share      = (reserved == BOOK_W'(LANDING_DELAY + 1)) && share_fits;
+  assign join_request = share && (last_engine == batch_engine);
   assign room       = (timed && share) ? share_room : 3'd4;
-  assign slot_free  = timed ? (reserved <= BOOK_W'(LANDING_DELAY) || share || last_engine == batch_engine)
+  assign slot_free  = timed ? (reserved <= BOOK_W'(LANDING_DELAY) || share
+                               || (last_engine == batch_engine && !share_fits))
                             : others_idle && (follow || !unsettled);
 
   assign space_kept    = space + SPACE_W'(space_returned);
@@ -389,6 +400,7 @@ module sbt_merge_prefetch
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (issue && batch_engine == 2'(e)) begin
+        req_join[e]                     <= timed && join_request;
         req_tag[e*TAG_W +: TAG_W]       <= batch_tag;
         req_grant[e*GRANT_W +: GRANT_W] <= GRANT_W'(want);
         req_phase[e*2 +: 2]             <= book_phase;
@@ -497,6 +509,7 @@ module sbt_merge_prefetch
       last_engine <= '0;
       last_shared <= 1'b0;
       last_first  <= 1'b0;
+      last_multi  <= 1'b0;
       last_tail   <= 3'd4;
       book_phase  <= '0;
     end else begin
@@ -505,6 +518,7 @@ module sbt_merge_prefetch
         last_engine <= batch_engine;
         last_shared <= share && beats == 6'd1;
         last_first  <= batch_first && beats == 6'd1;
+        last_multi  <= beats != 6'd1;
         last_tail   <= tail;
         book_phase  <= book_phase + want[1:0];
       end else begin

@@ -113,6 +113,7 @@ module sbt_top
   logic [ENGINES*2-1:0]                req_phase;
   logic [ENGINES-1:0]                  req_follow;
   logic [ENGINES*2-1:0]                req_room;
+  logic [ENGINES-1:0]                  req_join;
   logic [ENGINES-1:0]                  req_credit;
   logic [ENGINES-1:0]                  run_valid;
   logic [ENGINES*3-1:0]                run_count;
@@ -120,6 +121,7 @@ module sbt_top
   logic [ENGINES*LANES*RUN_W-1:0]      run_data;
   logic [ENGINES*PRIM_W-1:0]           run_base;
   logic [ENGINES-1:0]                  run_first;
+  logic [ENGINES*4-1:0]                run_next;
   logic [ENGINES-1:0]                  run_last;
   logic [ENGINES-1:0]                  run_end;
   logic [ENGINES-1:0]                  run_drop;
@@ -339,6 +341,7 @@ module sbt_top
     .req_phase      (req_phase[0*2 +: 2]),
     .req_follow     (req_follow[0]),
     .req_room       (req_room[0*2 +: 2]),
+    .req_join       (req_join[0]),
     .req_credit     (req_credit[0]),
     .run_valid      (run_valid[0]),
     .run_count      (run_count[0*3 +: 3]),
@@ -346,6 +349,7 @@ module sbt_top
     .run_data       (run_data[0*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[0*PRIM_W +: PRIM_W]),
     .run_first      (run_first[0]),
+    .run_next       (run_next[0*4 +: 4]),
     .run_last       (run_last[0]),
     .run_end        (run_end[0]),
     .run_drop       (run_drop[0]),
@@ -381,6 +385,7 @@ module sbt_top
     .req_phase      (req_phase[1*2 +: 2]),
     .req_follow     (req_follow[1]),
     .req_room       (req_room[1*2 +: 2]),
+    .req_join       (req_join[1]),
     .req_credit     (req_credit[1]),
     .run_valid      (run_valid[1]),
     .run_count      (run_count[1*3 +: 3]),
@@ -388,6 +393,7 @@ module sbt_top
     .run_data       (run_data[1*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[1*PRIM_W +: PRIM_W]),
     .run_first      (run_first[1]),
+    .run_next       (run_next[1*4 +: 4]),
     .run_last       (run_last[1]),
     .run_end        (run_end[1]),
     .run_drop       (run_drop[1]),
@@ -423,6 +429,7 @@ module sbt_top
     .req_phase      (req_phase[2*2 +: 2]),
     .req_follow     (req_follow[2]),
     .req_room       (req_room[2*2 +: 2]),
+    .req_join       (req_join[2]),
     .req_credit     (req_credit[2]),
     .run_valid      (run_valid[2]),
     .run_count      (run_count[2*3 +: 3]),
@@ -430,6 +437,7 @@ module sbt_top
     .run_data       (run_data[2*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[2*PRIM_W +: PRIM_W]),
     .run_first      (run_first[2]),
+    .run_next       (run_next[2*4 +: 4]),
     .run_last       (run_last[2]),
     .run_end        (run_end[2]),
     .run_drop       (run_drop[2]),
@@ -465,6 +473,7 @@ module sbt_top
     .req_phase      (req_phase[3*2 +: 2]),
     .req_follow     (req_follow[3]),
     .req_room       (req_room[3*2 +: 2]),
+    .req_join       (req_join[3]),
     .req_credit     (req_credit[3]),
     .run_valid      (run_valid[3]),
     .run_count      (run_count[3*3 +: 3]),
@@ -472,6 +481,7 @@ module sbt_top
     .run_data       (run_data[3*LANES*RUN_W +: LANES*RUN_W]),
     .run_base       (run_base[3*PRIM_W +: PRIM_W]),
     .run_first      (run_first[3]),
+    .run_next       (run_next[3*4 +: 4]),
     .run_last       (run_last[3]),
     .run_end        (run_end[3]),
     .run_drop       (run_drop[3]),
@@ -515,6 +525,7 @@ module sbt_top
     .req_phase       (req_phase),
     .req_follow      (req_follow),
     .req_room        (req_room),
+    .req_join        (req_join),
     .req_credit      (req_credit),
     .run_valid       (run_valid),
     .run_count       (run_count),
@@ -522,6 +533,7 @@ module sbt_top
     .run_data        (run_data),
     .run_base        (run_base),
     .run_first       (run_first),
+    .run_next        (run_next),
     .run_last        (run_last),
     .run_end         (run_end),
     .run_drop        (run_drop),
