@@ -46,7 +46,7 @@ proc slvt_twin {master} {
 # ----------------------------------------------------------------------------
 set swaps {}
 set hold_floor [expr {min([worst_hold], $hold_margin)}]
-set misses [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin]
+set misses [find_timing_paths -path_delay max -group_path_count 200 -slack_max [sta::time_sta_ui $setup_margin]]
 utl::info FLW 141 "threshold swaps: [llength $misses] endpoints below the setup margin, worst hold [format %.1f [expr {$hold_floor * 1e12}]] ps"
 foreach path_end $misses {
   set end_pin [$path_end pin]
