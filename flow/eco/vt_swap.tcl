@@ -62,7 +62,7 @@ foreach path_end $misses {
     set inst [$pin instance]
     set db_inst [sta::sta_to_db_inst $inst]
     set master [[$db_inst getMaster] getName]
-    if {[$db_inst isBlock] || [string match *DFF* $master] || [string match SDF* $master] ||
+    if {[$db_inst isBlock] || [$db_inst isDoNotTouch] || [string match *DFF* $master] || [string match SDF* $master] ||
         [string match ICG* $master] || [dict exists $swaps [$db_inst getName]]} {
       continue
     }
@@ -70,6 +70,24 @@ foreach path_end $misses {
     if {$twin eq ""} {
       continue
     }
+    replace_cell $inst [get_lib_cells */$twin]
+    set new_slack [endpoint_slack $end_pin]
+    if {$new_slack > $slack && [worst_hold] >= $hold_floor} {
+      dict set swaps [$db_inst getName] [list $master $twin]
+      set slack $new_slack
+    } else {
+      replace_cell $inst [get_lib_cells */$master]
+    }
+  }
+
+  # The register at the end takes its own twin last, whose setup time is
+  # shorter. That also speeds up its launches, which the hold check covers.
+  set inst [$end_pin instance]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [[$db_inst getMaster] getName]
+  set twin [slvt_twin $master]
+  if {$slack < $setup_margin && ![$db_inst isBlock] && ![$db_inst isDoNotTouch] && ![string match ICG* $master]
+      && $twin ne "" && ![dict exists $swaps [$db_inst getName]]} {
     replace_cell $inst [get_lib_cells */$twin]
     set new_slack [endpoint_slack $end_pin]
     if {$new_slack > $slack && [worst_hold] >= $hold_floor} {
@@ -113,8 +131,8 @@ dict for {name driver} $slew_drivers {
   set db_inst [sta::sta_to_db_inst [$driver instance]]
   set master [[$db_inst getMaster] getName]
   set twin [slvt_twin $master]
-  if {$twin eq "" || [dict exists $swaps $name]} {
-    utl::warn FLW 144 "$name ($master) drives a pin over the transition limit and has no twin to take"
+  if {$twin eq "" || [dict exists $swaps $name] || [$db_inst isDoNotTouch]} {
+    utl::warn FLW 144 "$name ($master) drives a pin over the transition limit and has no twin to take or is held"
     continue
   }
   replace_cell [$driver instance] [get_lib_cells */$twin]

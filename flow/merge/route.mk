@@ -21,10 +21,6 @@ export HOLD_SLACK_MARGIN      = 15
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 10
 
-# Sign-off read the run data inputs 3.3 ps slower than the router's repair
-# after detailed routing, which left one at -2.7 ps in run J1
-export ROUTE_SETUP_MARGIN     = 8
-
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
