@@ -8,11 +8,6 @@
 # sign-off checks it: after detailed routing one scan enable net of the
 # merge reached 174 ps against the 160 ps limit. The case analysis is
 # lifted for this repair.
-#
-# A level can ask for setup slack in hand (ROUTE_SETUP_MARGIN, ps), where
-# sign-off's extraction reads its port paths a few ps slower than the
-# router's.
-set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -rounds 2 -setup_margin $setup_margin -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -rounds 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 set_case_analysis 0 [get_ports scan_en]
