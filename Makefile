@@ -207,6 +207,7 @@ ROUTE_THREADS ?= $(THREADS)
 # The top builds its tree with hooks of its own, against the partitions'
 # routed views, which it reads as they stand and never remakes
 CTS_SCRIPTS_top  := flow/hooks/top_pre_cts.tcl flow/hooks/top_post_cts.tcl
+GRT_SCRIPTS_top  := flow/hooks/top_pre_global_route.tcl
 ROUTE_INPUTS_top  = flow/floorplan/layer_rc.tcl \
                     $(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/views/*.lef $(BUILD)/$(part)/views/*.lib))
 FINAL_INPUTS_top  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
@@ -226,7 +227,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/keys/cts.key
 
 # Global route, judged on overflow and slack before detailed routing
 $(BUILD)/$(1)/keys/grt.key: $(BUILD)/$(1)/cts.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/cts.done $(GRT_SCRIPTS),$(1))
+	$$(call content_key,$$@,$(BUILD)/$(1)/cts.done $(GRT_SCRIPTS) $$(GRT_SCRIPTS_$(1)),$(1))
 
 $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/keys/grt.key
 	@echo "global route: $(1)"

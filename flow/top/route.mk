@@ -41,8 +41,16 @@ export SETUP_SLACK_MARGIN     = 10
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/hooks/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/hooks/top_pre_global_route.tcl
 export CLOCK_ROUTING_LAYERS   = M6-M7
+
+# Leaves of the register tree more than TOP_LEAF_SKEW (ps) early get a
+# delay buffer of one of these cells, and clock hops longer than
+# TOP_CLOCK_HOP (um) a repeater
+export TOP_LEAF_SKEW          = 8
+export TOP_CLOCK_HOP          = 100
+export TOP_HOP_CELL           = BUFx16f_ASAP7_75t_L
+export TOP_LEAF_CELLS         = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/hooks/post_global_route.tcl
 export ROUTE_SLEW_MARGIN      = 0
 export SKIP_REPORT_METRICS    = 1
