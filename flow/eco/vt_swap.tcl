@@ -82,12 +82,16 @@ foreach path_end $misses {
 
   # The register at the end takes its own twin last, whose setup time is
   # shorter. That also speeds up its launches, which the hold check covers.
-  set inst [$end_pin instance]
-  set db_inst [sta::sta_to_db_inst $inst]
-  set master [[$db_inst getMaster] getName]
-  set twin [slvt_twin $master]
-  if {$slack < $setup_margin && ![$db_inst isBlock] && ![$db_inst isDoNotTouch] && ![string match ICG* $master]
-      && $twin ne "" && ![dict exists $swaps [$db_inst getName]]} {
+  # An output port ends a path with no cell.
+  set twin ""
+  if {![$end_pin is_top_level_port]} {
+    set inst [$end_pin instance]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    set twin [slvt_twin $master]
+  }
+  if {$twin ne "" && $slack < $setup_margin && ![$db_inst isBlock] && ![$db_inst isDoNotTouch]
+      && ![string match ICG* $master] && ![dict exists $swaps [$db_inst getName]]} {
     replace_cell $inst [get_lib_cells */$twin]
     set new_slack [endpoint_slack $end_pin]
     if {$new_slack > $slack && [worst_hold] >= $hold_floor} {
