@@ -317,9 +317,8 @@ after the freeze, laid out in a new run from RTL.
        latency from 14 to 15 cycles.
      - medium
      - Beats wrap freely, and the landing register is gone.
-     - first_id_latency of bench run latency (14); the single-engine rates
-       (3.505 for seven runs, 3.664 for eleven) were measured by a separate
-       testbench, and the project's testbench has no single-engine rate run
+     - first_id_latency of bench run latency (14), and since release 1.3
+       the single-engine rate of bench run short_batches (case F1)
    * - D3
      - A header older than the batch that its engine delivered last waits
        at the head of the order queue for a batch that never comes, and
@@ -346,3 +345,33 @@ after the freeze, laid out in a new run from RTL.
        stay low.
      - the interface document, sections 2.1 and 5
 
+
+6. Faults found in release 1.2
+==============================
+
+The following fault was found in release 1.2 (commit cabb39a) by inputs
+written from the interface document. Its fix is a change after the
+freeze, laid out in a new run from RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A closed batch that follows a batch of the same engine takes a
+       landing cycle of its own, since an engine's beat carries the runs of
+       one request and only beats of two engines share a cycle. Closed
+       batches of 5, 7 and 9 primitives in runs of one, two at a time per
+       engine, reach the raster at 3.350, 3.543 and 3.652 IDs a cycle, and
+       one engine's backlog of batches of five drains at 3.520.
+     - high
+     - A request to the engine of the last booked beat joins that beat, and
+       the engine fills it with the request's first runs (interface,
+       section 7.2, and the specification, section 3.2).
+     - bench run short_batches, two at a time and one engine alone, 4.000
+       IDs a cycle for every size, failing below 3.95 on release 1.2's RTL
