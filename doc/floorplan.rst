@@ -144,7 +144,7 @@ Group        Edge  Pins  Ports
 control      N     27    core_clk, rst_n, scan_en, test_mode, scan_in,
                          scan_out, cfg_limit, sts_*
 lanes_north  N     128   cap_draw, cap_inst and cap_prim of lanes 2 and 3
-run          N     338   req_*, run_*, run_done_*, at the east end
+run          N     352   req_*, run_*, run_done_*, at the east end
 lanes_south  S     143   cap_valid, cap_ready, cap_mask, cap_tag, cap_last,
                          lanes 0 and 1
 ===========  ====  ====  ================================================
@@ -220,9 +220,10 @@ clock tree's balance against the port budget.
 
 The merge holds its run control and request registers beside their pins in
 the same way, with ``flow/hooks/port_registers.tcl``: the registers behind
-``run_valid``, ``run_count``, ``run_slots``, ``run_first``, ``run_last``,
-``run_end``, ``run_drop``, the closed-batch notices and the request outputs,
-reached through at most one gate, 328 cells beside 236 ports. The link
+``run_valid``, ``run_count``, ``run_slots``, ``run_first``, ``run_next``,
+``run_last``, ``run_end``, ``run_drop``, the closed-batch notices and the
+request outputs, reached through at most one gate, 352 cells beside 256
+ports. The link
 budget leaves about 90 ps between a pin and its register once the late
 reference and the early capture clock are taken, and placement had pulled
 the slot registers toward the buffers whose write enables they drive, up to
@@ -351,6 +352,20 @@ cells at most 70 um apart. The partitions' insertion delay is read from
 their slow views. The top's register tree is then delayed at its root by
 BUFx4f stages until it matches the latest partition's registers, and each
 earlier partition gets BUFx4f stages before its pin, to within 6 ps.
+
+Before global routing, a hook of the top gives every clock load more than
+100 um from its driver a BUFx16f repeater halfway, since the tree builder
+can leave a hop across the die whose edge the routes take over the 80 ps
+limit. It then delays the early leaves of the register tree. The builder
+balances on its own wire model, on which the routes add about 20 ps of
+skew at the top, mostly at the south pin registers' long leaves. The
+global route stage times the tree on the platform's clock wire model, which
+put the late leaves within 1 ps of their routed arrivals in run J1. Each
+leaf net with a register more than 8 ps before the latest one gets a
+buffer in front of its loads, of the cell from BUFx16f to BUFx4f that lifts
+its earliest register most without taking any of its registers past the
+latest or slowing its worst edge, in two passes (release 1.3 record,
+section 2).
 
 The clock figures before and after these changes are given in the
 following table, from the targets script on the flat timing run of each,
