@@ -147,6 +147,27 @@ H28  (w)      top     slack (w)   +26.3      0.0       +8.9       0         \-  
 H29  369113f  engine  sign-off    +28.3      0.0       +6.4       0         0    5021
 H29  369113f  merge   sign-off    +4.7       0.0       +7.9       0         0    4301
 H29  369113f  top     sign-off    +19.9      0.0       +9.1       0         0    3542
+J1   (x)      engine  sign-off    +10.2      0.0       +8.7       0         0    5039
+J1   (x)      merge   sign-off    -2.7       -2.7      +2.8       0         0    4285
+J1   (x)      top     sign-off    +23.8      0.0       +7.7       0         0    3555
+J2   3feabc5  engine  sign-off    +10.2      0.0       +8.7       0         0    5039
+J2   3feabc5  merge   sign-off    -2.7       -2.7      +2.8       0         0    4285
+J2   3feabc5  top     routed (c)  +116.1     0.0       +5.0       0         \-   \-
+J3   (y)      top     clock tree  \-         \-        \-         \-        \-   \-
+J4   (y)      top     clock tree  \-         \-        \-         \-        \-   \-
+J5   (y)      top     flat (z)    \-         \-        \-         \-        \-   3601
+J6   (y)      top     clock tree  \-         \-        \-         \-        \-   \-
+J7   (y)      top     flat (z)    \-         \-        \-         \-        \-   3525
+J8   (y)      top     flat (z)    \-         \-        \-         \-        \-   3579
+J9   05fcf8e  merge   swaps (z)   +10.1      \-        \-         \-        \-   \-
+J10  (y)      top     flat (z)    \-         \-        \-         \-        \-   3572
+J11  (y)      top     flat (z)    \-         \-        \-         \-        \-   3575
+J12  (y)      top     flat (z)    \-         \-        \-         \-        \-   3570
+J13  af0fb19  merge   swaps       \-         \-        \-         \-        \-   \-
+J14  1c54394  engine  sign-off    +10.2      0.0       +8.7       0         0    5039
+J14  1c54394  merge   sign-off    +5.4       0.0       +2.8       0         0    4285
+J14  1c54394  top     sign-off    +29.8      0.0       +10.1      0         0    3636
+J15  (y)      top     flat (z)    \-         \-        \-         \-        \-   3804
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -216,7 +237,18 @@ working tree at commit e25c861 with the top's settings changed (release
 1.2 record, section 6.2); the sign-off command's parasitics, slack, clocks,
 electrical and corners checks alone. Run H29 repeats run H4 at the final
 flow, and its record check found every figure equal to run H4's, to the six digits
-that the record keeps.
+that the record keeps. (x) The working tree with the RTL of
+commit 1e1451b and the flow of release 1.2, without ``--record``, so its
+sign-off runs also failed the record check. Run J2's top stopped in the
+threshold swap stage. (y) The top from its clock tree in a copy of run
+J1's (J3 to J8), run J2's (J10 to J12) or run J14's (J15) build, in a
+copy of the working tree with the top's settings changed (release 1.3
+record, section 2). Runs J3, J4 and J6 built run J1's tree again and were
+stopped. (z) The sign-off command's parasitics check alone, then the flat
+timing run and the targets script, which judged the top's skew, insertion
+and hold buffers, with the area from the targets script; run J9 is the swap stage alone on a copy of run J2's
+merge, with both corners loaded. Run J13 stopped in the merge's swap
+stage, and run J14 is the release run of release 1.3.
 
 2. Records
 ==========
@@ -264,7 +296,7 @@ E1     revb.rst
 E2     revb.rst
 E3     revb.rst, revb_checks.rst (own checks of its layouts)
 R14    revb.rst and the release note (release run)
-T9     the release note, section 3 (after the release run)
+T9     the release note, section 4 (after the release run)
 E4     revb.rst, revb_checks.rst, revb_paths.rst
 A5     acceptance.rst
 A6     acceptance.rst
@@ -289,7 +321,7 @@ A14    release_1_1.rst
 H1     release_1_2.rst
 H2     release_1_2.rst
 H3     release_1_2.rst
-H4     release_1_2.rst and the release note, section 1
+H4     release_1_2.rst and the release note, section 2
 H5     release_1_2.rst
 H6     release_1_2.rst
 H7     release_1_2.rst
@@ -315,4 +347,19 @@ H26    release_1_2.rst
 H27    release_1_2.rst
 H28    release_1_2.rst
 H29    release_1_2.rst
+J1     release_1_3.rst
+J2     release_1_3.rst
+J3     release_1_3.rst
+J4     release_1_3.rst
+J5     release_1_3.rst
+J6     release_1_3.rst
+J7     release_1_3.rst
+J8     release_1_3.rst
+J9     release_1_3.rst
+J10    release_1_3.rst
+J11    release_1_3.rst
+J12    release_1_3.rst
+J13    release_1_3.rst
+J14    release_1_3.rst and the release note, section 1
+J15    release_1_3.rst
 =====  ================================================================

@@ -3,18 +3,18 @@ engine,bench_capture_rate,4
 engine,bench_first_id_latency,14
 engine,bench_open_batch_rate,4
 engine,bench_raster_rate,4
-engine,cell_area_um2,5020.77
+engine,cell_area_um2,5038.75
 engine,core_area_um2,9874.74
 engine,die_area_um2,10331.7
 engine,excepted_endpoints,0
 engine,exceptions,4
-engine,hold_slack_ns,0.006448
+engine,hold_slack_ns,0.008732
 engine,period_ns,1
-engine,power_mw,15.8265
-engine,setup_slack_ns,0.028272
-engine,synth_cells,20219
-engine,timed_endpoints,34028
-engine,wire_length_um,180173
+engine,power_mw,15.9039
+engine,setup_slack_ns,0.010243
+engine,synth_cells,20687
+engine,timed_endpoints,34120
+engine,wire_length_um,181391
 engine_revb,bench_capture_rate,4
 engine_revb,bench_first_id_latency,14
 engine_revb,bench_open_batch_rate,4
@@ -53,18 +53,18 @@ merge,bench_capture_rate,4
 merge,bench_first_id_latency,14
 merge,bench_open_batch_rate,4
 merge,bench_raster_rate,4
-merge,cell_area_um2,4301.32
+merge,cell_area_um2,4284.81
 merge,core_area_um2,8852.74
 merge,die_area_um2,9454.26
 merge,excepted_endpoints,0
 merge,exceptions,4
-merge,hold_slack_ns,0.007869
+merge,hold_slack_ns,0.002844
 merge,period_ns,1
-merge,power_mw,22.6933
-merge,setup_slack_ns,0.004688
-merge,synth_cells,19765
-merge,timed_endpoints,22496
-merge,wire_length_um,281897
+merge,power_mw,22.751
+merge,setup_slack_ns,0.005423
+merge,synth_cells,19928
+merge,timed_endpoints,22592
+merge,wire_length_um,275317
 merge_revb,bench_capture_rate,4
 merge_revb,bench_first_id_latency,14
 merge_revb,bench_open_batch_rate,4
@@ -103,19 +103,19 @@ top,bench_capture_rate,4
 top,bench_first_id_latency,14
 top,bench_open_batch_rate,4
 top,bench_raster_rate,4
-top,cell_area_um2,3542.28
+top,cell_area_um2,3635.52
 top,core_area_um2,72977.6
 top,die_area_um2,74183
-top,excepted_endpoints,3688
+top,excepted_endpoints,3690
 top,exceptions,16
-top,hold_slack_ns,0.009111
+top,hold_slack_ns,0.010054
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,92.2602
-top,setup_slack_ns,0.01986
-top,synth_cells,10517
-top,timed_endpoints,34063
-top,wire_length_um,419579
+top,power_mw,93.0143
+top,setup_slack_ns,0.029776
+top,synth_cells,10507
+top,timed_endpoints,34124
+top,wire_length_um,419124
 top_revb,bench_capture_rate,4
 top_revb,bench_first_id_latency,14
 top_revb,bench_open_batch_rate,4
