@@ -1,15 +1,136 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 to 1.2 of the tracker block
+.. release.rst : releases 1.0 to 1.3 of the tracker block
 .. ===========================================================================
 
 ===========================
 Partington-SBT releases
 ===========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 hands a new layout of the tracker block to chip integration,
+built from RTL at revision B's limits as release 1.2 was. It mends the
+fault that the design review lists in section 6: a closed batch that
+follows a batch of the same engine now joins that batch's last beat, so
+that short closed batches in runs of one reach the raster at four IDs a
+cycle whichever engines they come from. The engine and merge partitions
+gain the ports ``req_join`` and ``run_next`` (interface, sections 6 and
+7). The flow's threshold swaps end with the register of a missing path,
+and a hook of the top repeats long clock hops and delays early leaves of
+its register tree before global routing. The release is commit 1c54394,
+and later commits change documents, run records and ``tb/pending`` only.
+
+One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone
+of commit 1c54394, with an empty build folder, made the layouts and the
+results below (run J14). It started at 20:27 and ended at 21:26 on 25
+December (59 minutes). It rebuilt every level from synthesis to GDS, ran
+the sign-off command on the engine, the merge and the top, and ran the
+project's own checks, the views and their acceptance. Make exited with
+status 2, because the targets script missed three bounds (section 1.4).
+The runs are listed in the following table, and their report lines are in
+the release 1.3 record of ``runs/``.
+
+===  =========================================  ==============================
+Run  Configurations and scripts                 Verdict
+===  =========================================  ==============================
+J14  ``engine``, ``merge``, ``top``             SIGNOFF PASS at each
+J14  bench and read checks, read enable proof,  pass
+     four-state reset simulation on RTL and
+     routed netlists, scan flush, flat timing,
+     cell counts, views and acceptance
+J14  targets                                    23 of 26 met, merge
+                                                utilization, top skew and top
+                                                hold buffers missed
+===  =========================================  ==============================
+
+1.2 Results
+-----------
+
+The sign-off command's figures of each level are given in the following
+table. Setup is the worst at SS and hold the worst at any corner, every
+mode, with 5% OCV and 10 ps of hold uncertainty.
+
+======  ==========  =========  =====  ========  ======  =======
+Level   Setup (ps)  Hold (ps)  Drop   Power     Cells   Verdict
+======  ==========  =========  =====  ========  ======  =======
+engine  +10.2       +8.7       0.26%  15.9 mW   29,142  PASS
+merge   +5.4        +2.8       0.14%  22.8 mW   30,691  PASS
+top     +29.8       +10.1      0.72%  93.0 mW   28,966  PASS
+======  ==========  =========  =====  ========  ======  =======
+
+Drop is the worst static IR drop of either rail, as a share of 0.7 V.
+Power is at TT with the testbench's workload, against goals of 17, 30 and
+105 mW. Cells are the placed standard cells of one instance, without
+fillers, taps and decaps. The top's worst setup is in capture, and in func
+it is +75.0 ps.
+
+The project's own checks gave the results in the following table.
+
+==========================  ===================================================
+Check                       Result
+==========================  ===================================================
+Bench and its bound checks  12 runs pass, every rate 4.000, latency 14 cycles
+Read enable proof           proved by k-induction
+Flat setup at SS            +33.2 ps func, +33.2 ps capture
+Flat hold at FF             +8.7 ps
+Scan flush                  24 chains
+Reset simulation            pass on RTL and on the routed netlists
+Targets                     23 of 26 met: merge utilization 62.7% (band 51
+                            to 62%), top skew 41.0 ps (30 ps) and top hold
+                            buffers 8.4% (under 8%)
+Acceptance of the views     pass, func, shift and capture at SS, TT and FF
+==========================  ===================================================
+
+1.3 Changes since release 1.2
+-----------------------------
+
+The RTL change is the joined beat (commit 1e1451b): the merge sets
+``req_join`` on a timed request whose batch follows the last booked
+request's batch on the same engine, and the engine fills that request's
+last beat with the new request's first runs and marks their positions in
+``run_next``. The engine's and merge's abstracts change with the five new
+pins of each run group, while the block's own pins, pin order and outline
+stay as in release 1.2. The threshold swap stage now reads its margin in
+the timer's units, swaps the register at the end of a path last and passes
+held cells by. The top's hook before global routing is new.
+
+1.4 Open items
+--------------
+
+The following items stay open.
+
+- The targets script draws a band of -1 to +10 points around each
+  partition's starting utilization, and the merge ends at 62.7% against
+  62% (release 1.2 record, sections 4 to 6, for the runs that tried to
+  bring it in). It is listed in ``tb/pending`` under ``targets``.
+- The top's skew is 41.0 ps against its own target of 30 ps, and its hold
+  buffers take 8.4% of its cell area against 8%. The routes add 11 to
+  30 ps of skew to the tree that the tree builder balanced, most at the
+  south pin registers' long leaves, and the later those registers are, the
+  more hold padding their inputs need. The leaf delays set before global
+  routing met both targets in three of four trials but not in run J14, and
+  set on global routes (run J15) they left 33.3 ps and 11.0%. These misses
+  are listed in ``tb/pending`` under ``targets`` as well.
+- The plan bounds the density of every placement bin of the engine and
+  the merge at 70%. Only the placer's target density of 0.65 holds it, and
+  no script measures it on the placed or routed layouts.
+- The register files have a typical view only. Every path through them,
+  and the power and drop figures, are estimates.
+- The engine and merge protocol model leaves out beats that share a cycle
+  or join two requests, which the testbench alone covers.
+- The two tool rows of ``tb/pending`` name release 1.1's ``top_revc``
+  configuration. The sign-off command is still version 1.6d, which
+  refused its frozen check at commit 6ca3d46 (run H14), and the check was
+  not run again in this release.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 hands one layout of the tracker block to chip integration,
@@ -35,7 +156,7 @@ results below (run H4). It started at 10:36 and ended at 11:46 on
 ran the sign-off command on the engine, the merge and the top, and ran the
 project's own checks, the views and their acceptance. Make exited with
 status 2, because the targets script failed on the merge's routed
-utilization (section 1.4). Three later commits change what the sign-off
+utilization (section 2.4). Three later commits change what the sign-off
 command reads without changing a layout: two testbench changes that catch
 mutants (commits 4dad299 and fb9645c) and the capture models of the views
 (commit cd2c3e5). On run H4's build folder the views and their acceptance
@@ -59,7 +180,7 @@ H6   bench, gate-level simulation, coverage     pass, 26, 28 and 28 of 30
      and mutants of the three levels            mutants caught
 ===  =========================================  ==============================
 
-1.2 Results
+2.2 Results
 -----------
 
 The sign-off command's figures of each level are given in the following
@@ -96,7 +217,7 @@ Targets                     25 of 26 met, merge utilization 62.9% (band 51
 Acceptance of the views     pass, func, shift and capture at SS, TT and FF
 ==========================  ===================================================
 
-1.3 Changes since release 1.1
+2.3 Changes since release 1.1
 -----------------------------
 
 The RTL changes after release 1.1 are the register file clock gates of
@@ -110,7 +231,7 @@ merge's run control and request registers beside their pins, and repairs
 the routed top in capture and func before the threshold swaps. The views
 hold the top's models of capture mode too.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The following items stay open.
@@ -149,10 +270,10 @@ The following items stay open.
 - The Murphi model's four-event run with every property exceeds five
   minutes, so only its safety run is kept.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 hands three revisions of the tracker block to chip
@@ -199,11 +320,11 @@ A14  C         views and acceptance                 pass
 ===  ========  ===================================  =============
 
 Revision C's top is not signed off. It passes 28 checks, and the frozen
-check and the moved cells goal are open as tool rows (section 2.5). Every
+check and the moved cells goal are open as tool rows (section 3.5). Every
 figure that the sign-off command recorded for revisions A and B equals
 that of release 1.0.
 
-2.2 Results
+3.2 Results
 -----------
 
 The sign-off command's figures of each configuration are given in the
@@ -248,7 +369,7 @@ Gated paths               \-              \-              0 misses
 Acceptance of the views   pass (A12)      pass (A13)      pass (A14)
 ========================  ==============  ==============  ==============
 
-2.3 Revision C changes
+3.3 Revision C changes
 ----------------------
 
 The ECO changed each level as the following table shows, against revision
@@ -267,7 +388,7 @@ merge   62     7        24       3      0.01     2.12 to 2.13%
 top     0      0        0        0      0.00     5.92 to 5.92%
 ======  =====  =======  =======  =====  =======  =============
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 The views of each revision are in ``build/views/reva``, ``build/views/revb``
@@ -278,7 +399,7 @@ and FF, and the pin order file holds the north edge as well as the south.
 The acceptance run read each revision's views alone and passed every check
 in both modes (runs A12 to A14), with windows derived from the views alone.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 ``signoff/pending`` is removed, and ``tb/pending`` lists the open items.
@@ -321,10 +442,10 @@ open without failing a check.
 - The hold cells that revision A placed (HB1xp67 to HB4xp67) stay in
   revisions B and C.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands both revisions of the tracker block to chip integration.
@@ -367,7 +488,7 @@ started by a second make in the background, which rewrote the same content
 keys as the first and stopped. Commit 94e3e27 puts both tops in one make,
 and the run above is the first whole run of that target.
 
-3.2 Results
+4.2 Results
 -----------
 
 The sign-off command's figures of each configuration are given in the
@@ -404,7 +525,7 @@ Changes of revision B     \-                       pass
 Acceptance of the views   pass (A7)                pass (A8)
 ========================  =======================  =======================
 
-3.3 Revision B changes
+4.3 Revision B changes
 ----------------------
 
 The ECO changed each level as the following table shows, against revision
@@ -423,7 +544,7 @@ merge   158    160      13     0.05     2.11 to 2.12%
 top     232    0        2      0.01     5.48 to 5.92%
 ======  =====  =======  =====  =======  =============
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 The views of each revision are in ``build/views/reva`` and
@@ -434,7 +555,7 @@ netlists, SPEF per corner, the SDC of each mode and corner and the south
 pin order. The acceptance run read each revision's views alone and passed
 every check (runs A7 and A8).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 ``signoff/pending`` was empty. The following items stood open without
