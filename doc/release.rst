@@ -112,9 +112,10 @@ The following items stay open.
   30 ps of skew to the tree that the tree builder balanced, most at the
   south pin registers' long leaves, and the later those registers are, the
   more hold padding their inputs need. The leaf delays set before global
-  routing met both targets in three of four trials but not in run J14, and
-  set on global routes (run J15) they left 33.3 ps and 11.0%. These misses
-  are listed in ``tb/pending`` under ``targets`` as well.
+  routing met both targets in three of four trials but not in run J14. Set
+  on global routes (run J15) they left 33.3 ps and 11.0%, and with the leaf
+  clusters bounded to 40 um 34.5 ps and 7.2% (run J16). These misses are
+  listed in ``tb/pending`` under ``targets`` as well.
 - The plan bounds the density of every placement bin of the engine and
   the merge at 70%. Only the placer's target density of 0.65 holds it, and
   no script measures it on the placed or routed layouts.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_3.rst : runs J1 to J15, the layout of release 1.3
+.. release_1_3.rst : runs J1 to J17, the layout of release 1.3
 .. ===========================================================================
 
 =====================================================
-Runs J1 to J15: joined beats and the top's clock tree
+Runs J1 to J17: joined beats and the top's clock tree
 =====================================================
 
 1. Runs J1 and J2: the first layouts with joined beats
@@ -180,8 +180,8 @@ arrival that the input budgets count from, the more hold padding their
 inputs need: 2,870 of the top's 3,762 hold buffers are on paths from input
 ports to registers.
 
-4. Run J15: leaves on global routes
-===================================
+4. Runs J15 to J17: after the release run
+=========================================
 
 Run J15 took run J14's build and moved the leaf delays after global
 routing, in an incremental routing session with the tree timed on the
@@ -192,3 +192,24 @@ global routes read run J14's tree at 47.7 ps before the delays (287.4 to
 since the buffers came after the stage's hold repair. It was not taken
 further, and release 1.3 keeps run J14's layouts with the top's skew and
 hold buffer share missed (``tb/pending``, under ``targets``).
+
+Runs J16 and J17 took run J14's build after the release run and bounded
+the tree builder's leaf clusters to 40 um at the top
+(``-sink_clustering_max_diameter 40``), so that the south pin registers'
+leaves stay short, with the hook of release 1.3 (J16) and with its long hop
+repeaters alone (J17). The builder's latency fell from about 340 ps to
+267 to 283 ps, and the figures were as follows.
+
+=====  ================================  =====  =========  ============
+Run    Change                            Skew   Insertion  Hold buffers
+                                                (mean)
+=====  ================================  =====  =========  ============
+J14    release run                       41.0   389.3      8.4%
+J16    40 um leaf clusters, hook         34.5   389.3      7.2%
+J17    40 um leaf clusters, hops alone   40.0   381.4      8.8%
+=====  ================================  =====  =========  ============
+
+The leaf delays took 5.5 ps off the skew and 1.6 points off the hold
+buffer share, but neither run met the 30 ps target, so the change was not
+committed.
+

@@ -168,6 +168,8 @@ J14  1c54394  engine  sign-off    +10.2      0.0       +8.7       0         0   
 J14  1c54394  merge   sign-off    +5.4       0.0       +2.8       0         0    4285
 J14  1c54394  top     sign-off    +29.8      0.0       +10.1      0         0    3636
 J15  (y)      top     flat (z)    \-         \-        \-         \-        \-   3804
+J16  (y)      top     flat (z)    \-         \-        \-         \-        \-   3581
+J17  (y)      top     flat (z)    \-         \-        \-         \-        \-   3603
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -241,7 +243,7 @@ that the record keeps. (x) The working tree with the RTL of
 commit 1e1451b and the flow of release 1.2, without ``--record``, so its
 sign-off runs also failed the record check. Run J2's top stopped in the
 threshold swap stage. (y) The top from its clock tree in a copy of run
-J1's (J3 to J8), run J2's (J10 to J12) or run J14's (J15) build, in a
+J1's (J3 to J8), run J2's (J10 to J12) or run J14's (J15 to J17) build, in a
 copy of the working tree with the top's settings changed (release 1.3
 record, section 2). Runs J3, J4 and J6 built run J1's tree again and were
 stopped. (z) The sign-off command's parasitics check alone, then the flat
@@ -362,4 +364,6 @@ J12    release_1_3.rst
 J13    release_1_3.rst
 J14    release_1_3.rst and the release note, section 1
 J15    release_1_3.rst
+J16    release_1_3.rst
+J17    release_1_3.rst
 =====  ================================================================
