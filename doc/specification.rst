@@ -320,8 +320,8 @@ misses of the top's run T1, the register file clock gates of section 10
 last taken tag (commit 0636af5), which hung the tracker, and the buffer
 positions of section 3.2 (commit 0fc921d), for the raster rate of short
 closed batches in runs of one. The self-checking top-level testbench is
-written from the specification. Its twelve runs are listed in the following
-table.
+written from the specification. Its thirteen runs are listed in the
+following table.
 
 ================  ========================================================================
 Run               Purpose
@@ -338,6 +338,9 @@ short_batches     Closed batches of 16 and of 4 primitives at the full raster ra
                   time per engine, and one engine's full backlog of batches of 5,
                   each at 3.95 IDs a cycle or more, and batches of four runs that
                   end at every buffer position
+split_batches     Closed batches of 33, 34 and 65 primitives in runs of one, two and
+                  three at a time per engine, about 60,000 IDs a stream, each at 3.95
+                  IDs a cycle or more over the second half of the stream
 long_grant        A 400-run batch against a stalled raster, RUNS exact behind full
                   prefetch buffers, grants that fill an engine's request queue,
                   and an open batch behind them
