@@ -5,8 +5,8 @@
 BENCH_DIR    ?= $(BUILD)/bench
 BENCH_JOBS   ?= $(THREADS)
 BENCH_PERIOD ?= 1
-BENCH_TESTS  ?= workload runs_of_one stalled_raster random_stalls short_batches long_grant \
-                tag_mismatch window_error core_reset ahb_reset latency order_fill
+BENCH_TESTS  ?= workload runs_of_one stalled_raster random_stalls short_batches split_batches \
+                long_grant tag_mismatch window_error core_reset ahb_reset latency order_fill
 
 # Package first, then every other RTL file, the macro models and the bench.
 # The capture FIFO, engine response and run buffer read checks bind into the
