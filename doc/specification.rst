@@ -135,7 +135,10 @@ request's first and a batch with more runs than the room, and the
 prefetcher holds such a request back until it lands with the beat. So at
 most one batch enters the base queue in a cycle. A closed batch's grant
 that leaves part of the batch ends with a beat of four runs, so that the
-same engine's next grant leaves no buffer empty.
+same engine's next grant leaves no buffer empty. Where the part left would
+be one to three runs, the grant is four runs shorter. The rest then takes
+two beats, and the same engine's next batch can join the last one, which
+a request of a single beat would not allow.
 
 A request for an open batch has an unknown length. It is issued only while
 no other engine has a request outstanding, and the next request to another
@@ -249,10 +252,10 @@ sustain four IDs a cycle. Closed-batch notices let the merge issue a request
 each cycle, and the next batch's first runs fill the rest of a batch's
 last beat, in a beat of their own when they come from another engine and in
 the same beat when they come from the same engine (section 3.2). So the
-buffers take four runs a cycle, and short closed batches in runs of one
-sustain four IDs a cycle too, whichever engines they come from. Two requests
-outstanding for an open batch keep its engine streaming, so a batch still
-being captured also gives four IDs a cycle.
+buffers take four runs a cycle, and closed batches in runs of one, short
+or longer than a grant, sustain four IDs a cycle too, whichever engines
+they come from. Two requests outstanding for an open batch keep its engine
+streaming, so a batch still being captured also gives four IDs a cycle.
 
 7. Sizing
 =========
@@ -313,15 +316,17 @@ model drops a header at once when its tag is not newer than the last tag
 taken for its engine, also while that engine has no batch.
 
 The RTL was frozen at commit 90de79d. After the freeze, an RTL change needs
-a reason from a report, a review or a failing test. Four changes followed:
+a reason from a report, a review or a failing test. Six changes followed:
 the capture retiming stage of section 5 (commit 65da9ae), for the setup
 misses of the top's run T1, the register file clock gates of section 10
 (commit f46e106), for power, the drop of a header older than its engine's
-last taken tag (commit 0636af5), which hung the tracker, and the buffer
-positions of section 3.2 (commit 0fc921d), for the raster rate of short
-closed batches in runs of one. The self-checking top-level testbench is
-written from the specification. Its thirteen runs are listed in the
-following table.
+last taken tag (commit 0636af5), which hung the tracker, and three changes
+of section 3.2 for the raster rate of closed batches in runs of one: the
+buffer positions (commit 0fc921d), the joined beat (commit 1e1451b) for
+consecutive batches of one engine, and the shorter grant before a rest of
+one to three runs, for batches longer than a grant. The self-checking
+top-level testbench is written from the specification. Its thirteen runs
+are listed in the following table.
 
 ================  ========================================================================
 Run               Purpose

@@ -163,6 +163,7 @@ module sbt_merge_prefetch
   logic [SLOT_W-1:0]      batch_want;
   logic                   batch_small;
   logic [4:1]             batch_under;
+  logic [4:1]             batch_short;
   logic                   batch_settled;
 
   // Outstanding requests per engine, and how many of them have unknown timing
@@ -195,6 +196,14 @@ module sbt_merge_prefetch
   function automatic logic [4:1] under_for(input logic [RUN_COUNT_W-1:0] runs);
     for (int k = 1; k <= 4; k++) begin
       under_for[k] = runs < RUN_COUNT_W'(k);
+    end
+  endfunction
+
+  // Bit k is set when a grant of MAX_GRANT - 4 + k runs would leave one to
+  // three runs of a batch too long to be granted whole
+  function automatic logic [4:1] short_for(input logic [RUN_COUNT_W-1:0] runs);
+    for (int k = 1; k <= 4; k++) begin
+      short_for[k] = runs > RUN_COUNT_W'(MAX_GRANT - 4 + k) && runs < RUN_COUNT_W'(MAX_GRANT + k);
     end
   endfunction
 
@@ -271,15 +280,21 @@ module sbt_merge_prefetch
 
   // A closed batch's grant that leaves part of the batch ends with a full
   // beat (MAX_GRANT - 4 runs and the first beat's room), so the same
-  // engine's next grant wastes no buffer position. Only timed requests are
+  // engine's next grant wastes no buffer position. Where that would leave
+  // one to three runs, the grant is four runs shorter. The rest then takes
+  // two beats, and the same engine's next batch can join the last one,
+  // which a request of one beat does not allow. Only timed requests are
   // booked, and they are all for closed batches.
   logic [SLOT_W-1:0] closed_want;
   logic [SLOT_W-1:0] want;
   logic [SLOT_W-1:0] beyond;
   logic [5:0]        beats;
   logic [2:0]        tail;
+  logic              short_rest;
 
-  assign closed_want = batch_small ? batch_want : SLOT_W'(MAX_GRANT - 4) + SLOT_W'(room);
+  assign short_rest  = (timed && share) ? batch_short[share_room] : batch_short[4];
+  assign closed_want = batch_small ? batch_want
+                       : SLOT_W'(MAX_GRANT - 4) + SLOT_W'(room) - (short_rest ? SLOT_W'(4) : SLOT_W'(0));
   assign want        = batch_open ? batch_want : closed_want;
   assign left_after  = batch_remaining - RUN_COUNT_W'(closed_want);
   assign batch_done  = issue && !batch_open && batch_small;
@@ -335,8 +350,8 @@ module sbt_merge_prefetch
 
   // After a grant that leaves part of a closed batch, the next grant's size
   // is found from the registered remainder in the following cycle. The long
-  // batch's later grants are booked behind eight beats, so the wait costs
-  // no landing cycle.
+  // batch's later grants are booked behind seven or eight beats, so the
+  // wait costs no landing cycle.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       batch_settled <= 1'b1;
@@ -356,6 +371,7 @@ module sbt_merge_prefetch
       batch_want      <= head_notice_valid ? grant_for(head_notice_count) : SLOT_W'(MAX_GRANT);
       batch_small     <= small_for(head_notice_count);
       batch_under     <= under_for(head_notice_count);
+      batch_short     <= short_for(head_notice_count);
     end else begin
       if (issue) begin
         batch_first <= 1'b0;
@@ -366,6 +382,7 @@ module sbt_merge_prefetch
         batch_want  <= grant_for(batch_remaining);
         batch_small <= small_for(batch_remaining);
         batch_under <= under_for(batch_remaining);
+        batch_short <= short_for(batch_remaining);
       end
     end
   end
