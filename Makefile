@@ -207,7 +207,7 @@ ROUTE_THREADS ?= $(THREADS)
 # The top builds its tree with hooks of its own, against the partitions'
 # routed views, which it reads as they stand and never remakes
 CTS_SCRIPTS_top  := flow/hooks/top_pre_cts.tcl flow/hooks/top_post_cts.tcl
-GRT_SCRIPTS_top  := flow/hooks/top_pre_global_route.tcl
+GRT_SCRIPTS_top  := flow/hooks/top_pre_global_route.tcl tools/hooks/grt_repair.tcl
 ROUTE_INPUTS_top  = flow/floorplan/layer_rc.tcl \
                     $(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/views/*.lef $(BUILD)/$(part)/views/*.lib))
 FINAL_INPUTS_top  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)

@@ -16,6 +16,11 @@ export PRE_CTS_TCL            = $(PROJECT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/hooks/post_cts.tcl
 export REGFILE_CLOCK_CELLS    = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
+# LVT tree buffers took the insertion delay from about 280 to 210 ps, which
+# shrinks the loss to OCV on every path
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 # Flat timing reads hold inside a partition a few ps worse than alone
 export HOLD_SLACK_MARGIN      = 10
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

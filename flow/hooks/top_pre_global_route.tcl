@@ -155,3 +155,12 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 148 [format "leaf delays: %d of %d tries kept, registers from %.1f to %.1f ps, then %.1f to %.1f ps" \
   $kept $tried $earliest $latest {*}[leaf_span $all_pins]]
+
+# ----------------------------------------------------------------------------
+# Repair options
+# ----------------------------------------------------------------------------
+# The stage's own repair follows this hook, with the router's options for
+# hold repair on global routes
+if {[info exists ::env(ROUTER_GRT_TCL)]} {
+  source $::env(ROUTER_GRT_TCL)
+}

@@ -34,6 +34,12 @@ export TOP_BRANCH_SLEW        = 20
 export TOP_BALANCE_TOLERANCE  = 12
 export TOP_BRANCH_WIRE        = 70
 
+# The register tree takes strong buffers alone. With BUFx4f to BUFx8 cells
+# on its upper levels, edges of 60 to 75 ps on long hops came out 3 to 5 ps
+# slower a stage once routed (run J14), 15 to 19 ps in all at the latest
+# capture registers, which the tree builder's balance never saw.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 export HOLD_SLACK_MARGIN      = 10
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 10
