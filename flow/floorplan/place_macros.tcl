@@ -93,3 +93,24 @@ foreach first $placed {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Narrow bands between a macro and the core edge
+# -----------------------------------------------------------------------------
+# A register file blocks M1 to M4, so wires past it run over it on the upper
+# layers or through the band between it and the core edge. A band narrower
+# than the shortest tapped row is kept free of cells, which would take its
+# lower tracks for their own pins and nets.
+foreach inst $placed {
+  if { [[$inst getMaster] getType] ne "BLOCK" || [string match sbt_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {low high} [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+    if { $high - $low > 0 && $high - $low < $narrow } {
+      set blockage [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high]
+      $blockage setSoft
+      puts "floorplan: soft blockage beside [$inst getName] at the core edge"
+    }
+  }
+}
