@@ -287,9 +287,11 @@ $(foreach level,$(PARTITIONS) top,$(eval $(call route_rules,$(level))))
 # run H1). The top's routed database is therefore repaired in capture with
 # flow/eco/revb.tcl, in sessions of one mode and corner each: hold at FF,
 # setup and limits at SS, then setup and limits in func at SS with the fill
-# laid again. The last setup misses of every level are then mended by
-# swapping cells on their paths to SLVT twins of the same outline, so no
-# wire moves. The stage always starts from the routed
+# laid again. The merge's is repaired in func, hold at SS and at FF, then
+# setup and limits at SS. An input port that meets logic directly first
+# gets a buffer at its pin in either. The last setup misses of every level
+# are then mended by swapping cells on their paths to SLVT twins of the
+# same outline, so no wire moves. The stage always starts from the routed
 # database that the final stage saved, and rewrites the final database,
 # netlist, DEF and GDS.
 ECO_SCRIPTS      := flow/eco/revb.tcl tools/hooks/revb_repair.tcl flow/eco/vt_swap.tcl \
@@ -303,12 +305,19 @@ ECO_REPAIR_HOLD_MARGIN := 8
 ECO_SLEW_LIMIT   := 110
 ECO_SLEW_MARGIN  := 5
 
-# Repair sessions, step:mode:corner, the last one laying the fill again
-ECO_SESSIONS_top := hold:capture:fast limits:capture:slow limits:func:slow
+# Repair sessions, step:mode:corner, the last one laying the fill again.
+# The merge's run inputs feed their registers from the pins, so its hold is
+# repaired at SS as well as FF, each in a session of its own.
+ECO_SESSIONS_top   := hold:capture:fast limits:capture:slow limits:func:slow
+ECO_SESSIONS_merge := hold:func:slow hold:func:fast limits:func:slow
+
+# Cell that buffers an input port which meets logic directly
+ECO_PORT_BUFFER  := BUFx2_ASAP7_75t_R
 
 eco_results  = $(call orfs_results,$(1),$(TOP_$(1)))
 eco_settings = REVB_REPAIR_TCL=$(abspath tools/hooks/revb_repair.tcl) REVB_ROUNDS=$(ECO_ROUNDS) \
-               REVB_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) REVB_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+               REVB_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) REVB_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+               REVB_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
 # $(1) level, $(2) log stem, $(3) input stage, $(4) output stage, $(5) settings
 define eco_repair
@@ -318,7 +327,7 @@ endef
 
 define eco_rules
 $(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/gds.done FORCE
-	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS) $$(call sdc_files,$(1)),$(1) $(ECO_ROUNDS) $(ECO_REPAIR_HOLD_MARGIN) $(ECO_SESSIONS_$(1)) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+	$$(call content_key,$$@,$(BUILD)/$(1)/gds.done $(ECO_SCRIPTS) $$(call sdc_files,$(1)),$(1) $(ECO_ROUNDS) $(ECO_REPAIR_HOLD_MARGIN) $(ECO_SESSIONS_$(1)) $(ECO_PORT_BUFFER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key
 	@echo "repair and threshold swaps: $(1)"

@@ -60,6 +60,40 @@ foreach inst [$block getInsts] {
 # Filler cells leave the rows for the repair and are laid again after it
 remove_fillers
 
+# Input ports that meet logic with no buffer between get one at their pin.
+# The run inputs feed their registers directly, and a pin whose path needs
+# no hold cell is left bare.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]] && ![string match {HB*} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare && [llength [$net getITerms]] > 0} {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend port_buffers [list [$bterm getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+if {[llength $port_buffers]} {
+  global_route -start_incremental
+  foreach entry $port_buffers {
+    lassign $entry port x y
+    insert_buffer -net $port -buffer_cell $::env(REVB_PORT_BUFFER) -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_ports_drc.rpt
+}
+utl::info FLW 155 "repair: [llength $port_buffers] input ports buffered"
+
 # Hold cells already placed can drive slow edges at SS. Resized to buffers
 # they would lose the delay that holds their paths, so they stay, and
 # repair buffers their loads instead. The kit's delay cells are barred again
