@@ -375,3 +375,35 @@ freeze, laid out in a new run from RTL.
        section 7.2, and the specification, section 3.2).
      - bench run short_batches, two at a time and one engine alone, 4.000
        IDs a cycle for every size, failing below 3.95 on release 1.2's RTL
+
+7. Faults found in release 1.3
+==============================
+
+The following fault was found in release 1.3 (commit a97a5c1) by inputs
+written from the interface document, with streams long enough to spend the
+runs that the prefetch buffers gather while the raster is held. Its fix is
+a change after the freeze, laid out in a new run from RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A closed batch of more than 32 runs is granted in pieces that end
+       in a full beat. Where the last piece is one to three runs, its
+       request is a single beat, which the engine's next batch cannot join,
+       so that beat lands alone. Batches of 33, 34 and 65 primitives in
+       runs of one, two or three at a time per engine, reach the raster at
+       3.807 to 3.939 IDs a cycle over the second half of a stream of
+       60,000 IDs.
+     - high
+     - The grant before such a rest is four runs shorter, so the rest takes
+       two beats and the next batch joins the last (specification, section
+       3.2).
+     - bench run split_batches, 4.000 IDs a cycle in all six streams,
+       failing below 3.95 on release 1.3's RTL
