@@ -104,7 +104,7 @@ The top's capture session took the path from ``core_rst_n`` to the reset
 pipeline registers from -146.2 ps to +23.0 ps at SS in one round of
 repair, and sign-off read +19.9 ps. The top's worst setup is now that
 path. The figures of the run are in ``runs/signoff.csv``
-and in the release note, section 2.2.
+and in the release note, section 3.2.
 
 2.1 Merge utilization
 ---------------------

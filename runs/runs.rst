@@ -170,6 +170,19 @@ J14  1c54394  top     sign-off    +29.8      0.0       +10.1      0         0   
 J15  (y)      top     flat (z)    \-         \-        \-         \-        \-   3804
 J16  (y)      top     flat (z)    \-         \-        \-         \-        \-   3581
 J17  (y)      top     flat (z)    \-         \-        \-         \-        \-   3603
+K1   (aa)     top     flat (z)    \-         \-        \-         \-        \-   3652
+K2   (aa)     top     flat (z)    \-         \-        \-         \-        \-   3562
+K3   ce20ffe  merge   global rt   \-         \-        \-         47 edges  \-   \-
+K4a  (ab)     merge   global rt   -3.0       -3.0      -4.9       0         \-   \-
+K4b  (ab)     merge   global rt   \-         \-        \-         fails     \-   \-
+K5   79eaa37  engine  sign-off    +12.8      0.0       +9.0       0         0    5082
+K5   79eaa37  merge   sign-off    +10.7      0.0       -3.2 (a)   0         0    4242
+K5   79eaa37  top     sign-off    +7.1       0.0       +8.1       0         0    3759
+K6   (ac)     merge   slack (ad)  +2.4       0.0       +3.6       \-        \-   \-
+K7   02e8c81  engine  sign-off    +12.8      0.0       +9.0       0         0    5082
+K7   02e8c81  merge   sign-off    +5.5       0.0       +3.3       0         0    4249
+K7   02e8c81  top     sign-off    +5.7       0.0       +7.9       0         0    3613
+K8   6ca3d46  top     frozen      \-         \-        \-         (ae)      \-   \-
 ===  =======  ======  ==========  =========  ========  =========  ========  ===  ========
 
 (a) At SS, the worse corner for this level. (b) From the flow's routed
@@ -250,7 +263,20 @@ stopped. (z) The sign-off command's parasitics check alone, then the flat
 timing run and the targets script, which judged the top's skew, insertion
 and hold buffers, with the area from the targets script; run J9 is the swap stage alone on a copy of run J2's
 merge, with both corners loaded. Run J13 stopped in the merge's swap
-stage, and run J14 is the release run of release 1.3.
+stage, and run J14 is the release run of release 1.3. (aa) The top from its
+clock tree in a copy of run J14's build, in a copy of the working tree
+with the top's tree buffers and its repair after global routing changed
+(release 1.4 record, section 1). (ab) Run K3's merge from its floorplan
+to global routing, in a copy of the working tree with soft blockages
+beside the register files (K4a) or a routability target of 0.9 in
+placement (K4b); the figures of run K4a are the flow's report after global
+routing. (ac) Run K5's routed merge through the repair stage of the
+working tree before commit 02e8c81. (ad) The sign-off command's routing,
+parasitics, electrical and slack checks alone. (ae) Release 1.1 built again
+at commit 6ca3d46 and the frozen and goals checks of ``top_revc``, which
+the sign-off command refused again. Run K5's top failed only the levels
+check, since its merge failed, and run K7 is the release run of release
+1.4.
 
 2. Records
 ==========
@@ -298,7 +324,7 @@ E1     revb.rst
 E2     revb.rst
 E3     revb.rst, revb_checks.rst (own checks of its layouts)
 R14    revb.rst and the release note (release run)
-T9     the release note, section 4 (after the release run)
+T9     the release note, section 5 (after the release run)
 E4     revb.rst, revb_checks.rst, revb_paths.rst
 A5     acceptance.rst
 A6     acceptance.rst
@@ -323,7 +349,7 @@ A14    release_1_1.rst
 H1     release_1_2.rst
 H2     release_1_2.rst
 H3     release_1_2.rst
-H4     release_1_2.rst and the release note, section 2
+H4     release_1_2.rst and the release note, section 3
 H5     release_1_2.rst
 H6     release_1_2.rst
 H7     release_1_2.rst
@@ -362,8 +388,17 @@ J10    release_1_3.rst
 J11    release_1_3.rst
 J12    release_1_3.rst
 J13    release_1_3.rst
-J14    release_1_3.rst and the release note, section 1
+J14    release_1_3.rst and the release note, section 2
 J15    release_1_3.rst
 J16    release_1_3.rst
 J17    release_1_3.rst
+K1     release_1_4.rst
+K2     release_1_4.rst
+K3     release_1_4.rst
+K4a    release_1_4.rst
+K4b    release_1_4.rst
+K5     release_1_4.rst
+K6     release_1_4.rst
+K7     release_1_4.rst and the release note, section 1
+K8     release_1_4.rst
 =====  ================================================================

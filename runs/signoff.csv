@@ -3,18 +3,18 @@ engine,bench_capture_rate,4
 engine,bench_first_id_latency,14
 engine,bench_open_batch_rate,4
 engine,bench_raster_rate,4
-engine,cell_area_um2,5038.75
+engine,cell_area_um2,5081.79
 engine,core_area_um2,9874.74
 engine,die_area_um2,10331.7
 engine,excepted_endpoints,0
 engine,exceptions,4
-engine,hold_slack_ns,0.008732
+engine,hold_slack_ns,0.009032
 engine,period_ns,1
-engine,power_mw,15.9039
-engine,setup_slack_ns,0.010243
+engine,power_mw,15.8874
+engine,setup_slack_ns,0.012807
 engine,synth_cells,20687
 engine,timed_endpoints,34120
-engine,wire_length_um,181391
+engine,wire_length_um,182550
 engine_revb,bench_capture_rate,4
 engine_revb,bench_first_id_latency,14
 engine_revb,bench_open_batch_rate,4
@@ -53,18 +53,18 @@ merge,bench_capture_rate,4
 merge,bench_first_id_latency,14
 merge,bench_open_batch_rate,4
 merge,bench_raster_rate,4
-merge,cell_area_um2,4284.81
+merge,cell_area_um2,4248.57
 merge,core_area_um2,8852.74
 merge,die_area_um2,9454.26
 merge,excepted_endpoints,0
 merge,exceptions,4
-merge,hold_slack_ns,0.002844
+merge,hold_slack_ns,0.003288
 merge,period_ns,1
-merge,power_mw,22.751
-merge,setup_slack_ns,0.005423
-merge,synth_cells,19928
-merge,timed_endpoints,22592
-merge,wire_length_um,275317
+merge,power_mw,22.7024
+merge,setup_slack_ns,0.005469
+merge,synth_cells,19968
+merge,timed_endpoints,22608
+merge,wire_length_um,268379
 merge_revb,bench_capture_rate,4
 merge_revb,bench_first_id_latency,14
 merge_revb,bench_open_batch_rate,4
@@ -103,19 +103,19 @@ top,bench_capture_rate,4
 top,bench_first_id_latency,14
 top,bench_open_batch_rate,4
 top,bench_raster_rate,4
-top,cell_area_um2,3635.52
+top,cell_area_um2,3612.53
 top,core_area_um2,72977.6
 top,die_area_um2,74183
 top,excepted_endpoints,3690
 top,exceptions,16
-top,hold_slack_ns,0.010054
+top,hold_slack_ns,0.007858
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,93.0143
-top,setup_slack_ns,0.029776
+top,power_mw,92.772
+top,setup_slack_ns,0.005706
 top,synth_cells,10507
 top,timed_endpoints,34124
-top,wire_length_um,419124
+top,wire_length_um,422792
 top_revb,bench_capture_rate,4
 top_revb,bench_first_id_latency,14
 top_revb,bench_open_batch_rate,4
