@@ -128,6 +128,14 @@ edge carries a soft blockage. Global placement leaves it empty, and hold
 repair and legalization fill it. A partial blockage was tried first, and
 detailed placement failed on the taps that it covered.
 
+A register file blocks M1 to M4, so horizontal wires pass it on M6 or in
+the band between it and the core edge. A band narrower than 14 um carries
+a soft blockage as well, so that the cells that placement would put there
+leave its lower tracks to the wires that pass: 8.95 um under the merge's
+buffers, 3.38 um under its order queue and 6.49 um over the engine's two
+northern run table banks. Without them, global route of the merge stopped
+in run K3 with 47 gcell edges short of tracks beside buffers 1 and 2.
+
 4. Pins
 =======
 
@@ -325,18 +333,25 @@ insertion target is 400 ps mean at SS.
 The same loss applies to the top's own input ports, whose delays count
 from a register of the top. A capture input with its minimum delay of 0
 must be padded by about 0.1 of the insertion at FF, which made hold
-buffers 17% of the top's cell area in run T3.
+buffers 17% of the top's cell area in run T3. At the top, the repair after
+global routing pads only the ends that miss the hold margin. Left to its
+own choice, it also padded ends that met the margin, with 1,295 buffers
+(2.8% of the top's cell area) in run J14.
 
 7.2 Structure
 -------------
 
 Each level's clock port drives a tree that the tree builder balances
-within 30 ps, from LVT buffers (BUFx4f to BUFx24). The LVT cells cut the
-insertion delay by about a quarter against the RVT cells that the builder
-picked by itself. Nets of the tree that reach no register are routed on
-the level's two highest layers (M5 and M6 in the partitions, M6 and M7 at
-the top), which have a third of M2's resistance per micron. The leaf nets
-stay with the router.
+within 30 ps, from LVT buffers, BUFx4f to BUFx24 in the partitions and
+BUFx12f to BUFx24 at the top. The LVT cells cut the insertion delay by
+about a quarter against the RVT cells that the builder picked by itself.
+At the top, BUFx4f to BUFx8 cells drove long hops with edges of 60 to
+75 ps, whose routed delay came out 3 to 5 ps longer a stage than the
+builder's model, 15 to 19 ps in all at the latest capture registers of
+run J14. Stages of strong buffers with short edges add under 1 ps. Nets
+of the tree that reach no register are routed on the level's two highest
+layers (M5 and M6 in the partitions, M6 and M7 at the top), which have a
+third of M2's resistance per micron. The leaf nets stay with the router.
 
 The register files' clock pins are taken off the clock net while the tree
 is built, so that the builder does not give them a tree of their own. Each
@@ -356,11 +371,11 @@ earlier partition gets BUFx4f stages before its pin, to within 6 ps.
 Before global routing, a hook of the top gives every clock load more than
 100 um from its driver a BUFx16f repeater halfway, since the tree builder
 can leave a hop across the die whose edge the routes take over the 80 ps
-limit. It then delays the early leaves of the register tree. The builder
-balances on its own wire model, on which the routes add about 20 ps of
-skew at the top, mostly at the south pin registers' long leaves. The
-global route stage times the tree on the platform's clock wire model, which
-put the late leaves within 1 ps of their routed arrivals in run J1. Each
+limit. It then delays the early leaves of the register tree, since the
+builder balances on its own wire model and leaves up to 26 ps of skew by
+it. The global route stage times the tree on the platform's clock wire
+model, which put the late leaves within 1 ps of their routed arrivals in
+run J1. Each
 leaf net with a register more than 8 ps before the latest one gets a
 buffer in front of its loads, of the cell from BUFx16f to BUFx4f that lifts
 its earliest register most without taking any of its registers past the
@@ -444,7 +459,7 @@ scan chains            4, stitched after global placement      4, stitched after
 routing layers         M6                                      M6
 =====================  ======================================  ==============================
 
-The routed partitions of run H4 are shown in the two figures below, drawn by
+The routed partitions of run K7 are shown in the two figures below, drawn by
 ``make pictures`` from their routed DEFs. Colour gives the standard-cell
 density in 4 um squares, without fillers and taps, and the register files
 count as full. The halos and pin-side strips of the register files show as
@@ -453,13 +468,13 @@ sparse columns beside them. The routed top is shown in the README.
 .. figure:: images/engine_routed.png
    :width: 300
 
-   The routed engine, run H4 (commit d6797e0), 73.872 x 139.860 um, with
+   The routed engine, run K7 (commit 02e8c81), 73.872 x 139.860 um, with
    its four run tables in a 2 x 2 block below the north edge.
 
 .. figure:: images/merge_routed.png
    :width: 640
 
-   The routed merge, run H4 (commit d6797e0), 241.488 x 39.150 um, with its
+   The routed merge, run K7 (commit 02e8c81), 241.488 x 39.150 um, with its
    five register files along the north edge and its run control registers
    along the south edge.
 

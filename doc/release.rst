@@ -1,15 +1,146 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 to 1.3 of the tracker block
+.. release.rst : releases 1.0 to 1.4 of the tracker block
 .. ===========================================================================
 
 ===========================
 Partington-SBT releases
 ===========================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Release
+-----------
+
+Release 1.4 hands a new layout of the tracker block to chip integration,
+built from RTL at revision B's limits as release 1.3 was. It mends the
+fault that the design review lists in section 7: a closed batch of more
+than 32 runs whose last grant would leave one to three runs now takes a
+grant four runs shorter, so that the rest takes two beats and the same
+engine's next batch joins the last one. Closed batches in runs of one then
+reach the raster at four IDs a cycle whatever their length and whichever
+engines they come from. The ports, pin order and outline of every level
+stay as in release 1.3. The top's register tree is built from strong
+buffers alone, its repair after global routing pads only the ends that
+miss hold, the narrow bands between register files and the core edge are
+kept free of cells, and the merge's routed database is repaired like the
+top's, with a buffer at every input port that met logic directly. The
+release is commit 02e8c81, and later commits change documents, run
+records and ``tb/pending`` only.
+
+One ``make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone
+of commit 02e8c81, with an empty build folder, made the layouts and the
+results below (run K7). It started at 23:56 on 25 December and ended at
+00:57 on 26 December (61 minutes). It rebuilt every level from synthesis
+to GDS, ran the sign-off command on the engine, the merge and the top, and
+ran the project's own checks, the views and their acceptance. Make exited
+with status 2, because the targets script missed one bound and the
+acceptance of the views failed at FF (section 1.4). The runs are listed in
+the following table, and their report lines are in the release 1.4 record
+of ``runs/``.
+
+===  =========================================  ==============================
+Run  Configurations and scripts                 Verdict
+===  =========================================  ==============================
+K7   ``engine``, ``merge``, ``top``             SIGNOFF PASS at each
+K7   bench and read checks, read enable proof,  pass
+     four-state reset simulation on RTL and
+     routed netlists, scan flush, flat timing,
+     cell counts and views
+K7   targets                                    25 of 26 met, merge
+                                                utilization missed
+K7   acceptance of the views                    fails at FF on three scan
+                                                outputs, passes at SS and TT
+===  =========================================  ==============================
+
+1.2 Results
+-----------
+
+The sign-off command's figures of each level are given in the following
+table. Setup is the worst at SS and hold the worst at any corner, every
+mode, with 5% OCV and 10 ps of hold uncertainty.
+
+======  ==========  =========  =====  ========  ======  =======
+Level   Setup (ps)  Hold (ps)  Drop   Power     Cells   Verdict
+======  ==========  =========  =====  ========  ======  =======
+engine  +12.8       +9.0       0.12%  15.9 mW   30,290  PASS
+merge   +5.5        +3.3       0.13%  22.7 mW   29,808  PASS
+top     +5.7        +7.9       0.72%  92.8 mW   28,363  PASS
+======  ==========  =========  =====  ========  ======  =======
+
+Drop is the worst static IR drop of either rail, as a share of 0.7 V.
+Power is at TT with the testbench's workload, against goals of 17, 30 and
+105 mW. Cells are the routed standard cells of one instance, without
+fillers, taps and decaps. The top's worst setup is in capture, and in func
+it is +130.8 ps.
+
+The project's own checks gave the results in the following table.
+
+==========================  ===================================================
+Check                       Result
+==========================  ===================================================
+Bench and its bound checks  13 runs pass, every rate 4.000, latency 14 cycles
+Read enable proof           proved by k-induction
+Flat setup at SS            +32.4 ps func, +4.1 ps capture
+Flat hold at FF             +7.9 ps
+Scan flush                  24 chains
+Reset simulation            pass on RTL and on the routed netlists
+Targets                     25 of 26 met: merge utilization 62.3% (band 51
+                            to 62%); top skew 27.4 ps (30 ps), top hold
+                            buffers 6.1% (under 8%)
+Acceptance of the views     fails at FF: ``scan_out[1]`` hold in every mode,
+                            and ``scan_out[8]`` and ``scan_out[22]`` setup in
+                            shift, 0.65 to 0.67 ps from the reference against
+                            a window of 0.63 ps; passes at SS and TT
+==========================  ===================================================
+
+1.3 Changes since release 1.3
+-----------------------------
+
+The RTL change is the shorter grant (commit c431784): the prefetcher
+registers, for each room, whether a grant of 28 runs plus the room would
+leave one to three runs of the batch, and grants four runs less in that
+case. The engine is unchanged. The bench gains run split_batches (commit
+bff39a0). The top's tree takes BUFx12f, BUFx16f and BUFx24 alone, and the
+top's repair after global routing pads only the ends that miss the hold
+margin (commit ce20ffe). Soft blockages keep the bands between a register
+file and the core edge narrower than 14 um free of cells, in the merge and
+over two of the engine's run table banks (commit 79eaa37). The merge's
+routed database now takes the repair sessions of the ECO stage, and that
+stage buffers every input port that meets logic directly (commit 02e8c81).
+
+1.4 Open items
+--------------
+
+The following items stay open.
+
+- The targets script draws a band of -1 to +10 points around each
+  partition's starting utilization, and the merge ends at 62.3% against
+  62% (release 1.2 record, sections 4 to 6, for the runs that tried to
+  bring it in). It is listed in ``tb/pending`` under ``targets``.
+- The acceptance of the views fails at FF. The top's timing model lies
+  0.65 to 0.67 ps from the views' netlist timing and the sign-off on three
+  scan outputs, against a window of 0.63 ps whose interpolation term is an
+  estimate that the model's error on those arcs exceeds (release 1.4
+  record, section 4). The sign-off command does not run this check, and
+  ``tb/pending`` has no row for it.
+- The plan bounds the density of every placement bin of the engine and
+  the merge at 70%. Only the placer's target density of 0.65 holds it, and
+  no script measures it on the placed or routed layouts.
+- The register files have a typical view only. Every path through them,
+  and the power and drop figures, are estimates.
+- The engine and merge protocol model leaves out beats that share a cycle
+  or join two requests, which the testbench alone covers.
+- The sign-off command's bench and mutant runs take at most 12 bench runs,
+  so they leave out split_batches, which ``make bench`` and CI run.
+- The two tool rows of ``tb/pending`` name release 1.1's ``top_revc``
+  configuration. Run K8 built release 1.1 again at commit 6ca3d46, and the
+  sign-off command, still version 1.6d, refused its frozen check again.
+
+2. Release 1.3
+==============
+
+2.1 Release
 -----------
 
 Release 1.3 hands a new layout of the tracker block to chip integration,
@@ -30,7 +161,7 @@ results below (run J14). It started at 20:27 and ended at 21:26 on 25
 December (59 minutes). It rebuilt every level from synthesis to GDS, ran
 the sign-off command on the engine, the merge and the top, and ran the
 project's own checks, the views and their acceptance. Make exited with
-status 2, because the targets script missed three bounds (section 1.4).
+status 2, because the targets script missed three bounds (section 2.4).
 The runs are listed in the following table, and their report lines are in
 the release 1.3 record of ``runs/``.
 
@@ -47,7 +178,7 @@ J14  targets                                    23 of 26 met, merge
                                                 hold buffers missed
 ===  =========================================  ==============================
 
-1.2 Results
+2.2 Results
 -----------
 
 The sign-off command's figures of each level are given in the following
@@ -85,7 +216,7 @@ Targets                     23 of 26 met: merge utilization 62.7% (band 51
 Acceptance of the views     pass, func, shift and capture at SS, TT and FF
 ==========================  ===================================================
 
-1.3 Changes since release 1.2
+2.3 Changes since release 1.2
 -----------------------------
 
 The RTL change is the joined beat (commit 1e1451b): the merge sets
@@ -98,7 +229,7 @@ stay as in release 1.2. The threshold swap stage now reads its margin in
 the timer's units, swaps the register at the end of a path last and passes
 held cells by. The top's hook before global routing is new.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The following items stay open.
@@ -128,10 +259,10 @@ The following items stay open.
   refused its frozen check at commit 6ca3d46 (run H14), and the check was
   not run again in this release.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 hands one layout of the tracker block to chip integration,
@@ -157,7 +288,7 @@ results below (run H4). It started at 10:36 and ended at 11:46 on
 ran the sign-off command on the engine, the merge and the top, and ran the
 project's own checks, the views and their acceptance. Make exited with
 status 2, because the targets script failed on the merge's routed
-utilization (section 2.4). Three later commits change what the sign-off
+utilization (section 3.4). Three later commits change what the sign-off
 command reads without changing a layout: two testbench changes that catch
 mutants (commits 4dad299 and fb9645c) and the capture models of the views
 (commit cd2c3e5). On run H4's build folder the views and their acceptance
@@ -181,7 +312,7 @@ H6   bench, gate-level simulation, coverage     pass, 26, 28 and 28 of 30
      and mutants of the three levels            mutants caught
 ===  =========================================  ==============================
 
-2.2 Results
+3.2 Results
 -----------
 
 The sign-off command's figures of each level are given in the following
@@ -218,7 +349,7 @@ Targets                     25 of 26 met, merge utilization 62.9% (band 51
 Acceptance of the views     pass, func, shift and capture at SS, TT and FF
 ==========================  ===================================================
 
-2.3 Changes since release 1.1
+3.3 Changes since release 1.1
 -----------------------------
 
 The RTL changes after release 1.1 are the register file clock gates of
@@ -232,7 +363,7 @@ merge's run control and request registers beside their pins, and repairs
 the routed top in capture and func before the threshold swaps. The views
 hold the top's models of capture mode too.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following items stay open.
@@ -271,10 +402,10 @@ The following items stay open.
 - The Murphi model's four-event run with every property exceeds five
   minutes, so only its safety run is kept.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 hands three revisions of the tracker block to chip
@@ -321,11 +452,11 @@ A14  C         views and acceptance                 pass
 ===  ========  ===================================  =============
 
 Revision C's top is not signed off. It passes 28 checks, and the frozen
-check and the moved cells goal are open as tool rows (section 3.5). Every
+check and the moved cells goal are open as tool rows (section 4.5). Every
 figure that the sign-off command recorded for revisions A and B equals
 that of release 1.0.
 
-3.2 Results
+4.2 Results
 -----------
 
 The sign-off command's figures of each configuration are given in the
@@ -370,7 +501,7 @@ Gated paths               \-              \-              0 misses
 Acceptance of the views   pass (A12)      pass (A13)      pass (A14)
 ========================  ==============  ==============  ==============
 
-3.3 Revision C changes
+4.3 Revision C changes
 ----------------------
 
 The ECO changed each level as the following table shows, against revision
@@ -389,7 +520,7 @@ merge   62     7        24       3      0.01     2.12 to 2.13%
 top     0      0        0        0      0.00     5.92 to 5.92%
 ======  =====  =======  =======  =====  =======  =============
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 The views of each revision are in ``build/views/reva``, ``build/views/revb``
@@ -400,7 +531,7 @@ and FF, and the pin order file holds the north edge as well as the south.
 The acceptance run read each revision's views alone and passed every check
 in both modes (runs A12 to A14), with windows derived from the views alone.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 ``signoff/pending`` is removed, and ``tb/pending`` lists the open items.
@@ -443,10 +574,10 @@ open without failing a check.
 - The hold cells that revision A placed (HB1xp67 to HB4xp67) stay in
   revisions B and C.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands both revisions of the tracker block to chip integration.
@@ -489,7 +620,7 @@ started by a second make in the background, which rewrote the same content
 keys as the first and stopped. Commit 94e3e27 puts both tops in one make,
 and the run above is the first whole run of that target.
 
-4.2 Results
+5.2 Results
 -----------
 
 The sign-off command's figures of each configuration are given in the
@@ -526,7 +657,7 @@ Changes of revision B     \-                       pass
 Acceptance of the views   pass (A7)                pass (A8)
 ========================  =======================  =======================
 
-4.3 Revision B changes
+5.3 Revision B changes
 ----------------------
 
 The ECO changed each level as the following table shows, against revision
@@ -545,7 +676,7 @@ merge   158    160      13     0.05     2.11 to 2.12%
 top     232    0        2      0.01     5.48 to 5.92%
 ======  =====  =======  =====  =======  =============
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 The views of each revision are in ``build/views/reva`` and
@@ -556,7 +687,7 @@ netlists, SPEF per corner, the SDC of each mode and corner and the south
 pin order. The acceptance run read each revision's views alone and passed
 every check (runs A7 and A8).
 
-4.5 Open items
+5.5 Open items
 --------------
 
 ``signoff/pending`` was empty. The following items stood open without

@@ -323,8 +323,8 @@ misses of the top's run T1, the register file clock gates of section 10
 last taken tag (commit 0636af5), which hung the tracker, and three changes
 of section 3.2 for the raster rate of closed batches in runs of one: the
 buffer positions (commit 0fc921d), the joined beat (commit 1e1451b) for
-consecutive batches of one engine, and the shorter grant before a rest of
-one to three runs, for batches longer than a grant. The self-checking
+consecutive batches of one engine, and the shorter grant (commit c431784)
+before a rest of one to three runs, for batches longer than a grant. The self-checking
 top-level testbench is written from the specification. Its thirteen runs
 are listed in the following table.
 
