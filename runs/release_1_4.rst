@@ -195,9 +195,10 @@ in shift mode, lay 0.57 and 0.60 ps off against a window of 0.65 ps, and
 ``scan_out[1]`` 0.04 ps. In run K7 the top's register tree takes four
 delay stages at its root (one in release 1.3) and the partitions'
 branches one to three, the path of ``scan_out[1]`` arrives 92 ps later,
-and the model's error on it exceeds the parabola estimate that the window
-uses (integration document, section 7). The model was not changed, and
-the miss is listed.
+its port is driven by a BUFx2 that slew repair inserted (a BUFx3 in
+release 1.3), and the model's error on it exceeds the parabola estimate
+that the window uses (integration document, section 7). The model and the
+check were not changed, and the miss is listed.
 
 5. Run K8: revision C's frozen check again
 ==========================================
